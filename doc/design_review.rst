@@ -1,0 +1,173 @@
+===================
+Design review table
+===================
+
+The plan of Cardston-NIC was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets. Every finding
+below has a failing case, and every fix is part of the plan and the interface
+specification. Findings R1 to R11 come from the first review of the plan. S1 to S6 come
+from a second review of the link protocol, the region stop and the host streams, made
+after the fixes of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Packet 10 fails its CRC. Packets 11 to 14 each draw NAK(10) and each NAK
+       restarts the replay, so copies of 10 draw further NAKs. The link falls to one
+       packet per 40 link cycles and does not recover under load.
+     - high
+     - One NAK per expected number, later out-of-sequence packets dropped silently,
+       duplicates answered with an ACK, and a NAK for a number already gone back to
+       ignored.
+     - Progress property of the message model. Bench run ``errors``, with CRC errors and
+       lost words under full load, after which each link returns to 8 link cycles per
+       packet.
+   * - R2
+     - Charging every transmission leaks the credits of packets dropped at the header.
+       Charging first transmissions only, while returning a credit for both the failed
+       copy and its replay, adds a credit per error until a 17th packet overflows the
+       16-slot queue.
+     - high
+     - A credit follows a sequence number. A first transmission spends one, a replay
+       none, and the receiver returns it when an accepted or nullified packet's slot
+       drains, never for a failed copy. INIT grants the free slots.
+     - Credit conservation invariants of the message model. Bench runs ``errors`` and
+       ``partner_faults``, which check after recovery that the sender's credits equal the
+       receiver's free slots.
+   * - R3
+     - With the transmit FIFO as the only buffer behind a link output, a packet to a
+       busy link holds its crossbar input for about 11 core cycles. When most host
+       packets go to loaded links, a host input needs 10.3 cycles per packet against 9.
+     - high
+     - The replay buffer is also the transmit store, written at crossbar speed with a
+       bypass when empty. The crossbar's credit for a link output is a free transmit
+       slot.
+     - Bench run ``host_mix``, in which every host sends 7 of 9 packets to fully loaded
+       links, holding each host port to 9 core cycles per packet.
+   * - R4
+     - Per-word credits through the transmit FIFO made a loop of 6.3 to 7.6 link
+       cycles. Depth 6 gave one packet per 9.3 link cycles, and depth 8 kept 0.4 word
+       of margin.
+     - high
+     - With the transmit store of R3 the crossbar's loop no longer passes through the
+       FIFO. The FIFO's own loop is 3.4 to 5.1 tx cycles, and 6 entries sustain the link
+       rate (plan, section Clock-crossing FIFOs).
+     - Workload run outside sign-off with ``FIFO_DEPTH`` 6, holding
+       ``link_packet_cycles`` to 8.
+   * - R5
+     - A tx reset at the partner cuts a packet after four words. The local crossbar
+       output stays locked to that input for eight words, and with no further traffic
+       seven inputs wait for it forever. A later header would leave as word 5 of the old
+       packet.
+     - high
+     - INIT, a reset of any domain of the receiving port, an early header or the
+       receive timeout ends an open packet nullified. The queue's read side supplies
+       the missing words, so the PHY is never stalled.
+     - Bench run ``partner_faults`` (a partner reset after four words, a partner silent
+       after three) and ``link_resets`` (a local rx reset and tx reset in mid-packet).
+   * - R6
+     - Host2 is stopped. A packet for host2 at the head of link 0's in-order queue never
+       gets a grant, and link 0 stops until host2 restarts.
+     - medium
+     - Before a gate closes, the region's crossbar output discards, granting without
+       credits and counting the drops.
+     - Bench run ``region_stop``, which stops host2 with traffic addressed to it and
+       checks the other ports' rates and the drop count.
+   * - R7
+     - A core reset after beat 10 of a 32-beat message. The neighbour still holds beat
+       11, which the in-port takes as a descriptor, and beats 12 to 32 leave with a
+       route made of payload bits.
+     - medium
+     - After reset the in-port discards beats up to the next descriptor (S6), and the
+       neighbour's stream logic shares ``core_rst_n``.
+     - Bench run ``core_reset``, with a core reset after beat 10 of a 32-beat message
+       and a descriptor and a register read in the first cycle after reset.
+   * - R8
+     - Link 2 is stopped with both receive FIFO pointers at 5. An rx reset clears the
+       write pointer while the core side has no clock, and on restart the reader sees 11
+       stale entries.
+     - medium
+     - A partition's gate is held open while any of its resets is asserted and for 16
+       core cycles after, so that both FIFO sides leave reset with running clocks. A
+       disabled link also holds both FIFOs in reset (S4).
+     - Bench run ``region_stop``, which stops link 2, resets both its link domains,
+       restarts it and checks that no stale word emerges.
+   * - R9
+     - In a 330 um box the east arm leaves 63 um beside link2 and link3 for four 256x128
+       SRAMs, which need 66.9 um side by side or 168 um stacked, before halos, pin
+       channels and host logic.
+     - high
+     - The east arm is 205 um wide and the box 370 x 330 um (plan, section Sizes).
+     - First floorplan of the top, with all 20 SRAMs placed legally with their pin
+       channels, held by the floorplan check in CI.
+   * - R10
+     - Gate outputs may differ by 40 ps and each partition may have 80 ps of skew, so two
+       partitions span 120 ps against 100 ps. Ungated enable flops at about 50 ps widen
+       it further.
+     - medium
+     - Partitions are built to 60 ps of skew, and the enable flops and divider sit late,
+       at the gated insertion.
+     - Trunk report on the routed top.
+   * - R11
+     - The top's 12 SRAMs have 1,424 inputs needing about five hold buffers each, about
+       7,100 cells, on top of a datapath of 12,000 to 15,500 cells.
+     - medium
+     - The top is sized for 20,000 cells, and SRAM clock pins are hung on the register
+       tree after it is built, which roughly halves the hold buffers.
+     - Synthesized and routed cell counts of the top in the run table.
+   * - S1
+     - Link control words had no error check. A flipped ACK bit frees an unacknowledged
+       packet, a flipped type bit forges a control word, and a lost credit return is
+       never resent.
+     - high
+     - CRC-32 in every control word. A header's acknowledge and credits apply only after
+       its trailer passes. Acknowledges and credits are cumulative counts, and ACK words
+       repeat while the link is idle.
+     - Message model, and bench run ``errors``, which corrupts control words as well as
+       packets.
+   * - S2
+     - A failed copy still holds its queue slot while it drains, so its replay can
+       arrive with no free slot and overflow the receive queue.
+     - high
+     - An in-sequence packet that finds no free slot is dropped without ACK or NAK, and
+       the replay timer resends it.
+     - Message model and bench run ``errors``.
+   * - S3
+     - A nullified packet sent behind a link error lost its credit for good.
+     - high
+     - A nullified packet keeps its number, transmit slot and credit and is replayed as
+       nullified. The receiver advances past it, acknowledges it and returns its credit
+       when it drains.
+     - Message model and bench runs ``errors`` and ``partner_faults``.
+   * - S4
+     - Stopping a link partition's core clock let its receive FIFO wrap and mix packets.
+     - high
+     - A disabled link holds both FIFOs in reset, so nothing is written while the core
+       side is stopped. Enabling it flushes both FIFOs with all clocks running and takes
+       the link through INIT. Software disables the link before clearing its clock
+       enable.
+     - Bench run ``region_stop``, which stops and restarts link 2 while its partner keeps
+       sending.
+   * - S5
+     - Host outputs were said to miss 355 ps with the planned insertion delay.
+     - none
+     - The case does not hold. Port budgets count from the mean clock arrival at the
+       port registers, and the abutting neighbour is clocked from the same trunk at the
+       same insertion, so the insertion delay uses none of the budget. The clocks check
+       holds port registers within 30 ps of their mean.
+     - Timing and clocks checks of sign-off on the routed top.
+   * - S6
+     - The first complete host message after every core reset was discarded, because
+       the in-port could not tell a cut message from a new one.
+     - medium
+     - ``hostH_in_first`` marks the descriptor beat, and after reset the in-port discards
+       only beats before the next first. ``hostH_out_first`` is added to the out-stream
+       for the same reason at the neighbour.
+     - Bench runs ``core_reset`` and ``host_rules``.
