@@ -1,0 +1,46 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+THREADS := 4
+export FLOW_HOME THREADS
+
+# content keys: a key file changes only when the text of its inputs or settings changes,
+# so a stage reruns on new content and never on a new date alone
+# $(1) key file, $(2) input files, $(3) settings
+define content_key
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# early sign-off of a level on its placed DEF or its netlist: constraints, exceptions and taps
+# $(1) the level, $(2) the layout or netlist
+define early_signoff
+.PHONY: $(1)-early
+$(1)-early: $(2)
+	@mkdir -p $(BUILD)/$(1)/early
+	@signoff run signoff/$(1).toml --early $(2) > $(BUILD)/$(1)/early/log.txt 2>&1 || { cat $(BUILD)/$(1)/early/log.txt; exit 1; }
+	@grep -E "^(PASS|FAIL)|^SIGNOFF" $(BUILD)/$(1)/early/log.txt
+endef
+
+include flow/common/asap7.mk
+include tools/tools.mk
+include mk/*.mk
+
+# the checks of every landing; each step runs even after an earlier one failed
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	step() { echo "== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
+	step "top: lock, design and bench" signoff run signoff/cardston_nic.toml --only lock,design,bench; \
+	step "link_port: synthesis to placement" $(MAKE) --no-print-directory link_port-place; \
+	step "link_port: equivalence of the placed netlist" $(MAKE) --no-print-directory link_port-equiv; \
+	step "link_port: early sign-off" $(MAKE) --no-print-directory link_port-early; \
+	step "cardston_nic: early sign-off" $(MAKE) --no-print-directory cardston_nic-early; \
+	step "link_port: floorplan and scan check" $(MAKE) --no-print-directory link_port-check; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,38 @@
+# asap7 kit, slow corner (SS, 0.63 V, 100 C)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# threshold flavours in the order of preference; SLVT is capped at 32% of cells
+VT_FLAVOURS ?= RVT LVT SLVT
+VT_TAG = $(patsubst %VT,%,$(1))
+
+SLOW_LIBERTY := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TYPICAL_LIBERTY := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+FAST_LIBERTY := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+
+# flops without a scan twin (the x4 ones have Q), scan flops (swapped in after the floorplan),
+# latches, clock gates other than the wrapper's, and the kit's thin cells that crowd the rails
+DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
+
+# macro views: lef, liberty at the slow corner (the kit has one)
+macro_lef = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
+macro_liberty = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
