@@ -41,7 +41,8 @@ $(1)_PLACED_NETLIST := $(BUILD)/$(1)/place/$(1).v
 $(1)_LAYOUT_ENV = DESIGN=$(1) TOP=$($(1)_TOP) FLOW_DIR=flow/$(1) \
   SDC_FUNC=$($(1)_SDC_FUNC) SDC_SHIFT=$($(1)_SDC_SHIFT) \
   TECH_LEF="$(TECH_LEF)" LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" \
-  LIBERTY="$(SLOW_LIBERTY) $(call macro_liberty,$($(1)_MACROS))" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)"
+  LIBERTY="$(SLOW_LIBERTY) $(call macro_liberty,$($(1)_MACROS))" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" \
+  FAST_LIBERTY="$(FAST_LIBERTY) $(call macro_liberty,$($(1)_MACROS))"
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-equiv $(1)-abstract
 $(1)-synth: $$($(1)_NETLIST)
@@ -54,7 +55,7 @@ $(call content_key,$(BUILD)/$(1)/synth/key,$($(1)_RTL) $($(1)_SDC_FUNC) tools/sy
 $$($(1)_NETLIST): $(BUILD)/$(1)/synth/key
 	@$$(call synthesize,$$(@D),$($(1)_TOP),$($(1)_RTL),$($(1)_PARAMETERS),$($(1)_SDC_FUNC),$(call macro_liberty,$($(1)_MACROS)),$(call macro_lef,$($(1)_MACROS)))
 
-$(call content_key,$(BUILD)/$(1)/floorplan/key,$$($(1)_NETLIST) $($(1)_SDC_FUNC) $(wildcard flow/common/*.tcl flow/$(1)/*.tcl flow/$(1)/*.py),$(CELL_LEF) $(DONT_USE))
+$(call content_key,$(BUILD)/$(1)/floorplan/key,$$($(1)_NETLIST) $($(1)_SDC_FUNC) $(addprefix flow/common/,read_netlist.tcl checks.tcl inventory.tcl floorplan.tcl scan_swap.tcl picture.tcl) $(wildcard flow/$(1)/*.py) flow/$(1)/pdn.tcl,$(CELL_LEF) $(DONT_USE))
 $$($(1)_FLOORPLAN): $(BUILD)/$(1)/floorplan/key
 	@$$($(1)_LAYOUT_ENV) NETLIST=$$($(1)_NETLIST) RESULTS=$$(@D) \
 	$(LAYOUT) flow/common/inventory.tcl > $$(@D)/inventory.log 2>&1 || { tail -20 $$(@D)/inventory.log; exit 1; }
@@ -64,7 +65,7 @@ $$($(1)_FLOORPLAN): $(BUILD)/$(1)/floorplan/key
 	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png \
 	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
 
-$(call content_key,$(BUILD)/$(1)/place/key,$$($(1)_FLOORPLAN) $($(1)_SDC_FUNC) $($(1)_SDC_SHIFT) $(wildcard flow/common/*.tcl flow/$(1)/*.tcl),$(THREADS) $(DONT_USE))
+$(call content_key,$(BUILD)/$(1)/place/key,$$($(1)_FLOORPLAN) $($(1)_SDC_FUNC) $($(1)_SDC_SHIFT) $(addprefix flow/common/,checks.tcl place.tcl scan_stitch.tcl timing_report.tcl modes.tcl picture.tcl) flow/$(1)/layers.tcl,$(THREADS) $(DONT_USE))
 $$($(1)_PLACED): $(BUILD)/$(1)/place/key
 	@$$($(1)_LAYOUT_ENV) FLOORPLAN=$$($(1)_FLOORPLAN) RESULTS=$$(@D) \
 	$(LAYOUT) flow/common/place.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
@@ -75,13 +76,66 @@ $$($(1)_PLACED): $(BUILD)/$(1)/place/key
 	$(LAYOUT) flow/common/modes.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
 	@cat $$(@D)/timing.txt
 
-# views for the level above from the placed database, with ideal clocks until the partition has a tree
+# clock tree, with timing repair at both corners on the tree; settings from mk/$(1).mk
+$(1)_CTS := $(BUILD)/$(1)/cts/$(1).odb
+$(1)_CTS_SETTINGS = CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$($(1)_CLOCK_ROOT_BUFFER) \
+  CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$($(1)_CLOCK_MAX_SLEW) HOLD_MARGIN=$($(1)_HOLD_MARGIN) SETUP_MARGIN=$($(1)_SETUP_MARGIN)
+.PHONY: $(1)-cts
+$(1)-cts: $$($(1)_CTS)
+$(call content_key,$(BUILD)/$(1)/cts/key,$$($(1)_PLACED) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl cts.tcl clock_report.tcl timing_report.tcl picture.tcl) flow/$(1)/layers.tcl flow/$(1)/repair_modes.tcl,$(THREADS) $(DONT_USE) $$($(1)_CTS_SETTINGS))
+$$($(1)_CTS): $(BUILD)/$(1)/cts/key
+	@$$($(1)_LAYOUT_ENV) $$($(1)_CTS_SETTINGS) PLACED=$$($(1)_PLACED) RESULTS=$$(@D) \
+	$(LAYOUT) flow/common/cts.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
+	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png \
+	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
+	@cat $$(@D)/clock_tree.txt $$(@D)/timing.txt
+
+# global routes with timing repair on them, where a layout is judged; then detailed routes and filler
+$(1)_GLOBAL_ROUTE := $(BUILD)/$(1)/global_route/$(1).odb
+$(1)_ROUTED := $(BUILD)/$(1)/route/$(1).odb
+$(1)_ROUTE_SETTINGS = $$($(1)_CTS_SETTINGS) FILLERS="$($(1)_FILLERS)"
+.PHONY: $(1)-global_route $(1)-route
+$(1)-global_route: $$($(1)_GLOBAL_ROUTE)
+$(1)-route: $$($(1)_ROUTED)
+$(call content_key,$(BUILD)/$(1)/global_route/key,$$($(1)_CTS) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl read_stage.tcl global_route.tcl timing_report.tcl picture.tcl) flow/$(1)/layers.tcl flow/$(1)/repair_modes.tcl,$(THREADS) $(DONT_USE) $$($(1)_ROUTE_SETTINGS))
+$$($(1)_GLOBAL_ROUTE): $(BUILD)/$(1)/global_route/key
+	@$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE_SETTINGS) INPUT=$$($(1)_CTS) RESULTS=$$(@D) \
+	$(LAYOUT) flow/common/global_route.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
+	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png \
+	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
+	@cat $$(@D)/timing.txt
+$(call content_key,$(BUILD)/$(1)/route/key,$$($(1)_GLOBAL_ROUTE) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl read_stage.tcl detail_route.tcl timing_report.tcl clock_report.tcl picture.tcl) flow/$(1)/layers.tcl,$(THREADS) $(DONT_USE) $$($(1)_ROUTE_SETTINGS))
+$$($(1)_ROUTED): $(BUILD)/$(1)/route/key
+	@$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE_SETTINGS) INPUT=$$($(1)_GLOBAL_ROUTE) RESULTS=$$(@D) \
+	$(LAYOUT) flow/common/detail_route.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
+	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png \
+	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
+	@cat $$(@D)/timing.txt
+
+# the final layout: database, def and netlist of the routed stage, gds, parasitics and a picture
+$(1)_FINAL := $(BUILD)/$(1)/final/$(1).gds
+.PHONY: $(1)-final
+$(1)-final: $$($(1)_FINAL)
+$(call content_key,$(BUILD)/$(1)/final/key,$$($(1)_ROUTED) flow/common/stream.py flow/common/parasitics.tcl flow/common/read_stage.tcl,$(KLAYOUT_TECH) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
+$$($(1)_FINAL): $(BUILD)/$(1)/final/key
+	@for kind in odb def v; do cp $(BUILD)/$(1)/route/$(1).$$$$kind $$(@D)/; done
+	@KLAYOUT_TECH=$(KLAYOUT_TECH) LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" CELL_GDS="$(CELL_GDS)" \
+	GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -r flow/common/stream.py -rd def_file=$$(@D)/$(1).def -rd top=$($(1)_TOP) \
+	  -rd out=$$@ > $$(@D)/stream.log 2>&1 || { tail -20 $$(@D)/stream.log; exit 1; }
+	@$$($(1)_LAYOUT_ENV) INPUT=$$(@D)/$(1).odb RESULTS=$$(@D) \
+	$(LAYOUT) flow/common/parasitics.tcl > $$(@D)/parasitics.log 2>&1 || { tail -20 $$(@D)/parasitics.log; exit 1; }
+	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png WIDTH=640 \
+	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
+	@convert $$(@D)/$(1).png -colors 32 -strip $$(@D)/$(1).png
+	@tail -1 $$(@D)/stream.log
+
+# views for the level above from the routed database, one corner a session
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_typical.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib: $(BUILD)/$(1)/abstract/$(1)_slow.lib
-$(BUILD)/$(1)/abstract/$(1)_slow.lib: $$($(1)_PLACED)
+$(BUILD)/$(1)/abstract/$(1)_slow.lib: $$($(1)_FINAL) $($(1)_SDC_FUNC) flow/common/abstract.tcl
 	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
 	  case $$$$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; fast) libs="$(FAST_LIBERTY)";; esac; \
-	  $$($(1)_LAYOUT_ENV) PLACED=$$< RESULTS=$$(@D) CORNER=$$$$corner CORNER_LIBERTY="$$$$libs $(call macro_liberty,$($(1)_MACROS))" \
+	  $$($(1)_LAYOUT_ENV) ROUTED=$(BUILD)/$(1)/final/$(1).odb RESULTS=$$(@D) CORNER=$$$$corner CORNER_LIBERTY="$$$$libs $(call macro_liberty,$($(1)_MACROS))" \
 	  $(LAYOUT) flow/common/abstract.tcl > $$(@D)/$$$$corner.log 2>&1 || { tail -20 $$(@D)/$$$$corner.log; exit 1; }; done
 endef
 
@@ -115,3 +169,7 @@ $(BUILD)/$(1)/equiv/pass: $$($(1)_PLACED)
 	cd $$$$real && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 || { tail -5 log.txt; exit 1; }; \
 	grep -o "Verdict: [A-Z]*[^:]*" log.txt; touch pass
 endef
+
+# simulation commands of the project's own checks
+RTL_SIMULATION := $(SIMULATOR) sim
+NETLIST_SIMULATION := $(SIMULATOR) sim -nospecify
