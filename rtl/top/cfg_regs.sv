@@ -214,7 +214,7 @@ module cfg_regs (
   assign s_axi_awready = cfg_rst_n && !aw_full;
   assign s_axi_wready = cfg_rst_n && !w_full;
   assign s_axi_bvalid = cfg_rst_n && b_valid;
-  assign s_axi_bresp = b_resp;
+  assign s_axi_bresp = b_resp & {2{cfg_rst_n}};
 
   // control registers, byte strobes applied; a write lands one cfg_clk cycle after the read
   // sample of an access taken on the same edge, so that read sees the old value
@@ -349,7 +349,7 @@ module cfg_regs (
 
   assign s_axi_arready = cfg_rst_n && !ar_full;
   assign s_axi_rvalid = cfg_rst_n && r_valid;
-  assign s_axi_rresp = r_resp;
+  assign s_axi_rresp = r_resp & {2{cfg_rst_n}};
   assign s_axi_rdata = r_data;
 
 endmodule

@@ -169,6 +169,14 @@ module host_receive (
   always_ff @(posedge clk) begin
     if (load_out) begin
       out_data <= half ? entry_data[fifo_read_pointer][127:64] : entry_data[fifo_read_pointer][63:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (load_out) begin
       out_first <= entry_first[fifo_read_pointer] && !half;
       out_last <= entry_last[fifo_read_pointer] && entry_done;
     end
