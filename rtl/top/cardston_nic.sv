@@ -359,6 +359,7 @@ module cardston_nic (
   cfg_regs u_regs (
     .cfg_clk        (cfg_clk),
     .core_clk       (xbar_clk),
+    .free_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
     .s_axi_awaddr   (s_axi_awaddr),

@@ -1,6 +1,7 @@
 module cfg_regs (
   input  logic        cfg_clk,
   input  logic        core_clk,
+  input  logic        free_clk,
   input  logic        core_rst_n,
   input  logic        cfg_rst_n,
 
@@ -98,6 +99,7 @@ module cfg_regs (
   logic [3:0][31:0] rx_high;
   logic [3:0][31:0] tx_high;
   logic [31:0]      timer_high;
+  logic             output_enable;
   logic [31:0]      read_value;
   logic [31:0]      control_value;
   logic             read_control;
@@ -125,6 +127,14 @@ module cfg_regs (
     end
     return result;
   endfunction
+
+  // the cfg reset comes from a core_clk register; the outputs are held quiet from cfg_clk registers
+  // instead, so that their paths start on cfg_clk, and cleared at once while cfg_clk is stopped in reset
+  reset_sync u_output_reset_sync (
+    .clk         (cfg_clk),
+    .async_rst_n (cfg_rst_n),
+    .sync_rst_n  (output_enable)
+  );
 
   reset_sync u_core_reset_sync (
     .clk         (core_clk),
@@ -211,10 +221,10 @@ module cfg_regs (
     end
   end
 
-  assign s_axi_awready = cfg_rst_n && !aw_full;
-  assign s_axi_wready = cfg_rst_n && !w_full;
-  assign s_axi_bvalid = cfg_rst_n && b_valid;
-  assign s_axi_bresp = b_resp & {2{cfg_rst_n}};
+  assign s_axi_awready = output_enable && !aw_full;
+  assign s_axi_wready = output_enable && !w_full;
+  assign s_axi_bvalid = output_enable && b_valid;
+  assign s_axi_bresp = b_resp & {2{output_enable}};
 
   // control registers, byte strobes applied; a write lands one cfg_clk cycle after the read
   // sample of an access taken on the same edge, so that read sees the old value
@@ -294,7 +304,8 @@ module cfg_regs (
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
+  // the snapshot runs on the ungated clock, so that counters read correctly while their region is stopped
+  always_ff @(posedge free_clk) begin
     if (!core_rst_sync_n) begin
       read_snapshot <= 32'd0;
       rx_high <= '0;
@@ -347,9 +358,9 @@ module cfg_regs (
     end
   end
 
-  assign s_axi_arready = cfg_rst_n && !ar_full;
-  assign s_axi_rvalid = cfg_rst_n && r_valid;
-  assign s_axi_rresp = r_resp & {2{cfg_rst_n}};
+  assign s_axi_arready = output_enable && !ar_full;
+  assign s_axi_rvalid = output_enable && r_valid;
+  assign s_axi_rresp = r_resp & {2{output_enable}};
   assign s_axi_rdata = r_data;
 
 endmodule
