@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+link_port-2026-12-20-first-synthesis,link_port,synthesis,0.003,0.000,,,,3166.6,10118,FIFO_DEPTH 8; slack by the synthesis estimate
+link_port-2026-12-20-first-placement,link_port,placement,0.0757,0.000,-0.0081,0.0987,,3561,10474,RTL of this run; ideal clocks; hold before the clock tree
+cardston_nic-first-placement,cardston_nic,placement,-0.1683,-0.8186,0.0224,0.0983,,51328,33735,ideal clocks; stand-in partition views; worst paths from u_clock.cfg_rst_n to AXI outputs
+link_port-2026-12-20-fifo-depth,link_port,synthesis,,,,,,3212.3,10259,FIFO_DEPTH 8 of a sweep 6 to 16; 16 gives 13636 cells
+link_port-2026-12-20-placement-depth16,link_port,placement,0.0774,0.000,-0.0085,0.0995,,4165,13636,FIFO_DEPTH 16; ideal clocks; hold before the clock tree
+cardston_nic-placed-partition-views,cardston_nic,placement,-0.1923,-0.9054,0.0073,0.0987,,48407,39862,ideal clocks; views of the placed link_port; worst paths from u_clock.cfg_rst_n to AXI outputs; core_clk +0.203
+cardston_nic-clock-control-fence,cardston_nic,placement,-0.3111,-1.5411,0.0229,0.0959,,48457,39440,ideal clocks; views of the placed link_port; u_clock fenced at the inner corner; core_clk +0.151; failing paths u_clock.cfg_rst_n to AXI outputs
+cardston_nic-routed-partition-views,cardston_nic,placement,-0.3051,-1.5017,0.0284,0.0986,,48359,39402,ideal top clocks; routed link_port views; core_clk +0.177; failing paths u_clock.cfg_rst_n to AXI outputs
+cardston_nic-routed-partition-views-pairs-pitch,cardston_nic,placement,-0.2955,-1.4633,0.0283,0.0986,,48455,39518,ideal top clocks; routed link_port views; staging pairs on a fixed pitch; core_clk +0.141
+cardston_nic-cfg-reset-off-chains,cardston_nic,placement,-0.2903,-2.5844,0.0284,0.0961,,48407,38963,ideal top clocks; routed link_port views; u_clock.cfg_rst_n kept plain; core_clk +0.150; nine AXI outputs fail through u_clock.cfg_rst_n
