@@ -313,30 +313,97 @@ module cardston_nic (
   );
 
   // host ports, crossbar ports 4 to 7
-  for (genvar h = 0; h < 4; h++) begin : g_host
-    host_port u_host (
-      .clk              (region_clk[4 + h]),
-      .core_rst_n       (core_rst_n),
-      .cfg_host_enable  (host_enable_core[h]),
-      .in_data          (host_in_data[h]),
-      .in_valid         (host_in_valid[h]),
-      .in_first         (host_in_first[h]),
-      .in_last          (host_in_last[h]),
-      .in_ready         (host_in_ready[h]),
-      .out_data         (host_out_data[h]),
-      .out_valid        (host_out_valid[h]),
-      .out_first        (host_out_first[h]),
-      .out_last         (host_out_last[h]),
-      .out_ready        (host_out_ready[h]),
-      .to_xbar_valid    (xbar_in_valid[4 + h]),
-      .to_xbar_data     (xbar_in_data[4 + h]),
-      .to_xbar_credit   (xbar_in_credit[4 + h]),
-      .from_xbar_valid  (xbar_out_valid[4 + h]),
-      .from_xbar_data   (xbar_out_data[4 + h]),
-      .from_xbar_bad    (xbar_out_bad[4 + h]),
-      .from_xbar_credit (xbar_out_credit[4 + h])
-    );
-  end
+  host_port u_host0 (
+    .clk              (region_clk[4]),
+    .core_rst_n       (core_rst_n),
+    .cfg_host_enable  (host_enable_core[0]),
+    .in_data          (host_in_data[0]),
+    .in_valid         (host_in_valid[0]),
+    .in_first         (host_in_first[0]),
+    .in_last          (host_in_last[0]),
+    .in_ready         (host_in_ready[0]),
+    .out_data         (host_out_data[0]),
+    .out_valid        (host_out_valid[0]),
+    .out_first        (host_out_first[0]),
+    .out_last         (host_out_last[0]),
+    .out_ready        (host_out_ready[0]),
+    .to_xbar_valid    (xbar_in_valid[4]),
+    .to_xbar_data     (xbar_in_data[4]),
+    .to_xbar_credit   (xbar_in_credit[4]),
+    .from_xbar_valid  (xbar_out_valid[4]),
+    .from_xbar_data   (xbar_out_data[4]),
+    .from_xbar_bad    (xbar_out_bad[4]),
+    .from_xbar_credit (xbar_out_credit[4])
+  );
+
+  host_port u_host1 (
+    .clk              (region_clk[5]),
+    .core_rst_n       (core_rst_n),
+    .cfg_host_enable  (host_enable_core[1]),
+    .in_data          (host_in_data[1]),
+    .in_valid         (host_in_valid[1]),
+    .in_first         (host_in_first[1]),
+    .in_last          (host_in_last[1]),
+    .in_ready         (host_in_ready[1]),
+    .out_data         (host_out_data[1]),
+    .out_valid        (host_out_valid[1]),
+    .out_first        (host_out_first[1]),
+    .out_last         (host_out_last[1]),
+    .out_ready        (host_out_ready[1]),
+    .to_xbar_valid    (xbar_in_valid[5]),
+    .to_xbar_data     (xbar_in_data[5]),
+    .to_xbar_credit   (xbar_in_credit[5]),
+    .from_xbar_valid  (xbar_out_valid[5]),
+    .from_xbar_data   (xbar_out_data[5]),
+    .from_xbar_bad    (xbar_out_bad[5]),
+    .from_xbar_credit (xbar_out_credit[5])
+  );
+
+  host_port u_host2 (
+    .clk              (region_clk[6]),
+    .core_rst_n       (core_rst_n),
+    .cfg_host_enable  (host_enable_core[2]),
+    .in_data          (host_in_data[2]),
+    .in_valid         (host_in_valid[2]),
+    .in_first         (host_in_first[2]),
+    .in_last          (host_in_last[2]),
+    .in_ready         (host_in_ready[2]),
+    .out_data         (host_out_data[2]),
+    .out_valid        (host_out_valid[2]),
+    .out_first        (host_out_first[2]),
+    .out_last         (host_out_last[2]),
+    .out_ready        (host_out_ready[2]),
+    .to_xbar_valid    (xbar_in_valid[6]),
+    .to_xbar_data     (xbar_in_data[6]),
+    .to_xbar_credit   (xbar_in_credit[6]),
+    .from_xbar_valid  (xbar_out_valid[6]),
+    .from_xbar_data   (xbar_out_data[6]),
+    .from_xbar_bad    (xbar_out_bad[6]),
+    .from_xbar_credit (xbar_out_credit[6])
+  );
+
+  host_port u_host3 (
+    .clk              (region_clk[7]),
+    .core_rst_n       (core_rst_n),
+    .cfg_host_enable  (host_enable_core[3]),
+    .in_data          (host_in_data[3]),
+    .in_valid         (host_in_valid[3]),
+    .in_first         (host_in_first[3]),
+    .in_last          (host_in_last[3]),
+    .in_ready         (host_in_ready[3]),
+    .out_data         (host_out_data[3]),
+    .out_valid        (host_out_valid[3]),
+    .out_first        (host_out_first[3]),
+    .out_last         (host_out_last[3]),
+    .out_ready        (host_out_ready[3]),
+    .to_xbar_valid    (xbar_in_valid[7]),
+    .to_xbar_data     (xbar_in_data[7]),
+    .to_xbar_credit   (xbar_in_credit[7]),
+    .from_xbar_valid  (xbar_out_valid[7]),
+    .from_xbar_data   (xbar_out_data[7]),
+    .from_xbar_bad    (xbar_out_bad[7]),
+    .from_xbar_credit (xbar_out_credit[7])
+  );
 
   // host packets are never nullified
   assign xbar_in_bad[7:4] = 4'd0;
