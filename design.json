@@ -148,7 +148,9 @@
       "+test=region_stop",
       "+test=registers",
       "+test=host_rules",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

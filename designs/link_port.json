@@ -64,21 +64,34 @@
       "rtl/top/host_port.sv",
       "rtl/top/host_receive.sv",
       "rtl/top/host_send.sv",
-      "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeregfile_128x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/cardston_tb_pkg.sv",
-      "tb/cardston_tb.sv",
       "tb/host_driver.sv",
       "tb/host_monitor.sv",
-      "tb/link_partner.sv"
+      "tb/link_partner.sv",
+      "tb/cardston_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reference_vectors.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=host_mix",
+      "+test=core_reset",
+      "+test=link_resets",
+      "+test=partner_faults",
+      "+test=region_stop",
+      "+test=registers",
+      "+test=host_rules",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

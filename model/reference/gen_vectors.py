@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Write tests/cases/reference_vectors.hex from the reference model.
+
+Every testbench run reads the file and checks its own CRC, control word,
+packetizing, out-stream and link framing functions against it; the
+host_rules run also drives the host beat sequence into host port 0 and
+expects the listed beats on host port 1.
+
+Record layout, one 64-bit word per line: a tag word with 0xCA5E in
+[63:48], the kind in [47:40] and the body length in [15:0], then the body.
+"""
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import cardston_model as model
+
+KIND_CRC = 1
+KIND_CONTROL = 2
+KIND_HOST = 3
+KIND_REGISTER = 4
+KIND_LINK_OUT = 5
+KIND_END = 0xFF
+
+OUTPUT = Path(__file__).resolve().parents[2] / "tests" / "cases" / "reference_vectors.hex"
+
+
+def tag_word(kind, length):
+    return (0xCA5E << 48) | (kind << 40) | length
+
+
+def record(kind, body):
+    return [tag_word(kind, len(body))] + body
+
+
+def crc_records(rng):
+    records = []
+    patterns = [[0] * 7, [model.MASK64] * 7]
+    for _ in range(6):
+        patterns.append([rng.getrandbits(64) for _ in range(7)])
+    for words in patterns:
+        records += record(KIND_CRC, words + [model.packet_crc(words)])
+    return records
+
+
+def control_records(rng):
+    records = []
+    cases = [(model.OP_ACK, 0, 0, 0), (model.OP_NAK, 0x7F, 0x10, 0),
+             (model.OP_INIT, 0, 16, 0), (model.OP_INIT, 0, 12, 1)]
+    for _ in range(4):
+        cases.append((model.OP_ACK, rng.getrandbits(8), rng.getrandbits(8), 0))
+    for opcode, value, credit, seen in cases:
+        params = opcode << 24 | seen << 20 | value << 8 | credit
+        records += record(KIND_CONTROL, [params, model.control_word(opcode, value, credit, seen)])
+    return records
+
+
+def descriptor(rng, port):
+    route = (rng.getrandbits(21) << 3) | port
+    return (route << 40) | (rng.getrandbits(8) << 32) | rng.getrandbits(32)
+
+
+def host_rule_beats(rng):
+    """Host port 0 stream that exercises every in-port rule, all bound for host 1."""
+    beats = []
+
+    def message(length, cut=None):
+        beats.append(model.Beat(descriptor(rng, 5), first=1))
+        stop = length if cut is None else cut
+        for index in range(stop):
+            last = int(cut is None and index == length - 1)
+            beats.append(model.Beat(rng.getrandbits(64), last=last))
+
+    # stray beats before any first are discarded
+    beats.append(model.Beat(rng.getrandbits(64)))
+    beats.append(model.Beat(rng.getrandbits(64), last=1))
+    for length in (1, 5, 6, 7, 12, 13, 20):
+        message(length)
+
+    # a beat after last without first, and those behind it
+    beats.append(model.Beat(rng.getrandbits(64)))
+    beats.append(model.Beat(rng.getrandbits(64)))
+    message(3)
+
+    # a first in mid-message ends the open message
+    message(9, cut=4)
+    message(2)
+
+    # a descriptor with last carries no payload and is dropped
+    beats.append(model.Beat(descriptor(rng, 5), first=1, last=1))
+    message(8, cut=5)
+    message(1)
+    return beats
+
+
+def host_records(rng):
+    beats = host_rule_beats(rng)
+    packets = model.host_in_packets(beats)
+    out = []
+    for packet in packets:
+        port, leaving = model.route_packet(packet)
+        assert port == 5
+        out += model.host_out_beats(leaving)
+    body = [len(beats)]
+    for beat in beats:
+        body += [beat.first << 1 | beat.last, beat.data]
+    body.append(len(out))
+    for beat in out:
+        body += [beat.first << 1 | beat.last, beat.data]
+    return record(KIND_HOST, body)
+
+
+def register_records():
+    records = []
+    for addr, (name, access, reset, mask) in sorted(model.REGISTERS.items()):
+        if name == "STATUS":
+            continue
+        if name.startswith("TIMER"):
+            continue
+        records += record(KIND_REGISTER, [addr, reset, model.RESP_OKAY])
+    # unmapped and unaligned offsets
+    for addr in (0x01C, 0x03C, 0x060, 0x0FC, 0x140, 0x188, 0x800, 0xFFC, 0x002, 0x105):
+        records += record(KIND_REGISTER, [addr, 0, model.RESP_SLVERR])
+    return records
+
+
+def link_out_records(rng):
+    records = []
+    for bad in (0, 1, 0):
+        count = rng.randint(1, 6)
+        payload = [rng.getrandbits(64) for _ in range(count)]
+        packet = model.make_packet(rng.getrandbits(24), rng.getrandbits(8), payload, 1, 1)
+        packet.bad = bool(bad)
+        seq, ack, credit = rng.getrandbits(8), rng.getrandbits(8), rng.getrandbits(8)
+        params = bad << 24 | seq << 16 | ack << 8 | credit
+        records += record(KIND_LINK_OUT, [params] + packet.words
+                          + model.link_out_words(packet, seq, ack, credit))
+    return records
+
+
+def main():
+    rng = random.Random(20261220)
+    words = []
+    words += crc_records(rng)
+    words += control_records(rng)
+    words += host_records(rng)
+    words += register_records()
+    words += link_out_records(rng)
+    words += record(KIND_END, [])
+    lines = ["// generated by model/reference/gen_vectors.py from cardston_model.py, do not edit"]
+    lines += ["%016x" % word for word in words]
+    OUTPUT.write_text("\n".join(lines) + "\n")
+    print("%s: %d words" % (OUTPUT, len(words)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1670 @@
+`timescale 1ns/1ps
+
+module cardston_tb;
+
+  import cardston_tb_pkg::*;
+
+  localparam real LINK_PERIOD = 1.28;
+  localparam int VECTOR_WORDS = 4096;
+
+  localparam int KIND_CRC = 1;
+  localparam int KIND_CONTROL = 2;
+  localparam int KIND_HOST = 3;
+  localparam int KIND_REGISTER = 4;
+  localparam int KIND_LINK_OUT = 5;
+  localparam int KIND_END = 255;
+
+  // clocks and resets
+
+  real  core_period;
+  logic core_clk;
+  logic [3:0] rx_clk;
+  logic [3:0] tx_clk;
+  logic core_rst_n;
+  logic [3:0] rx_rst_n;
+  logic [3:0] tx_rst_n;
+  logic checking;
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.8889;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // link clocks share the period with distinct phases
+  for (genvar k = 0; k < 4; k++) begin : g_link_clocks
+    initial begin
+      rx_clk[k] = 1'b0;
+      #(0.13 + 0.29 * k);
+      forever begin
+        #(LINK_PERIOD / 2.0);
+        rx_clk[k] = ~rx_clk[k];
+      end
+    end
+    initial begin
+      tx_clk[k] = 1'b0;
+      #(0.07 + 0.37 * k);
+      forever begin
+        #(LINK_PERIOD / 2.0);
+        tx_clk[k] = ~tx_clk[k];
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // design
+
+  logic        cfg_clk_out;
+  logic [63:0] link_rx_data [4];
+  logic [1:0]  link_rx_type [4];
+  logic [63:0] link_tx_data [4];
+  logic [1:0]  link_tx_type [4];
+  logic [63:0] host_in_data [4];
+  logic [3:0]  host_in_valid;
+  logic [3:0]  host_in_first;
+  logic [3:0]  host_in_last;
+  logic [3:0]  host_in_ready;
+  logic [63:0] host_out_data [4];
+  logic [3:0]  host_out_valid;
+  logic [3:0]  host_out_first;
+  logic [3:0]  host_out_last;
+  logic [3:0]  host_out_ready;
+
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [20:0] scan_out;
+
+  cardston_nic dut (
+    .core_clk       (core_clk),
+    .rx_clk0        (rx_clk[0]),
+    .rx_clk1        (rx_clk[1]),
+    .rx_clk2        (rx_clk[2]),
+    .rx_clk3        (rx_clk[3]),
+    .tx_clk0        (tx_clk[0]),
+    .tx_clk1        (tx_clk[1]),
+    .tx_clk2        (tx_clk[2]),
+    .tx_clk3        (tx_clk[3]),
+    .core_rst_n     (core_rst_n),
+    .rx_rst_n0      (rx_rst_n[0]),
+    .rx_rst_n1      (rx_rst_n[1]),
+    .rx_rst_n2      (rx_rst_n[2]),
+    .rx_rst_n3      (rx_rst_n[3]),
+    .tx_rst_n0      (tx_rst_n[0]),
+    .tx_rst_n1      (tx_rst_n[1]),
+    .tx_rst_n2      (tx_rst_n[2]),
+    .tx_rst_n3      (tx_rst_n[3]),
+    .cfg_clk_out    (cfg_clk_out),
+    .link0_rx_data  (link_rx_data[0]),
+    .link0_rx_type  (link_rx_type[0]),
+    .link1_rx_data  (link_rx_data[1]),
+    .link1_rx_type  (link_rx_type[1]),
+    .link2_rx_data  (link_rx_data[2]),
+    .link2_rx_type  (link_rx_type[2]),
+    .link3_rx_data  (link_rx_data[3]),
+    .link3_rx_type  (link_rx_type[3]),
+    .link0_tx_data  (link_tx_data[0]),
+    .link0_tx_type  (link_tx_type[0]),
+    .link1_tx_data  (link_tx_data[1]),
+    .link1_tx_type  (link_tx_type[1]),
+    .link2_tx_data  (link_tx_data[2]),
+    .link2_tx_type  (link_tx_type[2]),
+    .link3_tx_data  (link_tx_data[3]),
+    .link3_tx_type  (link_tx_type[3]),
+    .host0_in_data  (host_in_data[0]),
+    .host0_in_valid (host_in_valid[0]),
+    .host0_in_first (host_in_first[0]),
+    .host0_in_last  (host_in_last[0]),
+    .host0_in_ready (host_in_ready[0]),
+    .host1_in_data  (host_in_data[1]),
+    .host1_in_valid (host_in_valid[1]),
+    .host1_in_first (host_in_first[1]),
+    .host1_in_last  (host_in_last[1]),
+    .host1_in_ready (host_in_ready[1]),
+    .host2_in_data  (host_in_data[2]),
+    .host2_in_valid (host_in_valid[2]),
+    .host2_in_first (host_in_first[2]),
+    .host2_in_last  (host_in_last[2]),
+    .host2_in_ready (host_in_ready[2]),
+    .host3_in_data  (host_in_data[3]),
+    .host3_in_valid (host_in_valid[3]),
+    .host3_in_first (host_in_first[3]),
+    .host3_in_last  (host_in_last[3]),
+    .host3_in_ready (host_in_ready[3]),
+    .host0_out_data (host_out_data[0]),
+    .host0_out_valid(host_out_valid[0]),
+    .host0_out_first(host_out_first[0]),
+    .host0_out_last (host_out_last[0]),
+    .host0_out_ready(host_out_ready[0]),
+    .host1_out_data (host_out_data[1]),
+    .host1_out_valid(host_out_valid[1]),
+    .host1_out_first(host_out_first[1]),
+    .host1_out_last (host_out_last[1]),
+    .host1_out_ready(host_out_ready[1]),
+    .host2_out_data (host_out_data[2]),
+    .host2_out_valid(host_out_valid[2]),
+    .host2_out_first(host_out_first[2]),
+    .host2_out_last (host_out_last[2]),
+    .host2_out_ready(host_out_ready[2]),
+    .host3_out_data (host_out_data[3]),
+    .host3_out_valid(host_out_valid[3]),
+    .host3_out_first(host_out_first[3]),
+    .host3_out_last (host_out_last[3]),
+    .host3_out_ready(host_out_ready[3]),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .scan_en        (1'b0),
+    .scan_in        (21'h0),
+    .scan_out       (scan_out)
+  );
+
+  // link partners, host stream drivers and monitors
+
+  logic [3:0] host_enabled;
+
+  for (genvar k = 0; k < 4; k++) begin : g_links
+    link_partner #(.LINK(k)) u_partner (
+      .rx_clk   (rx_clk[k]),
+      .tx_clk   (tx_clk[k]),
+      .tx_rst_n (tx_rst_n[k]),
+      .checking (checking),
+      .rx_data  (link_rx_data[k]),
+      .rx_type  (link_rx_type[k]),
+      .tx_data  (link_tx_data[k]),
+      .tx_type  (link_tx_type[k])
+    );
+  end
+
+  for (genvar h = 0; h < 4; h++) begin : g_hosts
+    host_driver #(.HOST(h)) u_driver (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .checking (checking),
+      .enabled  (host_enabled[h]),
+      .data     (host_in_data[h]),
+      .valid    (host_in_valid[h]),
+      .first    (host_in_first[h]),
+      .last     (host_in_last[h]),
+      .ready    (host_in_ready[h])
+    );
+    host_monitor #(.HOST(h)) u_monitor (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .checking (checking),
+      .data     (host_out_data[h]),
+      .valid    (host_out_valid[h]),
+      .first    (host_out_first[h]),
+      .last     (host_out_last[h]),
+      .ready    (host_out_ready[h])
+    );
+  end
+
+  // AXI4-Lite outputs stay low while the register block is in reset
+
+  int core_reset_age;
+
+  always @(negedge core_clk) begin
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    if (checking && core_reset_age > 4) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
+        fail($sformatf("AXI ready or valid outputs %b in reset",
+                       {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}));
+      end
+    end
+  end
+
+  // AXI4-Lite master, driven on the falling edge of cfg_clk_out
+
+  int axi_timeout_cycles = 400;
+
+  initial begin
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  end
+
+  task automatic axi_access(input bit do_read, input logic [11:0] read_address, input bit do_write,
+                            input logic [11:0] write_address, input logic [31:0] write_data,
+                            input logic [3:0] write_strobe, output logic [31:0] read_data,
+                            output logic [1:0] read_resp, output logic [1:0] write_resp,
+                            output int read_cycle, output int write_cycle);
+    bit ar_pending;
+    bit aw_pending;
+    bit w_pending;
+    bit r_pending;
+    bit b_pending;
+    bit ar_fire;
+    bit aw_fire;
+    bit w_fire;
+    bit r_fire;
+    bit b_fire;
+    int cycle;
+    read_data = '0;
+    read_resp = 2'b11;
+    write_resp = 2'b11;
+    read_cycle = -1;
+    write_cycle = -1;
+    ar_pending = do_read;
+    r_pending = do_read;
+    aw_pending = do_write;
+    w_pending = do_write;
+    b_pending = do_write;
+    cycle = 0;
+    @(negedge cfg_clk_out);
+    while (ar_pending || r_pending || aw_pending || w_pending || b_pending) begin
+      s_axi_arvalid = ar_pending;
+      s_axi_araddr = read_address;
+      s_axi_awvalid = aw_pending;
+      s_axi_awaddr = write_address;
+      s_axi_wvalid = w_pending;
+      s_axi_wdata = write_data;
+      s_axi_wstrb = write_strobe;
+      s_axi_rready = r_pending && !ar_pending;
+      s_axi_bready = b_pending && !aw_pending && !w_pending;
+      #0.01;
+      ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+      r_fire = s_axi_rready && s_axi_rvalid === 1'b1;
+      b_fire = s_axi_bready && s_axi_bvalid === 1'b1;
+      if (ar_fire) begin
+        ar_pending = 0;
+        read_cycle = cycle;
+      end
+      if (aw_fire) begin
+        aw_pending = 0;
+      end
+      if (w_fire) begin
+        w_pending = 0;
+        write_cycle = cycle;
+      end
+      if (r_fire) begin
+        r_pending = 0;
+        read_data = s_axi_rdata;
+        read_resp = s_axi_rresp;
+      end
+      if (b_fire) begin
+        b_pending = 0;
+        write_resp = s_axi_bresp;
+      end
+      @(negedge cfg_clk_out);
+      cycle++;
+      if (cycle > axi_timeout_cycles) begin
+        fail($sformatf("AXI access to %h / %h timed out", read_address, write_address));
+        break;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    logic [1:0] unused_resp;
+    int read_cycle;
+    int write_cycle;
+    axi_access(1, address, 0, '0, '0, '0, data, resp, unused_resp, read_cycle, write_cycle);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp);
+    logic [31:0] unused_data;
+    logic [1:0] unused_resp;
+    int read_cycle;
+    int write_cycle;
+    axi_access(0, '0, 1, address, data, strobe, unused_data, unused_resp, resp, read_cycle, write_cycle);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(address, data, 4'hF, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("write of %h to %h answered %b", data, address, resp));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("read of %h answered %b", address, resp));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic counter_read(input logic [11:0] low_address, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(low_address, low);
+    reg_read(low_address + 12'h4, high);
+    value = {high, low};
+  endtask
+
+  // common steps
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_links_up(input int timeout_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (!(pk_state[0] == 2 && pk_state[1] == 2 && pk_state[2] == 2 && pk_state[3] == 2
+             && pk_design_up[0] && pk_design_up[1] && pk_design_up[2] && pk_design_up[3])) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: links not up after %0d cycles (states %0d %0d %0d %0d)", what, timeout_cycles,
+                       pk_state[0], pk_state[1], pk_state[2], pk_state[3]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(input int timeout_cycles, input string what);
+    wait_delivered_but(0, timeout_cycles, what);
+  endtask
+
+  task automatic wait_delivered_but(input int held, input int timeout_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (sb_pending > held) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: %0d packets still undelivered after %0d cycles", what, sb_pending,
+                       timeout_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // resets are asserted and released just after a clock edge of their own domain; the edge
+  // waits name each clock, because an event on a variable index does not build in Verilator
+
+  task automatic rx_edge(input int link);
+    case (link)
+      0: @(posedge rx_clk[0]);
+      1: @(posedge rx_clk[1]);
+      2: @(posedge rx_clk[2]);
+      default: @(posedge rx_clk[3]);
+    endcase
+  endtask
+
+  task automatic tx_edge(input int link);
+    case (link)
+      0: @(posedge tx_clk[0]);
+      1: @(posedge tx_clk[1]);
+      2: @(posedge tx_clk[2]);
+      default: @(posedge tx_clk[3]);
+    endcase
+  endtask
+
+  task automatic pulse_rx_reset(input int link, input int cycles);
+    rx_edge(link);
+    #0.1;
+    rx_rst_n[link] = 1'b0;
+    repeat (cycles) rx_edge(link);
+    #0.1;
+    rx_rst_n[link] = 1'b1;
+  endtask
+
+  task automatic pulse_tx_reset(input int link, input int cycles);
+    tx_edge(link);
+    #0.1;
+    tx_rst_n[link] = 1'b0;
+    repeat (cycles) tx_edge(link);
+    #0.1;
+    tx_rst_n[link] = 1'b1;
+  endtask
+
+  task automatic settle_links(input int margin, input string what);
+    wait_links_up(6000, what);
+    wait_cycles(margin);
+    for (int port = 0; port < PORTS; port++) begin
+      sb_settle(port);
+    end
+  endtask
+
+  function automatic real worst(real values [$]);
+    real result;
+    result = 0.0;
+    foreach (values[i]) begin
+      if (values[i] < 0.0) begin
+        return 1.0e9;
+      end
+      if (values[i] > result) begin
+        result = values[i];
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic check_no_link_errors(input string what);
+    for (int k = 0; k < LINKS; k++) begin
+      if (pk_stat_naks_received[k] != 0 || pk_stat_naks_sent[k] != 0 || pk_stat_inverted[k] != 0
+          || pk_stat_duplicates[k] != 0 || pk_stat_ahead[k] != 0 || pk_stat_failed[k] != 0) begin
+        fail($sformatf("%s: link %0d saw errors on a clean channel: naks in %0d out %0d, inverted %0d, duplicates %0d, ahead %0d, failed %0d",
+                       what, k, pk_stat_naks_received[k], pk_stat_naks_sent[k], pk_stat_inverted[k],
+                       pk_stat_duplicates[k], pk_stat_ahead[k], pk_stat_failed[k]));
+      end
+    end
+  endtask
+
+  // the partner's credits equal the design's free slots once everything has drained
+  task automatic check_credit_conservation(input string what);
+    wait_cycles(800);
+    for (int k = 0; k < LINKS; k++) begin
+      if (pk_credits[k] != 16 || pk_outstanding[k] != 0) begin
+        fail($sformatf("%s: link %0d partner holds %0d credits and %0d unacknowledged packets, expected 16 and 0",
+                       what, k, pk_credits[k], pk_outstanding[k]));
+      end
+    end
+  endtask
+
+  // reference vectors from the Python model
+
+  logic [63:0] vectors [0:VECTOR_WORDS-1];
+  host_beat_t  rule_beats [$];
+  host_beat_t  rule_expect [$];
+  int          register_address [$];
+  logic [31:0] register_value [$];
+  logic [1:0]  register_resp [$];
+
+  task automatic check_vectors();
+    int position;
+    int kind;
+    int length;
+    int records;
+    for (int i = 0; i < VECTOR_WORDS; i++) begin
+      vectors[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+    $readmemh("tests/cases/reference_vectors.hex", vectors);
+    position = 0;
+    records = 0;
+    forever begin
+      if (position >= VECTOR_WORDS || vectors[position][63:48] != 16'hCA5E) begin
+        fail($sformatf("reference vectors: no record tag at word %0d", position));
+        break;
+      end
+      kind = int'(vectors[position][47:40]);
+      length = int'(vectors[position][15:0]);
+      position++;
+      if (kind == KIND_END) begin
+        break;
+      end
+      records++;
+      case (kind)
+        KIND_CRC: begin
+          word_t words [8];
+          for (int w = 0; w < 8; w++) begin
+            words[w] = vectors[position + w];
+          end
+          if ({32'h0, packet_crc(words)} != words[7]) begin
+            fail($sformatf("reference vectors: CRC %h, model %h", packet_crc(words), words[7]));
+          end
+        end
+        KIND_CONTROL: begin
+          logic [63:0] params;
+          params = vectors[position];
+          if (control_word(params[27:24], params[15:8], params[7:0], params[20]) != vectors[position + 1]) begin
+            fail($sformatf("reference vectors: control word %h, model %h",
+                           control_word(params[27:24], params[15:8], params[7:0], params[20]),
+                           vectors[position + 1]));
+          end
+        end
+        KIND_HOST: begin
+          int beats;
+          int outs;
+          int offset;
+          word_t packet [8];
+          host_beat_t beat;
+          host_beat_t model_out [$];
+          beats = int'(vectors[position]);
+          offset = position + 1;
+          rule_beats.delete();
+          rule_expect.delete();
+          host_model_reset(3);
+          for (int i = 0; i < beats; i++) begin
+            beat = '0;
+            beat.first = vectors[offset][1];
+            beat.last = vectors[offset][0];
+            beat.data = vectors[offset + 1];
+            rule_beats.push_back(beat);
+            offset += 2;
+            if (host_model_take(3, beat.first, beat.last, beat.data, packet)) begin
+              word_t header;
+              header = shift_route(packet[0]);
+              model_out.push_back(host_beat_t'{first: 1'b1, last: 1'b0, ends_packet: 1'b0,
+                                               has_packet: 1'b0, packet: '0, data: header});
+              for (int w = 1; w <= payload_count(header); w++) begin
+                model_out.push_back(host_beat_t'{first: 1'b0, last: w == payload_count(header),
+                                                 ends_packet: 1'b0, has_packet: 1'b0, packet: '0,
+                                                 data: packet[w]});
+              end
+            end
+          end
+          host_model_reset(3);
+          outs = int'(vectors[offset]);
+          offset++;
+          if (outs != model_out.size()) begin
+            fail($sformatf("reference vectors: host rules give %0d beats, model %0d", model_out.size(), outs));
+          end
+          for (int i = 0; i < outs; i++) begin
+            beat = '0;
+            beat.first = vectors[offset][1];
+            beat.last = vectors[offset][0];
+            beat.data = vectors[offset + 1];
+            rule_expect.push_back(beat);
+            offset += 2;
+            if (i < model_out.size() && model_out[i] != beat) begin
+              fail($sformatf("reference vectors: host out beat %0d is %h, model %h", i, model_out[i].data,
+                             beat.data));
+            end
+          end
+        end
+        KIND_REGISTER: begin
+          register_address.push_back(int'(vectors[position]));
+          register_value.push_back(vectors[position + 1][31:0]);
+          register_resp.push_back(vectors[position + 2][1:0]);
+        end
+        KIND_LINK_OUT: begin
+          logic [63:0] params;
+          word_t words [8];
+          params = vectors[position];
+          for (int w = 0; w < 8; w++) begin
+            words[w] = vectors[position + 1 + w];
+          end
+          link_frame(words, params[23:16], params[15:8], params[7:0], params[24]);
+          for (int w = 0; w < 8; w++) begin
+            if (words[w] != vectors[position + 9 + w]) begin
+              fail($sformatf("reference vectors: link word %0d is %h, model %h", w, words[w],
+                             vectors[position + 9 + w]));
+            end
+          end
+        end
+        default: begin
+          fail($sformatf("reference vectors: unknown record kind %0d", kind));
+        end
+      endcase
+      position += length;
+    end
+    if (records < 20) begin
+      fail($sformatf("reference vectors: only %0d records read", records));
+    end
+  endtask
+
+  // start of every run: all resets asserted, then released one domain at a time
+
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    tx_rst_n = 4'b0000;
+    checking = 1'b0;
+    host_enabled = 4'hF;
+    wait_cycles(24);
+    for (int k = 0; k < LINKS; k++) begin
+      rx_edge(k);
+      #0.1;
+      rx_rst_n[k] = 1'b1;
+      tx_edge(k);
+      #0.1;
+      tx_rst_n[k] = 1'b1;
+    end
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    checking = 1'b1;
+    wait_links_up(4000, "initial reset");
+    wait_cycles(50);
+  endtask
+
+  // traffic patterns
+
+  function automatic void host_stream(int host, int dst, int packets, int message_words);
+    int remaining;
+    remaining = packets * 6;
+    while (remaining > 0) begin
+      int length;
+      length = (remaining < message_words) ? remaining : message_words;
+      host_message(host, dst, length);
+      remaining -= length;
+    end
+  endfunction
+
+  // a host port may name its own output; a link is never routed back to itself
+  function automatic int other_port(int src);
+    int dst;
+    dst = random_range(0, 7);
+    while (dst == src && src < 4) begin
+      dst = random_range(0, 7);
+    end
+    return dst;
+  endfunction
+
+  function automatic void random_traffic(int messages_per_host, int packets_per_link, int max_words);
+    for (int h = 0; h < HOSTS; h++) begin
+      for (int m = 0; m < messages_per_host; m++) begin
+        host_message(h, other_port(4 + h), random_range(1, max_words));
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < packets_per_link; p++) begin
+        link_packet(k, other_port(k), random_range(1, 6));
+      end
+    end
+  endfunction
+
+  // run: sustained workload
+
+  real hop_latency_worst;
+
+  task automatic measure_hop_latency();
+    hop_latency_worst = 0.0;
+    for (int repeat_index = 0; repeat_index < 5; repeat_index++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        int index;
+        int dst;
+        int waited;
+        real cycles;
+        dst = (k + 1 + repeat_index % 3) % 4;
+        index = sb_count;
+        link_packet(k, dst, 6);
+        waited = 0;
+        while (!sb_delivered[index] && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (!sb_delivered[index] || sb_latency[index] < 0.0) begin
+          fail($sformatf("hop latency probe from link %0d to link %0d was not delivered", k, dst));
+        end else begin
+          cycles = sb_latency[index] / core_period;
+          $display("hop latency link %0d to link %0d: %0.2f core cycles", k, dst, cycles);
+          if (cycles > hop_latency_worst) begin
+            hop_latency_worst = cycles;
+          end
+        end
+        wait_cycles(random_range(20, 40));
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    real host_rates [$];
+    real link_rates [$];
+    real host_figure;
+    real link_figure;
+    measure_hop_latency();
+
+    for (int k = 0; k < LINKS; k++) begin
+      pk_header_cycle[k].delete();
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      host_in_cycle[h].delete();
+      host_out_cycle[h].delete();
+    end
+
+    // every port at its rate: hosts to the next host, links to the next link
+    for (int h = 0; h < HOSTS; h++) begin
+      host_stream(h, 4 + (h + 1) % 4, 600, 60);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < 500; p++) begin
+        link_packet(k, (k + 1) % 4, 6);
+      end
+    end
+    wait_delivered(40000, "workload");
+
+    // steady state: the send staging buffers have filled long before packet 400
+    for (int h = 0; h < HOSTS; h++) begin
+      host_rates.push_back(rate(host_in_cycle[h], 400, 150));
+      host_rates.push_back(rate(host_out_cycle[h], 400, 150));
+      $display("host %0d: in %0.2f, out %0.2f core cycles per packet", h, rate(host_in_cycle[h], 400, 150),
+               rate(host_out_cycle[h], 400, 150));
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      link_rates.push_back(rate(pk_header_cycle[k], 200, 250));
+      $display("link %0d: out %0.2f link cycles per packet", k, rate(pk_header_cycle[k], 200, 250));
+    end
+    host_figure = worst(host_rates);
+    link_figure = worst(link_rates);
+    $display("FIGURE host_packet_cycles %0.2f", host_figure);
+    $display("FIGURE link_packet_cycles %0.2f", link_figure);
+    $display("FIGURE hop_latency_cycles %0.2f", hop_latency_worst);
+    if (host_figure > 9.0) begin
+      fail($sformatf("host ports need %0.2f core cycles per packet, at most 9 allowed", host_figure));
+    end
+    if (link_figure > 8.0) begin
+      fail($sformatf("link transmitters need %0.2f link cycles per packet, at most 8 allowed", link_figure));
+    end
+    if (hop_latency_worst > 24.0) begin
+      fail($sformatf("hop latency %0.2f core cycles, at most 24 allowed", hop_latency_worst));
+    end
+    check_no_link_errors("workload");
+  endtask
+
+  // run: CRC errors, dropped words and go-back-N under full load (R1, R2), replay timer
+
+  task automatic run_errors();
+    int headers_at_quiet [LINKS];
+    int naks_at_quiet [LINKS];
+    int duplicates_at_quiet [LINKS];
+    real link_rates [$];
+    real figure;
+    logic [31:0] data;
+
+    for (int h = 0; h < HOSTS; h++) begin
+      host_stream(h, 4 + (h + 1) % 4, 80, 36);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < 640; p++) begin
+        link_packet(k, (k + 1) % 4, 6);
+      end
+      pk_tx_corrupt[k] = 20;
+      pk_tx_drop[k] = 10;
+      pk_rx_corrupt[k] = 20;
+      pk_rx_drop[k] = 10;
+      pk_control_corrupt[k] = 20;
+      pk_tx_extra[k] = 10;
+    end
+
+    // errors for about 170 packets per link, then a clean channel
+    while (pk_stat_first_sent[0] < 170) begin
+      wait_cycles(10);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      pk_tx_corrupt[k] = 0;
+      pk_tx_drop[k] = 0;
+      pk_rx_corrupt[k] = 0;
+      pk_rx_drop[k] = 0;
+      pk_control_corrupt[k] = 0;
+      pk_tx_extra[k] = 0;
+    end
+    wait_cycles(2500);
+    for (int k = 0; k < LINKS; k++) begin
+      headers_at_quiet[k] = pk_header_cycle[k].size();
+      naks_at_quiet[k] = pk_stat_naks_received[k] + pk_stat_naks_sent[k];
+      duplicates_at_quiet[k] = pk_stat_duplicates[k] + pk_stat_ahead[k];
+      $display("link %0d: %0d faults toward the design, %0d NAKs back, %0d NAKs sent, %0d replays seen",
+               k, pk_stat_injected_to_dut[k], pk_stat_naks_received[k], pk_stat_naks_sent[k],
+               pk_stat_duplicates[k] + pk_stat_ahead[k]);
+    end
+    wait_delivered(60000, "errors");
+
+    // after recovery each transmitter is back at its rate, with no further replays
+    for (int k = 0; k < LINKS; k++) begin
+      int cycles [$];
+      cycles = pk_header_cycle[k][headers_at_quiet[k]:$];
+      link_rates.push_back(rate(cycles, 10, 60));
+      $display("link %0d: %0.2f link cycles per packet after recovery", k, rate(cycles, 10, 60));
+      if (pk_stat_naks_received[k] + pk_stat_naks_sent[k] != naks_at_quiet[k]
+          || pk_stat_duplicates[k] + pk_stat_ahead[k] != duplicates_at_quiet[k]) begin
+        fail($sformatf("link %0d: NAKs or replays continue after the channel is clean", k));
+      end
+    end
+    figure = worst(link_rates);
+    $display("FIGURE recovered_link_packet_cycles %0.2f", figure);
+    if (figure > 8.0) begin
+      fail($sformatf("link rate after recovery is %0.2f link cycles per packet, not 8", figure));
+    end
+    check_credit_conservation("errors");
+
+    // the design spends exactly the partner's 16 free slots while the partner holds them
+    for (int k = 0; k < LINKS; k++) begin
+      pk_hold_drain[k] = 1;
+      pk_accepted_while_held[k] = 0;
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      host_stream(h, h, 24, 36);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < 40; p++) begin
+        link_packet(k, 4 + (k + p) % 4, 6, 1);
+      end
+    end
+    wait_cycles(2500);
+    for (int k = 0; k < LINKS; k++) begin
+      if (pk_accepted_while_held[k] != 16) begin
+        fail($sformatf("link %0d: the design sent %0d packets into 16 free slots", k,
+                       pk_accepted_while_held[k]));
+      end
+      pk_hold_drain[k] = 0;
+    end
+    wait_delivered(20000, "held credits");
+    check_credit_conservation("held credits");
+
+    // a repeated NAK for a number already gone back to is ignored: no packet comes twice
+    begin
+      int duplicates_before [LINKS];
+      for (int k = 0; k < LINKS; k++) begin
+        duplicates_before[k] = pk_stat_duplicates[k];
+        pk_double_nak[k] = 1;
+        pk_rx_drop[k] = 20;
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        host_stream(h, h, 60, 36);
+      end
+      wait_cycles(3000);
+      for (int k = 0; k < LINKS; k++) begin
+        pk_rx_drop[k] = 0;
+      end
+      wait_delivered(20000, "repeated NAK");
+      for (int k = 0; k < LINKS; k++) begin
+        pk_double_nak[k] = 0;
+        if (pk_stat_duplicates[k] != duplicates_before[k]) begin
+          fail($sformatf("link %0d: %0d packets came twice after repeated NAKs", k,
+                         pk_stat_duplicates[k] - duplicates_before[k]));
+        end
+      end
+    end
+
+    // replay timer from REPLAY_TIMEOUT on every link while the partners withhold acknowledges
+    begin
+      int header_base [LINKS];
+      real elapsed;
+      reg_write(12'h014, 32'd427);
+      wait_cycles(20);
+      for (int k = 0; k < LINKS; k++) begin
+        pk_mute_ack[k] = 1;
+        pk_duplicate_time[k] = -1.0;
+        header_base[k] = pk_header_time[k].size();
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        host_message(h, h, 18);
+      end
+      wait_cycles(1500);
+      for (int k = 0; k < LINKS; k++) begin
+        if (pk_duplicate_time[k] < 0.0 || pk_header_time[k].size() <= header_base[k]) begin
+          fail($sformatf("link %0d: no replay while acknowledges were withheld", k));
+        end else begin
+          elapsed = (pk_duplicate_time[k] - pk_header_time[k][header_base[k]]) / core_period;
+          $display("link %0d: replay %0.1f core cycles after the first send, REPLAY_TIMEOUT 427", k, elapsed);
+          if (elapsed < 425.0 || elapsed > 467.0) begin
+            fail($sformatf("link %0d: replay after %0.1f core cycles, expected 427 and the pipeline", k,
+                           elapsed));
+          end
+        end
+        pk_mute_ack[k] = 0;
+      end
+    end
+    wait_delivered(10000, "replay timer");
+    reg_read(12'h014, data);
+    if (data !== 32'd427) begin
+      fail($sformatf("REPLAY_TIMEOUT reads %h", data));
+    end
+    check_credit_conservation("replay timer");
+  endtask
+
+  // run: host packets mostly to fully loaded links (R3)
+
+  task automatic run_host_mix();
+    int mix_link_packets;
+    real host_rates [$];
+    real link_rates [$];
+    real figure;
+    if (!$value$plusargs("mix_link_packets=%d", mix_link_packets)) begin
+      mix_link_packets = 0;
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      host_in_cycle[h].delete();
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      pk_gap_period[k] = 1;
+      pk_gap_cycles[k] = 4;
+      pk_header_cycle[k].delete();
+    end
+
+    // each host: 7 packets to a link, 2 to a host, rotating so that every link has one host at a time
+    for (int round = 0; round < 48; round++) begin
+      for (int h = 0; h < HOSTS; h++) begin
+        host_message(h, (h + round) % 4, 42);
+        host_message(h, 4 + (h + 1 + round % 3) % 4, 12);
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < mix_link_packets; p++) begin
+        link_packet(k, 4 + (k + p) % 4, 6);
+      end
+    end
+    wait_delivered(60000, "host mix");
+    for (int h = 0; h < HOSTS; h++) begin
+      host_rates.push_back(rate(host_in_cycle[h], 250, 150));
+      $display("host %0d: in %0.2f core cycles per packet", h, rate(host_in_cycle[h], 250, 150));
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      link_rates.push_back(rate(pk_header_cycle[k], 150, 150));
+      $display("link %0d: out %0.2f link cycles per packet", k, rate(pk_header_cycle[k], 150, 150));
+    end
+    figure = worst(host_rates);
+    $display("FIGURE mix_host_packet_cycles %0.2f", figure);
+    $display("FIGURE mix_link_packet_cycles %0.2f", worst(link_rates));
+    if (figure > 9.0) begin
+      fail($sformatf("with link-bound host traffic the host ports need %0.2f core cycles per packet", figure));
+    end
+    check_no_link_errors("host mix");
+  endtask
+
+  // run: each reset alone in mid-traffic, with an access in the first cycle after it (R5, R7)
+
+  task automatic background_traffic(int messages, int packets);
+    for (int h = 0; h < HOSTS; h++) begin
+      for (int m = 0; m < messages; m++) begin
+        host_message(h, other_port(4 + h), 32);
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < packets; p++) begin
+        link_packet(k, other_port(k), random_range(1, 6));
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      sb_disturb(port, 1, 1);
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      host_cut_message(h);
+    end
+    repeat (cycles) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+
+    // a packet that enters after the reset is kept by every destination, links included
+    wait_cycles(4);
+    for (int port = 0; port < PORTS; port++) begin
+      dst_disturbed[port] = 0;
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int h = 0; h < HOSTS; h++) begin
+      host_valid_permille[h] = 900;
+      host_ready_permille[h] = 900;
+    end
+    background_traffic(12, 60);
+
+    // host 1 waits at a message boundary; host 0 is cut after beat 10 of a 32-beat message
+    host_pause_at_message[1] = 1;
+    while (!(host_message_beats[0] == 10 && host_presenting[0] && !host_current[0].first)) begin
+      @(negedge core_clk);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      pk_hold_init[k] = 1;
+    end
+    core_reset_pulse(12);
+    $display("core reset after beat 10 of host 0's message, at cycle %0d", core_cycle);
+
+    // first cycle after the reset: host 1 offers a descriptor, and a register read starts
+    host_pause_at_message[1] = 0;
+    for (int port = 4; port < 8; port++) begin
+      sb_settle(port);
+    end
+    axi_read(12'h000, data, resp);
+    if (data !== 32'h434E_0001 || resp !== 2'b00) begin
+      fail($sformatf("ID read just after core reset gave %h / %b", data, resp));
+    end
+
+    // no link is up while the partners hold back their INIT
+    reg_expect(12'h018, 32'h0, "STATUS after a core reset, partners silent");
+    reg_expect(12'h180 + 12'h4, 32'h0, "TIMER_HI after a core reset");
+    for (int k = 0; k < LINKS; k++) begin
+      pk_hold_init[k] = 0;
+    end
+    settle_links(300, "core reset");
+    wait_delivered(40000, "core reset");
+
+    // counters restart from zero with the core reset
+    reg_read(12'h180, data);
+    if (data > 32'(core_cycle)) begin
+      fail($sformatf("TIMER_LO %0d exceeds the cycles since the run began", data));
+    end
+    check_credit_conservation("core reset");
+
+    // the first message after a reset is delivered
+    host_pause_at_message[2] = 1;
+    host_message(2, 4, 8);
+    while (host_beats[2].size() > 0 && !host_beats[2][0].first) begin
+      @(negedge core_clk);
+    end
+    while (host_presenting[2]) begin
+      @(negedge core_clk);
+    end
+    core_reset_pulse(6);
+    host_pause_at_message[2] = 0;
+    for (int port = 4; port < 8; port++) begin
+      sb_settle(port);
+    end
+    settle_links(300, "second core reset");
+    wait_delivered(20000, "message after core reset");
+  endtask
+
+  task automatic run_link_resets();
+    for (int h = 0; h < HOSTS; h++) begin
+      host_valid_permille[h] = 950;
+      host_ready_permille[h] = 950;
+    end
+
+    // receive reset of each link while the design holds an open packet from it, then a transmit
+    // reset of each link in mid-packet; packets sent to the link after its clearing must arrive
+    for (int round = 0; round < 2 * LINKS; round++) begin
+      int k;
+      k = round % LINKS;
+      background_traffic(3, 40);
+      wait_cycles(150);
+      sb_disturb(k, 1, 1);
+      if (round < LINKS) begin
+        while (pk_tx_position[k] != 4) begin
+          @(negedge core_clk);
+        end
+        $display("rx reset of link %0d after word %0d of a packet", k, pk_tx_position[k]);
+        pulse_rx_reset(k, 8);
+      end else begin
+        while (pk_rx_position[k] != 4) begin
+          @(negedge core_clk);
+        end
+        $display("tx reset of link %0d after word %0d of a packet", k, pk_rx_position[k]);
+        pulse_tx_reset(k, 8);
+      end
+      wait_cycles(30);
+      dst_disturbed[k] = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_message(h, k, 12);
+      end
+      settle_links(300, "link reset");
+    end
+
+    // receive and transmit reset of link 2 in turn, with traffic toward it
+    for (int p = 0; p < 20; p++) begin
+      link_packet(0, 2, 6);
+    end
+    sb_disturb(2, 1, 1);
+    pulse_rx_reset(2, 3);
+    pulse_tx_reset(2, 3);
+    settle_links(300, "rx and tx reset");
+    wait_delivered(40000, "link resets");
+    check_credit_conservation("link resets");
+  endtask
+
+  // run: the partner resets or falls silent in mid-packet (R5)
+
+  task automatic run_partner_faults();
+    int delivered_before [HOSTS];
+    for (int h = 0; h < HOSTS; h++) begin
+      host_valid_permille[h] = 950;
+      host_ready_permille[h] = 1000;
+    end
+
+    // each partner in turn resets after four words of a packet
+    for (int k = 0; k < LINKS; k++) begin
+      background_traffic(2, 30);
+      wait_cycles(150);
+      sb_disturb(k, 1, 1);
+      pk_reset_after_words[k] = 4;
+      pk_reset_request[k] = 1;
+      while (pk_reset_request[k]) begin
+        @(negedge core_clk);
+      end
+      $display("partner %0d reset in mid-packet at cycle %0d", k, core_cycle);
+      wait_cycles(60);
+      dst_disturbed[k] = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_message(h, k, 12);
+      end
+      settle_links(300, "partner reset");
+    end
+    wait_delivered(30000, "partner resets");
+
+    // every partner falls silent after three words of a packet bound for its own host port,
+    // which another host also feeds; once the staging has drained, each output must still move
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < 10; p++) begin
+        link_packet(k, 4 + k, 6);
+      end
+      for (int p = 0; p < 150; p++) begin
+        host_message((k + 1) % 4, 4 + k, 6);
+      end
+      pk_silent_cycles[k] = 1000;
+      pk_silent_after_words[k] = 3;
+    end
+    while (pk_silent_cycles[0] != 0 || pk_silent_cycles[1] != 0 || pk_silent_cycles[2] != 0
+           || pk_silent_cycles[3] != 0) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(700);
+    for (int h = 0; h < HOSTS; h++) begin
+      delivered_before[h] = delivered_at[4 + h];
+    end
+    wait_cycles(400);
+    for (int h = 0; h < HOSTS; h++) begin
+      $display("host %0d took %0d packets while partner %0d was silent in mid-packet", h,
+               delivered_at[4 + h] - delivered_before[h], h);
+      if (delivered_at[4 + h] - delivered_before[h] < 20) begin
+        fail($sformatf("host %0d output stalled behind the packet that silent partner %0d left open", h, h));
+      end
+    end
+    wait_delivered(40000, "partner faults");
+    check_credit_conservation("partner faults");
+  endtask
+
+  // run: a stopped region with traffic addressed to it (R6), a stopped link reset (R8)
+
+  task automatic run_region_stop();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] data;
+    int accepts;
+    real rates [$];
+    int dropped;
+    for (int h = 0; h < HOSTS; h++) begin
+      host_in_cycle[h].delete();
+    end
+
+    // stop host 2: disable, discard, gate
+    host_pause[2] = 1;
+    reg_write(12'h008, 32'hB);
+    host_enabled[2] = 1'b0;
+    reg_write(12'h010, 32'h40);
+    reg_write(12'h00C, 32'h1BF);
+    reg_read(12'h058, drops_before);
+
+    // traffic to host 2 while it is stopped; the other ports run at their rates
+    dropped = 0;
+    for (int round = 0; round < 12; round++) begin
+      for (int h = 0; h < HOSTS; h++) begin
+        if (h != 2) begin
+          host_message(h, (h == 0) ? 5 : (h == 1) ? 7 : 4, 36);
+          host_message(h, 6, 6);
+          sb_set_fate(sb_count - 1, FATE_DROP);
+          dropped++;
+        end
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < 60; p++) begin
+        link_packet(k, (k + 1) % 4, 6);
+      end
+      link_packet(k, 6, 3);
+      sb_set_fate(sb_count - 1, FATE_DROP);
+      dropped++;
+    end
+    host_message(2, 4, 12);
+    host_pause[2] = 0;
+    accepts = host_in_accepts[2];
+    wait_delivered_but(2, 30000, "stopped host");
+    for (int h = 0; h < HOSTS; h++) begin
+      if (h != 2) begin
+        rates.push_back(rate(host_in_cycle[h], 10, 60));
+        $display("host %0d: in %0.2f core cycles per packet while host 2 is stopped", h,
+                 rate(host_in_cycle[h], 10, 60));
+      end
+    end
+    if (worst(rates) > 9.0) begin
+      fail($sformatf("running host ports slowed to %0.2f cycles per packet behind a stopped region",
+                     worst(rates)));
+    end
+    if (host_in_accepts[2] != accepts) begin
+      fail("host 2 accepted beats while disabled");
+    end
+    wait_cycles(100);
+    reg_read(12'h058, drops_after);
+    if (drops_after - drops_before != 32'(dropped)) begin
+      fail($sformatf("DROP_COUNT6 grew by %0d, expected %0d", drops_after - drops_before, dropped));
+    end
+    for (int port = 0; port < 8; port++) begin
+      if (port != 6) begin
+        reg_expect(12'h040 + 12'(4 * port), 32'h0, "drop counter of a running output");
+      end
+    end
+
+    // restart in the reverse order; the queued message and new traffic reach host 2
+    reg_write(12'h00C, 32'h1FF);
+    reg_write(12'h010, 32'h00);
+    host_enabled[2] = 1'b1;
+    reg_write(12'h008, 32'hF);
+    host_message(0, 6, 30);
+    link_packet(1, 6, 6);
+    wait_delivered(20000, "restarted host");
+
+    // stop link 2 while its partner keeps sending, reset both its link domains, restart
+    sb_disturb(2, 1, 1);
+    for (int p = 0; p < 200; p++) begin
+      link_packet(2, 4 + p % 4, 6);
+    end
+    wait_cycles(300);
+    reg_write(12'h004, 32'hB);
+    wait_cycles(30);
+    pk_idle_required[2] = 1;
+    reg_write(12'h010, 32'h04);
+    reg_write(12'h00C, 32'h1FB);
+    reg_read(12'h048, drops_before);
+    for (int h = 0; h < HOSTS; h++) begin
+      host_message(h, 2, 6);
+      sb_set_fate(sb_count - 1, FATE_DROP);
+    end
+    wait_cycles(400);
+    reg_read(12'h018, data);
+    if (data[3:0] !== 4'hB) begin
+      fail($sformatf("STATUS reads %h with link 2 disabled", data));
+    end
+    pulse_rx_reset(2, 4);
+    pulse_tx_reset(2, 4);
+    wait_cycles(200);
+    reg_read(12'h048, drops_after);
+    if (drops_after - drops_before != 32'd4) begin
+      fail($sformatf("DROP_COUNT2 grew by %0d, expected 4", drops_after - drops_before));
+    end
+    reg_write(12'h00C, 32'h1FF);
+    reg_write(12'h010, 32'h00);
+    pk_idle_required[2] = 0;
+    pk_expect_init_first[2] = 1;
+    reg_write(12'h004, 32'hF);
+    settle_links(400, "link 2 restart");
+    for (int h = 0; h < HOSTS; h++) begin
+      host_message(h, 2, 12);
+    end
+    for (int p = 0; p < 20; p++) begin
+      link_packet(2, 4 + p % 4, 6);
+    end
+    wait_delivered(40000, "restarted link");
+    reg_read(12'h018, data);
+    if (data[3:0] !== 4'hF) begin
+      fail($sformatf("STATUS reads %h with every link up", data));
+    end
+    check_credit_conservation("region stop");
+  endtask
+
+  // run: register accesses and collisions
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    int read_cycle;
+    int write_cycle;
+    logic [63:0] value;
+    logic [63:0] previous;
+    int first_sent [LINKS];
+
+    // reset values and unmapped offsets from the model
+    foreach (register_address[i]) begin
+      axi_read(12'(register_address[i]), data, resp);
+      if (data !== register_value[i] || resp !== register_resp[i]) begin
+        fail($sformatf("register %h reads %h / %b, model %h / %b", register_address[i], data, resp,
+                       register_value[i], register_resp[i]));
+      end
+    end
+    reg_read(12'h018, data);
+    if (data[3:0] !== 4'hF) begin
+      fail($sformatf("STATUS reads %h with every link up", data));
+    end
+
+    // writes: unmapped gets SLVERR, read-only is ignored, strobes select bytes
+    axi_write(12'h01C, 32'hFFFF_FFFF, 4'hF, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("write to unmapped 01C answered %b", resp));
+    end
+    axi_write(12'hFFC, 32'h1, 4'hF, resp);
+    if (resp !== 2'b10) begin
+      fail($sformatf("write to unmapped FFC answered %b", resp));
+    end
+    axi_write(12'h000, 32'h0, 4'hF, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("write to ID answered %b", resp));
+    end
+    reg_expect(12'h000, 32'h434E_0001, "ID after a write");
+    axi_write(12'h180, 32'h0, 4'hF, resp);
+    if (resp !== 2'b00) begin
+      fail($sformatf("write to TIMER_LO answered %b", resp));
+    end
+    reg_write(12'h014, 32'h1234_5678);
+    reg_expect(12'h014, 32'h0000_5678, "REPLAY_TIMEOUT keeps 16 bits");
+    axi_write(12'h014, 32'hAAAA_AA9A, 4'b0010, resp);
+    reg_expect(12'h014, 32'h0000_AA78, "byte strobe on REPLAY_TIMEOUT");
+    axi_write(12'h014, 32'h0000_0400, 4'b0011, resp);
+    reg_expect(12'h014, 32'h0000_0400, "REPLAY_TIMEOUT restored");
+    reg_write(12'h010, 32'hFFFF_FF00);
+    reg_expect(12'h010, 32'h0, "DISCARD keeps 8 bits");
+
+    // a read and a write meeting on one address: the read returns the value before the write
+    axi_access(1, 12'h014, 1, 12'h014, 32'h0000_0123, 4'hF, read_data, read_resp, write_resp, read_cycle,
+               write_cycle);
+    if (read_cycle == write_cycle) begin
+      if (read_data !== 32'h0000_0400) begin
+        fail($sformatf("read in the cycle of a write returned %h, expected the old 0400", read_data));
+      end
+    end else if (read_cycle > write_cycle && read_data !== 32'h0000_0123) begin
+      fail($sformatf("read after a write returned %h", read_data));
+    end else if (read_cycle < write_cycle && read_data !== 32'h0000_0400) begin
+      fail($sformatf("read before a write returned %h", read_data));
+    end
+    $display("read and write handshaken %0s", (read_cycle == write_cycle) ? "in one cycle" : "apart");
+    reg_expect(12'h014, 32'h0000_0123, "write that met a read");
+    axi_access(1, 12'h00C, 1, 12'h010, 32'h0, 4'hF, read_data, read_resp, write_resp, read_cycle,
+               write_cycle);
+    if (read_data !== 32'h1FF || read_resp !== 2'b00 || write_resp !== 2'b00) begin
+      fail($sformatf("read of CLOCK_ENABLE beside a write gave %h / %b / %b", read_data, read_resp,
+                     write_resp));
+    end
+    axi_access(1, 12'h7F0, 1, 12'h014, 32'h0000_0400, 4'hF, read_data, read_resp, write_resp, read_cycle,
+               write_cycle);
+    if (read_data !== 32'h0 || read_resp !== 2'b10 || write_resp !== 2'b00) begin
+      fail($sformatf("unmapped read beside a write gave %h / %b, write %b", read_data, read_resp,
+                     write_resp));
+    end
+
+    // counters while they count: the timer advances by the cycles between reads
+    counter_read(12'h180, previous);
+    for (int i = 0; i < 4; i++) begin
+      int cycle_before;
+      cycle_before = core_cycle;
+      counter_read(12'h180, value);
+      if (value <= previous || value - previous > 64'(core_cycle - cycle_before + 40)
+          || value - previous + 64'd40 < 64'(core_cycle - cycle_before)) begin
+        fail($sformatf("TIMER went from %0d to %0d across %0d core cycles", previous, value,
+                       core_cycle - cycle_before));
+      end
+      previous = value;
+    end
+
+    // byte counters against the partners' counts, read during and after traffic
+    for (int k = 0; k < LINKS; k++) begin
+      first_sent[k] = pk_stat_first_sent[k];
+    end
+    background_traffic(6, 40);
+    previous = 0;
+    repeat (6) begin
+      counter_read(12'h108, value);
+      if (value < previous || value[5:0] != 0) begin
+        fail($sformatf("LINK0_TX_BYTES went from %0d to %0d", previous, value));
+      end
+      previous = value;
+    end
+    wait_delivered(30000, "register traffic");
+    wait_cycles(300);
+    for (int k = 0; k < LINKS; k++) begin
+      counter_read(12'h100 + 12'(16 * k), value);
+      if (value != 64'(64 * pk_stat_first_sent[k])) begin
+        fail($sformatf("LINK%0d_RX_BYTES is %0d, expected %0d", k, value, 64 * pk_stat_first_sent[k]));
+      end
+      counter_read(12'h108 + 12'(16 * k), value);
+      if (value != 64'(64 * pk_stat_trailers[k])) begin
+        fail($sformatf("LINK%0d_TX_BYTES is %0d, expected %0d", k, value, 64 * pk_stat_trailers[k]));
+      end
+    end
+
+    // every output discards while its DISCARD bit is set, and counts what it drops
+    for (int port = 0; port < PORTS; port++) begin
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      reg_read(12'h040 + 12'(4 * port), drops_before);
+      reg_write(12'h010, 32'(1 << port));
+      host_message((port + 1) % 4, port, 12);
+      sb_set_fate(sb_count - 1, FATE_DROP);
+      sb_set_fate(sb_count - 2, FATE_DROP);
+      link_packet((port + 2) % 4, port, 5);
+      sb_set_fate(sb_count - 1, FATE_DROP);
+      wait_cycles(300);
+      reg_write(12'h010, 32'h0);
+      reg_read(12'h040 + 12'(4 * port), drops_after);
+      if (drops_after - drops_before != 32'd3) begin
+        fail($sformatf("DROP_COUNT%0d grew by %0d, expected 3", port, drops_after - drops_before));
+      end
+      host_message((port + 1) % 4, port, 6);
+    end
+    wait_delivered(20000, "after discard");
+
+    // HOST_ENABLE cleared in mid-message holds the message, which continues when set again
+    host_message(0, 5, 120);
+    while (host_message_beats[0] < 30) begin
+      @(negedge core_clk);
+    end
+    reg_write(12'h008, 32'hE);
+    host_enabled[0] = 1'b0;
+    wait_cycles(20);
+    begin
+      int accepts;
+      accepts = host_in_accepts[0];
+      wait_cycles(300);
+      if (host_in_accepts[0] != accepts) begin
+        fail("host 0 accepted beats while HOST_ENABLE[0] was 0");
+      end
+    end
+    host_enabled[0] = 1'b1;
+    reg_write(12'h008, 32'hF);
+    wait_delivered(20000, "message across HOST_ENABLE");
+
+    // the timer stops with the crossbar and registers region, and reads hold its last value
+    begin
+      logic [31:0] before_stop;
+      logic [31:0] stopped_first;
+      logic [31:0] stopped_second;
+      wait_cycles(100);
+      reg_read(12'h180, before_stop);
+      reg_expect(12'h000, 32'h434E_0001, "ID before the crossbar region stops");
+      reg_write(12'h00C, 32'h0FF);
+      wait_cycles(20);
+      reg_read(12'h180, stopped_first);
+      wait_cycles(200);
+      reg_read(12'h180, stopped_second);
+      $display("TIMER_LO %0d before the stop, %0d and %0d while stopped", before_stop, stopped_first,
+               stopped_second);
+      if (stopped_first !== stopped_second) begin
+        fail($sformatf("TIMER_LO moved from %0d to %0d with CLOCK_ENABLE[8] clear", stopped_first,
+                       stopped_second));
+      end
+      if (stopped_first < before_stop || stopped_first - before_stop > 32'd100) begin
+        fail($sformatf("TIMER_LO reads %0d with CLOCK_ENABLE[8] clear, %0d just before the stop",
+                       stopped_first, before_stop));
+      end
+      reg_expect(12'h00C, 32'h0FF, "CLOCK_ENABLE while the crossbar region is stopped");
+      reg_write(12'h00C, 32'h1FF);
+      wait_cycles(100);
+      reg_read(12'h180, data);
+      if (data - before_stop < 32'd100 || data - before_stop > 32'd250) begin
+        fail($sformatf("TIMER_LO went from %0d before the stop to %0d after the restart", before_stop, data));
+      end
+    end
+    host_message(1, 6, 12);
+    link_packet(2, 7, 6);
+    wait_delivered(20000, "traffic after the crossbar restart");
+    check_no_link_errors("registers");
+  endtask
+
+  // run: host in-port rules from the reference vectors
+
+  task automatic run_host_rules();
+    host_valid_permille[0] = 700;
+    host_ready_permille[1] = 600;
+    host_directed[1] = 1;
+    foreach (rule_beats[i]) begin
+      host_beats[0].push_back(rule_beats[i]);
+    end
+    foreach (rule_expect[i]) begin
+      host_expect[1].push_back(rule_expect[i]);
+    end
+    begin
+      int waited;
+      waited = 0;
+      while ((host_expect[1].size() > 0 || host_beats[0].size() > 0) && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    wait_cycles(200);
+    if (host_expect[1].size() != 0) begin
+      fail($sformatf("host rules: %0d expected out beats never came", host_expect[1].size()));
+    end
+    $display("host rules: %0d beats in, %0d beats out compared", rule_beats.size(), rule_expect.size());
+    host_directed[1] = 0;
+  endtask
+
+  // run: random traffic with back-pressure and a faulty channel
+
+  task automatic run_random();
+    // seeds above 2 draw heavy back-pressure and short messages
+    bit heavy;
+    heavy = seed > 2;
+    for (int h = 0; h < HOSTS; h++) begin
+      host_valid_permille[h] = heavy ? random_range(200, 600) : random_range(500, 1000);
+      host_ready_permille[h] = heavy ? random_range(150, 500) : random_range(400, 1000);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      pk_drain_max[k] = random_range(0, 40);
+      pk_gap_period[k] = random_range(0, 5);
+      pk_tx_corrupt[k] = 5;
+      pk_rx_corrupt[k] = 5;
+      pk_tx_drop[k] = 3;
+      pk_rx_drop[k] = 3;
+      pk_control_corrupt[k] = 5;
+      pk_tx_extra[k] = 5;
+    end
+    random_traffic(heavy ? 80 : 40, 120, heavy ? 8 : 30);
+    wait_cycles(3000);
+    for (int k = 0; k < LINKS; k++) begin
+      pk_tx_corrupt[k] = 0;
+      pk_rx_corrupt[k] = 0;
+      pk_tx_drop[k] = 0;
+      pk_rx_drop[k] = 0;
+      pk_control_corrupt[k] = 0;
+      pk_tx_extra[k] = 0;
+    end
+    wait_delivered(80000, "random");
+    check_credit_conservation("random");
+  endtask
+
+  // run selection, watchdog and verdict
+
+  string test_name;
+  int    seed;
+  real   watchdog_ns;
+
+  initial begin
+    error_count = 0;
+    core_cycle = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      watchdog_ns = 200000.0;
+    end
+    random_seed(seed);
+    knobs_default();
+    for (int k = 0; k < LINKS; k++) begin
+      pk_trace[k] = $test$plusargs($sformatf("trace_link%0d", k));
+    end
+    sb_clear();
+    $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+    check_vectors();
+    initial_reset();
+
+    case (test_name)
+      "workload": run_workload();
+      "errors": run_errors();
+      "host_mix": run_host_mix();
+      "core_reset": run_core_reset();
+      "link_resets": run_link_resets();
+      "partner_faults": run_partner_faults();
+      "region_stop": run_region_stop();
+      "registers": run_registers();
+      "host_rules": run_host_rules();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_delivered(40000, "end of run");
+    sb_final_check();
+    $display("%0d packets checked, %0d lost where loss is allowed", sb_count, lost_count);
+    for (int k = 0; k < LINKS; k++) begin
+      $display("partner %0d: sent %0d (+%0d replays, %0d on its timer), %0d acknowledged, took %0d good and %0d nullified, NAKs in %0d out %0d, restarts by the design %0d",
+               k, pk_stat_first_sent[k], pk_stat_replays_sent[k], pk_stat_timer_replays[k], pk_stat_acked[k],
+               pk_stat_good[k], pk_stat_inverted[k], pk_stat_naks_received[k], pk_stat_naks_sent[k],
+               pk_stat_reinit[k]);
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      $display("host %0d: %0d packets in, %0d out", h, host_in_packets[h], delivered_at[4 + h]);
+    end
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $error("BENCH FAIL");
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
