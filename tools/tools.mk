@@ -131,8 +131,8 @@ $$($(1)_FINAL): $(BUILD)/$(1)/final/key
 
 # views for the level above from the routed database, one corner a session
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_typical.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib: $(BUILD)/$(1)/abstract/$(1)_slow.lib
-$(BUILD)/$(1)/abstract/$(1)_slow.lib: $$($(1)_FINAL) $($(1)_SDC_FUNC) flow/common/abstract.tcl
-	@mkdir -p $$(@D)
+$(call content_key,$(BUILD)/$(1)/abstract/key,$$($(1)_FINAL) $($(1)_SDC_FUNC) flow/common/abstract.tcl,$(SLOW_LIBERTY) $(TYPICAL_LIBERTY) $(FAST_LIBERTY))
+$(BUILD)/$(1)/abstract/$(1)_slow.lib: $(BUILD)/$(1)/abstract/key
 	@for corner in slow typical fast; do \
 	  case $$$$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; fast) libs="$(FAST_LIBERTY)";; esac; \
 	  $$($(1)_LAYOUT_ENV) ROUTED=$(BUILD)/$(1)/final/$(1).odb RESULTS=$$(@D) CORNER=$$$$corner CORNER_LIBERTY="$$$$libs $(call macro_liberty,$($(1)_MACROS))" \
@@ -173,3 +173,13 @@ endef
 # simulation commands of the project's own checks
 RTL_SIMULATION := $(SIMULATOR) sim
 NETLIST_SIMULATION := $(SIMULATOR) sim -nospecify
+
+# the workload with the smallest accepted FIFO depth, outside sign-off (design review R4);
+# a second top sets the depth, since the testbench itself overrides no parameter
+.PHONY: bench-depth6
+bench-depth6:
+	@mkdir -p $(BUILD)/bench-depth6
+	@$(SIMULATOR) sim -f tb/files.f tests/cases/fifo_depth_6.sv --top cardston_tb --top fifo_depth_6 \
+	  +test=workload +period_ns=0.8889 > $(BUILD)/bench-depth6/workload.log 2>&1 || { tail -20 $(BUILD)/bench-depth6/workload.log; exit 1; }
+	@grep "^FIGURE" $(BUILD)/bench-depth6/workload.log
+	@grep -qx "BENCH PASS" $(BUILD)/bench-depth6/workload.log
