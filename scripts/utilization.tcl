@@ -57,7 +57,8 @@ if {$env(ROLE) in {placed top}} {
 }
 
 # top channels, from each partition or macro to the nearest block east and north of it that faces it
-# for at least the width of the gap
+# for at least the width of the gap; the limit binds channels beside a partition, not the pin
+# channels between two SRAMs
 if {$env(ROLE) eq "top"} {
   set blocks {}
   foreach inst [$block getInsts] {
@@ -71,6 +72,7 @@ if {$env(ROLE) eq "top"} {
       set nearest ""
       foreach other $blocks {
         if {$other eq $inst} continue
+        if {[[$inst getMaster] getName] ne "link_port" && [[$other getMaster] getName] ne "link_port"} continue
         set other_box [$other getBBox]
         if {$direction eq "east"} {
           set gap [expr {[$other_box xMin] - [$box xMax]}]
