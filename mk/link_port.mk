@@ -11,6 +11,19 @@ link_port_SDC_SHIFT := constraints/link_port_shift.sdc
 link_port_MACROS := fakeram_256x128 fakeregfile_128x64
 link_port_CLOCKS := core_clk, rx_clk, tx_clk
 
+# clock tree: insertion within 280 ps and skew within 60 ps of the core clock's budget
+link_port_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+link_port_CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+link_port_CLOCK_MAX_SKEW := 40
+link_port_CLOCK_MAX_SLEW := 50
+# hold kept in hand for the flat timing of the top, which reads hold 4 to 6 ps worse
+link_port_HOLD_MARGIN := 10
+# setup kept in hand for routing, about 3% of the core clock's period
+link_port_SETUP_MARGIN := 25
+
+# filler for every gap of the rows, in the threshold flavours of the cells
+link_port_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 $(eval $(call partition_stages,link_port))
 $(eval $(call partition_equivalence,link_port))
 
@@ -22,3 +35,4 @@ link_port-check: $(link_port_PLACED)
 	@$(PYTHON) scripts/test_check_floorplan.py $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(link_port_MACROS))
 
 $(eval $(call early_signoff,link_port,$(link_port_PLACED_DEF)))
+

@@ -16,6 +16,7 @@ HALO_MIN = 2.0
 SLVT_MAX = 0.32
 TOP_LAYER = 5
 PIN_LAYER = "M5"
+M4_PITCH = 0.048
 NORTH_PORTS = r"(rx|tx)_(data|type)\[\d+\]"
 CHAIN_CLOCKS = {0: "rx_clk", 1: "tx_clk", 2: "core_clk", 3: "core_clk"}
 SYNCHRONIZER_FIRST_STAGE = r".*\.stage1(\\?\[.*|\$.*)?$"
@@ -117,7 +118,8 @@ for name, (master, status, x, y, orient) in blocks.items():
         fail(f"macro {name}: pins face west but it is not flush with the east core edge")
     if not faces_west and abs(box[0] - core[0]) > 1e-3:
         fail(f"macro {name}: pins face east but it is not flush with the west core edge")
-    if abs(box[1] - core[1]) > 1e-3 and abs(box[3] - core[3]) > 1e-3:
+    # flush to within the M4 pitch, on which the macros' pins must stand
+    if abs(box[1] - core[1]) > M4_PITCH and abs(box[3] - core[3]) > M4_PITCH:
         fail(f"macro {name}: not flush with the south or north core edge")
     if status not in ("FIXED", "FIRM"):
         fail(f"macro {name}: placement status {status}")

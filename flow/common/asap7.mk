@@ -36,3 +36,8 @@ DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6
 # macro views: lef, liberty at the slow corner (the kit has one)
 macro_lef = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
 macro_liberty = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+
+# layouts of the cells for the gds, the technology with its layer map, and the macros that have none
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fake.*

@@ -1,3 +1,4 @@
 foreach lef $env(LEFS) { read_lef $lef }
 read_def $env(DEF)
-save_image -width 1200 $env(PICTURE)
+set width [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 1200}]
+save_image -width $width $env(PICTURE)

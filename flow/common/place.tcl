@@ -21,6 +21,10 @@ global_placement -timing_driven -incremental -density 0.65 -random_seed 1
 write_db $results/scan.odb
 write_def $results/scan.def
 
+# a buffer on every port that switches, so that the level above sees one cell behind each pin;
+# clock ports get theirs from the tree
+buffer_ports
+
 # slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)

@@ -48,12 +48,15 @@ for macro in (store, queue):
 # link words enter and leave on the north edge, crossbar words on the south edge; the receive
 # queue sits in the south-west corner below the receive logic, the replay store along the east
 # edge beside the transmit logic, each with its pin edge towards the logic
+# the srams' M4 pins sit 0.012 um past a multiple of the M4 pitch, as the M4 tracks do, so the
+# macros stand on that pitch just above the core's south edge; off it the router finds no pin
+m4_pitch = 0.048
 # replay store on the east edge, pins west
 store_x = core[2] - store["width"]
-store_y = core[1]
+store_y = up(core[1], m4_pitch)
 # receive queue in the south-west corner, mirrored so that its pins face east
 queue_x = core[0]
-queue_y = core[1]
+queue_y = up(core[1], m4_pitch)
 
 lines = []
 lines.append(f"initialize_floorplan -die_area {{{die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3]:.3f}}} "
