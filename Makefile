@@ -37,7 +37,11 @@ include mk/*.mk
 ci:
 	@passed=0; failed=0; \
 	step() { echo "== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
-	step "top: lock, design and bench" signoff run signoff/cardston_nic.toml --only lock,design,bench; \
+	step "top: lock, design, bench, coverage and mutants" signoff run signoff/cardston_nic.toml --only lock,design,bench,coverage,mutants -j 4; \
+	step "workload at FIFO depth 6" $(MAKE) --no-print-directory bench-depth6; \
+	step "four-state simulation after reset" $(MAKE) --no-print-directory scripts-four-state; \
+	step "project checks fail on bad inputs" $(MAKE) --no-print-directory scripts-test; \
+	step "reference model" $(PYTHON) -m pytest -q model/reference; \
 	step "link_port: synthesis to placement" $(MAKE) --no-print-directory link_port-place; \
 	step "link_port: equivalence of the placed netlist" $(MAKE) --no-print-directory link_port-equiv; \
 	step "link_port: early sign-off" $(MAKE) --no-print-directory link_port-early; \

@@ -127,7 +127,8 @@ scripts-utilization:
 	$(call scripts_utilization_session,$(scripts_DIR)/utilization,$(cardston_nic_SCRIPTS_DATABASE),top) \
 	cat $(scripts_DIR)/utilization/report.txt; test $$failed -eq 0
 
-# a small L-shaped layout with a 20 um gap between two macros and half its cells SLVT must fail
+# a small L-shaped layout with a 20 um gap between two macros and half its cells SLVT must fail;
+# the two macros stand in for partitions there
 scripts_UTILIZATION_CASE := tests/cases/utilization/l_shaped.def
 scripts_UTILIZATION_LEFS := $(TECH_LEF) $(CELL_LEF) $(call macro_lef,fakeregfile_128x64)
 
@@ -135,7 +136,7 @@ scripts_UTILIZATION_LEFS := $(TECH_LEF) $(CELL_LEF) $(call macro_lef,fakeregfile
 scripts-utilization-test:
 	@rm -rf $(scripts_DIR)/tests/utilization; mkdir -p $(scripts_DIR)/tests/utilization
 	@for role in start top; do \
-	  ! DATABASE=$(scripts_UTILIZATION_CASE) LEFS="$(scripts_UTILIZATION_LEFS)" ROLE=$$role REPORT=$(scripts_DIR)/tests/utilization/report.txt \
+	  ! DATABASE=$(scripts_UTILIZATION_CASE) LEFS="$(scripts_UTILIZATION_LEFS)" PARTITIONS=fakeregfile_128x64 ROLE=$$role REPORT=$(scripts_DIR)/tests/utilization/report.txt \
 	  $(LAYOUT) scripts/utilization.tcl > $(scripts_DIR)/tests/utilization/$$role.log 2>&1 || exit 1; done
 	@grep -E "outline is a rectangle .* 6 corners +FAIL" $(scripts_DIR)/tests/utilization/report.txt
 	@grep -E "channel left_ram to right_ram .* FAIL" $(scripts_DIR)/tests/utilization/report.txt

@@ -60,6 +60,8 @@ if {$env(ROLE) in {placed top}} {
 # for at least the width of the gap; the limit binds channels beside a partition, not the pin
 # channels between two SRAMs
 if {$env(ROLE) eq "top"} {
+  set partitions link_port
+  if {[info exists env(PARTITIONS)]} { set partitions $env(PARTITIONS) }
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend blocks $inst }
@@ -72,7 +74,7 @@ if {$env(ROLE) eq "top"} {
       set nearest ""
       foreach other $blocks {
         if {$other eq $inst} continue
-        if {[[$inst getMaster] getName] ne "link_port" && [[$other getMaster] getName] ne "link_port"} continue
+        if {[lsearch -exact $partitions [[$inst getMaster] getName]] < 0 && [lsearch -exact $partitions [[$other getMaster] getName]] < 0} continue
         set other_box [$other getBBox]
         if {$direction eq "east"} {
           set gap [expr {[$other_box xMin] - [$box xMax]}]
