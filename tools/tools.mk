@@ -174,12 +174,15 @@ endef
 RTL_SIMULATION := $(SIMULATOR) sim
 NETLIST_SIMULATION := $(SIMULATOR) sim -nospecify
 
-# the workload with the smallest accepted FIFO depth, outside sign-off (design review R4);
-# a second top sets the depth, since the testbench itself overrides no parameter
+# the workload, the host mix, the error run and the link resets with the smallest accepted FIFO depth,
+# outside sign-off (design review R4); a second top sets the depth, since the testbench overrides
+# no parameter
 .PHONY: bench-depth6
 bench-depth6:
 	@mkdir -p $(BUILD)/bench-depth6
-	@$(SIMULATOR) sim -f tb/files.f tests/cases/fifo_depth_6.sv --top cardston_tb --top fifo_depth_6 \
-	  +test=workload +period_ns=0.8889 > $(BUILD)/bench-depth6/workload.log 2>&1 || { tail -20 $(BUILD)/bench-depth6/workload.log; exit 1; }
-	@grep "^FIGURE" $(BUILD)/bench-depth6/workload.log
-	@grep -qx "BENCH PASS" $(BUILD)/bench-depth6/workload.log
+	@for test in workload host_mix errors link_resets; do \
+	  log=$(BUILD)/bench-depth6/$$test.log; \
+	  $(SIMULATOR) sim -f tb/files.f tests/cases/fifo_depth_6.sv --top cardston_tb --top fifo_depth_6 \
+	    +test=$$test +period_ns=0.8889 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -qx "BENCH PASS" $$log || { tail -20 $$log; exit 1; }; \
+	  grep "^FIGURE" $$log | sed "s/^/$$test: /" || true; done
