@@ -28,7 +28,7 @@ after the fixes of the first.
        ignored.
      - Progress property of the message model. Bench run ``errors``, with CRC errors and
        lost words under full load, after which each link returns to 8 link cycles per
-       packet.
+       packet (``recovered_link_packet_cycles`` 8.00).
    * - R2
      - Charging every transmission leaks the credits of packets dropped at the header.
        Charging first transmissions only, while returning a credit for both the failed
@@ -50,7 +50,10 @@ after the fixes of the first.
        bypass when empty. The crossbar's credit for a link output is a free transmit
        slot.
      - Bench run ``host_mix``, in which every host sends 7 of 9 packets to fully loaded
-       links, holding each host port to 9 core cycles per packet.
+       links, holding each host port to 9 core cycles per packet
+       (``mix_host_packet_cycles`` 9.00). The run loads the links from the hosts only.
+       With link-to-host traffic added at 74% of the host outputs' capacity, waits at
+       the outputs bring the hosts to 9.8 core cycles per packet.
    * - R4
      - Per-word credits through the transmit FIFO made a loop of 6.3 to 7.6 link
        cycles. Depth 6 gave one packet per 9.3 link cycles, and depth 8 kept 0.4 word
@@ -59,8 +62,9 @@ after the fixes of the first.
      - With the transmit store of R3 the crossbar's loop no longer passes through the
        FIFO. The FIFO's own loop is 3.4 to 5.1 tx cycles, and 6 entries sustain the link
        rate (plan, section Clock-crossing FIFOs).
-     - Workload run outside sign-off with ``FIFO_DEPTH`` 6, holding
-       ``link_packet_cycles`` to 8.
+     - ``make bench-depth6``, outside sign-off: runs ``workload``, ``host_mix``,
+       ``errors`` and ``link_resets`` with ``FIFO_DEPTH`` 6 in all four partitions
+       (``link_packet_cycles`` 8.00).
    * - R5
      - A tx reset at the partner cuts a packet after four words. The local crossbar
        output stays locked to that input for eight words, and with no further traffic
@@ -104,9 +108,12 @@ after the fixes of the first.
        SRAMs, which need 66.9 um side by side or 168 um stacked, before halos, pin
        channels and host logic.
      - high
-     - The east arm is 205 um wide and the box 370 x 330 um (plan, section Sizes).
-     - First floorplan of the top, with all 20 SRAMs placed legally with their pin
-       channels, held by the floorplan check in CI.
+     - The east arm is sized from a partition, four SRAMs and two shared pin channels,
+       and the box from the content at 54% (plan, section Sizes). The top placement
+       has an east arm of 194.4 um in a box of 371.52 x 313.74 um.
+     - Runs ``cardston_nic-first-placement`` and
+       ``cardston_nic-placed-partition-views``, and the routed top, with all SRAMs and
+       partitions placed legally and no router violation.
    * - R10
      - Gate outputs may differ by 40 ps and each partition may have 80 ps of skew, so two
        partitions span 120 ps against 100 ps. Ungated enable flops at about 50 ps widen

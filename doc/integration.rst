@@ -3,11 +3,11 @@ Cardston-NIC integration
 =========================
 
 Cardston-NIC is delivered as a hard block for a chip in ASAP7, an L-shaped layout of
-370 x 330 um around the PCIe controller, which sits in its south-west notch. It has
-four link ports toward serial PHYs, four host streams toward the abutting host
-interface logic, and an AXI4-Lite slave for configuration. The ports and their
-behaviour are specified in the interface specification, and the timing budgets in the
-plan, section Port budgets.
+about 372 x 314 um around the PCIe controller, which sits in its south-west notch of
+about 177 x 164 um (plan, section Outline). It has four link ports toward serial PHYs,
+four host streams toward the abutting host interface logic, and an AXI4-Lite slave for
+configuration. The ports and their behaviour are specified in the interface
+specification, and the timing budgets in the plan, section Port budgets.
 
 Clocks
 ======
@@ -86,18 +86,18 @@ protocol of the interface specification, section Link interface.
 
 ``rx_rst_nK`` and ``tx_rst_nK`` are asserted asynchronously by the PHY while its
 clock is not yet stable, and released once it is. They are released through
-synchronizers in the block, so each clock must run for at least two cycles after its
-reset is released before the domain leaves reset. A reset of one link domain alone is
+synchronizers in the block, and the link side leaves reset 6 link cycles after the
+release, so each clock must keep running through that time. A reset of one link domain alone is
 supported at any time, and takes only that link through INIT.
 
 Resets
 ======
 
 ``core_rst_n``, ``rx_rst_nK`` and ``tx_rst_nK`` are active low and may be asserted and
-released in any order. Assertion takes effect at once, and release takes effect after
-two cycles of the clock of each domain. core_clk must run when ``core_rst_n`` is
-released, because cfg_clk is derived from it and the regional clock gates are held
-open for 16 core cycles after each release.
+released in any order. Assertion takes effect at once, and release takes effect a few
+cycles later in each domain, as the interface specification, section Resets, lists.
+core_clk must run when ``core_rst_n`` is released, because cfg_clk is derived from it
+and the regional clock gates are held open for 16 core cycles after each release.
 
 Software
 ========

@@ -564,7 +564,9 @@ set, followed by count payload beats with ``out_last`` set on the final one. The
 descriptor beat is the header word as received from the crossbar, with the route as the
 crossbar passed it on and the seq, ack and credit fields as they were. Packets leave in
 the order in which they arrived from the crossbar, and a nullified packet never leaves.
-Once ``out_valid`` is high, it and the beat stay unchanged until ``out_ready`` is high.
+A packet is staged whole before its descriptor beat leaves, because its trailer's bad
+flag decides whether it leaves at all. Once ``out_valid`` is high, it and the beat stay
+unchanged until ``out_ready`` is high.
 
 In-stream special cases
 -----------------------
@@ -594,9 +596,10 @@ register) and 5 words behind it. The port that feeds it holds 6 word credits aft
 reset (``XBAR_CREDITS``), sends a word only while it holds a credit, and need not send
 a packet's words back to back. The credit loop of an input is 5 core cycles (the port's
 register, the head register, the pop, the crossbar's credit register and the port's
-credit counter), so 6 credits sustain one word per cycle. The input counts the words, so word 0 of every eighth is
-a header. When a header reaches the head register, its current hop is decoded into a
-request for that output and its route is shifted. The input returns one word credit,
+credit counter), so 6 credits sustain one word per cycle. The input counts the words,
+and every eighth word from reset on is a header. When a header reaches the head
+register, its current hop is decoded into a request for that output and its route is
+shifted. The input returns one word credit,
 one cycle after each word leaves the head.
 
 Each output has a round-robin arbiter over the eight inputs. After a grant to input g,
@@ -623,39 +626,6 @@ Registers
 
 The registers are an AXI4-Lite slave with 32-bit data and a 12-bit byte address, on
 cfg_clk. Byte strobes apply to writes. At most one read and one write are in flight.
-The table counts cfg_clk edges from the handshake of an access, which for a write is the
-later of its address and data handshakes. A read of a counter, drop count, timer or
-``STATUS`` takes the value at the last core_clk edge before cfg_clk edge 2, and a read of
-a control register the value at edge 3.
-
-.. list-table:: Access timing
-   :header-rows: 1
-
-   * - access
-     - edge
-     - event
-   * - read
-     - 0
-     - ``arvalid`` and ``arready`` high, ``arready`` then low
-   * - read
-     - 3
-     - ``rvalid`` high with ``rdata`` and ``rresp``
-   * - read
-     - the edge that takes the response
-     - ``arready`` high again, the next read handshake at the following edge
-   * - write
-     - 0
-     - later of the address and data handshakes, each ready low after its own handshake
-   * - write
-     - 3
-     - register updated, ``bvalid`` high with ``bresp``
-   * - write
-     - the edge that takes the response
-     - ``awready`` and ``wready`` high again
-
-A written value reaches the link ports and host ports one core cycle after the cfg_clk
-edge at which the register changes, and a host port's ``in_ready`` two core cycles
-later.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -757,6 +727,43 @@ Access rules
    * - write to an unmapped or unaligned offset
      - SLVERR, the write is ignored
 
+Access timing
+-------------
+
+The table below counts cfg_clk edges from the handshake of an access, which for a write
+is the later of its address and data handshakes. A read of a counter, drop count, timer or
+``STATUS`` returns the value held just before cfg_clk edge 2, so a count at that edge
+shows in the next read. A read of a control register returns the value at edge 3.
+
+.. list-table:: Access timing
+   :header-rows: 1
+
+   * - access
+     - edge
+     - event
+   * - read
+     - 0
+     - ``arvalid`` and ``arready`` high, ``arready`` then low
+   * - read
+     - 3
+     - ``rvalid`` high with ``rdata`` and ``rresp``
+   * - read
+     - the edge that takes the response
+     - ``arready`` high again, the next read handshake at the following edge
+   * - write
+     - 0
+     - later of the address and data handshakes, each ready low after its own handshake
+   * - write
+     - 3
+     - register updated, ``bvalid`` high with ``bresp``
+   * - write
+     - the edge that takes the response
+     - ``awready`` and ``wready`` high again
+
+A written value reaches the link ports and host ports one core cycle after the cfg_clk
+edge at which the register changes, and a host port's ``in_ready`` two core cycles
+later.
+
 Counters and timer
 ------------------
 
@@ -768,9 +775,10 @@ transmit FIFO, first transmissions and replays alike, nullified packets included
 of the crossbar and registers region since the end of core reset.
 
 The counters, the drop counts and the timer stop while ``CLOCK_ENABLE[8]`` is 0, since
-their clock is then stopped, and continue from their values when it is set again. A read
-of a counter, drop count, timer or ``STATUS`` meanwhile returns the last value sampled
-before the stop, while control registers read their current values. The AXI4-Lite side
+their clock is then stopped, and continue from their values when it is set again, so
+the timer does not count the stop. Reads keep working while the bit is 0, because the
+read path and the capture registers run on the ungated core_clk. A read then returns the
+value at which the register stopped, and a ``_LO`` read captures the stopped high word. The AXI4-Lite side
 and the ``CLOCK_ENABLE`` bits run on clocks that are never gated, so the bit can always
 be set again. The crossbar also stops while the bit is 0.
 
@@ -808,31 +816,39 @@ Requests that meet
    * - crossbar output
      - two or more inputs request it
      - the requesting input that follows the last granted input, in rising port number
-       and wrapping, is granted
+       and wrapping, is granted, and after reset input 0 comes first
    * - crossbar output credits
      - a credit pulse counted and a packet granted
      - both apply, the count is unchanged, a grant needs a credit counted before that
        cycle
    * - link credits at the sender
      - a credit count received and a first transmission
-     - both apply, available credits are the new count less the first transmissions
+     - both apply, available credits are the new count less the next sequence number to
+       be sent first
    * - transmit link control
      - an acknowledge and a NAK
      - cannot meet, because the receive side delivers one link word per cycle
+   * - transmit link control
+     - the replay timer expiring and a NAK that goes back
+     - the NAK's go-back is taken and the timer restarts
    * - receive link control
      - an ACK due and a NAK due
      - the NAK is sent, since it acknowledges E - 1 as well
    * - transmit store
      - a crossbar word written and a replay or send read
      - the write is done and the read waits one cycle, so the crossbar is never stalled
+   * - host staging buffer
+     - a row write and a row read
+     - the write is done and the read waits for the next cycle, so the writer never
+       waits
    * - receive queue
      - a write and a read of one row
      - the read returns the row's old contents, and the empty bypass forwards the new word
    * - AXI register
      - a read and a write handshaken
      - the read returns the value before the write
-   * - counter or timer
-     - a ``_LO`` read while it counts
+   * - counter, drop count or timer
+     - a read while it counts (of ``_LO`` for the 64-bit ones)
      - the read returns the value held at one core_clk edge, before that edge's count, and
        the high word is captured at the same edge
    * - ``DISCARD`` bit
@@ -906,10 +922,12 @@ No port accepts a transfer while the logic behind it is in reset:
      - ignored
    * - ``hostH_in_ready``
      - low
-   * - ``hostH_out_valid``
+   * - ``hostH_out_valid``, ``hostH_out_first``, ``hostH_out_last``
      - low
    * - AXI4-Lite ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
      - low
+   * - AXI4-Lite ``bresp``, ``rresp``
+     - OKAY (2'b00)
    * - crossbar inputs and outputs
      - no credits given
 

@@ -61,10 +61,10 @@ its 12 SRAMs need hold buffers (design review R11).
      - 16 packet slots of 8 words
    * - 256x128 send staging buffer
      - each host port
-     - 64 packets of 4 rows
+     - 64 packet slots of 4 rows, the six payload words in rows 0 to 2
    * - 256x128 receive staging buffer
      - each host port
-     - 64 packets of 4 rows
+     - 64 packet slots of 4 rows, all eight words
    * - 128x64 descriptor queue
      - each host port
      - 128 descriptors
@@ -96,7 +96,8 @@ The rates that the requirements ask for follow from the widths below.
      - one word per link cycle, control words only in gaps
    * - host port, each direction
      - one packet per 9 core cycles (8.0 ns)
-     - staging SRAM, 4 rows written and 4 rows read per packet, so 8 of 9 cycles
+     - each single-port staging SRAM at most 8 accesses per packet (send 3 writes and 3
+       reads, receive 4 writes and up to 4 reads), so 8 of 9 cycles
    * - crossbar output
      - the faster of the two above
      - one packet per 8 core cycles
@@ -156,8 +157,8 @@ worst phase.
 
 A queue or store that is not empty adds 2 core cycles on its side, because the word is
 then read from the SRAM. The testbench's workload run measures the worst of 20 probe
-packets between all pairs of links, and gave ``hop_latency_cycles`` 15.63 in Verilator
-and 15.58 in the four-state simulator, against the limit of 24. The same run gave
+packets between all pairs of links, and gave ``hop_latency_cycles`` 15.58 in Verilator
+and in the four-state simulator, against the limit of 24. The same run gave
 ``link_packet_cycles`` 8.00 (limit 8) and ``host_packet_cycles`` 9.00 (limit 9). The
 margin of about 8 core cycles covers a stage added for timing at the crossbar's
 converging inputs.
@@ -167,10 +168,13 @@ Clock-crossing FIFOs
 
 Each link port has a receive FIFO (rx_clk to core_clk) and a transmit FIFO (core_clk to
 tx_clk). Both are asynchronous FIFOs with Gray-coded pointers, two-stage synchronizers
-(``sync_2ff``) and ``FIFO_DEPTH`` entries of at least 66 bits. ``FIFO_DEPTH`` is the same
-for both. It is the main area lever and is set after the first synthesis, within the
-accepted range of 6 to 16, to bring ``link_port`` nearest 20,000 cells. The floor of 6
-follows from the two pointer loops.
+(``sync_2ff``) and ``FIFO_DEPTH`` entries of 66 bits. ``FIFO_DEPTH`` is the same for
+both. It is the main area lever, about 420 cells an entry, and was set after the first
+synthesis, within the accepted range of 6 to 16, to bring ``link_port`` nearest 20,000
+cells. That is 16, the top of the range. The pointers count over 2 x ``FIFO_DEPTH``
+steps, and for a depth that is not a power of two they use the middle of a wider Gray
+sequence, whose two ends also differ in one bit. The floor of 6 follows from the two
+pointer loops.
 
 A pointer loop is the time from a write until the writer sees the freed entry. It is a
 synchronizer of two stages plus up to one period of phase in each direction, and one
@@ -195,17 +199,25 @@ read.
 The receive FIFO's writer never waits, because the PHY cannot be stalled. Its reader on
 the faster clock is never held (the receive link control drops what it cannot queue),
 so the writer has at most one word per rx cycle outstanding for the length of the
-loop. At 5.1 rx cycles that is 6 words, and a depth of 6 never overflows.
+loop. At 5.1 rx cycles that is 6 words, and a depth of 6 never fills. A write to a full
+receive FIFO would be lost, since the PHY cannot wait.
 
 The transmit FIFO's writer is the transmit store's reader in the same partition, which
 can always run ahead of the link. The tx_clk reader takes one word per tx cycle, so the
 FIFO must hold the words that the reader takes during one loop, 5.1 tx cycles, to never
-run dry while the store has data. A depth of 6 sustains one word per tx cycle.
+run dry while the store has data. A depth of 6 sustains one word per tx cycle. The loop
+holds only if the store's reader decides a FIFO write from the free count of the same
+cycle. A registered write enable adds a core cycle, and a back-to-back simulation of two
+partitions then gave 8.35 tx cycles per packet at depth 6 instead of 8.00, so the write
+enable is not registered. Should layout require that register, ``FIFO_DEPTH`` must be at
+least 8.
 
 The crossbar's own credit loop does not pass through either FIFO, because the crossbar
 writes the transmit store at core speed and counts a free transmit slot as its credit
-(design review R3 and R4). The testbench holds ``link_packet_cycles`` to 8 with
-``FIFO_DEPTH`` at 6 in a run outside sign-off.
+(design review R3 and R4). The testbench's workload, host_mix, errors and link_resets
+runs pass with ``FIFO_DEPTH`` 6 in all four partitions, with ``link_packet_cycles`` 8.00.
+These runs are outside sign-off (``make bench-depth6``, which adds
+``tests/cases/fifo_depth_6.sv`` as a second top in the four-state simulator).
 
 Clocks and modes
 ================
@@ -245,8 +257,12 @@ cfg_clk at 100 MHz, because the divider keeps running. ``scan_en`` is 1, every c
 passes its clock through its test enable, and the mux-D scan chains shift. There are 21
 chains. Each partition has four (one on rx_clk, one on tx_clk, two on core_clk), the top
 has four on core_clk and one on cfg_clk. A chain never mixes clocks. The reset
-synchronizers and the divider stay off the chains. Scan flops are swapped in after the floorplan and stitched by location after
-the first global placement.
+synchronizers, the first stages of the signal synchronizers, the cfg_clk divider and
+the cfg_clk reset flop stay off the chains. Scan flops are swapped in after the
+floorplan and stitched by location after the first global placement. In the first
+stitching the partition's chains hold 1,180 (rx_clk), 187 (tx_clk), 1,055 and 1,056
+(core_clk) flops, and the top's core_clk chains about 2,160 each and its cfg_clk chain
+142 (runs ``link_port-2026-12-20-placement-depth16`` and ``cardston_nic-first-placement``).
 
 Resets are active low, asserted asynchronously and released through a synchronizer in
 each domain. The behaviour of each reset alone is specified in the interface
@@ -272,7 +288,8 @@ The 256x128 SRAM has its pins on one long edge, so it stands upright with that e
 toward the logic, and its 84.0 um height sets the partition height. A band of rows
 about 6 um high above it lets the SRAM's M5 power straps reach the rails, since M6
 belongs to the top. The core is therefore 90.18 um high (334 rows of 0.27 um), and the
-die adds 1.08 um on each side. The core width gives 54% utilisation.
+die adds 1.08 um on each side. The core width gives 54% utilisation, counted after the
+scan flops are swapped in and the tap cells placed.
 
 .. list-table:: Partition sizes
    :header-rows: 1
@@ -304,7 +321,9 @@ The second column is the run ``link_port-2026-12-20-placement-depth16``. Synthes
 with scan flops, clock gates and repair ends at 59% of the core. No accepted
 ``FIFO_DEPTH`` brings the partition to the 20,000 cells of the requirements. Depth 16,
 the top of the range, comes nearest and is the default (run
-``link_port-2026-12-20-fifo-depth``). No logic is added to reach a size.
+``link_port-2026-12-20-fifo-depth``). No logic is added to reach a size. Routed, the
+partition has 15,633 cells, 2,556 um2 of cells without the SRAMs and 60.5% of its core,
+with SLVT on 8.2% of the cells (run ``link_port-routed-signoff``).
 
 The replay SRAM sits flush with the east and south core edges with its pins facing
 west to the transmit logic. The receive queue sits flush with the west and south core
@@ -340,8 +359,9 @@ the PCIe controller sits. It is derived by the following rules, with a margin of
 at every die edge, channels of 11.88 um (44 rows) between partitions and their
 neighbours, and SRAM pin channels of 22.14 um shared by two facing SRAMs.
 
-- Height. Link1, link2 and link3 are stacked on the east edge with two channels, so
-  the height is 2 x 1.08 + 3 x 92.34 + 2 x 11.88 = 302.94 um.
+- Height. Link1, link2 and link3 are stacked on the east edge with two channels, and a
+  row band of 5.4 um at each end holds the buffers of the link ports. The height is
+  2 x 1.08 + 2 x 5.4 + 3 x 92.34 + 2 x 11.88 = 313.74 um.
 - Area. The L is the content of the whole design over 54%, with partitions and SRAMs
   counted at their full area, and the box is the L over 0.75.
 - East arm. A partition and host2's and host3's four 256x128 SRAMs in two facing pairs
@@ -357,37 +377,34 @@ neighbours, and SRAM pin channels of 22.14 um shared by two facing SRAMs.
 
    * - dimension
      - plan (estimate)
-     - first top placement
-   * - top's own cells
-     - 20,000
-     - 27,444 synthesized
-   * - top's own cell area (um2)
-     - 3,000
-     - 5,136
+     - routed top
    * - partitions (um)
      - 98.4 x 92.34
-     - 90.1 x 92.3, stand-in
+     - 80.35 x 92.34
    * - box (um)
-     - 421.74 x 302.94
-     - 414.2 x 302.9
+     - 407.16 x 313.74
+     - 371.52 x 313.74
    * - east arm (um)
      - 212.22
-     - 203.6
+     - 194.40
    * - notch (um)
-     - 209.52 x 152.28
-     - 210.6 x 148.5
+     - 194.94 x 163.62
+     - 177.12 x 164.16
    * - north arm height (um)
-     - 150.66
-     - 154.4
+     - 150.12
+     - 149.58
    * - die area (um2)
-     - 95,856
-     - 94,187
+     - 95,846
+     - 87,485
+   * - utilisation of the core
+     - 54%
+     - 54.8%
 
-The second column is the run ``cardston_nic-first-placement``, which used a stand-in
-partition of the planned size before the placed partition's views existed. Its notch is
-25% of the box, and placement ended at 33,735 cells of the top's own. With the placed
-partition of 80.35 x 92.34 um the east arm and the box narrow by about 10 um. The box is
-set again whenever either level is synthesized anew.
+The plan column takes partitions of 20,000 cells and a top of 20,000 cells. The routed
+top has the partitions at ``FIFO_DEPTH`` 16 and about twice the plan's own cells
+(section Top), which the box absorbs because the partitions came out smaller than
+planned. Its notch is 24.9% of the box. The box is set again whenever either level is
+synthesized anew.
 
 Floorplan
 =========
@@ -395,6 +412,13 @@ Floorplan
 core_clk enters at the notch's inner corner. The crossbar and ``u_clock`` sit at that
 corner, so that every crossbar input and every regional clock gate is reached from the
 middle of the L.
+
+.. figure:: images/cardston_nic.png
+   :width: 100%
+
+   The routed top. The four partitions stand on the north and east edges, the staging
+   SRAMs of host ports 0 and 1 between link0 and link1, and those of host ports 2 and 3
+   on the south edge of the east arm. The PCIe controller takes the notch.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +446,9 @@ middle of the L.
      - west end of the north arm, below link0, with the AXI4-Lite pins and
        ``cfg_clk_out`` on the west edge
    * - ``u_xbar``, ``u_clock``
-     - the notch's inner corner, at the core_clk entry
+     - the notch's inner corner, at the core_clk entry, with ``u_clock`` held in a
+       40 x 24 um region there so that the divider, the enable flops and the gates stay
+       at the entry
 
 .. list-table:: Pins of the top by edge
    :header-rows: 1
@@ -454,7 +480,10 @@ middle of the L.
      - 107
      - M4
 
-Link2's and link3's link pins reach their east-edge ports over short top routes.
+Link2's and link3's link pins reach their east-edge ports over short top routes. The
+channel between a partition and each of its neighbours is at most 12 um wide. The pin
+channels of 22.14 um between two facing staging SRAMs lie between macros of the top and
+are not bound by that limit.
 The top routes on M1 to M7 and crosses the partitions on M6 and M7. The top's power
 grid continues to M9, fed from bump sites. SLVT cells are at most 32% of the cells at
 each level (8.8% in the placed partition).
@@ -526,10 +555,42 @@ core_clk flops. The enable flops are also the core_clk registers of the
 ``CLOCK_ENABLE`` bits, and each drives its gate's enable directly. The trunk figures
 are measured on the routed top by the project's trunk script.
 
-In the planned outline the partitions' core_clk pins lie between 209 and 221 um of
-Manhattan distance from the entry, so the four partition gates need nearly equal trunk
-delay. The host and crossbar gates are nearer, within about 120 um, and take the added
-delay that brings them to 280 ps.
+core_clk enters on the notch's north edge, 2 um from the inner corner. The partitions'
+core_clk pins are in the middle of their core-side edges, and in the top placement they
+lie 209 um (link0), 208 um (link1), 197 um (link2) and 209 um (link3) of Manhattan
+distance from the entry. The L thus puts all four at about the same distance, and the
+partition gates need no added trunk delay among themselves. Each partition's gate
+stands just outside its pin, facing the north arm's logic for link0 and a channel for
+the others. The host gates sit in their SRAM pairs' pin channels, 60 to 120 um from the
+entry, and the crossbar and registers gate at the entry. These nearer gates take added
+trunk delay to reach 280 ps like the far ones.
+
+.. list-table:: First trunk report, routed partition and placed top without a clock tree
+   :widths: 46 22 32
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - measured
+   * - core_clk insertion inside a partition, from its pin
+     - 280 ps
+     - 125.2 to 127.5 ps (sign-off mean 110.7 ps)
+   * - core_clk skew inside a partition
+     - 60 ps budgeted
+     - 14.5 ps (sign-off 14.3 ps)
+   * - core_clk flops behind a regional gate
+     - 90%
+     - 99.7%
+   * - gate enable setup, func mode, slow and fast corner
+     - met
+     - +676 ps, +779 ps
+   * - gate enable hold, func mode, slow and fast corner
+     - met
+     - +93.7 ps, +38.0 ps
+   * - gate output arrival, insertion and skew across the hierarchy, link and cfg_clk
+       insertion
+     - as above
+     - not measured until the top has a clock tree and routing
 
 Port budgets
 ============
@@ -571,8 +632,16 @@ uncertainty.
      - 890 ps
      - 834 ps
 
-Every link and host data port is registered directly at the port, and every output is
-driven from a flop. The tx hold of 40 ps plus 10 ps of hold uncertainty may need delay
+The partition's link ports keep the budgets of the top's link ports. Its core-side
+ports are budgeted at 533 ps outside (60% of the core_clk period) and 329 ps inside,
+after the 26.7 ps of uncertainty. The top registers both ends of every core-side path
+(the crossbar's input and output registers, the configuration retiming registers), so
+its share is a clock-to-output, up to 12 um of channel and about 100 um of repeated top
+wiring, about 150 to 250 ps. The partition registers each core-side port at the pin,
+which needs an input buffer and a setup time of about 100 ps.
+
+Every link and host data port is registered at the port, and the outputs come from
+flops, gated only by their domain's reset. The tx hold of 40 ps plus 10 ps of hold uncertainty may need delay
 cells at the fast corner.
 
 Power and IR drop
@@ -603,30 +672,176 @@ of 0.7 V of the typical corner, at which the drop is computed, that is 7.0 mV an
      - 37.1 mA
 
 A partition is analysed at its own workload power with its SRAMs, fed at its block
-power pins. The top is analysed with its own cells and SRAMs and each partition's power,
-fed from the bump sites on M9. The logic power comes from the testbench's
-sustained-workload run on the final netlist. The SRAMs' share is concentrated at their
-power pins, so the grid is densest over the SRAM columns.
+power pins on M5. The routed partition draws 22.2 mW on the workload, and its static
+drop is 0.33% against its share of 1% (run ``link_port-routed-signoff``). The top is analysed with its own cells and SRAMs and each partition's
+power, fed from bump sites on every other M9 strap, 50 um apart. The logic power comes
+from the testbench's sustained-workload run on the final netlist.
+
+The top's grid has M1 and M2 rails, straps on M5 (0.12 um every 5.4 um), M6 (0.288 um
+every 5.4 um) and M7 (0.544 um every 10.8 um), and M8 and M9 straps of 1.6 um every
+25 um. The SRAMs join it from M4 to M5 and the partitions from M5 to M6.
 
 Verification
 ============
 
 The specification and a Python reference model come before the RTL. A self-checking
-SystemVerilog testbench drives all eight ports with link partner models that inject
-CRC errors, drops and resets, and scoreboards every packet against the model. The
-link protocol's replay, acknowledge and credit rules are model-checked with a message
-model and a cycle model of the transmit link control (section Protocol models). Each
-finding of the design review has a covering test or run, listed in the design review
-table.
+SystemVerilog testbench drives all eight ports, with link partner models that inject
+CRC errors, lost words, resets and silence, and checks every packet against the
+reference model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - run
+     - what it drives and checks
+     - review findings
+   * - ``workload``
+     - all eight ports at their rates, with hop latency probes between all pairs of
+       links, printing ``host_packet_cycles``, ``link_packet_cycles`` and
+       ``hop_latency_cycles``
+     - rates and latency
+   * - ``errors``
+     - CRC errors, lost words and corrupted control words on every link under full load,
+       then a clean channel on which each link must return to 8 link cycles per packet.
+       A duplicate must draw an ACK within 90 core cycles, and a packet held for want of
+       a link credit must leave within 24 core cycles of the credit's arrival (measured
+       16.04)
+     - R1, R2, S1, S2, S3
+   * - ``host_mix``
+     - every host sends 7 of 9 packets to fully loaded links
+     - R3
+   * - ``core_reset``
+     - a core reset after beat 10 of a 32-beat message, a descriptor and a register read
+       in the first cycle after reset
+     - R7, S6
+   * - ``link_resets``
+     - an rx reset of each link while the design holds an open packet, then a tx reset of
+       each link in mid-packet, with the partner sending in the first cycle after each
+       release
+     - R5
+   * - ``partner_faults``
+     - each partner in turn resets after four words of a packet, then all four fall silent
+       after three words
+     - R5, S3
+   * - ``region_stop``
+     - host2 stopped with traffic addressed to it, link 2 stopped, reset in both link
+       domains and restarted while its partner sends
+     - R6, R8, S4
+   * - ``registers``
+     - reset values, unmapped offsets, strobes, a read and a write on one address,
+       counters read while they count, ``HOST_ENABLE`` cleared in mid-message, each
+       region's clock stopped and restarted
+     - collisions
+   * - ``host_rules``
+     - the in-port's framing rules from the reference model's vectors
+     - S6
+   * - ``random``, seeds 1 to 3
+     - all-to-all traffic with host self-routes, back-pressure and faults of every kind
+       in both directions, then credit conservation
+     -
+
+All twelve runs pass in Verilator and in the four-state simulator. The workload run
+gives ``host_packet_cycles`` 9.00, ``link_packet_cycles`` 8.00 and ``hop_latency_cycles``
+15.58. Sign-off runs the same testbench on the RTL and the netlists. On the RTL it
+reached 100% of lines and 99.8% of branches, and the runs caught 26 of 30 mutants over
+all modules and 18 of 20 in control logic, against bars of 26 and 14.
 
 Protocol models
 ===============
 
-The message model has two link ends, a channel in each direction that can drop and
-corrupt words, and resets. It checks data and order at the receiver, credit and slot
-ownership, freedom from deadlock, and progress after an error. The cycle model follows
-the transmit link control's pipeline cycle by cycle with its tables. Their sizes,
-results and what they leave out are given once the models have run.
+The replay, acknowledge and credit rules of the link were model-checked in Murphi
+before their RTL was written, in two models that ``make model`` checks outside CI.
+
+The message model (``model/murphi/link_messages.m``) has a sending end that streams
+packets and a receiving end that answers with ACK, NAK and credits, both running INIT,
+with a channel in each direction that can lose or damage a word, and a reset of either
+end. A message that a state does not expect is an error. It checks that packets are
+accepted once and in order and lost only across a reset, that credits are conserved,
+that the sender never holds more credits than the receiver has free slots, and that
+every packet is accepted once faults stop.
+
+The cycle model (``model/murphi/tx_control_cycles.m``) follows the transmit link control
+one core cycle per step, with the crossbar entry register, the transmit store and its
+window, the reader with the store-empty bypass, acknowledge, NAK, replay timer, credits
+and clearing. It checks that every store slot is counted exactly once, that the window
+stays within the store, and that first transmissions stay within the partner's credits.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - quantity
+     - message model
+     - cycle model
+   * - sequence numbers
+     - modulo 8, window 4
+     - modulo 8
+   * - transmit store
+     - 3 packets
+     - 3 slots
+   * - receive queue
+     - 2 slots
+     - 2 slots
+   * - packets offered
+     - 3, one of them nullified
+     - any
+   * - words per packet
+     - header and trailer
+     - 3
+   * - channel
+     - 3 words each way, 2 control words
+     -
+   * - faults
+     - 1 with the progress check, 2 without
+     -
+
+The models leave out data values (a packet is its identity), the CRC (a trailer is
+good, nullified or failed), and all timing in the message model, in which the replay
+timer may expire at any moment. The message model assumes that after a reset every word
+sent before it, and every answer to one, has arrived and been dropped before the reset
+end starts its new session, and it sets aside exchanges of more than four INIT replies,
+which an untimed model cannot bound. The sizes keep each check within five minutes.
+
+Each rule that the models changed is checked in its first form as well, and must give
+its counterexample again:
+
+.. list-table:: Rules decided by the models
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - rule as first written
+     - counterexample
+     - rule kept
+   * - C restarts from the free slots at clearing
+     - the slots that still hold packets drain without a credit, so the sender loses
+       them for good
+     - every slot allocated at clearing returns a credit when it drains (interface
+       specification, section Clearing)
+   * - in UP every INIT with seen 1 is answered
+     - two ends that are both UP answer each other's replies without end
+     - answers only until the partner's first ACK, NAK or header in UP, and an ACK word
+       on entering UP
+   * - no quiet time after a reset
+     - a word from before the reset is taken into the new session, with an acknowledge
+       outside it or a credit count that does not add up
+     - the quiet time above, an assumption on the link
+   * - a slot freed by an acknowledge is released at once
+     - the crossbar reuses a slot that the store's reader is still sending from
+     - the slot is returned when its read ends
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - check
+     - result
+   * - message model, one fault, all properties
+     - pass, 3,884,521 states, 53 s
+   * - message model, two faults, safety properties
+     - not yet run to the end
+   * - cycle model
+     - not yet run to the end
+   * - each rule as first written
+     - not yet run to the end
 
 References
 ==========
