@@ -12,3 +12,7 @@ cardston_nic-cfg-reset-off-chains,cardston_nic,placement,-0.2903,-2.5844,0.0284,
 link_port-sram-pin-access,link_port,detailed route,,,,0,,,,router stopped: 477 SRAM pins off the M4 tracks (DRT-0073); macros moved onto the M4 pitch
 link_port-first-route,link_port,route,0.0574,0.000,-0.0157,0,0,4282,15644,sign-off slack at SS; hold at FF in shift mode (link inputs); 86 ports without a buffer
 link_port-routed-signoff,link_port,route,0.0759,0.000,0.0080,0,0,4269,15633,ports buffered; shift hold repaired in the flow; sign-off timing and layout pass
+cardston_nic-clock-trunk,cardston_nic,cts,0.0420,0.000,0.0100,,,48879,,placement estimates; own trunk and two tree calls; top registers aimed at 386 ps
+cardston_nic-floorplan-for-routing,cardston_nic,global_route,0.0915,0.000,0.0101,0,,49738,,port rows; notch pins inset; queues off the M5 tracks; 0.54 um between partitions and memories
+cardston_nic-floorplan-for-routing,cardston_nic,route,0.0968,0.000,0.0071,0,0,49738,,extracted; first clean detailed route (was 1774 then 452 violations)
+cardston_nic-trunk-eco,cardston_nic,eco,0.0968,0.000,0.0065,0,0,49738,53224,extracted; one delay buffer in front of five gates; cells without taps and fill

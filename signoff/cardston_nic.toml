@@ -2,14 +2,16 @@ include = "signoff/cardston_nic.limits.toml"
 design = "design.json"
 patience = 3
 
-# the partition's views, from its routed layout; a run may point at others with -D
+# the partition's views, from its routed layout, and the top's build; a run may point at others with -D
 [vars]
 partition_views = "build/link_port/abstract"
+top_build = "build/cardston_nic"
+layout = "final"
 
 [files]
-synth = "build/cardston_nic/synth/cardston_nic.v"
-def = "build/cardston_nic/final/cardston_nic.def"
-gds = "build/cardston_nic/final/cardston_nic.gds"
+synth = "$top_build/synth/cardston_nic.v"
+def = "$top_build/$layout/cardston_nic.def"
+gds = "$top_build/final/cardston_nic.gds"
 
 [[mode]]
 name = "func"
@@ -23,16 +25,16 @@ sdc = ["constraints/cardston_nic_shift.sdc"]
 # for the outline of the run (grid/bump_sites.toml), and it must follow the outline
 [power]
 sources.VDD = [
-    ["M9", 8.68, 182.88], ["M9", 8.68, 232.88], ["M9", 58.68, 182.88], ["M9", 58.68, 232.88], ["M9", 108.68, 182.88],
-    ["M9", 108.68, 232.88], ["M9", 158.68, 182.88], ["M9", 158.68, 232.88], ["M9", 208.68, 32.88], ["M9", 208.68, 82.88],
+    ["M9", 8.68, 207.88], ["M9", 8.68, 257.88], ["M9", 58.68, 207.88], ["M9", 58.68, 257.88], ["M9", 108.68, 207.88],
+    ["M9", 108.68, 257.88], ["M9", 158.68, 207.88], ["M9", 158.68, 257.88], ["M9", 208.68, 32.88], ["M9", 208.68, 82.88],
     ["M9", 208.68, 132.88], ["M9", 208.68, 182.88], ["M9", 208.68, 232.88], ["M9", 258.68, 32.88], ["M9", 258.68, 82.88],
     ["M9", 258.68, 132.88], ["M9", 258.68, 182.88], ["M9", 258.68, 232.88], ["M9", 308.68, 32.88], ["M9", 308.68, 82.88],
     ["M9", 308.68, 132.88], ["M9", 308.68, 182.88], ["M9", 308.68, 232.88], ["M9", 358.68, 32.88], ["M9", 358.68, 82.88],
     ["M9", 358.68, 132.88], ["M9", 358.68, 182.88], ["M9", 358.68, 232.88],
 ]
 sources.VSS = [
-    ["M9", 6.08, 205.28], ["M9", 6.08, 255.28], ["M9", 56.08, 205.28], ["M9", 56.08, 255.28], ["M9", 106.08, 205.28],
-    ["M9", 106.08, 255.28], ["M9", 156.08, 205.28], ["M9", 156.08, 255.28], ["M9", 206.08, 55.28], ["M9", 206.08, 105.28],
+    ["M9", 6.08, 230.28], ["M9", 6.08, 280.28], ["M9", 56.08, 230.28], ["M9", 56.08, 280.28], ["M9", 106.08, 230.28],
+    ["M9", 106.08, 280.28], ["M9", 156.08, 230.28], ["M9", 156.08, 280.28], ["M9", 206.08, 55.28], ["M9", 206.08, 105.28],
     ["M9", 206.08, 155.28], ["M9", 206.08, 205.28], ["M9", 206.08, 255.28], ["M9", 256.08, 55.28], ["M9", 256.08, 105.28],
     ["M9", 256.08, 155.28], ["M9", 256.08, 205.28], ["M9", 256.08, 255.28], ["M9", 306.08, 55.28], ["M9", 306.08, 105.28],
     ["M9", 306.08, 155.28], ["M9", 306.08, 205.28], ["M9", 306.08, 255.28], ["M9", 356.08, 55.28], ["M9", 356.08, 105.28],
@@ -52,6 +54,25 @@ name = "link_port"
 lef = "$partition_views/link_port.lef"
 gds = "build/link_port/final/link_port.gds"
 lib = { slow = "$partition_views/link_port_slow.lib", typical = "$partition_views/link_port_typical.lib", fast = "$partition_views/link_port_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every register is at most 16 bits wide, so the upper write data bits and their strobes have no effect"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3", "tx_rst_n0", "tx_rst_n1", "tx_rst_n2", "tx_rst_n3"]
+to = ["u_link*.core_rst_n", "u_link*.rx_rst_n", "u_link*.tx_rst_n"]
+reason = "raw resets passed into each link partition, whose own reset synchronizers release them in every domain; that partition's sign-off checks its synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["link_enable_core"]
+to = ["u_link*.cfg_link_enable"]
+reason = "the retimed link enable reaches, inside each link partition, only the reset synchronizers of both sides of its FIFOs, which that partition's sign-off checks"
 
 [[crossing]]
 scheme = "reset"

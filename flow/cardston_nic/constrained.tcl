@@ -15,6 +15,11 @@ proc check_top_constrained {} {
         if {$pin eq "" || [sta::is_clock_src $pin]} {
             continue
         }
+        # an input that drives nothing (the rtl leaves some bus bits unread) starts no path
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [get_property $port direction] eq "input" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+            continue
+        }
         set ends [find_timing_paths -to $pin -path_delay max]
         if {[llength $ends] && [[lindex $ends 0] slack] < 1e20} {
             continue

@@ -11,6 +11,11 @@ MARGIN = 1.08
 UTILIZATION = 0.54
 NOTCH_SHARE = 0.25
 PIN_DEPTH = 0.2
+# the notch counts as an obstruction to the router, so pins on its edges stand this far inside it
+NOTCH_INSET = 0.1
+# rows between a partition's link edge and the die edge for the buffers of its link ports; the taps' 2 um
+# halo round the partition takes the first of them
+PORT_STRIP = 5.4
 
 # channels between partitions: 44 rows, inside the 12 um limit
 CHANNEL = 11.88
@@ -18,8 +23,12 @@ CHANNEL = 11.88
 PIN_CHANNEL = 22.14
 # rows kept under link0 in the north arm for the registers and host logic
 LINK_ROOM = 40.0
+# between a partition and a staging memory beside it; their obstructions must not meet
+MACRO_GAP = 0.54
 # rows between a staging pair and its descriptor queue, wide enough for taps
 QUEUE_GAP = 14.04
+# host3's descriptor queue beside u_link2, well inside the 12 um channel limit
+QUEUE_TO_PARTITION = 5.94
 
 
 def up(value, step=GRID):
@@ -32,6 +41,16 @@ def down(value, step=GRID):
 
 def on_track(value, offset, pitch):
     return round((value - offset) / pitch) * pitch + offset
+
+
+# a descriptor queue's pins are 24 nm squares on M4 at its west edge; with the edge 18 nm past an M5
+# track no M5 track crosses them, so the router enters them on M4 and its vias do not crowd
+QUEUE_GRID = 0.048
+QUEUE_OFFSET = 0.018
+
+
+def on_queue_grid(value):
+    return math.floor((value - QUEUE_OFFSET) / QUEUE_GRID) * QUEUE_GRID + QUEUE_OFFSET
 
 
 survey_file, tcl_file, text_file = sys.argv[1:4]
@@ -55,10 +74,10 @@ macro_area = sum(width * height for _, width, height in macros.values())
 
 # outline: three partitions and two channels stacked on the east edge set the height, the area at
 # the planned utilization sets the box, the staging memories and partitions set the east arm
-height = up(2 * MARGIN + 3 * partition_height + 2 * CHANNEL)
+height = up(2 * MARGIN + 3 * partition_height + 2 * CHANNEL + 2 * PORT_STRIP)
 l_area = (cell_area + macro_area) / UTILIZATION
 box_area = l_area / (1 - NOTCH_SHARE)
-east_arm = up(2 * MARGIN + partition_width + 4 * sram_width + 2 * PIN_CHANNEL)
+east_arm = up(2 * MARGIN + partition_width + MACRO_GAP + 4 * sram_width + 2 * PIN_CHANNEL)
 north_band = 4 * sram_width + 2 * PIN_CHANNEL
 width = up(max(box_area / height, 2 * MARGIN + 2 * partition_width + north_band + 2 * CHANNEL))
 notch_width = width - east_arm
@@ -78,10 +97,10 @@ right = width - MARGIN
 links = sorted(name for name, (master, _, _) in macros.items() if master == "link_port")
 column_x = down(right - partition_width, M5_PITCH)
 places = {}
-places[links[0]] = (up(MARGIN, M5_PITCH), down(top - partition_height, ROW), "R0")
-places[links[1]] = (column_x, down(top - partition_height, ROW), "R0")
-places[links[2]] = (column_x, down(top - 2 * partition_height - CHANNEL, ROW), "R0")
-places[links[3]] = (column_x, up(MARGIN, ROW), "MX")
+places[links[0]] = (up(MARGIN, M5_PITCH), down(top - PORT_STRIP - partition_height, ROW), "R0")
+places[links[1]] = (column_x, down(top - PORT_STRIP - partition_height, ROW), "R0")
+places[links[2]] = (column_x, down(top - PORT_STRIP - 2 * partition_height - CHANNEL, ROW), "R0")
+places[links[3]] = (column_x, up(MARGIN + PORT_STRIP, ROW), "MX")
 
 # staging memories in back-to-back pairs whose pins face a shared channel of their host's logic:
 # hosts 0 and 1 along the north edge east of link0, hosts 2 and 3 on the core's floor east of the notch
@@ -96,7 +115,7 @@ def memories(host, master):
     return sorted(name for name in host_of if host_of[name] == host and macros[name][0] == master)
 
 
-north_x = up(places[links[0]][0] + partition_width, SITE)
+north_x = up(places[links[0]][0] + partition_width + MACRO_GAP, SITE)
 north_y = down(top - sram_height, M4_PITCH)
 east_x = up(notch_width + MARGIN, SITE)
 south_y = up(MARGIN, M4_PITCH)
@@ -107,11 +126,16 @@ for host, (x, y) in pair_starts.items():
     staging = memories(host, "fakeram_256x128")
     places[staging[0]] = (x, y, "MY")
     places[staging[1]] = (up(x + sram_width + PIN_CHANNEL, SITE), y, "R0")
-    queue_x = up(x + sram_width + PIN_CHANNEL / 2 - queue_width / 2, SITE)
+    queue_x = on_queue_grid(x + sram_width + PIN_CHANNEL / 2 - queue_width / 2)
     if host < 2:
         queue_y = down(y - QUEUE_GAP - queue_height, M4_PITCH)
     else:
         queue_y = up(y + sram_height + QUEUE_GAP, M4_PITCH)
+    if host == 3:
+        # centred on its pair it would face u_link2 across 23.6 um, so it stands beside that partition,
+        # level with its foot, which leaves the channel under u_link2 open
+        queue_x = on_queue_grid(column_x - QUEUE_TO_PARTITION - queue_width - QUEUE_GRID)
+        queue_y = up(places[links[2]][1], M4_PITCH)
     for queue in memories(host, "fakeregfile_128x64"):
         places[queue] = (queue_x, queue_y, "R0")
 
@@ -123,7 +147,7 @@ layer_width = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
 edge_line = {"north": height, "east": width, "west": 0.0, "notch_north": notch_height, "notch_east": notch_width}
 pin_places = []
 inward = {"north": -PIN_DEPTH / 2, "east": -PIN_DEPTH / 2, "west": PIN_DEPTH / 2,
-          "notch_north": PIN_DEPTH / 2, "notch_east": PIN_DEPTH / 2}
+          "notch_north": NOTCH_INSET + PIN_DEPTH / 2, "notch_east": NOTCH_INSET + PIN_DEPTH / 2}
 
 
 def put(port, edge, along):
@@ -166,7 +190,9 @@ for index, link in enumerate(links):
         for port in link_ports:
             put(port[0], "north", x + pins[port[3]][0])
     if index == 0:
-        spread(side, "north", x + partition_width + 2, x + partition_width + 14)
+        # above the partition's own east end, where the port rows hold their buffers
+        last = max(pins[port[3]][0] for port in link_ports)
+        spread(side, "north", x + last + 3, x + partition_width - 2)
     elif index == 1:
         spread(side, "north", x - 14, x - 2)
     elif index == 2:

@@ -1,0 +1,93 @@
+source flow/common/read_stage.tcl
+source $env(FLOW_DIR)/trunk_delay.tcl
+source $env(FLOW_DIR)/timing_report.tcl
+set rules $env(PLATFORM_DIR)/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# the gates' arrival on the extracted trunk; the estimates that placed the delay buffers came out 10 to
+# 25 ps later than extraction, so gates outside the window take more delay buffers here
+extract_parasitics -ext_model_file $rules -for_timing
+set aim 280.0
+set earliest 266.0
+set latest 296.0
+set coarse_delay BUFx2_ASAP7_75t_R
+set coarse_step 24.0
+set fine_delay BUFx2_ASAP7_75t_SL
+set fine_step 14.0
+set additions {}
+foreach region {0 1 2 3 4 5 6 7 8} {
+  set gate [[gate_of $region] getName]
+  set arrival [slow_arrival [list $gate/GCLK]]
+  set short [expr {$aim - $arrival}]
+  set cells {}
+  if {$arrival < $earliest} {
+    for {} {$short > $coarse_step - 4.0} {set short [expr {$short - $coarse_step}]} { lappend cells $coarse_delay }
+    if {$short > $fine_step / 2} { lappend cells $fine_delay }
+  }
+  puts [format "eco: gate %d at %.1f ps, %d delay buffers" $region $arrival [llength $cells]]
+  if {[llength $cells]} { lappend additions $gate $cells }
+}
+
+# the delay buffers go in front of the gates; every other cell keeps its place, and the nets that the
+# edit touched lose their wires and are routed again
+if {[llength $additions]} {
+  remove_fillers
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend kept $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set gates [get_cells [dict keys $additions]]
+  unset_dont_touch $gates
+  global_route -start_incremental
+  set touched {}
+  dict for {gate cells} $additions {
+    lappend touched [[$block findITerm $gate/CLK] getNet]
+    foreach cell $cells {
+      add_delay_buffer [list $gate/CLK] $cell eco_[regsub -all {[^A-Za-z0-9]+} $gate _]
+      lappend touched [[$block findITerm $gate/CLK] getNet]
+    }
+  }
+  detailed_placement
+  foreach inst $kept { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set_dont_touch $gates
+  rule_trunk
+
+  detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200
+
+  # hold behind the later gates, on extracted wires, routed again where it changes anything
+  unset_case_analysis [get_ports scan_en]
+  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 3 -skip_design \
+    -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
+  set_case_analysis 0 [get_ports scan_en]
+
+  filler_placement $env(FILLERS)
+  check_placement -verbose
+  global_connect
+  check_supplies
+}
+detailed_route -check_only -output_drc $results/drc.rpt
+
+write_db $results/cardston_nic.odb
+write_def $results/cardston_nic.def
+write_verilog $results/cardston_nic.v
+
+extract_parasitics -ext_model_file $rules -for_timing
+foreach region {0 1 2 3 4 5 6 7 8} {
+  puts [format "eco: gate %d now at %.1f ps" $region [slow_arrival [list [[gate_of $region] getName]/GCLK]]]
+}
+source $env(FLOW_DIR)/constrained.tcl
+check_top_constrained
+top_timing_report $results/timing.txt
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} -digits 1 > $results/setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -fields {slew cap fanout} -digits 1 > $results/hold_$corner.txt
+}
+top_clock_report $results/clock_tree.txt
+report_design_area
