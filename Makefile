@@ -48,3 +48,16 @@ ci:
 	step "cardston_nic: early sign-off" $(MAKE) --no-print-directory cardston_nic-early; \
 	step "link_port: floorplan and scan check" $(MAKE) --no-print-directory link_port-check; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# every level from the RTL to GDS, then the sign-off of each level and the project's own checks;
+# outside CI, since a whole sign-off of the top takes most of an hour
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	step() { echo "== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
+	step "link_port: RTL to GDS and views" $(MAKE) --no-print-directory link_port-final link_port-abstract; \
+	step "cardston_nic: RTL to GDS" $(MAKE) --no-print-directory cardston_nic-final; \
+	step "link_port: sign-off" signoff run signoff/link_port.toml -j 4; \
+	step "cardston_nic: sign-off" signoff run signoff/cardston_nic.toml -j 4; \
+	step "project checks" $(MAKE) --no-print-directory scripts; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,6 +1,6 @@
-===================
-Design review table
-===================
+==========================
+Cardston-NIC design review
+==========================
 
 The plan of Cardston-NIC was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets. Every finding

@@ -1,6 +1,6 @@
-=========================
-Cardston-NIC integration
-=========================
+==============================
+Cardston-NIC integration notes
+==============================
 
 Cardston-NIC is delivered as a hard block for a chip in ASAP7, an L-shaped layout of
 about 372 x 314 um around the PCIe controller, which sits in its south-west notch of
@@ -82,7 +82,8 @@ stalled, and sends idle words (type 2'b00) when it has nothing to deliver. The P
 samples the transmit word on tx_clk, with an output delay of 510 ps and a hold of
 40 ps counted at the block's transmit registers. Both link clocks must run at
 781.25 MHz or less. The partner at the far end of each link must run the link
-protocol of the interface specification, section Link interface.
+protocol of the interface specification, section Link interface, including its quiet
+time after a reset.
 
 ``rx_rst_nK`` and ``tx_rst_nK`` are asserted asynchronously by the PHY while its
 clock is not yet stable, and released once it is. They are released through
@@ -127,9 +128,11 @@ never blocked behind it and no stale word leaves a FIFO.
 
 A link that is enabled again goes through INIT with its partner. Packets that the
 crossbar discarded for a stopped region are counted in its ``DROP_COUNT``.
-``REPLAY_TIMEOUT`` must exceed the round trip of the link, from the first transmission
-of a packet to the partner's acknowledge, including the partner's ACK interval of 256
-core cycles when the link is lightly loaded.
+``REPLAY_TIMEOUT`` sets both the replay timer and the quiet time after a link reset, in
+core cycles. It must exceed the round trip of the link, from a word leaving the tx pins
+through the PHYs, the cable and the partner's link control to its answer at the rx
+pins. The reset value is 1,024 core cycles (910 ns), so a PHY and cable that add more
+than about 850 ns to the round trip need a larger value.
 
 Scan
 ====

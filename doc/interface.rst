@@ -1,6 +1,6 @@
-======================
-Cardston-NIC interface
-======================
+====================================
+Cardston-NIC interface specification
+====================================
 
 Cardston-NIC connects four serial links and four host streams through a self-routing
 8x8 crossbar, and is configured over AXI4-Lite. Packets of eight 64-bit words are
@@ -371,7 +371,13 @@ that is still in SEEN_SEND sends none of these and so gets its answer, while two
 that are both UP do not answer each other without end.
 
 A link end is held in DOWN_SEND while any of its resets is asserted or its
-``LINK_ENABLE`` bit is 0, and sends no INIT while the bit is 0.
+``LINK_ENABLE`` bit is 0, and sends no INIT while the bit is 0. When the last of these
+conditions ends, the link end drops every received word, INIT included, for
+``REPLAY_TIMEOUT`` core cycles, while it sends INIT with seen 0 as usual. Words of the
+old session that are still on the link are then lost and cannot be taken into the new
+session. ``REPLAY_TIMEOUT`` must therefore exceed the round trip of a word and its answer
+through the link, both FIFOs and the partner's link control, which the replay timer
+needs as well.
 
 Clearing
 --------
@@ -665,7 +671,8 @@ cfg_clk. Byte strobes apply to writes. At most one read and one write are in fli
      - ``REPLAY_TIMEOUT``
      - RW
      - 0x0400
-     - [15:0] replay timer in core cycles
+     - [15:0] replay timer and quiet time after a reset, in core cycles, more than the
+       link's round trip
    * - 0x018
      - ``STATUS``
      - RO

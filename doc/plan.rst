@@ -349,7 +349,12 @@ partition's. The credit loop of a crossbar input is 5 cycles (the port's registe
 head register, the pop, the crossbar's credit register and the port's credit counter),
 so the buffers are 6 words deep, which keeps the full rate with one word of margin and
 saves about 3,800 cells. Synthesis also infers clock gates for wide registers. The run
-``cardston_nic-first-placement`` synthesized the top to 27,444 cells (5,136 um2).
+``cardston_nic-first-placement`` synthesized the top to 27,444 cells (5,136 um2), and
+with scan flops, port buffers and repair the placed top has about 39,400 cells of its
+own (run ``cardston_nic-routed-partition-views``). That is about twice the plan's
+20,000 and more than twice the 15,000 of the requirements, while the four partitions
+together have about 62,500 cells against the planned 80,000. The design has about
+102,000 cells in all, against about 95,000 in the requirements.
 
 Outline
 -------
@@ -751,21 +756,33 @@ Protocol models
 ===============
 
 The replay, acknowledge and credit rules of the link were model-checked in Murphi
-before their RTL was written, in two models that ``make model`` checks outside CI.
+before their RTL was written, in two models that ``make model`` checks outside CI. A
+check either passes or must break a named property, so that every counterexample below
+stays reproducible and every property is shown able to fail.
 
-The message model (``model/murphi/link_messages.m``) has a sending end that streams
-packets and a receiving end that answers with ACK, NAK and credits, both running INIT,
-with a channel in each direction that can lose or damage a word, and a reset of either
-end. A message that a state does not expect is an error. It checks that packets are
-accepted once and in order and lost only across a reset, that credits are conserved,
-that the sender never holds more credits than the receiver has free slots, and that
-every packet is accepted once faults stop.
+The message model (``model/murphi/link_messages.m``) has a sending end (transmit store,
+go-back-N, the register of the number gone back to, replay timer, credits, INIT) and a
+receiving end (E, nak_sent, C, receive queue, open packet, receive timeout, INIT), with
+an ordered, lossy channel each way. A word that no state of the protocol can produce is
+an error. It checks that packets are accepted in order and at most once, with a gap
+only for packets that the sender discarded at a clearing, that credits are conserved
+while both ends are UP, that the sender never counts more credits than the receiver
+has free slots, freedom from deadlock, and that from every state, once faults stop, a
+state can be reached in which every packet offered has been accepted and both ends are
+UP. That last property is reachability, not progress under fairness.
 
-The cycle model (``model/murphi/tx_control_cycles.m``) follows the transmit link control
-one core cycle per step, with the crossbar entry register, the transmit store and its
-window, the reader with the store-empty bypass, acknowledge, NAK, replay timer, credits
-and clearing. It checks that every store slot is counted exactly once, that the window
-stays within the store, and that first transmissions stay within the partner's credits.
+The cycle model (``model/murphi/tx_control_cycles.m``) takes one step per core cycle
+through the transmit link control, with the crossbar output and entry register, the
+store writer, the window, the first-transmission count and last received credit count,
+the register of the number gone back to, the replay timer, the reader with the
+store-empty bypass, the crossbar credit return and clearing. In each cycle it takes a
+crossbar start (idle, good or nullified), room or none in the transmit FIFO, and one
+event (none, an acknowledge, a NAK within the window, the timer, clearing, link up, a
+drained partner slot or a lost copy). It checks that the crossbar writes only a free
+slot, that the reader sends only from a slot that still holds its packet, that every
+slot is counted exactly once, that packets start in sequence order and first
+transmissions only with a free slot at the partner, that the nullified flag survives
+the store and the bypass, and the rule for NAKs already gone back to.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -773,75 +790,111 @@ stays within the store, and that first transmissions stay within the partner's c
    * - quantity
      - message model
      - cycle model
-   * - sequence numbers
-     - modulo 8, window 4
+   * - sequence and credit counters
+     - modulo 8, window 3
      - modulo 8
    * - transmit store
-     - 3 packets
+     - 3 slots
      - 3 slots
    * - receive queue
      - 2 slots
-     - 2 slots
-   * - packets offered
-     - 3, one of them nullified
-     - any
-   * - words per packet
-     - header and trailer
-     - 3
-   * - channel
-     - 3 words each way, 2 control words
-     -
+     - 2 slots at the partner
+   * - packets
+     - 3 a run, one arriving nullified from the crossbar
+     - any, 3 words each
+   * - words in flight
+     - 3 toward the receiver, 2 toward the sender
+     - transmit FIFO as room or none
    * - faults
-     - 1 with the progress check, 2 without
+     - 1 or 2, shared by word loss, CRC failure, a damaged sequence number, a lost
+       control word and a reset of either end
      -
 
-The models leave out data values (a packet is its identity), the CRC (a trailer is
-good, nullified or failed), and all timing in the message model, in which the replay
-timer may expire at any moment. The message model assumes that after a reset every word
-sent before it, and every answer to one, has arrived and been dropped before the reset
-end starts its new session, and it sets aside exchanges of more than four INIT replies,
-which an untimed model cannot bound. The sizes keep each check within five minutes.
-
-Each rule that the models changed is checked in its first form as well, and must give
-its counterexample again:
+The message model leaves out payload toward the sender and the acknowledge and credit
+fields of headers, which act as an ACK word once the trailer passes, idle words and
+damaged block types, body words between header and trailer, a core reset that empties
+the receive queue, ``LINK_ENABLE``, more than one INIT of each kind in flight, and the
+idle ACK word. Faults act at the head of a channel. The cycle model leaves out packets of
+8 words, the SRAM's read latency and row registers, control words in the transmit FIFO,
+an acknowledge and a NAK in one cycle, and the partner beyond its counts. At these sizes
+the cycle model finishes in 70 s.
 
 .. list-table:: Rules decided by the models
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 24 46 30
 
    * - rule as first written
      - counterexample
      - rule kept
    * - C restarts from the free slots at clearing
-     - the slots that still hold packets drain without a credit, so the sender loses
-       them for good
-     - every slot allocated at clearing returns a credit when it drains (interface
-       specification, section Clearing)
+     - the sender resets in mid-packet, the receiver ends the open packet and clears, and
+       the ended slot drains without a credit, so one slot stays lost until the next
+       INIT
+     - every slot held at clearing, whatever its packet, returns a credit when it drains
    * - in UP every INIT with seen 1 is answered
-     - two ends that are both UP answer each other's replies without end
-     - answers only until the partner's first ACK, NAK or header in UP, and an ACK word
+     - a repeated INIT with seen 1 reaches an end that has just gone UP, and each reply
+       reaches an UP end that answers it, without end
+     - answers only until the partner's first ACK, NAK or header in UP, with an ACK word
        on entering UP
    * - no quiet time after a reset
-     - a word from before the reset is taken into the new session, with an acknowledge
-       outside it or a credit count that does not add up
-     - the quiet time above, an assumption on the link
-   * - a slot freed by an acknowledge is released at once
-     - the crossbar reuses a slot that the store's reader is still sending from
-     - the slot is returned when its read ends
+     - a stale INIT from the old session takes a reset end through the exchange while
+       its partner stays UP, and a duplicate acknowledge frees a packet that was never
+       accepted, or a stale packet of the old session is accepted in the new one
+     - received words are dropped for ``REPLAY_TIMEOUT`` core cycles after a reset or
+       enable, while INIT is sent
+   * - a slot freed by an acknowledge or clearing is released at once
+     - the crossbar writes a new packet into a slot that the reader is still sending,
+       under the old packet's sequence number
+     - the slot's credit is returned when the reader has read its last word
 
-.. list-table:: Model runs
+With the kept INIT rule an exchange of replies ends when an ACK word reaches the
+answering end. When that ACK word is lost, the exchange lasts until the next idle ACK,
+at most 256 core cycles later, which the untimed model cannot bound, so the model bounds
+a chain of replies at four instead of asserting that it ends. A reply flag in the INIT
+word, never answered, would end the exchange at once. It was checked and passes, but is
+not adopted.
+
+.. list-table:: Model runs (``make model``, 4 threads)
    :header-rows: 1
+   :widths: 50 50
 
    * - check
      - result
-   * - message model, one fault, all properties
-     - pass, 3,884,521 states, 53 s
-   * - message model, two faults, safety properties
-     - not yet run to the end
-   * - cycle model
-     - not yet run to the end
-   * - each rule as first written
-     - not yet run to the end
+   * - cycle model, rules as kept
+     - pass, 2,145,636 states, 70 s
+   * - message model, rules as kept, no fault, progress and safety
+     - not yet reported
+   * - message model, rules as kept, one fault, safety
+     - not yet reported
+   * - message model, reply flag, one fault, all properties
+     - pass, 3,884,521 states, 59 s
+   * - message model, reply flag, two faults, safety
+     - pass, 27,123,684 states, 153 s
+   * - credit at clearing as first written
+     - breaks "credits conserved", 138,009 states
+   * - INIT replies as first written
+     - breaks "INIT replies answer each other without end", 24,265 states
+   * - no quiet time after a reset
+     - breaks "acknowledge outside the session", 50,753 states
+   * - a quiet time that only ignores replies
+     - breaks "acknowledge outside the session", 55,116 states
+   * - slot released under the reader
+     - breaks "slot reused under the reader", 16,450 states
+
+Each counterexample is written up as a testbench case in ``tests/cases``
+(``link_init_credit_held_slot``, ``link_init_reply_exchange``,
+``link_stale_init_after_reset``, ``link_stale_packet_after_reset``,
+``link_credit_slot_under_replay``). The testbench's link partner checks the kept INIT
+rules in every run, and credit conservation is checked after the resets of the
+``link_resets``, ``partner_faults`` and ``random`` runs.
+
+The models also fixed these points, which the interface specification states: a timer
+go-back is recorded like a NAK go-back, so a later NAK for the same number is ignored
+and recovery from a failed timer replay waits one more timeout, a performance cost and
+not an error. The record of the number gone back to is one register, cleared when that
+number is sent first-time again and at clearing. An acknowledge or NAK number is taken
+only within the window. An rx or tx reset keeps the receive queue's packets, which drain
+and are delivered.
 
 References
 ==========
