@@ -945,6 +945,86 @@ module cardston_tb;
       fail($sformatf("REPLAY_TIMEOUT reads %h", data));
     end
     check_credit_conservation("replay timer");
+
+    // a duplicate draws an ACK word at once, long before the next keepalive ACK
+    for (int k = 0; k < LINKS; k++) begin
+      for (int probe = 0; probe < 3; probe++) begin
+        int acks;
+        int waited;
+        link_packet(k, 4 + k, 6);
+        wait_delivered(4000, "duplicate probe");
+        wait_cycles(100);
+        acks = pk_stat_acks_received[k];
+        waited = 0;
+        while (pk_stat_acks_received[k] == acks && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        wait_cycles(40);
+        pk_repeat_sent_time[k] = -1.0;
+        pk_repeat_ack_time[k] = -1.0;
+        pk_repeat_last[k] = 1;
+        waited = 0;
+        while (pk_repeat_sent_time[k] < 0.0 && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        wait_cycles(90);
+        if (pk_repeat_sent_time[k] < 0.0) begin
+          fail($sformatf("link %0d: partner could not repeat its last packet", k));
+        end else if (pk_repeat_ack_time[k] < 0.0) begin
+          fail($sformatf("link %0d: no ACK within 90 core cycles of a duplicate", k));
+        end else begin
+          $display("link %0d: duplicate answered by an ACK word after %0.1f core cycles", k,
+                   (pk_repeat_ack_time[k] - pk_repeat_sent_time[k]) / core_period);
+        end
+      end
+    end
+
+    // a packet held only by a link credit leaves within the hop bound of 24 core cycles after the
+    // credit word reaches the receive pins, because the credit crosses the receive and transmit
+    // pipelines of a hop without its queue and crossbar. The credit comes before, during and after
+    // the packet's arrival from the crossbar, which its source link stretches with idle words.
+    begin
+      real credit_worst;
+      credit_worst = 0.0;
+      for (int k = 0; k < LINKS; k++) begin
+        pk_stretch[(k + 1) % 4] = 1;
+        for (int offset = 1; offset <= 15; offset += 2) begin
+          int headers;
+          real delay;
+          pk_hold_drain[k] = 1;
+          for (int p = 0; p < 16; p++) begin
+            host_message(k, k, 6);
+          end
+          wait_delivered(20000, "credits used up");
+          wait_cycles(100);
+          headers = pk_header_time[k].size();
+          rx_edge((k + 1) % 4);
+          link_packet((k + 1) % 4, k, 6);
+          repeat (offset) rx_edge(k);
+          pk_credit_word_time[k] = -1.0;
+          pk_hold_drain[k] = 0;
+          wait_delivered(4000, "packet waiting for a credit");
+          wait_cycles(30);
+          if (pk_credit_word_time[k] < 0.0 || pk_header_time[k].size() <= headers) begin
+            fail($sformatf("link %0d: no credit word or no header after the slots drained", k));
+          end else begin
+            delay = (pk_header_time[k][headers] - LINK_PERIOD / 2.0 - pk_credit_word_time[k])
+                    / core_period;
+            if (delay > credit_worst) begin
+              credit_worst = delay;
+            end
+            if (delay > 24.0) begin
+              fail($sformatf("link %0d: packet waiting for a credit left %0.2f core cycles after it", k,
+                             delay));
+            end
+          end
+        end
+        pk_stretch[(k + 1) % 4] = 0;
+      end
+      $display("packets waiting for a credit left at most %0.2f core cycles after it", credit_worst);
+    end
   endtask
 
   // run: host packets mostly to fully loaded links (R3)
@@ -1524,8 +1604,32 @@ module cardston_tb;
         fail($sformatf("TIMER_LO went from %0d before the stop to %0d after the restart", before_stop, data));
       end
     end
+
+    // an idle link with its region clock stopped sends no keepalive ACK, and carries on without
+    // INIT once its CLOCK_ENABLE bit is set again
+    for (int k = 0; k < LINKS; k++) begin
+      int acks;
+      reg_write(12'h00C, 32'h1FF & ~(32'h1 << k));
+      wait_cycles(60);
+      acks = pk_stat_acks_received[k];
+      wait_cycles(600);
+      if (pk_stat_acks_received[k] != acks) begin
+        fail($sformatf("link %0d sent %0d ACK words with CLOCK_ENABLE[%0d] clear", k,
+                       pk_stat_acks_received[k] - acks, k));
+      end
+      reg_write(12'h00C, 32'h1FF);
+      acks = pk_stat_acks_received[k];
+      wait_cycles(400);
+      if (pk_stat_acks_received[k] == acks) begin
+        fail($sformatf("link %0d sent no keepalive ACK after its clock restarted", k));
+      end
+    end
+
     host_message(1, 6, 12);
     link_packet(2, 7, 6);
+    for (int k = 0; k < LINKS; k++) begin
+      link_packet(k, (k + 1) % 4, 6);
+    end
     wait_delivered(20000, "traffic after the crossbar restart");
     check_no_link_errors("registers");
   endtask

@@ -132,6 +132,12 @@ package cardston_tb_pkg;
   int  pk_stat_timer_replays [LINKS];
   int  pk_replay_timeout [LINKS];
   bit  pk_trace [LINKS];
+  bit  pk_repeat_last [LINKS];
+  int  pk_stretch [LINKS];
+  real pk_repeat_sent_time [LINKS];
+  real pk_repeat_ack_time [LINKS];
+  real pk_credit_word_time [LINKS];
+  int  pk_stat_acks_received [LINKS];
 
   // the bodies live in a class, whose methods Verilator compiles once; as package functions they
   // would be inlined at every call, which made the build take minutes
@@ -644,6 +650,12 @@ package cardston_tb_pkg;
         pk_expect_init_first[link] = 0;
         pk_idle_required[link] = 0;
         pk_replay_timeout[link] = 600;
+        pk_repeat_last[link] = 0;
+        pk_stretch[link] = 0;
+        pk_repeat_sent_time[link] = -1.0;
+        pk_repeat_ack_time[link] = -1.0;
+        pk_credit_word_time[link] = -1.0;
+        pk_stat_acks_received[link] = 0;
         pk_header_cycle[link].delete();
         pk_state[link] = 0;
         pk_design_up[link] = 0;

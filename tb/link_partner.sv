@@ -51,6 +51,10 @@ module link_partner #(
   int    silent_remaining;
   bit    silent_done;
   int    rx_cycle;
+  bit    sent_since_init;
+  bit    repeat_active;
+  int    stretch_remaining;
+  int    repeat_seq;
 
   // receiving side: packets from the design
   int    expected;
@@ -97,6 +101,8 @@ module link_partner #(
     send_seq = 0;
     oldest = 0;
     first_sent = 0;
+    sent_since_init = 0;
+    repeat_active = 0;
     for (int seq = 0; seq < 256; seq++) begin
       gone_back[seq] = 0;
       seen_copies[seq] = 0;
@@ -174,6 +180,8 @@ module link_partner #(
     last_init_sent = 0.0;
     muted_credit = 0;
     word_position = 0;
+    stretch_remaining = 0;
+    repeat_seq = 0;
     drop_position = -1;
     init_clear(DOWN);
   end
@@ -186,6 +194,15 @@ module link_partner #(
     int available;
     bit replay;
     available = (dut_credit - first_sent) & 255;
+
+    // the last packet once more, which the design must take as a duplicate
+    if (pk_repeat_last[LINK] && send_seq == next_seq && sent_since_init) begin
+      send_seq = (next_seq - 1) & 255;
+      pk_repeat_last[LINK] = 0;
+      repeat_active = 1;
+      repeat_seq = send_seq;
+    end
+
     if (send_seq != next_seq) begin
       seq = send_seq;
       send_seq = (send_seq + 1) & 255;
@@ -198,6 +215,7 @@ module link_partner #(
       next_seq = (next_seq + 1) & 255;
       send_seq = next_seq;
       first_sent = (first_sent + 1) & 255;
+      sent_since_init = 1;
       gone_back[seq] = 0;
       replay = 0;
       index = link_queue[LINK].pop_front();
@@ -216,6 +234,9 @@ module link_partner #(
       link_frame(current, 8'(seq), 8'(muted_ack), 8'(muted_credit), 0);
     end else begin
       link_frame(current, 8'(seq), 8'(expected - 1), 8'(credit_count), 0);
+      if (credit_count != last_sent_credit && pk_credit_word_time[LINK] < 0.0) begin
+        pk_credit_word_time[LINK] = $realtime + HALF_PERIOD;
+      end
       last_sent_ack = (expected - 1) & 255;
       last_sent_credit = credit_count;
     end
@@ -299,7 +320,10 @@ module link_partner #(
       out_type = 2'b11;
       out_data = random64();
       extra_pending = 0;
+    end else if (sending && stretch_remaining > 0) begin
+      stretch_remaining--;
     end else if (sending) begin
+      stretch_remaining = pk_stretch[LINK];
       out_type = (word_position == 0) ? 2'b10 : 2'b11;
       out_data = current[word_position];
       if (word_position == drop_position) begin
@@ -311,6 +335,10 @@ module link_partner #(
       if (word_position == 8) begin
         sending = 0;
         packets_since_gap++;
+        if (repeat_active) begin
+          repeat_active = 0;
+          pk_repeat_sent_time[LINK] = $realtime + HALF_PERIOD;
+        end
         pk_tx_position[LINK] = 0;
         if (random_permille(pk_tx_extra[LINK])) begin
           extra_pending = 1;
@@ -365,11 +393,15 @@ module link_partner #(
         out_data = '0;
       end
       word_position = 1;
+      stretch_remaining = pk_stretch[LINK];
       pk_tx_position[LINK] = 1;
     end else if (!pk_mute_ack[LINK] && (ack_force || ack_idle_timer >= 180
                  || last_sent_ack != ((expected - 1) & 255) || last_sent_credit != credit_count)) begin
       out_type = 2'b01;
       out_data = control_word(OP_ACK, 8'(expected - 1), 8'(credit_count), 1'b0);
+      if (credit_count != last_sent_credit && pk_credit_word_time[LINK] < 0.0) begin
+        pk_credit_word_time[LINK] = $realtime + HALF_PERIOD;
+      end
       last_sent_ack = (expected - 1) & 255;
       last_sent_credit = credit_count;
       ack_force = 0;
@@ -431,6 +463,11 @@ module link_partner #(
       OP_ACK: begin
         if (state == UP) begin
           pk_design_up[LINK] = 1;
+          pk_stat_acks_received[LINK]++;
+          if (pk_repeat_sent_time[LINK] >= 0.0 && pk_repeat_ack_time[LINK] < 0.0
+              && int'(word[55:48]) == repeat_seq) begin
+            pk_repeat_ack_time[LINK] = $realtime - HALF_PERIOD;
+          end
           apply_ack(int'(word[55:48]));
           dut_credit = int'(word[47:40]);
         end
