@@ -6,10 +6,17 @@ set dbu [$block getDbUnitsPerMicron]
 # standard cells and macros by query
 set cell_area 0.0
 set cell_count 0
+set scan_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  # area that the scan swap after the floorplan will add, with the swap's own rule
+  if {[regexp {^DFFHQNx[123]_ASAP7_75t_} [$master getName]] && ![regexp {\.stage1(\\?\[|\$)} [$inst getName]]} {
+    regsub {^DFFHQN} [$master getName] SDFH twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    set scan_area [expr {$scan_area + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+  }
   if {[$master isBlock]} {
     set pins_x {}
     foreach mterm [$master getMTerms] {
@@ -42,6 +49,7 @@ puts $json "  \"design\": \"$env(DESIGN)\","
 puts $json "  \"site\": {\"name\": \"[$site getName]\", \"width\": [expr {[$site getWidth] / double($dbu)}], \"height\": [expr {[$site getHeight] / double($dbu)}]},"
 puts $json "  \"cell_count\": $cell_count,"
 puts $json "  \"cell_area\": [format %.3f $cell_area],"
+puts $json "  \"scan_area\": [format %.3f $scan_area],"
 puts $json "  \"macros\": \[[join $macros {, }]\],"
 puts $json "  \"ports\": \[[join $ports {, }]\]"
 puts $json "}"

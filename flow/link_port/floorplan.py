@@ -21,19 +21,27 @@ def down(value, step):
     return math.floor(round(value / step, 6)) * step
 
 
-# outline: cells and macros fill 54% of the core at the start, and the tallest sram sets the height
+# outline: cells, taps and macros fill 54% of the core at the start, counted after the scan swap,
+# and the tallest sram sets the height
 utilisation = 0.54
 macros = {macro["master"]: macro for macro in inventory["macros"]}
 store = macros["fakeram_256x128"]
 queue = macros["fakeregfile_128x64"]
 macro_area = sum(macro["width"] * macro["height"] for macro in inventory["macros"])
-core_area = (inventory["cell_area"] + macro_area) / utilisation
 # a band of rows above the store carries its M5 straps over to the rails, since M6 is the top's
 band = 6.0
 core_height = up(store["height"] + band, row)
+# taps every 25 um of each row and one at each row end, one site pair wide
+tap_area = 2 * site_width * row
+tap_spacing = 25.0
+rows = round(core_height / row)
 # x on the common grid of the site and the M5 tracks
 x_grid = 0.432
-core_width = up(core_area / core_height, x_grid)
+content = inventory["cell_area"] + inventory["scan_area"] + macro_area
+core_width = up(content / utilisation / core_height, x_grid)
+for _ in range(5):
+    taps = rows * (core_width / tap_spacing + 2) * tap_area
+    core_width = up((content + taps) / utilisation / core_height, x_grid)
 margin = 4 * row
 core = (margin, margin, margin + core_width, margin + core_height)
 die = (0.0, 0.0, core[2] + margin, core[3] + margin)
