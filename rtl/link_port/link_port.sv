@@ -50,6 +50,7 @@ module link_port #(
   logic [65:0] front_data;
   logic        rx_word_valid;
   logic [65:0] rx_word;
+  logic        rx_word_taken;
 
   // receive link control to queue
   logic [4:0]  queue_head;
@@ -93,6 +94,7 @@ module link_port #(
   logic        init_sent;
   logic        clear;
   logic        up_entry;
+  logic        quiet;
 
   // transmit path
   logic [15:0] replay_timeout;
@@ -188,10 +190,13 @@ module link_port #(
     .read_data     (rx_word)
   );
 
+  // words of the old session are dropped after a reset
+  assign rx_word_taken = rx_word_valid && !quiet;
+
   rx_link_control u_rx_link_control (
     .clk              (core_clk),
     .reset_n          (core_reset_n),
-    .word_valid       (rx_word_valid),
+    .word_valid       (rx_word_taken),
     .word_type        (rx_word[65:64]),
     .word_data        (rx_word[63:0]),
     .link_up          (link_up),
@@ -260,6 +265,7 @@ module link_port #(
     .clk            (core_clk),
     .reset_n        (core_reset_n),
     .link_reset     (link_reset),
+    .replay_timeout (replay_timeout),
     .init_valid     (init_valid),
     .init_seen      (init_seen),
     .partner_active (partner_active),
@@ -268,7 +274,8 @@ module link_port #(
     .send_seen      (send_seen),
     .init_due       (init_due),
     .clear          (clear),
-    .up_entry       (up_entry)
+    .up_entry       (up_entry),
+    .quiet          (quiet)
   );
 
   // transmit

@@ -2,6 +2,7 @@ module link_state (
   input  logic clk,
   input  logic reset_n,
   input  logic link_reset,
+  input  logic [15:0] replay_timeout,
   input  logic init_valid,
   input  logic init_seen,
   input  logic partner_active,
@@ -10,7 +11,8 @@ module link_state (
   output logic send_seen,
   output logic init_due,
   output logic clear,
-  output logic up_entry
+  output logic up_entry,
+  output logic quiet
 );
 
   localparam logic [1:0] STATE_DOWN_SEND = 2'd0;
@@ -24,6 +26,7 @@ module link_state (
   logic       reply_pending;
   logic       partner_up;
   logic [5:0] init_timer;
+  logic [15:0] quiet_timer;
 
   logic partner_reset;
   logic to_seen;
@@ -35,6 +38,10 @@ module link_state (
 
   // clearing on the first cycle of any reset of the link and when the partner restarts
   assign clear = (link_reset && !reset_seen) || partner_reset;
+
+  // received words are dropped in reset and for replay_timeout cycles after it, so that
+  // words of the old session still on the link never reach the new one
+  assign quiet = link_reset || quiet_timer != 16'd0;
 
   assign link_up = state == STATE_UP;
   assign send_seen = state != STATE_DOWN_SEND;
@@ -50,9 +57,17 @@ module link_state (
       partner_up <= 1'b0;
       init_timer <= 6'd0;
       up_entry <= 1'b0;
+      quiet_timer <= 16'd0;
     end else begin
       reset_seen <= link_reset;
       up_entry <= to_up;
+
+      // quiet time
+      if (link_reset) begin
+        quiet_timer <= replay_timeout;
+      end else if (quiet_timer != 16'd0) begin
+        quiet_timer <= quiet_timer - 16'd1;
+      end
 
       // state
       if (link_reset) begin
