@@ -371,13 +371,20 @@ that is still in SEEN_SEND sends none of these and so gets its answer, while two
 that are both UP do not answer each other without end.
 
 A link end is held in DOWN_SEND while any of its resets is asserted or its
-``LINK_ENABLE`` bit is 0, and sends no INIT while the bit is 0. When the last of these
-conditions ends, the link end drops every received word, INIT included, for
-``REPLAY_TIMEOUT`` core cycles, while it sends INIT with seen 0 as usual. Words of the
-old session that are still on the link are then lost and cannot be taken into the new
-session. ``REPLAY_TIMEOUT`` must therefore exceed the round trip of a word and its answer
-through the link, both FIFOs and the partner's link control, which the replay timer
-needs as well.
+``LINK_ENABLE`` bit is 0, and sends no INIT while the bit is 0. While any of these
+conditions holds, and for ``REPLAY_TIMEOUT`` core cycles after the last of them ends, the
+link end drops every received word, INIT included, while it sends INIT with seen 0 as
+usual. Inside the partition a reset ends 6 core cycles after its pin rises, so the quiet
+time ends ``REPLAY_TIMEOUT`` + 6 core cycles after the release. Words of the old session
+that are still on the link are then lost and cannot be taken into the new session.
+``REPLAY_TIMEOUT`` must therefore be more than 0 and exceed the round trip of a word and
+its answer through the link, both FIFOs and the partner's link control, which the replay
+timer needs as well. The partner's first answer usually falls inside the quiet time and
+is dropped, so the link comes up after the quiet time and up to one INIT period
+(64 core cycles) more: about 1,100 core cycles with the reset value.
+
+An rx reset does not touch the tx FIFO, so after it up to ``FIFO_DEPTH`` words and one
+packet of the old session that were already on their way out can still leave.
 
 Clearing
 --------
