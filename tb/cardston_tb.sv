@@ -5,6 +5,7 @@ module cardston_tb;
   import cardston_tb_pkg::*;
 
   localparam real LINK_PERIOD = 1.28;
+  localparam int REPLAY_TIMEOUT_RESET = 1024;
   localparam int VECTOR_WORDS = 4096;
 
   localparam int KIND_CRC = 1;
@@ -452,6 +453,14 @@ module cardston_tb;
     endcase
   endtask
 
+  // the link drops received words for REPLAY_TIMEOUT core cycles after the release, at its reset
+  // value. A receive reset leaves the transmit FIFO as it is, so its words (up to a FIFO of 16 and
+  // the packet being read) may still leave during the first 30 link cycles.
+  function automatic void start_quiet(int link, bit transmit_kept = 0);
+    pk_quiet_until[link] = $realtime + REPLAY_TIMEOUT_RESET * core_period;
+    pk_quiet_from[link] = transmit_kept ? $realtime + 30.0 * LINK_PERIOD : 0.0;
+  endfunction
+
   task automatic pulse_rx_reset(input int link, input int cycles);
     rx_edge(link);
     #0.1;
@@ -459,6 +468,7 @@ module cardston_tb;
     repeat (cycles) rx_edge(link);
     #0.1;
     rx_rst_n[link] = 1'b1;
+    start_quiet(link, 1);
   endtask
 
   task automatic pulse_tx_reset(input int link, input int cycles);
@@ -468,6 +478,7 @@ module cardston_tb;
     repeat (cycles) tx_edge(link);
     #0.1;
     tx_rst_n[link] = 1'b1;
+    start_quiet(link);
   endtask
 
   task automatic settle_links(input int margin, input string what);
@@ -667,6 +678,9 @@ module cardston_tb;
     #0.1;
     core_rst_n = 1'b1;
     checking = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      start_quiet(k);
+    end
     wait_links_up(4000, "initial reset");
     wait_cycles(50);
   endtask
@@ -946,10 +960,12 @@ module cardston_tb;
     end
     check_credit_conservation("replay timer");
 
-    // a duplicate draws an ACK word at once, long before the next keepalive ACK
+    // a duplicate draws an ACK word at once, long before the next keepalive ACK; the last probe
+    // sends the packet 128 numbers behind, still a duplicate and not a packet ahead
     for (int k = 0; k < LINKS; k++) begin
-      for (int probe = 0; probe < 3; probe++) begin
+      for (int probe = 0; probe < 4; probe++) begin
         int acks;
+        int naks;
         int waited;
         link_packet(k, 4 + k, 6);
         wait_delivered(4000, "duplicate probe");
@@ -963,7 +979,12 @@ module cardston_tb;
         wait_cycles(40);
         pk_repeat_sent_time[k] = -1.0;
         pk_repeat_ack_time[k] = -1.0;
-        pk_repeat_last[k] = 1;
+        naks = pk_stat_naks_received[k];
+        if (probe == 3) begin
+          pk_repeat_far[k] = 1;
+        end else begin
+          pk_repeat_last[k] = 1;
+        end
         waited = 0;
         while (pk_repeat_sent_time[k] < 0.0 && waited < 200) begin
           @(posedge core_clk);
@@ -972,8 +993,9 @@ module cardston_tb;
         wait_cycles(90);
         if (pk_repeat_sent_time[k] < 0.0) begin
           fail($sformatf("link %0d: partner could not repeat its last packet", k));
-        end else if (pk_repeat_ack_time[k] < 0.0) begin
-          fail($sformatf("link %0d: no ACK within 90 core cycles of a duplicate", k));
+        end else if (pk_repeat_ack_time[k] < 0.0 || pk_stat_naks_received[k] != naks) begin
+          fail($sformatf("link %0d: no ACK within 90 core cycles of a duplicate %0s, or a NAK", k,
+                         (probe == 3) ? "128 behind" : "just behind"));
         end else begin
           $display("link %0d: duplicate answered by an ACK word after %0.1f core cycles", k,
                    (pk_repeat_ack_time[k] - pk_repeat_sent_time[k]) / core_period);
@@ -1025,6 +1047,78 @@ module cardston_tb;
       end
       $display("packets waiting for a credit left at most %0.2f core cycles after it", credit_worst);
     end
+
+    slot_under_replay_probe(427);
+  endtask
+
+  // a transmit slot acknowledged or cleared while its replay is read from the store returns its
+  // crossbar credit only after the read, so the crossbar cannot overwrite it. Link 0's store is
+  // full (16 sent without acknowledge, 48 waiting for link credits) and host 1 keeps offering
+  // packets; each ACK of the oldest seq is timed to reach the design around the read of that
+  // seq's replay, one REPLAY_TIMEOUT after the previous ACK, over a sweep of offsets.
+  task automatic slot_under_replay_probe(input int timeout_cycles);
+    real reference;
+    real delta;
+    real best_delta;
+    int best_offset;
+    int copies;
+    int accepted;
+    int base;
+    pk_mute_ack[0] = 1;
+    copies = pk_stat_copies_checked[0];
+    accepted = pk_stat_good[0];
+    base = pk_expected[0];
+    host_stream(1, 0, 96, 36);
+    wait_cycles(1400);
+    if (pk_stat_good[0] - accepted != 16) begin
+      fail($sformatf("slot probe: link 0 sent %0d packets without acknowledge, expected 16",
+                     pk_stat_good[0] - accepted));
+    end
+    pk_send_ack[0] = base;
+    while (pk_send_ack[0] >= 0) begin
+      @(posedge core_clk);
+    end
+    reference = pk_send_ack_time[0];
+    best_offset = -2;
+    best_delta = 1.0e9;
+    for (int seq = 1; seq <= 14; seq++) begin
+      int offset;
+      offset = seq - 8;
+      #(reference + timeout_cycles * core_period + offset * LINK_PERIOD - LINK_PERIOD - $realtime);
+      pk_send_ack[0] = (base + seq) & 255;
+      while (pk_send_ack[0] >= 0) begin
+        @(posedge core_clk);
+      end
+      reference = pk_send_ack_time[0];
+      delta = 1.0e9;
+      repeat (40) begin
+        @(posedge core_clk);
+        if (pk_replay_header_seq[0] == ((base + seq) & 255) && delta > 1.0e8) begin
+          delta = (pk_replay_header_time[0] - reference) / core_period;
+        end
+      end
+      if (delta > -60.0 && delta < 60.0) begin
+        $display("slot probe: ACK of seq %0d sent %0.1f core cycles before its replay header",
+                 (base + seq) & 255, delta);
+        if ((delta - 12.0) * (delta - 12.0) < (best_delta - 12.0) * (best_delta - 12.0)) begin
+          best_delta = delta;
+          best_offset = offset;
+        end
+      end
+    end
+    if (pk_stat_copies_checked[0] == copies) begin
+      fail("slot probe: link 0 sent no replay to compare");
+    end
+
+    // the same timing with INIT in place of the ACK, which empties the store under the reader
+    sb_disturb(0, 0, 1);
+    #(reference + timeout_cycles * core_period + best_offset * LINK_PERIOD - LINK_PERIOD - $realtime);
+    pk_reset_after_words[0] = -1;
+    pk_reset_request[0] = 1;
+    wait_cycles(20);
+    pk_mute_ack[0] = 0;
+    settle_links(300, "slot probe");
+    wait_delivered(20000, "slot probe");
   endtask
 
   // run: host packets mostly to fully loaded links (R3)
@@ -1104,6 +1198,9 @@ module cardston_tb;
     repeat (cycles) @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      start_quiet(k);
+    end
 
     // a packet that enters after the reset is kept by every destination, links included
     wait_cycles(4);
@@ -1176,7 +1273,108 @@ module cardston_tb;
     wait_delivered(20000, "message after core reset");
   endtask
 
+  // the partner sees the restart once the design's first INIT has crossed the link
+  task automatic wait_link_restart(input int link, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (pk_state[link] == 2 && waited < timeout_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (pk_state[link] == 2) begin
+      fail($sformatf("link %0d: no INIT from the design within %0d core cycles of its reset", link,
+                     timeout_cycles));
+    end
+  endtask
+
+  // in UP an INIT with seen 1 is answered only until the first ACK, NAK or header from the
+  // partner; the partner's ACK on entering UP is lost when lose_first_ack is set
+  task automatic init_reply_probe(input bit lose_first_ack);
+    int inits;
+    sb_disturb(0, 1, 1);
+    pk_corrupt_up_ack[0] = lose_first_ack;
+    pulse_tx_reset(0, 4);
+    wait_link_restart(0, 200);
+    wait_links_up(4000, "INIT reply probe");
+    wait_cycles(20);
+    if (lose_first_ack) begin
+      inits = pk_init_count[0];
+      pk_send_init_seen[0] = 1;
+      wait_cycles(80);
+      if (pk_init_count[0] == inits || !pk_last_init_seen[0]) begin
+        fail("link 0: INIT with seen 1 in UP not answered before any ACK from the partner arrived");
+      end
+      wait_cycles(320);
+    end else begin
+      pk_send_ack[0] = 255;
+      wait_cycles(80);
+    end
+    if (pk_last_init_time[0] - pk_design_up_time[0] > (lose_first_ack ? 600.0 : 300.0) * core_period) begin
+      fail($sformatf("link 0: INIT sent %0.1f core cycles after the link came up",
+                     (pk_last_init_time[0] - pk_design_up_time[0]) / core_period));
+    end
+    inits = pk_init_count[0];
+    pk_send_init_seen[0] = 1;
+    wait_cycles(300);
+    if (pk_init_count[0] != inits) begin
+      fail("link 0: INIT with seen 1 answered after an ACK from the partner arrived in UP");
+    end
+    settle_links(100, "INIT reply probe");
+  endtask
+
+  // words of the old session still on the wire as the link leaves a reset: an INIT with seen 1
+  // and a packet, or INIT with seen 0, INIT with seen 1 and a packet. The partner is deaf for 40
+  // link cycles, as behind a long wire, so that it sends them while still UP in the old session.
+  // The quiet time drops them (checked by the partner), and the stale packet must never arrive.
+  task automatic stale_words_probe(input bit receive_reset, input bit with_init_zero);
+    sb_disturb(0, 1, 1);
+    if (with_init_zero) begin
+      pulse_tx_reset(0, 4);
+      wait_link_restart(0, 200);
+      while (pk_state[0] != 2) begin
+        @(posedge core_clk);
+      end
+    end
+    pk_deaf_cycles[0] = 40;
+    if (receive_reset) begin
+      pulse_rx_reset(0, 2);
+      repeat (8) rx_edge(0);
+    end else begin
+      pulse_tx_reset(0, 4);
+    end
+    pk_send_init_zero[0] = with_init_zero;
+    pk_send_init_seen[0] = 1;
+    link_packet(0, 5, 6);
+    sb_set_fate(sb_count - 1, FATE_DROP);
+    wait_link_restart(0, 400);
+    settle_links(100, "stale words");
+    for (int p = 0; p < 4; p++) begin
+      link_packet(0, 4 + p, 6);
+      host_message(p, 0, 6);
+    end
+    wait_delivered(10000, "after stale words");
+  endtask
+
+  // an INIT with seen 0 whose CRC fails is dropped at receive and restarts nothing
+  task automatic bad_control_probe();
+    for (int k = 0; k < LINKS; k++) begin
+      int inits;
+      inits = pk_init_count[k];
+      pk_send_bad_init[k] = 1;
+      wait_cycles(300);
+      if (pk_init_count[k] != inits || pk_state[k] != 2) begin
+        fail($sformatf("link %0d: restarted on an INIT with a failed CRC", k));
+      end
+    end
+  endtask
+
   task automatic run_link_resets();
+    init_reply_probe(0);
+    init_reply_probe(1);
+    stale_words_probe(0, 0);
+    stale_words_probe(1, 0);
+    stale_words_probe(1, 1);
+    bad_control_probe();
     for (int h = 0; h < HOSTS; h++) begin
       host_valid_permille[h] = 950;
       host_ready_permille[h] = 950;
@@ -1225,8 +1423,57 @@ module cardston_tb;
 
   // run: the partner resets or falls silent in mid-packet (R5)
 
+  // INIT clearing with two receive slots of link 0 still held (a CRC-failed packet and the open
+  // replay, behind a full host 0): INIT carries C = 14, and both slots return a credit as they
+  // drain, so the partner holds 16 credits again before it has sent anything new
+  task automatic held_slot_probe();
+    int first_sent;
+    int timer_replays;
+    host_ready_permille[0] = 0;
+    host_stream(1, 4, 66, 36);
+    wait_cycles(66 * 9 + 300);
+    sb_disturb(0, 1, 0);
+    pk_corrupt_next[0] = 1;
+    first_sent = pk_stat_first_sent[0];
+    link_packet(0, 4, 6);
+    while (pk_stat_first_sent[0] == first_sent || pk_tx_position[0] != 0) begin
+      @(negedge core_clk);
+    end
+    pk_reset_after_words[0] = 4;
+    pk_reset_request[0] = 1;
+    while (pk_reset_request[0]) begin
+      @(negedge core_clk);
+    end
+    wait_links_up(3000, "held slots");
+    wait_cycles(100);
+    if (pk_last_init_credit[0] != 14 || !pk_last_init_seen[0]) begin
+      fail($sformatf("link 0: INIT after clearing with 2 slots held carries credit %0d seen %0d, expected 14 and 1",
+                     pk_last_init_credit[0], pk_last_init_seen[0]));
+    end
+    if (pk_credits[0] != 14) begin
+      fail($sformatf("link 0: partner holds %0d credits with 2 slots held, expected 14", pk_credits[0]));
+    end
+    host_ready_permille[0] = 1000;
+    sb_settle(0);
+    wait_delivered(4000, "held slots drained");
+    wait_cycles(400);
+    if (pk_credits[0] != 16) begin
+      fail($sformatf("link 0: partner holds %0d credits after the held slots drained, expected 16",
+                     pk_credits[0]));
+    end
+    timer_replays = pk_stat_timer_replays[0];
+    for (int p = 0; p < 16; p++) begin
+      link_packet(0, 4 + p % 4, 6);
+    end
+    wait_delivered(4000, "16 packets after clearing");
+    if (pk_stat_timer_replays[0] != timer_replays) begin
+      fail("link 0: a packet sent with a credit after the clearing was dropped");
+    end
+  endtask
+
   task automatic run_partner_faults();
     int delivered_before [HOSTS];
+    held_slot_probe();
     for (int h = 0; h < HOSTS; h++) begin
       host_valid_permille[h] = 950;
       host_ready_permille[h] = 1000;
@@ -1395,6 +1642,7 @@ module cardston_tb;
     reg_write(12'h010, 32'h00);
     pk_idle_required[2] = 0;
     pk_expect_init_first[2] = 1;
+    start_quiet(2);
     reg_write(12'h004, 32'hF);
     settle_links(400, "link 2 restart");
     for (int h = 0; h < HOSTS; h++) begin

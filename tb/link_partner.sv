@@ -83,6 +83,9 @@ module link_partner #(
   bit    extra_pending;
   real   up_time;
   real   last_init_sent;
+  bit    was_design_up;
+  word_t copy_words [256][7];
+  bit    copy_valid [256];
 
   function automatic bit disturbed();
     return src_disturbed[LINK] || dst_disturbed[LINK];
@@ -150,6 +153,39 @@ module link_partner #(
     end
   endfunction
 
+  // the design acknowledges only what this end has sent in the session, while neither end resets
+  function automatic void check_ack_window(int ack, string what);
+    if (checking && !disturbed() && ack != ((oldest - 1) & 255) && ((ack - oldest) & 255) >= outstanding()) begin
+      fail($sformatf("link %0d: %s acknowledges seq %0d, not sent in this session (oldest %0d, next %0d)",
+                     LINK, what, ack, oldest, next_seq));
+    end
+  endfunction
+
+  // every copy of one seq in one session of the design carries the same packet
+  function automatic void check_copy(int seq);
+    word_t first_header;
+    if (!copy_valid[seq]) begin
+      copy_valid[seq] = 1;
+      copy_valid[(seq + 128) & 255] = 0;
+      copy_words[seq][0] = open_words[0] & SURVIVING_FIELDS;
+      for (int w = 1; w < 7; w++) begin
+        copy_words[seq][w] = open_words[w];
+      end
+      return;
+    end
+    pk_stat_copies_checked[LINK]++;
+    if (checking && (open_words[0] & SURVIVING_FIELDS) != copy_words[seq][0]) begin
+      fail($sformatf("link %0d: copy of seq %0d has header %h, earlier copy %h", LINK, seq, open_words[0],
+                     copy_words[seq][0]));
+    end
+    for (int w = 1; w < 7; w++) begin
+      if (checking && open_words[w] != copy_words[seq][w]) begin
+        fail($sformatf("link %0d: copy of seq %0d has word %0d %h, earlier copy %h", LINK, seq, w,
+                       open_words[w], copy_words[seq][w]));
+      end
+    end
+  endfunction
+
   function automatic void send_nak();
     if (!nak_sent) begin
       nak_sent = 1;
@@ -183,6 +219,10 @@ module link_partner #(
     stretch_remaining = 0;
     repeat_seq = 0;
     drop_position = -1;
+    was_design_up = 0;
+    for (int seq = 0; seq < 256; seq++) begin
+      copy_valid[seq] = 0;
+    end
     init_clear(DOWN);
   end
 
@@ -203,7 +243,15 @@ module link_partner #(
       repeat_seq = send_seq;
     end
 
-    if (send_seq != next_seq) begin
+    // the last packet 128 numbers behind, the far edge of what the design must take as a duplicate
+    if (pk_repeat_far[LINK] && send_seq == next_seq && sent_since_init) begin
+      pk_repeat_far[LINK] = 0;
+      seq = (next_seq + 128) & 255;
+      index = window_index[(next_seq - 1) & 255];
+      replay = 1;
+      repeat_active = 1;
+      repeat_seq = (next_seq - 1) & 255;
+    end else if (send_seq != next_seq) begin
       seq = send_seq;
       send_seq = (send_seq + 1) & 255;
       replay = 1;
@@ -246,7 +294,11 @@ module link_partner #(
 
     // channel faults toward the design
     drop_position = -1;
-    if (random_permille(pk_tx_corrupt[LINK])) begin
+    if (!replay && pk_corrupt_next[LINK]) begin
+      pk_corrupt_next[LINK] = 0;
+      current[3][5] = ~current[3][5];
+      pk_stat_injected_to_dut[LINK]++;
+    end else if (random_permille(pk_tx_corrupt[LINK])) begin
       int corrupt_word;
       int corrupt_bit;
       corrupt_word = random_range(1, 7);
@@ -356,6 +408,24 @@ module link_partner #(
         pk_silent_cycles[LINK] = 0;
         pk_silent_after_words[LINK] = -1;
       end
+    end else if (pk_send_bad_init[LINK]) begin
+      out_type = 2'b01;
+      out_data = control_word(OP_INIT, 8'h00, 8'(credit_count), 1'b0) ^ 64'h1;
+      pk_send_bad_init[LINK] = 0;
+    end else if (pk_send_init_zero[LINK]) begin
+      out_type = 2'b01;
+      out_data = control_word(OP_INIT, 8'h00, 8'(credit_count), 1'b0);
+      pk_send_init_zero[LINK] = 0;
+    end else if (pk_send_init_seen[LINK]) begin
+      out_type = 2'b01;
+      out_data = control_word(OP_INIT, 8'h00, 8'(credit_count), 1'b1);
+      pk_send_init_seen[LINK] = 0;
+      last_init_sent = $realtime;
+    end else if (pk_send_ack[LINK] >= 0) begin
+      out_type = 2'b01;
+      out_data = control_word(OP_ACK, 8'(pk_send_ack[LINK]), 8'(muted_credit), 1'b0);
+      pk_send_ack[LINK] = -1;
+      pk_send_ack_time[LINK] = $realtime + HALF_PERIOD;
     end else if (init_reply_due) begin
       out_type = 2'b01;
       out_data = control_word(OP_INIT, 8'h00, 8'(credit_count), 1'b1);
@@ -404,6 +474,10 @@ module link_partner #(
       end
       last_sent_ack = (expected - 1) & 255;
       last_sent_credit = credit_count;
+      if (pk_corrupt_up_ack[LINK] && ack_force) begin
+        pk_corrupt_up_ack[LINK] = 0;
+        out_data = out_data ^ 64'h1;
+      end
       ack_force = 0;
       ack_idle_timer = 0;
     end
@@ -432,6 +506,13 @@ module link_partner #(
     opcode = word[63:60];
     case (opcode)
       OP_INIT: begin
+        pk_init_count[LINK]++;
+        pk_last_init_time[LINK] = $realtime - HALF_PERIOD;
+        pk_last_init_credit[LINK] = int'(word[47:40]);
+        pk_last_init_seen[LINK] = word[59];
+        for (int seq = 0; seq < 256; seq++) begin
+          copy_valid[seq] = 0;
+        end
         dut_credit = int'(word[47:40]);
         if (state == DOWN) begin
           state = SEEN;
@@ -468,6 +549,7 @@ module link_partner #(
               && int'(word[55:48]) == repeat_seq) begin
             pk_repeat_ack_time[LINK] = $realtime - HALF_PERIOD;
           end
+          check_ack_window(int'(word[55:48]), "ACK word");
           apply_ack(int'(word[55:48]));
           dut_credit = int'(word[47:40]);
         end
@@ -483,6 +565,7 @@ module link_partner #(
           end
           design_nak_open = 1;
           design_nak_seq = seq;
+          check_ack_window((seq - 1) & 255, "NAK");
           apply_ack((seq - 1) & 255);
           dut_credit = int'(word[47:40]);
           if (((seq - oldest) & 255) < outstanding() && !gone_back[seq]) begin
@@ -509,6 +592,9 @@ module link_partner #(
     pk_rx_position[LINK] = 0;
     if (open_count == 8) begin
       pk_stat_trailers[LINK]++;
+    end
+    if (open_count == 8 && status != CRC_FAILED) begin
+      check_copy(seq);
     end
     if (state != UP) begin
       return;
@@ -557,6 +643,8 @@ module link_partner #(
       end
     end else if (behind >= 1 && behind <= 128) begin
       pk_stat_duplicates[LINK]++;
+      pk_replay_header_time[LINK] = open_header_time;
+      pk_replay_header_seq[LINK] = seq;
       if (pk_duplicate_time[LINK] < 0.0) begin
         pk_duplicate_time[LINK] = open_header_time;
       end
@@ -569,6 +657,7 @@ module link_partner #(
     end
 
     if (status != CRC_FAILED) begin
+      check_ack_window(int'(open_words[0][15:8]), "header");
       apply_ack(int'(open_words[0][15:8]));
       dut_credit = int'(open_words[0][7:0]);
     end
@@ -602,16 +691,37 @@ module link_partner #(
       credit_count = (credit_count + 1) & 255;
     end
     pk_occupied[LINK] = occupied;
+    pk_expected[LINK] = expected;
+    if (pk_design_up[LINK] && !was_design_up) begin
+      pk_design_up_time[LINK] = $realtime;
+    end
+    was_design_up = pk_design_up[LINK];
 
-    // the design sends an ACK word on entering UP, which is soon after this end does
+    // the design sends an ACK word on entering UP and a keepalive every 255 core cycles; its ACK
+    // on entering UP is lost when it comes up before this end
     if (checking && state == UP && !pk_design_up[LINK] && !pk_hold_init[LINK]
-        && $realtime - up_time > 150.0 * 1.28) begin
+        && $realtime - up_time > 200.0 * 1.28) begin
       fail($sformatf("link %0d: no ACK, NAK or header from the design since UP", LINK));
       up_time = $realtime;
     end
 
     if (!checking || !tx_rst_n) begin
       in_type = 2'b00;
+    end
+
+    // a long wire: words from the design do not reach this end for a while
+    if (pk_deaf_cycles[LINK] > 0) begin
+      pk_deaf_cycles[LINK]--;
+      in_type = 2'b00;
+    end
+
+    // after a reset or enable of the link, it drops every received word for REPLAY_TIMEOUT core
+    // cycles and meanwhile sends INIT with seen 0 as its only control word; words that were
+    // already in the transmit FIFO still leave after a receive reset
+    if (in_type == 2'b01 && $realtime < pk_quiet_until[LINK] && $realtime >= pk_quiet_from[LINK]
+        && !(in_data[63:60] == OP_INIT && !in_data[59])) begin
+      fail($sformatf("link %0d: the design sent %b %h %0.1f core cycles before its quiet time ended",
+                     LINK, in_type, in_data, (pk_quiet_until[LINK] - $realtime) / 0.8889));
     end
 
     // channel faults from the design
