@@ -360,7 +360,10 @@ exchanged only in UP.
      - INIT with seen 0 received, to SEEN_SEND through clearing
 
 A link end sends one INIT as soon as it enters DOWN_SEND or SEEN_SEND, and then one
-every 64 core cycles (about 44 link cycles) until it is UP. While not UP, it drops the
+every 64 core cycles (about 44 link cycles) until it is UP. INIT words written while the
+tx FIFO was still held in reset by an rx or tx reset leave together once it is released,
+so a burst of up to 8 INIT words with seen 0 can follow such a reset; the partner takes
+them as one. While not UP, it drops the
 partner's packets, ACK and NAK words. The credit field of an INIT is applied in every
 state. INIT with seen 0 received in SEEN_SEND is ignored.
 
