@@ -21,24 +21,109 @@ sdc = ["constraints/cardston_nic_func.sdc"]
 name = "shift"
 sdc = ["constraints/cardston_nic_shift.sdc"]
 
-# bump sites on the M9 straps, each rail's 50 um apart; flow/cardston_nic/grid.tcl writes this list
-# for the outline of the run (grid/bump_sites.toml), and it must follow the outline
+# bump pads on the M9 straps, each rail's 50 um apart and 16 um long, as points every 2 um along the
+# strap; flow/cardston_nic/grid.tcl writes this list for the outline of the run (grid/bump_sites.toml),
+# and it must follow the outline
 [power]
 sources.VDD = [
-    ["M9", 8.68, 207.88], ["M9", 8.68, 257.88], ["M9", 58.68, 207.88], ["M9", 58.68, 257.88], ["M9", 108.68, 207.88],
-    ["M9", 108.68, 257.88], ["M9", 158.68, 207.88], ["M9", 158.68, 257.88], ["M9", 208.68, 32.88], ["M9", 208.68, 82.88],
-    ["M9", 208.68, 132.88], ["M9", 208.68, 182.88], ["M9", 208.68, 232.88], ["M9", 258.68, 32.88], ["M9", 258.68, 82.88],
-    ["M9", 258.68, 132.88], ["M9", 258.68, 182.88], ["M9", 258.68, 232.88], ["M9", 308.68, 32.88], ["M9", 308.68, 82.88],
-    ["M9", 308.68, 132.88], ["M9", 308.68, 182.88], ["M9", 308.68, 232.88], ["M9", 358.68, 32.88], ["M9", 358.68, 82.88],
-    ["M9", 358.68, 132.88], ["M9", 358.68, 182.88], ["M9", 358.68, 232.88],
+    ["M9", 359.08, 43.00], ["M9", 359.08, 45.00], ["M9", 359.08, 47.00], ["M9", 359.08, 49.00], ["M9", 359.08, 51.00], ["M9", 359.08, 53.00],
+    ["M9", 359.08, 55.00], ["M9", 359.08, 57.00], ["M9", 359.08, 93.00], ["M9", 359.08, 95.00], ["M9", 359.08, 97.00], ["M9", 359.08, 99.00],
+    ["M9", 359.08, 101.00], ["M9", 359.08, 103.00], ["M9", 359.08, 105.00], ["M9", 359.08, 107.00], ["M9", 359.08, 143.00], ["M9", 359.08, 145.00],
+    ["M9", 359.08, 147.00], ["M9", 359.08, 149.00], ["M9", 359.08, 151.00], ["M9", 359.08, 153.00], ["M9", 359.08, 155.00], ["M9", 359.08, 157.00],
+    ["M9", 359.08, 193.00], ["M9", 359.08, 195.00], ["M9", 359.08, 197.00], ["M9", 359.08, 199.00], ["M9", 359.08, 201.00], ["M9", 359.08, 203.00],
+    ["M9", 359.08, 205.00], ["M9", 359.08, 207.00], ["M9", 359.08, 243.00], ["M9", 359.08, 245.00], ["M9", 359.08, 247.00], ["M9", 359.08, 249.00],
+    ["M9", 359.08, 251.00], ["M9", 359.08, 253.00], ["M9", 359.08, 255.00], ["M9", 359.08, 257.00], ["M9", 359.08, 293.00], ["M9", 359.08, 295.00],
+    ["M9", 359.08, 297.00], ["M9", 359.08, 299.00], ["M9", 359.08, 301.00], ["M9", 359.08, 303.00], ["M9", 359.08, 305.00], ["M9", 359.08, 307.00],
+    ["M9", 309.08, 43.00], ["M9", 309.08, 45.00], ["M9", 309.08, 47.00], ["M9", 309.08, 49.00], ["M9", 309.08, 51.00], ["M9", 309.08, 53.00],
+    ["M9", 309.08, 55.00], ["M9", 309.08, 57.00], ["M9", 309.08, 93.00], ["M9", 309.08, 95.00], ["M9", 309.08, 97.00], ["M9", 309.08, 99.00],
+    ["M9", 309.08, 101.00], ["M9", 309.08, 103.00], ["M9", 309.08, 105.00], ["M9", 309.08, 107.00], ["M9", 309.08, 143.00], ["M9", 309.08, 145.00],
+    ["M9", 309.08, 147.00], ["M9", 309.08, 149.00], ["M9", 309.08, 151.00], ["M9", 309.08, 153.00], ["M9", 309.08, 155.00], ["M9", 309.08, 157.00],
+    ["M9", 309.08, 193.00], ["M9", 309.08, 195.00], ["M9", 309.08, 197.00], ["M9", 309.08, 199.00], ["M9", 309.08, 201.00], ["M9", 309.08, 203.00],
+    ["M9", 309.08, 205.00], ["M9", 309.08, 207.00], ["M9", 309.08, 243.00], ["M9", 309.08, 245.00], ["M9", 309.08, 247.00], ["M9", 309.08, 249.00],
+    ["M9", 309.08, 251.00], ["M9", 309.08, 253.00], ["M9", 309.08, 255.00], ["M9", 309.08, 257.00], ["M9", 309.08, 293.00], ["M9", 309.08, 295.00],
+    ["M9", 309.08, 297.00], ["M9", 309.08, 299.00], ["M9", 309.08, 301.00], ["M9", 309.08, 303.00], ["M9", 309.08, 305.00], ["M9", 309.08, 307.00],
+    ["M9", 259.08, 43.00], ["M9", 259.08, 45.00], ["M9", 259.08, 47.00], ["M9", 259.08, 49.00], ["M9", 259.08, 51.00], ["M9", 259.08, 53.00],
+    ["M9", 259.08, 55.00], ["M9", 259.08, 57.00], ["M9", 259.08, 93.00], ["M9", 259.08, 95.00], ["M9", 259.08, 97.00], ["M9", 259.08, 99.00],
+    ["M9", 259.08, 101.00], ["M9", 259.08, 103.00], ["M9", 259.08, 105.00], ["M9", 259.08, 107.00], ["M9", 259.08, 143.00], ["M9", 259.08, 145.00],
+    ["M9", 259.08, 147.00], ["M9", 259.08, 149.00], ["M9", 259.08, 151.00], ["M9", 259.08, 153.00], ["M9", 259.08, 155.00], ["M9", 259.08, 157.00],
+    ["M9", 259.08, 193.00], ["M9", 259.08, 195.00], ["M9", 259.08, 197.00], ["M9", 259.08, 199.00], ["M9", 259.08, 201.00], ["M9", 259.08, 203.00],
+    ["M9", 259.08, 205.00], ["M9", 259.08, 207.00], ["M9", 259.08, 243.00], ["M9", 259.08, 245.00], ["M9", 259.08, 247.00], ["M9", 259.08, 249.00],
+    ["M9", 259.08, 251.00], ["M9", 259.08, 253.00], ["M9", 259.08, 255.00], ["M9", 259.08, 257.00], ["M9", 259.08, 293.00], ["M9", 259.08, 295.00],
+    ["M9", 259.08, 297.00], ["M9", 259.08, 299.00], ["M9", 259.08, 301.00], ["M9", 259.08, 303.00], ["M9", 259.08, 305.00], ["M9", 259.08, 307.00],
+    ["M9", 209.08, 43.00], ["M9", 209.08, 45.00], ["M9", 209.08, 47.00], ["M9", 209.08, 49.00], ["M9", 209.08, 51.00], ["M9", 209.08, 53.00],
+    ["M9", 209.08, 55.00], ["M9", 209.08, 57.00], ["M9", 209.08, 93.00], ["M9", 209.08, 95.00], ["M9", 209.08, 97.00], ["M9", 209.08, 99.00],
+    ["M9", 209.08, 101.00], ["M9", 209.08, 103.00], ["M9", 209.08, 105.00], ["M9", 209.08, 107.00], ["M9", 209.08, 143.00], ["M9", 209.08, 145.00],
+    ["M9", 209.08, 147.00], ["M9", 209.08, 149.00], ["M9", 209.08, 151.00], ["M9", 209.08, 153.00], ["M9", 209.08, 155.00], ["M9", 209.08, 157.00],
+    ["M9", 209.08, 193.00], ["M9", 209.08, 195.00], ["M9", 209.08, 197.00], ["M9", 209.08, 199.00], ["M9", 209.08, 201.00], ["M9", 209.08, 203.00],
+    ["M9", 209.08, 205.00], ["M9", 209.08, 207.00], ["M9", 209.08, 243.00], ["M9", 209.08, 245.00], ["M9", 209.08, 247.00], ["M9", 209.08, 249.00],
+    ["M9", 209.08, 251.00], ["M9", 209.08, 253.00], ["M9", 209.08, 255.00], ["M9", 209.08, 257.00], ["M9", 209.08, 293.00], ["M9", 209.08, 295.00],
+    ["M9", 209.08, 297.00], ["M9", 209.08, 299.00], ["M9", 209.08, 301.00], ["M9", 209.08, 303.00], ["M9", 209.08, 305.00], ["M9", 209.08, 307.00],
+    ["M9", 159.08, 193.00], ["M9", 159.08, 195.00], ["M9", 159.08, 197.00], ["M9", 159.08, 199.00], ["M9", 159.08, 201.00], ["M9", 159.08, 203.00],
+    ["M9", 159.08, 205.00], ["M9", 159.08, 207.00], ["M9", 159.08, 243.00], ["M9", 159.08, 245.00], ["M9", 159.08, 247.00], ["M9", 159.08, 249.00],
+    ["M9", 159.08, 251.00], ["M9", 159.08, 253.00], ["M9", 159.08, 255.00], ["M9", 159.08, 257.00], ["M9", 159.08, 293.00], ["M9", 159.08, 295.00],
+    ["M9", 159.08, 297.00], ["M9", 159.08, 299.00], ["M9", 159.08, 301.00], ["M9", 159.08, 303.00], ["M9", 159.08, 305.00], ["M9", 159.08, 307.00],
+    ["M9", 109.08, 193.00], ["M9", 109.08, 195.00], ["M9", 109.08, 197.00], ["M9", 109.08, 199.00], ["M9", 109.08, 201.00], ["M9", 109.08, 203.00],
+    ["M9", 109.08, 205.00], ["M9", 109.08, 207.00], ["M9", 109.08, 243.00], ["M9", 109.08, 245.00], ["M9", 109.08, 247.00], ["M9", 109.08, 249.00],
+    ["M9", 109.08, 251.00], ["M9", 109.08, 253.00], ["M9", 109.08, 255.00], ["M9", 109.08, 257.00], ["M9", 109.08, 293.00], ["M9", 109.08, 295.00],
+    ["M9", 109.08, 297.00], ["M9", 109.08, 299.00], ["M9", 109.08, 301.00], ["M9", 109.08, 303.00], ["M9", 109.08, 305.00], ["M9", 109.08, 307.00],
+    ["M9", 59.08, 193.00], ["M9", 59.08, 195.00], ["M9", 59.08, 197.00], ["M9", 59.08, 199.00], ["M9", 59.08, 201.00], ["M9", 59.08, 203.00],
+    ["M9", 59.08, 205.00], ["M9", 59.08, 207.00], ["M9", 59.08, 243.00], ["M9", 59.08, 245.00], ["M9", 59.08, 247.00], ["M9", 59.08, 249.00],
+    ["M9", 59.08, 251.00], ["M9", 59.08, 253.00], ["M9", 59.08, 255.00], ["M9", 59.08, 257.00], ["M9", 59.08, 293.00], ["M9", 59.08, 295.00],
+    ["M9", 59.08, 297.00], ["M9", 59.08, 299.00], ["M9", 59.08, 301.00], ["M9", 59.08, 303.00], ["M9", 59.08, 305.00], ["M9", 59.08, 307.00],
+    ["M9", 9.08, 193.00], ["M9", 9.08, 195.00], ["M9", 9.08, 197.00], ["M9", 9.08, 199.00], ["M9", 9.08, 201.00], ["M9", 9.08, 203.00],
+    ["M9", 9.08, 205.00], ["M9", 9.08, 207.00], ["M9", 9.08, 243.00], ["M9", 9.08, 245.00], ["M9", 9.08, 247.00], ["M9", 9.08, 249.00],
+    ["M9", 9.08, 251.00], ["M9", 9.08, 253.00], ["M9", 9.08, 255.00], ["M9", 9.08, 257.00], ["M9", 9.08, 293.00], ["M9", 9.08, 295.00],
+    ["M9", 9.08, 297.00], ["M9", 9.08, 299.00], ["M9", 9.08, 301.00], ["M9", 9.08, 303.00], ["M9", 9.08, 305.00], ["M9", 9.08, 307.00],
 ]
 sources.VSS = [
-    ["M9", 6.08, 230.28], ["M9", 6.08, 280.28], ["M9", 56.08, 230.28], ["M9", 56.08, 280.28], ["M9", 106.08, 230.28],
-    ["M9", 106.08, 280.28], ["M9", 156.08, 230.28], ["M9", 156.08, 280.28], ["M9", 206.08, 55.28], ["M9", 206.08, 105.28],
-    ["M9", 206.08, 155.28], ["M9", 206.08, 205.28], ["M9", 206.08, 255.28], ["M9", 256.08, 55.28], ["M9", 256.08, 105.28],
-    ["M9", 256.08, 155.28], ["M9", 256.08, 205.28], ["M9", 256.08, 255.28], ["M9", 306.08, 55.28], ["M9", 306.08, 105.28],
-    ["M9", 306.08, 155.28], ["M9", 306.08, 205.28], ["M9", 306.08, 255.28], ["M9", 356.08, 55.28], ["M9", 356.08, 105.28],
-    ["M9", 356.08, 155.28], ["M9", 356.08, 205.28], ["M9", 356.08, 255.28],
+    ["M9", 356.08, 18.00], ["M9", 356.08, 20.00], ["M9", 356.08, 22.00], ["M9", 356.08, 24.00], ["M9", 356.08, 26.00], ["M9", 356.08, 28.00],
+    ["M9", 356.08, 30.00], ["M9", 356.08, 32.00], ["M9", 356.08, 68.00], ["M9", 356.08, 70.00], ["M9", 356.08, 72.00], ["M9", 356.08, 74.00],
+    ["M9", 356.08, 76.00], ["M9", 356.08, 78.00], ["M9", 356.08, 80.00], ["M9", 356.08, 82.00], ["M9", 356.08, 118.00], ["M9", 356.08, 120.00],
+    ["M9", 356.08, 122.00], ["M9", 356.08, 124.00], ["M9", 356.08, 126.00], ["M9", 356.08, 128.00], ["M9", 356.08, 130.00], ["M9", 356.08, 132.00],
+    ["M9", 356.08, 168.00], ["M9", 356.08, 170.00], ["M9", 356.08, 172.00], ["M9", 356.08, 174.00], ["M9", 356.08, 176.00], ["M9", 356.08, 178.00],
+    ["M9", 356.08, 180.00], ["M9", 356.08, 182.00], ["M9", 356.08, 218.00], ["M9", 356.08, 220.00], ["M9", 356.08, 222.00], ["M9", 356.08, 224.00],
+    ["M9", 356.08, 226.00], ["M9", 356.08, 228.00], ["M9", 356.08, 230.00], ["M9", 356.08, 232.00], ["M9", 356.08, 268.00], ["M9", 356.08, 270.00],
+    ["M9", 356.08, 272.00], ["M9", 356.08, 274.00], ["M9", 356.08, 276.00], ["M9", 356.08, 278.00], ["M9", 356.08, 280.00], ["M9", 356.08, 282.00],
+    ["M9", 306.08, 18.00], ["M9", 306.08, 20.00], ["M9", 306.08, 22.00], ["M9", 306.08, 24.00], ["M9", 306.08, 26.00], ["M9", 306.08, 28.00],
+    ["M9", 306.08, 30.00], ["M9", 306.08, 32.00], ["M9", 306.08, 68.00], ["M9", 306.08, 70.00], ["M9", 306.08, 72.00], ["M9", 306.08, 74.00],
+    ["M9", 306.08, 76.00], ["M9", 306.08, 78.00], ["M9", 306.08, 80.00], ["M9", 306.08, 82.00], ["M9", 306.08, 118.00], ["M9", 306.08, 120.00],
+    ["M9", 306.08, 122.00], ["M9", 306.08, 124.00], ["M9", 306.08, 126.00], ["M9", 306.08, 128.00], ["M9", 306.08, 130.00], ["M9", 306.08, 132.00],
+    ["M9", 306.08, 168.00], ["M9", 306.08, 170.00], ["M9", 306.08, 172.00], ["M9", 306.08, 174.00], ["M9", 306.08, 176.00], ["M9", 306.08, 178.00],
+    ["M9", 306.08, 180.00], ["M9", 306.08, 182.00], ["M9", 306.08, 218.00], ["M9", 306.08, 220.00], ["M9", 306.08, 222.00], ["M9", 306.08, 224.00],
+    ["M9", 306.08, 226.00], ["M9", 306.08, 228.00], ["M9", 306.08, 230.00], ["M9", 306.08, 232.00], ["M9", 306.08, 268.00], ["M9", 306.08, 270.00],
+    ["M9", 306.08, 272.00], ["M9", 306.08, 274.00], ["M9", 306.08, 276.00], ["M9", 306.08, 278.00], ["M9", 306.08, 280.00], ["M9", 306.08, 282.00],
+    ["M9", 256.08, 18.00], ["M9", 256.08, 20.00], ["M9", 256.08, 22.00], ["M9", 256.08, 24.00], ["M9", 256.08, 26.00], ["M9", 256.08, 28.00],
+    ["M9", 256.08, 30.00], ["M9", 256.08, 32.00], ["M9", 256.08, 68.00], ["M9", 256.08, 70.00], ["M9", 256.08, 72.00], ["M9", 256.08, 74.00],
+    ["M9", 256.08, 76.00], ["M9", 256.08, 78.00], ["M9", 256.08, 80.00], ["M9", 256.08, 82.00], ["M9", 256.08, 118.00], ["M9", 256.08, 120.00],
+    ["M9", 256.08, 122.00], ["M9", 256.08, 124.00], ["M9", 256.08, 126.00], ["M9", 256.08, 128.00], ["M9", 256.08, 130.00], ["M9", 256.08, 132.00],
+    ["M9", 256.08, 168.00], ["M9", 256.08, 170.00], ["M9", 256.08, 172.00], ["M9", 256.08, 174.00], ["M9", 256.08, 176.00], ["M9", 256.08, 178.00],
+    ["M9", 256.08, 180.00], ["M9", 256.08, 182.00], ["M9", 256.08, 218.00], ["M9", 256.08, 220.00], ["M9", 256.08, 222.00], ["M9", 256.08, 224.00],
+    ["M9", 256.08, 226.00], ["M9", 256.08, 228.00], ["M9", 256.08, 230.00], ["M9", 256.08, 232.00], ["M9", 256.08, 268.00], ["M9", 256.08, 270.00],
+    ["M9", 256.08, 272.00], ["M9", 256.08, 274.00], ["M9", 256.08, 276.00], ["M9", 256.08, 278.00], ["M9", 256.08, 280.00], ["M9", 256.08, 282.00],
+    ["M9", 206.08, 18.00], ["M9", 206.08, 20.00], ["M9", 206.08, 22.00], ["M9", 206.08, 24.00], ["M9", 206.08, 26.00], ["M9", 206.08, 28.00],
+    ["M9", 206.08, 30.00], ["M9", 206.08, 32.00], ["M9", 206.08, 68.00], ["M9", 206.08, 70.00], ["M9", 206.08, 72.00], ["M9", 206.08, 74.00],
+    ["M9", 206.08, 76.00], ["M9", 206.08, 78.00], ["M9", 206.08, 80.00], ["M9", 206.08, 82.00], ["M9", 206.08, 118.00], ["M9", 206.08, 120.00],
+    ["M9", 206.08, 122.00], ["M9", 206.08, 124.00], ["M9", 206.08, 126.00], ["M9", 206.08, 128.00], ["M9", 206.08, 130.00], ["M9", 206.08, 132.00],
+    ["M9", 206.08, 168.00], ["M9", 206.08, 170.00], ["M9", 206.08, 172.00], ["M9", 206.08, 174.00], ["M9", 206.08, 176.00], ["M9", 206.08, 178.00],
+    ["M9", 206.08, 180.00], ["M9", 206.08, 182.00], ["M9", 206.08, 218.00], ["M9", 206.08, 220.00], ["M9", 206.08, 222.00], ["M9", 206.08, 224.00],
+    ["M9", 206.08, 226.00], ["M9", 206.08, 228.00], ["M9", 206.08, 230.00], ["M9", 206.08, 232.00], ["M9", 206.08, 268.00], ["M9", 206.08, 270.00],
+    ["M9", 206.08, 272.00], ["M9", 206.08, 274.00], ["M9", 206.08, 276.00], ["M9", 206.08, 278.00], ["M9", 206.08, 280.00], ["M9", 206.08, 282.00],
+    ["M9", 156.08, 168.00], ["M9", 156.08, 170.00], ["M9", 156.08, 172.00], ["M9", 156.08, 174.00], ["M9", 156.08, 176.00], ["M9", 156.08, 178.00],
+    ["M9", 156.08, 180.00], ["M9", 156.08, 182.00], ["M9", 156.08, 218.00], ["M9", 156.08, 220.00], ["M9", 156.08, 222.00], ["M9", 156.08, 224.00],
+    ["M9", 156.08, 226.00], ["M9", 156.08, 228.00], ["M9", 156.08, 230.00], ["M9", 156.08, 232.00], ["M9", 156.08, 268.00], ["M9", 156.08, 270.00],
+    ["M9", 156.08, 272.00], ["M9", 156.08, 274.00], ["M9", 156.08, 276.00], ["M9", 156.08, 278.00], ["M9", 156.08, 280.00], ["M9", 156.08, 282.00],
+    ["M9", 106.08, 168.00], ["M9", 106.08, 170.00], ["M9", 106.08, 172.00], ["M9", 106.08, 174.00], ["M9", 106.08, 176.00], ["M9", 106.08, 178.00],
+    ["M9", 106.08, 180.00], ["M9", 106.08, 182.00], ["M9", 106.08, 218.00], ["M9", 106.08, 220.00], ["M9", 106.08, 222.00], ["M9", 106.08, 224.00],
+    ["M9", 106.08, 226.00], ["M9", 106.08, 228.00], ["M9", 106.08, 230.00], ["M9", 106.08, 232.00], ["M9", 106.08, 268.00], ["M9", 106.08, 270.00],
+    ["M9", 106.08, 272.00], ["M9", 106.08, 274.00], ["M9", 106.08, 276.00], ["M9", 106.08, 278.00], ["M9", 106.08, 280.00], ["M9", 106.08, 282.00],
+    ["M9", 56.08, 168.00], ["M9", 56.08, 170.00], ["M9", 56.08, 172.00], ["M9", 56.08, 174.00], ["M9", 56.08, 176.00], ["M9", 56.08, 178.00],
+    ["M9", 56.08, 180.00], ["M9", 56.08, 182.00], ["M9", 56.08, 218.00], ["M9", 56.08, 220.00], ["M9", 56.08, 222.00], ["M9", 56.08, 224.00],
+    ["M9", 56.08, 226.00], ["M9", 56.08, 228.00], ["M9", 56.08, 230.00], ["M9", 56.08, 232.00], ["M9", 56.08, 268.00], ["M9", 56.08, 270.00],
+    ["M9", 56.08, 272.00], ["M9", 56.08, 274.00], ["M9", 56.08, 276.00], ["M9", 56.08, 278.00], ["M9", 56.08, 280.00], ["M9", 56.08, 282.00],
+    ["M9", 6.08, 168.00], ["M9", 6.08, 170.00], ["M9", 6.08, 172.00], ["M9", 6.08, 174.00], ["M9", 6.08, 176.00], ["M9", 6.08, 178.00],
+    ["M9", 6.08, 180.00], ["M9", 6.08, 182.00], ["M9", 6.08, 218.00], ["M9", 6.08, 220.00], ["M9", 6.08, 222.00], ["M9", 6.08, 224.00],
+    ["M9", 6.08, 226.00], ["M9", 6.08, 228.00], ["M9", 6.08, 230.00], ["M9", 6.08, 232.00], ["M9", 6.08, 268.00], ["M9", 6.08, 270.00],
+    ["M9", 6.08, 272.00], ["M9", 6.08, 274.00], ["M9", 6.08, 276.00], ["M9", 6.08, 278.00], ["M9", 6.08, 280.00], ["M9", 6.08, 282.00],
 ]
 
 [[macro]]

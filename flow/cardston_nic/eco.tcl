@@ -61,9 +61,10 @@ if {[llength $additions]} {
 
   detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200
 
-  # hold behind the later gates, on extracted wires, routed again where it changes anything
+  # hold behind the later gates, on extracted wires, routed again where it changes anything; the margin
+  # covers the flat view, whose port budgets count from another mean arrival
   unset_case_analysis [get_ports scan_en]
-  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 3 -skip_design \
+  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design \
     -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
   set_case_analysis 0 [get_ports scan_en]
 

@@ -14,14 +14,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid from the rails to M9; M8 and M9 carry the bump sites
+# with 2.2 W/mm2 and bumps 50 um apart on each rail, straps of 1.6 um at 25 um on M8 and M9 and M7 at
+# 10.8 um dropped 6.5%; M8 and M9 at their widest (2 um) every 10 um and M7 every 5.4 um brought it to
+# 2.8%, most of it where the partitions draw 22 mW each through their M5 pins, so M6 runs every 2.7 um
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,10 +33,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# memories join the M5 straps over their M4 supply pins
+# memories join dense M5 straps over their M4 supply pins; with only the core's M5 every 5.4 um, a
+# descriptor queue's 1.5 mW came down through one or two straps and was the worst drop of the die
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE \
     -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 0.72 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # partitions join the M6 straps over their M5 supply pins
 define_pdn_grid -name partitions -macro -cells link_port -voltage_domains CORE -halo {1 1 1 1}
@@ -43,33 +49,42 @@ pdngen
 
 check_supplies
 
-# bump sites: on every other M9 strap of each rail, 50 um apart along it, the rails staggered by
-# 25 um; written for the sign-off configuration's power sources
+# bump sites: a 16 um pad every 50 um along the M9 straps of each rail, on straps 50 um apart, the rails
+# staggered by 25 um; each pad is written as points every 2 um along its strap, so that the sign-off's
+# drop analysis feeds the strap over the pad's length and not at one point
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set sites [open $env(RESULTS)/bump_sites.toml w]
 foreach net {VDD VSS} shift {25.0 50.0} {
-    set pieces {}
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                dict lappend pieces [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
-            }
-        }
+  set pieces {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend pieces [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+          [expr {double([$box yMin]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+      }
     }
-    set points {}
-    foreach x [lsort -integer [dict keys $pieces]] {
-        if {[incr count($net)] % 2 == 0} {
-            continue
-        }
-        foreach piece [dict get $pieces $x] {
-            lassign $piece y0 y1
-            for {set y [expr {$y0 / double($micron) + $shift}]} {$y < $y1 / double($micron) - 5.0} {set y [expr {$y + 50.0}]} {
-                lappend points [format {["M9", %.2f, %.2f]} [expr {$x / double($micron)}] $y]
-            }
-        }
+  }
+  set columns {}
+  set last -1e9
+  foreach x [lsort -real -unique [lmap piece $pieces { lindex $piece 0 }]] {
+    if {$x >= $last + 49.0} {
+      lappend columns $x
+      set last $x
     }
-    puts $sites "sources.$net = \[[join $points {, }]\]"
+  }
+  set points {}
+  foreach piece $pieces {
+    lassign $piece x y0 y1
+    if {$x ni $columns} continue
+    for {set y [expr {$shift - 25.0}]} {$y < $y1} {set y [expr {$y + 50.0}]} {
+      if {$y - 8.0 < $y0 || $y + 8.0 > $y1} continue
+      for {set along -7.0} {$along <= 7.0} {set along [expr {$along + 2.0}]} {
+        lappend points [format {["M9", %.2f, %.2f]} $x [expr {$y + $along}]]
+      }
+    }
+  }
+  puts $sites "sources.$net = \[[join $points {, }]\]"
 }
 close $sites
 
