@@ -33,7 +33,14 @@ foreach side {max min} check {setup hold} {
 with_output_to_variable text { check_setup -verbose -no_clock -unconstrained_endpoints }
 set untimed 0
 foreach line [split $text "\n"] {
-  if {[regexp {^  (\S+)$} $line -> name] && ![llength [get_clocks -quiet $name]]} { incr untimed }
+  if {![regexp {^  (\S+)$} $line -> name] || [llength [get_clocks -quiet $name]]} continue
+  # an input that drives nothing starts no path: it is not an endpoint left untimed
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [get_property $port direction] eq "input"} {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {![llength $loads]} continue
+  }
+  incr untimed
 }
 if {$untimed} { set failed 1 }
 puts $report [format "%-6s %-5s %-6s %-14s %10d %12s  %s" $env(MODE) $env(CORNER) untimed endpoints $untimed "" [expr {$untimed ? "FAIL" : "pass"}]]

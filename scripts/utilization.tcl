@@ -74,7 +74,6 @@ if {$env(ROLE) eq "top"} {
       set nearest ""
       foreach other $blocks {
         if {$other eq $inst} continue
-        if {[lsearch -exact $partitions [[$inst getMaster] getName]] < 0 && [lsearch -exact $partitions [[$other getMaster] getName]] < 0} continue
         set other_box [$other getBBox]
         if {$direction eq "east"} {
           set gap [expr {[$other_box xMin] - [$box xMax]}]
@@ -90,6 +89,7 @@ if {$env(ROLE) eq "top"} {
         }
       }
       if {$nearest eq ""} continue
+      if {[lsearch -exact $partitions [[$inst getMaster] getName]] < 0 && [lsearch -exact $partitions [[$nearest getMaster] getName]] < 0} continue
       set width [expr {double($nearest_gap) / $micron}]
       incr channels
       set widest [expr {max($widest, $width)}]
