@@ -110,7 +110,7 @@ after the fixes of the first.
      - high
      - The east arm is sized from a partition, four SRAMs and two shared pin channels,
        and the box from the content at 54% (plan, section Sizes). The top placement
-       has an east arm of 194.4 um in a box of 371.52 x 313.74 um.
+       has an east arm of 200.88 um in a box of 390.42 x 313.74 um.
      - Runs ``cardston_nic-first-placement`` and
        ``cardston_nic-placed-partition-views``, and the routed top, with all SRAMs and
        partitions placed legally and no router violation.

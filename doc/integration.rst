@@ -3,8 +3,8 @@ Cardston-NIC integration notes
 ==============================
 
 Cardston-NIC is delivered as a hard block for a chip in ASAP7, an L-shaped layout of
-about 372 x 314 um around the PCIe controller, which sits in its south-west notch of
-about 177 x 164 um (plan, section Outline). It has four link ports toward serial PHYs,
+about 390 x 314 um around the PCIe controller, which sits in its south-west notch of
+about 190 x 161 um (plan, section Outline). It has four link ports toward serial PHYs,
 four host streams toward the abutting host interface logic, and an AXI4-Lite slave for
 configuration. The ports and their behaviour are specified in the interface
 specification, and the timing budgets in the plan, section Port budgets.

@@ -296,34 +296,34 @@ scan flops are swapped in and the tap cells placed.
 
    * - item
      - planned (estimate)
-     - ``FIFO_DEPTH`` 16, synthesis and placement
+     - ``FIFO_DEPTH`` 16, synthesis and the signed-off layout
    * - cells
      - 20,000
-     - 13,636 synthesized, 15,508 placed
+     - 13,736 synthesized, 15,669 placed
    * - cell area (um2)
      - 3,000
-     - 2,077 synthesized, 2,480 placed
+     - 2,127 synthesized, 2,574 placed
    * - SRAMs, one 256x128 and one 128x64 (um2)
      - 1,685
      - 1,685
    * - content (um2)
      - 4,685
-     - 3,762 synthesized, 4,165 placed
+     - 3,778 synthesized, 4,260 placed
    * - core at 54% (um)
      - 96.2 x 90.18
-     - 78.19 x 90.18
+     - 84.67 x 90.18
    * - die (um)
      - 98.4 x 92.34
-     - 80.35 x 92.34
+     - 86.83 x 92.34
 
-The second column is the run ``link_port-2026-12-20-placement-depth16``. Synthesis gives
-0.152 um2 per cell before scan insertion, which supports the assumption, and placement
-with scan flops, clock gates and repair ends at 59% of the core. No accepted
+The second column is the run ``link_port-signoff-pass``; the core is sized for 54% with
+the area that the scan swap adds and the taps, and measures 53.6% at the floorplan. Synthesis gives
+0.152 um2 per cell before scan insertion, which supports the assumption. No accepted
 ``FIFO_DEPTH`` brings the partition to the 20,000 cells of the requirements. Depth 16,
 the top of the range, comes nearest and is the default (run
 ``link_port-2026-12-20-fifo-depth``). No logic is added to reach a size. Routed, the
-partition has 15,633 cells, 2,556 um2 of cells without the SRAMs and 60.5% of its core,
-with SLVT on 8.2% of the cells (run ``link_port-routed-signoff``).
+partition has 15,669 cells, 2,574 um2 of cells without the SRAMs and 56.2% of its core,
+with SLVT on 7.2% of the cells (run ``link_port-signoff-pass``).
 
 The replay SRAM sits flush with the east and south core edges with its pins facing
 west to the transmit logic. The receive queue sits flush with the west and south core
@@ -385,30 +385,30 @@ neighbours, and SRAM pin channels of 22.14 um shared by two facing SRAMs.
      - routed top
    * - partitions (um)
      - 98.4 x 92.34
-     - 80.35 x 92.34
+     - 86.83 x 92.34
    * - box (um)
      - 407.16 x 313.74
-     - 371.52 x 313.74
+     - 390.42 x 313.74
    * - east arm (um)
      - 212.22
-     - 194.40
+     - 200.88
    * - notch (um)
      - 194.94 x 163.62
-     - 177.12 x 164.16
+     - 189.54 x 161.46
    * - north arm height (um)
      - 150.12
-     - 149.58
+     - 152.28
    * - die area (um2)
      - 95,846
-     - 87,485
+     - 91,887
    * - utilisation of the core
      - 54%
-     - 54.8%
+     - 54.9%
 
 The plan column takes partitions of 20,000 cells and a top of 20,000 cells. The routed
 top has the partitions at ``FIFO_DEPTH`` 16 and about twice the plan's own cells
 (section Top), which the box absorbs because the partitions came out smaller than
-planned. Its notch is 24.9% of the box. The box is set again whenever either level is
+planned. Its notch is 25.0% of the box. The box is set again whenever either level is
 synthesized anew.
 
 Floorplan
@@ -570,32 +570,40 @@ the others. The host gates sit in their SRAM pairs' pin channels, 60 to 120 um f
 entry, and the crossbar and registers gate at the entry. These nearer gates take added
 trunk delay to reach 280 ps like the far ones.
 
-.. list-table:: First trunk report, routed partition and placed top without a clock tree
+.. list-table:: Trunk report on the routed top, slow corner (``make scripts-trunk-report``)
    :widths: 46 22 32
    :header-rows: 1
 
    * - quantity
      - target
      - measured
+   * - core_clk arrival at the nine gate outputs
+     - 280 +/- 20 ps
+     - 277.3 to 289.1 ps
+   * - core_clk insertion to any flop
+     - 595 ps
+     - 441.0 ps
    * - core_clk insertion inside a partition, from its pin
      - 280 ps
-     - 125.2 to 127.5 ps (sign-off mean 110.7 ps)
+     - 112.5 to 112.7 ps
+   * - core_clk skew across the hierarchy
+     - 100 ps
+     - 66.6 ps
    * - core_clk skew inside a partition
-     - 60 ps budgeted
-     - 14.5 ps (sign-off 14.3 ps)
+     - 80 ps (60 ps budgeted)
+     - 11.7 ps
+   * - rx_clk and tx_clk insertion into a partition, and skew
+     - 350 ps, 80 ps
+     - 130.5 to 165.0 ps, 9.4 ps
+   * - cfg_clk insertion from ``u_clock.u_cfg_gate``
+     - 420 ps
+     - 85.7 ps
    * - core_clk flops behind a regional gate
      - 90%
-     - 99.7%
-   * - gate enable setup, func mode, slow and fast corner
+     - 97.9% of 17,234
+   * - gate enables, func and shift, slow and fast corner
      - met
-     - +676 ps, +779 ps
-   * - gate enable hold, func mode, slow and fast corner
-     - met
-     - +93.7 ps, +38.0 ps
-   * - gate output arrival, insertion and skew across the hierarchy, link and cfg_clk
-       insertion
-     - as above
-     - not measured until the top has a clock tree and routing
+     - setup +197.1 ps, hold +137.6 ps at worst
 
 Port budgets
 ============
@@ -677,14 +685,17 @@ of 0.7 V of the typical corner, at which the drop is computed, that is 7.0 mV an
      - 37.1 mA
 
 A partition is analysed at its own workload power with its SRAMs, fed at its block
-power pins on M5. The routed partition draws 22.2 mW on the workload, and its static
-drop is 0.33% against its share of 1% (run ``link_port-routed-signoff``). The top is analysed with its own cells and SRAMs and each partition's
-power, fed from bump sites on every other M9 strap, 50 um apart. The logic power comes
-from the testbench's sustained-workload run on the final netlist.
+power pins on M5. The signed-off partition draws 21.9 mW on the workload, and its static
+drop is 0.33% against its share of 1% (run ``link_port-signoff-pass``). The top is
+analysed with its own cells and SRAMs and each partition's power, fed from 16 um bump
+pads on the M9 straps, each rail's 50 um apart. The logic power comes from the
+testbench's sustained-workload run on the final netlist. The top's drop is 1.18% on VDD
+and 1.24% on VSS against its share of 2% (run ``cardston_nic-power-grid``).
 
-The top's grid has M1 and M2 rails, straps on M5 (0.12 um every 5.4 um), M6 (0.288 um
-every 5.4 um) and M7 (0.544 um every 10.8 um), and M8 and M9 straps of 1.6 um every
-25 um. The SRAMs join it from M4 to M5 and the partitions from M5 to M6.
+The top's grid has M1 and M2 rails, straps on M5 (0.12 um every 5.4 um, and 0.216 um
+every 0.72 um over the SRAMs), M6 (0.288 um every 2.7 um), M7 (0.544 um every 5.4 um),
+and M8 and M9 straps of 2.0 um every 10 um. The SRAMs join it from M4 to M5 and the
+partitions from M5 to M6.
 
 Verification
 ============
