@@ -80,3 +80,8 @@ max = 8.0
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 24.0
+
+# outline at RTL freeze: the L's bounding box, with the partitions and the core at the planned utilization
+[[goal]]
+figure = "die_area_um2"
+max = 123000

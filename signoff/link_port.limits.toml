@@ -34,3 +34,8 @@ uncertainty_ns = [0.010, 0.15]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# outline at RTL freeze: a rectangle at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8100
