@@ -31,6 +31,7 @@ module cardston_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.8889;
     end
+    pk_core_period = core_period;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
@@ -459,6 +460,7 @@ module cardston_tb;
   function automatic void start_quiet(int link, bit transmit_kept = 0);
     pk_quiet_until[link] = $realtime + REPLAY_TIMEOUT_RESET * core_period;
     pk_quiet_from[link] = transmit_kept ? $realtime + 30.0 * LINK_PERIOD : 0.0;
+    pk_init_rearmed[link] = 1;
   endfunction
 
   task automatic pulse_rx_reset(input int link, input int cycles);

@@ -152,6 +152,11 @@ package cardston_tb_pkg;
   real pk_last_init_time [LINKS];
   int  pk_last_init_credit [LINKS];
   bit  pk_last_init_seen [LINKS];
+  // INIT with seen 0 from the design: the time of the last one, and whether a reset of the link
+  // came after it (interface specification, link start: one INIT at once, then one every 64 cycles)
+  real pk_last_init_zero_time [LINKS];
+  bit  pk_init_rearmed [LINKS];
+  real pk_core_period;
   real pk_quiet_until [LINKS];
   real pk_quiet_from [LINKS];
   real pk_design_up_time [LINKS];
@@ -690,6 +695,8 @@ package cardston_tb_pkg;
         pk_last_init_time[link] = -1.0;
         pk_last_init_credit[link] = -1;
         pk_last_init_seen[link] = 0;
+        pk_last_init_zero_time[link] = -1.0;
+        pk_init_rearmed[link] = 1;
         pk_quiet_until[link] = -1.0;
         pk_quiet_from[link] = -1.0;
         pk_design_up_time[link] = -1.0;

@@ -510,6 +510,17 @@ module link_partner #(
         pk_last_init_time[LINK] = $realtime - HALF_PERIOD;
         pk_last_init_credit[LINK] = int'(word[47:40]);
         pk_last_init_seen[LINK] = word[59];
+        // after a reset of the link one INIT with seen 0 leaves at once and the next one 64
+        // core cycles later; two closer than 60 with no reset between them are a burst
+        if (!word[59]) begin
+          if (checking && !pk_init_rearmed[LINK] && pk_last_init_zero_time[LINK] >= 0.0 &&
+              pk_last_init_time[LINK] - pk_last_init_zero_time[LINK] < 60.0 * pk_core_period) begin
+            fail($sformatf("link %0d: INIT with seen 0 %0.1f core cycles after the one before it, with no reset between",
+                           LINK, (pk_last_init_time[LINK] - pk_last_init_zero_time[LINK]) / pk_core_period));
+          end
+          pk_last_init_zero_time[LINK] = pk_last_init_time[LINK];
+          pk_init_rearmed[LINK] = 0;
+        end
         for (int seq = 0; seq < 256; seq++) begin
           copy_valid[seq] = 0;
         end
