@@ -360,10 +360,11 @@ exchanged only in UP.
      - INIT with seen 0 received, to SEEN_SEND through clearing
 
 A link end sends one INIT as soon as it enters DOWN_SEND or SEEN_SEND, and then one
-every 64 core cycles (about 44 link cycles) until it is UP. After an rx or tx reset a
-burst of 5 to 8 INIT words with seen 0 on consecutive link cycles was seen in the bench
-run ``link_resets``, more than this rule gives; the partner takes them as one, and the
-cause has not been traced in the RTL. While not UP, it drops the
+every 64 core cycles (about 44 link cycles) until it is UP. While the link is held in
+reset (the core side of an rx, tx or core reset, or a disabled link) it sends no INIT;
+the first leaves in the first core cycle after the reset ends. The bench checks this in
+every run: two INIT words with seen 0 less than 60 core cycles apart, with no reset of
+the link between them, fail it. While not UP, it drops the
 partner's packets, ACK and NAK words. The credit field of an INIT is applied in every
 state. INIT with seen 0 received in SEEN_SEND is ignored.
 

@@ -45,7 +45,9 @@ module link_state (
 
   assign link_up = state == STATE_UP;
   assign send_seen = state != STATE_DOWN_SEND;
-  assign init_due = (state == STATE_UP) ? reply_pending : init_pending;
+  // nothing is sent while the link is held in reset: INIT stays pending and leaves once, on the
+  // first cycle after it
+  assign init_due = !link_reset && ((state == STATE_UP) ? reply_pending : init_pending);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
