@@ -50,14 +50,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # every level from the RTL to GDS, then the sign-off of each level and the project's own checks;
-# outside CI, since a whole sign-off of the top takes most of an hour
+# outside CI, since a whole run from an empty build folder takes hours. The partition's sign-off
+# runs beside the top's layout, and the project checks beside the top's sign-off. RELEASE=1 applies
+# the release bars at both levels: nothing may be open.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff
 signoff:
-	@passed=0; failed=0; \
-	step() { echo "== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
+	step() { echo "== $$1 ($$(date -u +%H:%M:%S))"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
+	report() { echo "== $$1 ($$(date -u +%H:%M:%S))"; cat $$2; if [ "$$3" -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
 	step "link_port: RTL to GDS and views" $(MAKE) --no-print-directory link_port-final link_port-abstract; \
+	signoff run signoff/link_port.toml -j 4 $(SIGNOFF_FLAGS) > $(BUILD)/logs/link_port-signoff.txt 2>&1 & partition=$$!; \
 	step "cardston_nic: RTL to GDS" $(MAKE) --no-print-directory cardston_nic-final; \
-	step "link_port: sign-off" signoff run signoff/link_port.toml -j 4; \
-	step "cardston_nic: sign-off" signoff run signoff/cardston_nic.toml -j 4; \
-	step "project checks" $(MAKE) --no-print-directory scripts; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	wait $$partition && status=0 || status=$$?; report "link_port: sign-off" $(BUILD)/logs/link_port-signoff.txt $$status; \
+	$(MAKE) --no-print-directory scripts > $(BUILD)/logs/scripts.txt 2>&1 & checks=$$!; \
+	step "cardston_nic: sign-off" signoff run signoff/cardston_nic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	wait $$checks && status=0 || status=$$?; report "project checks" $(BUILD)/logs/scripts.txt $$status; \
+	echo "$$passed passed, $$failed failed ($$(date -u +%H:%M:%S))"; test $$failed -eq 0
