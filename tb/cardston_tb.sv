@@ -1123,6 +1123,43 @@ module cardston_tb;
     wait_delivered(20000, "slot probe");
   endtask
 
+  // load offered to each host output while the hosts send, by source, as a share of one packet
+  // per 9 core cycles
+  function automatic void report_output_load();
+    int first;
+    int last;
+    first = host_in_cycle[0][0];
+    last = host_in_cycle[0][$];
+    for (int h = 1; h < HOSTS; h++) begin
+      first = (host_in_cycle[h][0] < first) ? host_in_cycle[h][0] : first;
+      last = (host_in_cycle[h][$] > last) ? host_in_cycle[h][$] : last;
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      int from_links;
+      int from_hosts;
+      from_links = 0;
+      from_hosts = 0;
+      for (int index = 0; index < sb_count; index++) begin
+        int cycle;
+        if (sb_dst[index] != LINKS + h || !sb_injected[index]) begin
+          continue;
+        end
+
+        // every host packet enters inside the window, which its own host_in_cycle entries bound
+        if (sb_src[index] >= LINKS) begin
+          from_hosts++;
+          continue;
+        end
+        cycle = int'(sb_inject_time[index] / core_period);
+        if (cycle >= first && cycle <= last) begin
+          from_links++;
+        end
+      end
+      $display("host %0d: offered out load %0.0f%% from links and %0.0f%% from hosts over core cycles %0d to %0d",
+               h, 900.0 * from_links / (last - first), 900.0 * from_hosts / (last - first), first, last);
+    end
+  endfunction
+
   // run: host packets mostly to fully loaded links (R3)
 
   task automatic run_host_mix();
@@ -1162,6 +1199,9 @@ module cardston_tb;
     for (int k = 0; k < LINKS; k++) begin
       link_rates.push_back(rate(pk_header_cycle[k], 150, 150));
       $display("link %0d: out %0.2f link cycles per packet", k, rate(pk_header_cycle[k], 150, 150));
+    end
+    if (mix_link_packets > 0) begin
+      report_output_load();
     end
     figure = worst(host_rates);
     $display("FIGURE mix_host_packet_cycles %0.2f", figure);
