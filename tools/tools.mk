@@ -186,3 +186,13 @@ bench-depth6:
 	    +test=$$test +period_ns=0.8889 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -qx "BENCH PASS" $$log || { tail -20 $$log; exit 1; }; \
 	  grep "^FIGURE" $$log | sed "s/^/$$test: /" || true; done
+
+# the host mix with link-to-host traffic added (+mix_link_packets=240: 52% of each host output's
+# capacity from the links, 24% from the hosts); a listed miss in the README, outside CI, which
+# fails while the host ports need more than 9 core cycles per packet
+.PHONY: bench-host-mix-links
+bench-host-mix-links:
+	@mkdir -p $(BUILD)/bench-host-mix-links
+	@log=$(BUILD)/bench-host-mix-links/host_mix.log; \
+	$(SIMULATOR) sim -f tb/files.f --top cardston_tb +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
+	grep -E "offered out load|^FIGURE|with link-bound" $$log; grep -qx "BENCH PASS" $$log
