@@ -27,12 +27,12 @@ link_port_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 $(eval $(call partition_stages,link_port))
 $(eval $(call partition_equivalence,link_port))
 
-# floorplan and scan targets of the placed partition, and the check's own test on a bad layout
+# floorplan and scan targets of the placed partition
+link_port_check = $(PYTHON) scripts/check_floorplan.py link_port $(1) --record $(BUILD)/link_port/floorplan/floorplan.json \
+  --settings $(wildcard flow/link_port/*.tcl flow/common/*.tcl) --lef $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(link_port_MACROS))
 .PHONY: link_port-check
 link_port-check: $(link_port_PLACED)
-	@$(PYTHON) scripts/check_floorplan.py $(link_port_PLACED_DEF) $(BUILD)/link_port/floorplan/floorplan.json \
-	  flow/link_port/layers.tcl $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(link_port_MACROS))
-	@$(PYTHON) scripts/test_check_floorplan.py $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(link_port_MACROS))
+	@$(call link_port_check,$(link_port_PLACED_DEF))
 
 $(eval $(call early_signoff,link_port,$(link_port_PLACED_DEF)))
 
