@@ -207,9 +207,15 @@ scripts-four-state-test:
 	@grep "host0_out_valid unknown" $(scripts_DIR)/tests/four_state.log
 	@echo "the four-state simulation fails on the unreset valid, as it must"
 
+# the floorplan check on small layouts, which must pass, and on bad copies of them, each of which must fail
+.PHONY: scripts-floorplan-test
+scripts-floorplan-test:
+	@$(PYTHON) scripts/test_check_floorplan.py $(TECH_LEF) $(CELL_LEF) $(call macro_lef,fakeram_256x128 fakeregfile_128x64)
+
 # every check script's own failure test, cheap enough for every landing
 .PHONY: scripts-test
-scripts-test: scripts-flat-timing-test scripts-trunk-report-test scripts-utilization-test scripts-scan-shift-test scripts-four-state-test
+scripts-test: scripts-flat-timing-test scripts-trunk-report-test scripts-utilization-test scripts-scan-shift-test scripts-four-state-test \
+  scripts-floorplan-test
 
 # every check script on the latest databases, each running even after another failed
 .PHONY: scripts
