@@ -30,9 +30,15 @@ $(eval $(call partition_equivalence,link_port))
 # floorplan and scan targets of the placed partition
 link_port_check = $(PYTHON) scripts/check_floorplan.py link_port $(1) --record $(BUILD)/link_port/floorplan/floorplan.json \
   --settings $(wildcard flow/link_port/*.tcl flow/common/*.tcl) --lef $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(link_port_MACROS))
-.PHONY: link_port-check
+.PHONY: link_port-check link_port-check-routed
 link_port-check: $(link_port_PLACED)
 	@$(call link_port_check,$(link_port_PLACED_DEF))
+
+# the same on the routed partition, its wires included; the layout is no prerequisite, so this never starts the flow
+link_port_ROUTED_DEF := $(BUILD)/link_port/final/link_port.def
+link_port-check-routed:
+	@test -s $(link_port_ROUTED_DEF) || { echo "link_port has no routed layout $(link_port_ROUTED_DEF)"; exit 1; }
+	@$(call link_port_check,$(link_port_ROUTED_DEF)) --routed
 
 $(eval $(call early_signoff,link_port,$(link_port_PLACED_DEF)))
 

@@ -207,6 +207,20 @@ scripts-four-state-test:
 	@grep "host0_out_valid unknown" $(scripts_DIR)/tests/four_state.log
 	@echo "the four-state simulation fails on the unreset valid, as it must"
 
+# floorplan and scan targets of the placed and the routed top, with the chain lists of each level's latest
+# database; the layouts are no prerequisites, so this never starts the flow
+cardston_nic_CHECK_STAGES := place final
+.PHONY: cardston_nic-check
+cardston_nic-check: $(scripts_DIR)/scan/cardston_nic.chains $(scripts_DIR)/scan/link_port.chains
+	@failed=0; for stage in $(cardston_nic_CHECK_STAGES); do \
+	  layout=$(cardston_nic_DIR)/$$stage/cardston_nic.def; echo "== $$layout"; \
+	  test -s $$layout || { echo "cardston_nic has no $$stage layout"; failed=1; continue; }; \
+	  $(PYTHON) scripts/check_floorplan.py cardston_nic $$layout --record $(cardston_nic_DIR)/floorplan/plan.txt \
+	    --settings $(wildcard flow/cardston_nic/*.tcl) --chains $(scripts_DIR)/scan/cardston_nic.chains \
+	    --partition-chains $(scripts_DIR)/scan/link_port.chains --lef $(cardston_nic_LEFS) \
+	    $$(test $$stage = place || echo --routed) || failed=1; done; \
+	test $$failed -eq 0
+
 # the floorplan check on small layouts, which must pass, and on bad copies of them, each of which must fail
 .PHONY: scripts-floorplan-test
 scripts-floorplan-test:
@@ -220,6 +234,7 @@ scripts-test: scripts-flat-timing-test scripts-trunk-report-test scripts-utiliza
 # every check script on the latest databases, each running even after another failed
 .PHONY: scripts
 scripts:
-	@failed=0; for target in scripts-flat-timing scripts-trunk-report scripts-utilization scripts-scan-shift scripts-four-state scripts-four-state-netlist; do \
+	@failed=0; for target in scripts-flat-timing scripts-trunk-report scripts-utilization scripts-scan-shift scripts-four-state \
+	  scripts-four-state-netlist link_port-check-routed cardston_nic-check; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "FAILED"; }; done; \
-	echo "$$failed of 6 checks failed"; test $$failed -eq 0
+	echo "$$failed of 8 checks failed"; test $$failed -eq 0
