@@ -113,7 +113,8 @@ after the fixes of the first.
        has an east arm of 200.88 um in a box of 390.42 x 313.74 um.
      - Runs ``cardston_nic-first-placement`` and
        ``cardston_nic-placed-partition-views``, and the routed top, with all SRAMs and
-       partitions placed legally and no router violation.
+       partitions placed legally and no router violation. ``make cardston_nic-check``
+       holds the places, pin channels and keep-outs on the placed and routed top.
    * - R10
      - Gate outputs may differ by 40 ps and each partition may have 80 ps of skew, so two
        partitions span 120 ps against 100 ps. Ungated enable flops at about 50 ps widen

@@ -493,6 +493,19 @@ The top routes on M1 to M7 and crosses the partitions on M6 and M7. The top's po
 grid continues to M9, fed from bump sites. SLVT cells are at most 32% of the cells at
 each level (8.8% in the placed partition).
 
+The floorplan check (``make cardston_nic-check``) holds the placed and the routed top to this
+section, and ``make link_port-check-routed`` holds the routed partition to its own. The notch
+must be 22.5% to 27.5% of the box. A partition or staging pair stands at its edge when at most
+6.75 um (margin, port row band and one row) separate them. Link pins must lie on their edge
+within 12 um of their partition's span, and core_clk within 2.05 um of the inner corner along
+a notch edge. A pin edge of a memory or a partition's core-side edge faces its logic when the
+11.07 um in front of it (half a pin channel) lie inside the L and clear of every other block,
+and, for a memory, when the cells wired to its pins lie on that side of its centre. No cell may
+stand within 2 um of a block. Signal wires and the flow's routing settings stay at or below M7
+at the top and M5 in the partition, and supply wires at or below M9. Each of the 21 chains must
+pass either one partition chain or top flops of one clock, exactly as the flow's chain list
+gives it, and every scan flop must be on a chain.
+
 Clock trunk
 ===========
 
