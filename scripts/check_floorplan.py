@@ -106,11 +106,13 @@ def standard_cells(layout, views):
 
 
 def check_views(layout, views):
+    """Whether every component has a view and a place; nothing else can be judged without them."""
     missing = sorted({c[0] for c in layout.components.values() if c[0] not in views.sizes})
     if missing:
         fail(f"views: no LEF for {', '.join(missing[:5])}")
     for name in layout.unplaced[:5]:
         fail(f"component {name} is not placed")
+    return not missing
 
 
 def check_utilisation(layout, views, core_area):
@@ -405,16 +407,18 @@ def check_top(arguments, layout, views):
 
     # partitions: each at its edges, link pins on the north edge of its view and the core-side pins on
     # the south edge, turned as the plan says, with its core-side pins facing open core
-    if "link_port" in views.sizes:
-        pins = reader.signal_pins(views, "link_port")
-        link_pins = [point for pin, point in pins.items() if re.fullmatch(NORTH_PORTS, pin)]
-        core_pins = [point for pin, point in pins.items() if not re.fullmatch(NORTH_PORTS, pin)]
-        if side_of(views, "link_port", "N", link_pins) != "north" or side_of(views, "link_port", "N", core_pins) != "south":
-            fail("partition view: link pins not all on its north edge, or core-side pins not all on its south edge")
-        for layer in views.obstruction_layers["link_port"] | {shape[0] for shapes in views.pin_shapes["link_port"].values()
-                                                              for shape in shapes}:
-            if (reader.metal(layer) or 0) > PARTITION_LAYER:
-                fail(f"partition view: shapes on {layer}, above M{PARTITION_LAYER}")
+    if "link_port" not in views.sizes:
+        fail("partition view: no LEF for link_port")
+        return
+    pins = reader.signal_pins(views, "link_port")
+    link_pins = [point for pin, point in pins.items() if re.fullmatch(NORTH_PORTS, pin)]
+    core_pins = [point for pin, point in pins.items() if not re.fullmatch(NORTH_PORTS, pin)]
+    if side_of(views, "link_port", "N", link_pins) != "north" or side_of(views, "link_port", "N", core_pins) != "south":
+        fail("partition view: link pins not all on its north edge, or core-side pins not all on its south edge")
+    shapes = {shape[0] for pin_shapes in views.pin_shapes["link_port"].values() for shape in pin_shapes}
+    for layer in sorted(views.obstruction_layers["link_port"] | shapes):
+        if (reader.metal(layer) or 0) > PARTITION_LAYER:
+            fail(f"partition view: shapes on {layer}, above M{PARTITION_LAYER}")
     for name in sorted(set(partitions) & set(PARTITIONS)):
         orient, partition_edges = PARTITIONS[name]
         if blocks[name][4] != orient:
@@ -480,8 +484,8 @@ def check_top(arguments, layout, views):
             fail(f"macro {name}: pins face {side}, but the logic wired to them lies "
                  f"{'nowhere' if offset is None else f'{-offset:.1f} um the other way'}")
         else:
-            print(f"macro {name}: {blocks[name][4]}, pins facing {side}, the logic of {wired} pins "
-                  f"{offset:.1f} um beyond its centre")
+            print(f"macro {name}: {blocks[name][4]}, pins facing {side}, their logic {offset:.1f} um beyond "
+                  f"its centre (wired pins: {wired})")
     halos = [float(value) for path in arguments.settings
              for value in re.findall(r"-halo_width_[xy] (\S+)", open(path).read())
              if re.fullmatch(r"[\d.]+", value)]
@@ -629,11 +633,9 @@ def main():
     views = reader.read_lefs(arguments.lef)
     layout = reader.read_def(arguments.layout)
     print(f"{arguments.level}: {arguments.layout}, {len(layout.components)} components")
-    check_views(layout, views)
-    if arguments.level == "link_port":
-        check_partition(arguments, layout, views)
-    else:
-        check_top(arguments, layout, views)
+    if check_views(layout, views):
+        check = check_partition if arguments.level == "link_port" else check_top
+        check(arguments, layout, views)
     print(f"{len(findings)} findings")
     sys.exit(1 if findings else 0)
 
