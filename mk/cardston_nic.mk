@@ -99,3 +99,27 @@ $(cardston_nic_FINAL): $(cardston_nic_DIR)/final/key
 # constraints and taps of the placed top, by sign-off's early run
 $(eval $(call early_signoff,cardston_nic,$(cardston_nic_DIR)/place/cardston_nic.def))
 $(cardston_nic_DIR)/place/cardston_nic.def: $(cardston_nic_DIR)/place/cardston_nic.odb
+
+# hold endpoints before the clock stage's hold repair, and the hold buffers of each stage that repairs
+# hold, by class; HOLD_FROM may name another build's top, HOLD_CELLS more cells for the repeated repair
+cardston_nic_HOLD_FROM ?= $(cardston_nic_DIR)
+cardston_nic_HOLD_STAGES ?= cts global_route eco
+cardston_nic_HOLD_CELLS ?=
+cardston_nic_HOLD_DIR ?= $(cardston_nic_DIR)/hold
+.PHONY: cardston_nic-hold-endpoints cardston_nic-hold-buffers
+cardston_nic-hold-endpoints:
+	@mkdir -p $(cardston_nic_HOLD_DIR)
+	@$(cardston_nic_LAYOUT_ENV) HOLD_CELLS="$(cardston_nic_HOLD_CELLS)" INPUT=$(cardston_nic_HOLD_FROM)/cts/cardston_nic_tree.odb \
+	RESULTS=$(cardston_nic_HOLD_DIR) $(LAYOUT) flow/cardston_nic/hold_endpoints.tcl > $(cardston_nic_HOLD_DIR)/endpoints.log 2>&1 \
+	  || { tail -20 $(cardston_nic_HOLD_DIR)/endpoints.log; exit 1; }
+	@$(cardston_nic_LAYOUT_ENV) STAGE=repaired INPUT=$(cardston_nic_HOLD_DIR)/cardston_nic_repaired.odb RESULTS=$(cardston_nic_HOLD_DIR) \
+	$(LAYOUT) flow/cardston_nic/hold_buffers.tcl > $(cardston_nic_HOLD_DIR)/buffers_repaired.log 2>&1 \
+	  || { tail -20 $(cardston_nic_HOLD_DIR)/buffers_repaired.log; exit 1; }
+	@cat $(cardston_nic_HOLD_DIR)/endpoints.txt $(cardston_nic_HOLD_DIR)/buffers_repaired.txt
+cardston_nic-hold-buffers:
+	@mkdir -p $(cardston_nic_HOLD_DIR)
+	@for stage in $(cardston_nic_HOLD_STAGES); do \
+	  $(cardston_nic_LAYOUT_ENV) STAGE=$$stage INPUT=$(cardston_nic_HOLD_FROM)/$$stage/cardston_nic.odb RESULTS=$(cardston_nic_HOLD_DIR) \
+	  $(LAYOUT) flow/cardston_nic/hold_buffers.tcl > $(cardston_nic_HOLD_DIR)/buffers_$$stage.log 2>&1 \
+	    || { tail -20 $(cardston_nic_HOLD_DIR)/buffers_$$stage.log; exit 1; }; \
+	  echo "$$stage"; cat $(cardston_nic_HOLD_DIR)/buffers_$$stage.txt; done
