@@ -125,6 +125,8 @@ The trials were not taken through the flat timing or sign-off. The eco's 10 ps m
 so that the flat view keeps hold (``cardston_nic-trunk-eco``), and the padding may have helped
 it there, so a layout without it needs ``make scripts-flat-timing`` before it is taken. The
 tracing of buffers uses placement estimates on every stage, which moves slacks but not the
-endpoint a buffer serves. Items 3 to 6 were not tried. The partition budgets link receive from the mean
-arrival of its own rx_clk registers and the top from the rx_clk port, so the partition's own
-hold view of rx data is easier than the top's by its tree. The top's timing covers it.
+endpoint a buffer serves. Items 3 to 6 were not tried.
+
+The partition budgets link receive from the mean arrival of its own rx_clk registers, and the
+top from the rx_clk port, so the partition's own hold view of rx data is easier than the top's
+by the partition's tree. The top's timing covers it.
