@@ -19,3 +19,4 @@ cardston_nic-trunk-eco,cardston_nic,eco,0.0968,0.000,0.0065,0,0,49738,53224,extr
 cardston_nic-power-grid,cardston_nic,eco,0.0724,0.000,0.0132,0,0,52234,55450,wider link_port; M6 every 2.7 um, M7 every 5.4, M8/M9 2 um every 10 um, dense M5 over memories; bump pads; flow extraction; trunk report all pass (skew 66.6 ps)
 link_port-signoff-pass,link_port,signoff,0.0866,0.000,0.0061,0,0,4260,15669,SIGNOFF PASS; quiet time after reset; core sized after scan and taps
 cardston_nic-signoff,cardston_nic,signoff,0.0584,0.000,0.0130,0,0,52022,55450,SIGNOFF PASS (second whole run); first run failed levels only while the partition run was in progress
+link_port-record-after-init-fix,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,SIGNOFF PASS with --record on the release run's build (commit 3b3f0b3); the INIT fix moved the worst setup path to the rx front end's CRC
