@@ -808,6 +808,13 @@ module cardston_tb;
     if (hop_latency_worst > 24.0) begin
       fail($sformatf("hop latency %0.2f core cycles, at most 24 allowed", hop_latency_worst));
     end
+
+    // the probes cross an empty receive queue and an empty transmit store, and through both
+    // bypasses the pipeline takes at most 16.2 core cycles at the worst phases
+    if (hop_latency_worst > 16.2) begin
+      fail($sformatf("hop latency %0.2f core cycles, more than the 16.2 of the pipeline through both bypasses",
+                     hop_latency_worst));
+    end
     check_no_link_errors("workload");
   endtask
 
@@ -1873,6 +1880,40 @@ module cardston_tb;
       if (pk_stat_acks_received[k] == acks) begin
         fail($sformatf("link %0d sent no keepalive ACK after its clock restarted", k));
       end
+    end
+
+    // stray body words are dropped before the receive FIFO. With link 0's region clock stopped,
+    // two packets with 8 stray words between them fill exactly the 16 entries of the FIFO, and
+    // both must arrive once the clock runs again, with no replay. The partner sends no ACK
+    // word meanwhile, so nothing else takes an entry.
+    begin
+      int replays;
+      int second;
+      int waited;
+      pk_mute_ack[0] = 1;
+      wait_cycles(20);
+      reg_write(12'h00C, 32'h1FE);
+      wait_cycles(60);
+      replays = pk_stat_replays_sent[0];
+      pk_stray_words[0] = 8;
+      link_packet(0, 4, 6);
+      link_packet(0, 5, 6);
+      second = sb_count - 1;
+      wait_cycles(60);
+      reg_write(12'h00C, 32'h1FF);
+      waited = 0;
+      while (!sb_delivered[second] && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!sb_delivered[second] || pk_stat_replays_sent[0] != replays) begin
+        fail($sformatf("link 0: a packet sent with stray words while its clock was stopped was %0s",
+                       sb_delivered[second] ? "resent" : "not delivered within 300 core cycles of the restart"));
+      end else begin
+        $display("link 0: packets sent while its clock was stopped arrived %0d core cycles after the restart",
+                 waited);
+      end
+      pk_mute_ack[0] = 0;
     end
 
     host_message(1, 6, 12);

@@ -81,6 +81,7 @@ module link_partner #(
   int    second_nak_timer;
   int    second_nak_seq;
   bit    extra_pending;
+  int    stray_remaining;
   real   up_time;
   real   last_init_sent;
   bit    was_design_up;
@@ -123,6 +124,7 @@ module link_partner #(
     design_nak_open = 0;
     second_nak_timer = 0;
     extra_pending = 0;
+    stray_remaining = 0;
     credit_count = (SLOTS - occupied) & 255;
     dut_credit = 0;
     last_sent_ack = -1;
@@ -372,6 +374,10 @@ module link_partner #(
       out_type = 2'b11;
       out_data = random64();
       extra_pending = 0;
+    end else if (stray_remaining > 0) begin
+      out_type = 2'b11;
+      out_data = random64();
+      stray_remaining--;
     end else if (sending && stretch_remaining > 0) begin
       stretch_remaining--;
     end else if (sending) begin
@@ -396,6 +402,8 @@ module link_partner #(
           extra_pending = 1;
           pk_stat_injected_to_dut[LINK]++;
         end
+        stray_remaining = pk_stray_words[LINK];
+        pk_stray_words[LINK] = 0;
       end
       if (sending && pk_reset_request[LINK] && word_position == pk_reset_after_words[LINK]) begin
         pk_reset_request[LINK] = 0;
