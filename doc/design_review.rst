@@ -178,3 +178,96 @@ after the fixes of the first.
        only beats before the next first. ``hostH_out_first`` is added to the out-stream
        for the same reason at the neighbour.
      - Bench runs ``core_reset`` and ``host_rules``.
+
+Surviving mutants
+=================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and
+the testbench must catch 26 and 14 of them. The counts below come from these runs on commit
+``cb0e7b2``, which added the last bench checks::
+
+   signoff run signoff/cardston_nic.toml --only bench,coverage,mutants -j 3
+   signoff run signoff/link_port.toml --only bench,coverage,mutants -j 3
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - before ``cb0e7b2``
+   * - ``cardston_nic``
+     - 27 of 30
+     - 20 of 20
+     - 26 of 30, 20 of 20
+   * - ``link_port``
+     - 28 of 30
+     - 19 of 20
+     - 28 of 30, 17 of 20
+
+Three mutants that survived before are now caught. Run ``registers`` catches a receive
+front end that keeps its packet open after a trailer. With link 0's region clock stopped,
+two packets with 8 stray body words between them must both fit the 16-entry receive FIFO
+and arrive without a replay. Run ``workload`` catches two receive queues that skip the
+empty-queue bypass. Every hop latency probe must stay within the 16.2 core cycles of the
+pipeline through both bypasses, and these mutants take up to 17.8.
+
+The survivors below change nothing at the ports of the top. Each was run beside the
+original design under the testbench, with every output of both compared on its clock's
+falling edge, and none differed in any of the twelve runs. Where a proof is named, it is a
+proof by k-induction on a miter of the mutated logic and the original, under the stated
+properties of the partition around it, and it fails when those properties are left out.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - level, number
+     - place
+     - mutation
+     - why it changes nothing at the ports
+   * - ``cardston_nic`` 1
+     - ``link_state.sv`` line 44, ``u_link3``
+     - ``link_reset`` stuck at 0 in ``quiet``
+     - The quiet timer is loaded with ``REPLAY_TIMEOUT`` in every cycle of a link reset, so
+       only the first cycle of a reset that leaves the receive FIFO running (a tx reset)
+       changes. A word taken then meets the clearing: a header opens a packet that is
+       ignored, ACK and NAK apply only in UP, and the credit of an INIT is replaced by the
+       INIT that brings the link up. With ``REPLAY_TIMEOUT`` at 0, which the specification
+       rules out, words are taken during the whole reset, and an INIT in its last cycle
+       acts one core cycle early. 300 tx resets of link 3, with the partner reset as well,
+       showed no output difference at ``REPLAY_TIMEOUT`` 1, 40 and 1024, and an early INIT
+       with seen 1 at 0.
+   * - ``cardston_nic`` 18
+     - ``sram_2p_128x64.sv`` line 12, ``u_host2`` descriptor queue
+     - read enable stuck at 1
+     - The header is then read again in every cycle. It is used only while
+       ``header_ready`` is set, and its slot is written when its packet closes and not again
+       before that packet has left the staging buffer, so the word is the same. In other
+       cycles only ``to_xbar_data`` changes, with ``to_xbar_valid`` low, and the crossbar
+       passes no word on without its valid.
+   * - ``cardston_nic`` 22, ``link_port`` 10
+     - ``reset_sync.sv`` line 11, ``u_core_reset_sync`` (of ``u_link3`` at the top)
+     - ``stage1`` never reset, so the core logic leaves a core reset one cycle early
+     - In that cycle both FIFO core sides stay in reset for 4 more cycles, so no word arrives
+       and ``link_reset`` holds the link state, and the crossbar, on its own synchronizer,
+       sends no word and no credit. The early cycle loads ``replay_timeout`` and sets
+       ``to_xbar_data`` with ``to_xbar_valid`` low, which the crossbar, still in reset,
+       drops. Proved on the core_clk logic of ``link_port``, given that the FIFO core
+       sides leave reset 4 cycles after it and that the crossbar sends nothing in the cycle
+       after its own reset.
+   * - ``link_port`` 8
+     - ``tx_back_end.sv`` line 54
+     - bit 31 of ``crc_state`` inverted when a control word or a trailer passes
+     - The CRC restarts at every header, and from every reset of the transmit FIFO on, the
+       transmit link control writes it as a header, body words and a trailer, with control
+       words only between packets. The FIFO keeps that order, and its read side shares its
+       reset with the back end. Proved in two parts: that framing of the FIFO writes, and
+       the mutated back end equal to the original on any framed stream.
+   * - ``link_port`` 94
+     - ``tx_link_control.sv`` line 388
+     - ``read_pending`` not cleared by the transmit FIFO reset
+     - The FIFO reset lasts at least 4 cycles and holds the link out of UP, so no packet
+       starts. ``read_pending`` can be set only in the first cycle of the reset and clears
+       in the next, while the row registers are still held. Proved on the module, with
+       outputs and store RAM pins equal, assuming those two properties of the resets.
