@@ -363,8 +363,9 @@ A link end sends one INIT as soon as it enters DOWN_SEND or SEEN_SEND, and then 
 every 64 core cycles (about 44 link cycles) until it is UP. While the link is held in
 reset (the core side of an rx, tx or core reset, or a disabled link) it sends no INIT;
 the first leaves in the first core cycle after the reset ends. The bench checks this in
-every run: two INIT words with seen 0 less than 60 core cycles apart, with no reset of
-the link between them, fail it. While not UP, it drops the
+every run: two INIT words with seen 0 less than 28 core cycles apart at the link pins,
+with no reset of the link between them, fail it. The bound leaves room for a first INIT
+that waits behind the words still in the transmit FIFO after an rx reset. While not UP, it drops the
 partner's packets, ACK and NAK words. The credit field of an INIT is applied in every
 state. INIT with seen 0 received in SEEN_SEND is ignored.
 

@@ -519,10 +519,12 @@ module link_partner #(
         pk_last_init_credit[LINK] = int'(word[47:40]);
         pk_last_init_seen[LINK] = word[59];
         // after a reset of the link one INIT with seen 0 leaves at once and the next one 64
-        // core cycles later; two closer than 60 with no reset between them are a burst
+        // core cycles later. The first can wait behind words still in the transmit FIFO after a
+        // receive reset (16 words and a packet, about 35 core cycles), so only INIT words closer
+        // than 28 core cycles with no reset between them count as a burst
         if (!word[59]) begin
           if (checking && !pk_init_rearmed[LINK] && pk_last_init_zero_time[LINK] >= 0.0 &&
-              pk_last_init_time[LINK] - pk_last_init_zero_time[LINK] < 60.0 * pk_core_period) begin
+              pk_last_init_time[LINK] - pk_last_init_zero_time[LINK] < 28.0 * pk_core_period) begin
             fail($sformatf("link %0d: INIT with seen 0 %0.1f core cycles after the one before it, with no reset between",
                            LINK, (pk_last_init_time[LINK] - pk_last_init_zero_time[LINK]) / pk_core_period));
           end
