@@ -30,8 +30,8 @@ foreach region {0 1 2 3 4 5 6 7 8} {
 
 # the delay buffers go in front of the gates; every other cell keeps its place, and the nets that the
 # edit touched lose their wires and are routed again
+remove_fillers
 if {[llength $additions]} {
-  remove_fillers
   set kept {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -60,19 +60,23 @@ if {[llength $additions]} {
   rule_trunk
 
   detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200
-
-  # hold behind the later gates, on extracted wires, routed again where it changes anything; the margin
-  # covers the flat view, whose port budgets count from another mean arrival
-  unset_case_analysis [get_ports scan_en]
-  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design \
-    -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
-  set_case_analysis 0 [get_ports scan_en]
-
-  filler_placement $env(FILLERS)
-  check_placement -verbose
-  global_connect
-  check_supplies
 }
+
+# hold behind the later gates, on extracted wires, routed again where it changes anything. The margin
+# covers the flat view, whose port budgets count from the mean over every core_clk register, partitions
+# included: at the fast corner that lay 11 to 22 ps before the top's own, so host inputs get 30 ps more
+set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_first host*_in_last host*_out_ready"]
+set_input_delay {*}[at_mean_arrival core_clk] -min -30.0 $host_inputs
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design \
+  -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
+set_case_analysis 0 [get_ports scan_en]
+read_checked_sdc $env(SDC_FUNC)
+
+filler_placement $env(FILLERS)
+check_placement -verbose
+global_connect
+check_supplies
 detailed_route -check_only -output_drc $results/drc.rpt
 
 write_db $results/cardston_nic.odb

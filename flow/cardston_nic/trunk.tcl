@@ -93,6 +93,18 @@ foreach inst [lsort -unique $moved] {
   place_cell $inst $cfg_x $cfg_y
 }
 
+# the divider and the inverter behind it in SLVT at twice the drive, kept from repair: at the slow
+# corner the stock cells took 150 ps from the divider's clock pin to the gate's
+unset_dont_touch [get_cells [$divider getName]]
+$divider swapMaster [[ord::get_db] findMaster DFFHQNx2_ASAP7_75t_SL]
+foreach inst $moved {
+  if {[string match INVx* [[$inst getMaster] getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+    $inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # the gate's clock input gets a driver of its own, since the other loads of that net (the cfg_clk reset
 # logic) stay at the corner
 set clock_net [[$cfg_gate findITerm CLK] getNet]
@@ -215,3 +227,17 @@ foreach region {0 1 2 3 4 5 6 7 8} {
   $clock_pin connect $net
 }
 
+
+# the divider leaves the ungated branch for a buffer of its own on the trunk's root: behind the branch's
+# delay buffers, the divider, its gate and cfg_clk's tree put the cfg_clk registers 215 ps past the 420
+set divider_pin [$divider findITerm CLK]
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] trunk_divider]
+set divider_net [odb::dbNet_create $block core_clk_divider]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm A] connect $root_net
+[$divider_buffer findITerm Y] connect $divider_net
+$divider_pin disconnect
+$divider_pin connect $divider_net
+set_dont_touch [get_cells [$divider getName]]
+lassign [pin_place [$root findITerm Y]] root_x root_y
+place_cell $divider_buffer [expr {$root_x + 1.5}] $root_y
