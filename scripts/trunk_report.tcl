@@ -98,6 +98,83 @@ if {$env(TRUNK)} {
   if {$partition_tree && !$clock_tree_built} { unset_propagated_clock [all_clocks] }
 }
 
+# cfg_clk from the core_clk pin through the divider, at both corners of the functional mode, and its
+# offset to the core_clk flops on the other end of its paths. These are figures, held to no limit.
+proc figure {target measured} {
+  global report
+  puts $report [format "%-58s %-16s %-34s %s" $target - $measured -]
+}
+
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  return ""
+}
+
+proc mean {times} {
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+if {$env(MODE) eq "func"} {
+  if {$top_tree && $partition_tree} {
+    set gate_output [get_pins u_clock.u_cfg_gate.u_icg/GCLK]
+    set divider [get_fanin -to [get_pins u_clock.u_cfg_gate.u_icg/CLK] -startpoints_only -flat]
+    if {[llength $divider] != 1} { error "u_clock.u_cfg_gate is not fed by one register" }
+    figure "cfg_clk at the divider's clock pin, $mode_corner" [format "%.1f ps from the core_clk pin" [arrival $divider]]
+    figure "cfg_clk at the u_cfg_gate output, $mode_corner" [format "%.1f ps from the core_clk pin" [arrival $gate_output]]
+
+    set cfg_pins [flop_clock_pins cfg_clk]
+    set cfg_times [lmap pin $cfg_pins { arrival $pin }]
+    figure "cfg_clk insertion from the core_clk pin, $mode_corner" \
+      [format "%.1f ps latest, %.1f ps mean" [tcl::mathfunc::max {*}$cfg_times] [mean $cfg_times]]
+
+    # core_clk flops that feed a cfg_clk flop's D or take its output at theirs
+    set core_clock_pins {}
+    foreach pin [flop_clock_pins core_clk] {
+      dict set core_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set partners {}
+    set exchanging {}
+    foreach pin $cfg_pins {
+      set cell [get_cells -of_objects $pin]
+      set found 0
+      set data [cell_pin $cell D]
+      if {$data eq ""} continue
+      foreach start [get_fanin -to $data -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set name [get_full_name [get_cells -of_objects $start]]
+        if {[dict exists $core_clock_pins $name]} {
+          dict set partners $name [dict get $core_clock_pins $name]
+          set found 1
+        }
+      }
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[get_property $end is_port]} continue
+        set name [get_full_name [get_cells -of_objects $end]]
+        if {[dict exists $core_clock_pins $name]} {
+          dict set partners $name [dict get $core_clock_pins $name]
+          set found 1
+        }
+      }
+      if {$found} { lappend exchanging $pin }
+    }
+    if {![dict size $partners]} {
+      row "cfg_clk offset to its core_clk partner flops, $mode_corner" - "not measured: no core_clk partner" 0
+    } else {
+      set cfg_mean [mean [lmap pin $exchanging { arrival $pin }]]
+      set core_mean [mean [lmap pin [dict values $partners] { arrival $pin }]]
+      figure "cfg_clk offset to its core_clk partner flops, $mode_corner" \
+        [format "%+.1f ps (%d and %d flops)" [expr {$cfg_mean - $core_mean}] [llength $exchanging] [dict size $partners]]
+    }
+  } else {
+    foreach target {"cfg_clk from the core_clk pin" "cfg_clk offset to its core_clk partner flops"} {
+      row "$target, $mode_corner" - "not measured: no tree at the top" 0
+    }
+  }
+}
+
 # every gate enable, setup and hold, in this mode and corner
 foreach check {setup hold} property {slack_max slack_min} {
   set worst 1e30

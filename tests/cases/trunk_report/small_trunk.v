@@ -12,6 +12,7 @@ module small_trunk (core_clk, rx_clk0, tx_clk0, data_in, data_out);
   wire cfg_clk;
   wire [8:0] region_clk;
   wire [8:0] region_data;
+  wire partner_data;
 
   // a trunk of one buffer, so every gate output arrives far earlier than the target
   BUFx2_ASAP7_75t_R trunk_buffer (.A(core_clk), .Y(trunk));
@@ -38,5 +39,7 @@ module small_trunk (core_clk, rx_clk0, tx_clk0, data_in, data_out);
   DFFHQNx1_ASAP7_75t_R divider_flop (.CLK(core_clk), .D(divider_next), .QN(divider));
   INVx1_ASAP7_75t_R divider_inverter (.A(divider), .Y(divider_next));
   ICGx1_ASAP7_75t_R \u_clock.u_cfg_gate.u_icg  (.CLK(divider), .ENA(data_in), .SE(low), .GCLK(cfg_clk));
-  DFFHQNx1_ASAP7_75t_R cfg_flop (.CLK(cfg_clk), .D(data_in), .QN(region_data[0]));
+  // a register of each clock on either end of a path between them
+  DFFHQNx1_ASAP7_75t_R cfg_flop (.CLK(cfg_clk), .D(region_data[8]), .QN(region_data[0]));
+  DFFHQNx1_ASAP7_75t_R partner_flop (.CLK(region_clk[8]), .D(region_data[0]), .QN(partner_data));
 endmodule
