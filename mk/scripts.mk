@@ -38,7 +38,7 @@ scripts_PARTITION_VIEWS := $(scripts_DIR)/views/link_port
 scripts_flat_env = THREADS=$(THREADS) TOP=cardston_nic PARTITIONS="$(scripts_PARTITIONS)" \
   TOP_NETLIST=$(1) TOP_SPEF=$(2) PARTITION_NETLIST=$(3) PARTITION_SPEF=$(4) CROSSINGS=$(5) \
   TOP_TREE=$(scripts_TOP_TREE) PARTITION_TREE=$(scripts_PARTITION_TREE)
-scripts_corner_liberty = $(if $(filter fast,$(1)),$(FAST_LIBERTY),$(SLOW_LIBERTY)) $(scripts_MACRO_LIBERTY)
+scripts_corner_liberty = $(if $(filter fast,$(1)),$(FAST_LIBERTY),$(if $(filter typical,$(1)),$(TYPICAL_LIBERTY),$(SLOW_LIBERTY))) $(scripts_MACRO_LIBERTY)
 
 # flat timing of every clock in both modes at the slow and fast corners
 # a session that stops without its rows shows the end of its log
@@ -114,6 +114,30 @@ scripts-trunk-report-test:
 	@grep -E "insertion to any flop .* not measured: no tree at the top +FAIL" $(scripts_DIR)/tests/trunk/untreed.txt
 	@grep -E "cfg_clk offset to its core_clk partner flops, func slow .* not measured: no tree at the top +FAIL" $(scripts_DIR)/tests/trunk/untreed.txt
 	@echo "the trunk report fails on both bad inputs, as it must"
+
+# clock arrivals at the port registers of the flat design in the functional mode at each corner, for the
+# integration notes; they need both levels' trees
+scripts_port_clocks_session = $(2) MODE=func CORNER=$(3) SDC=constraints/cardston_nic_func.sdc REPORT=$(1)/$(3).txt \
+  LIBERTY="$(call scripts_corner_liberty,$(3))" $(LAYOUT) scripts/port_clocks.tcl > $(1)/$(3).log 2>&1 || \
+  { failed=1; echo "$(3) did not run:"; tail -5 $(1)/$(3).log; };
+
+.PHONY: scripts-port-clocks
+scripts-port-clocks: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VIEWS)/link_port.v
+	@cat $(scripts_TOP_VIEWS)/source.txt $(scripts_PARTITION_VIEWS)/source.txt
+	@rm -rf $(scripts_DIR)/port_clocks; mkdir -p $(scripts_DIR)/port_clocks; failed=0; \
+	$(foreach corner,slow typical fast,$(call scripts_port_clocks_session,$(scripts_DIR)/port_clocks,$(scripts_FLAT_ENV),$(corner))) \
+	{ printf "%-10s %-42s %-8s %6s %8s %8s %8s\n" clock registers corner count "mean ps" "min ps" "max ps"; \
+	  cat $(scripts_DIR)/port_clocks/slow.txt $(scripts_DIR)/port_clocks/typical.txt $(scripts_DIR)/port_clocks/fast.txt; } \
+	  > $(scripts_DIR)/port_clocks/report.txt; cat $(scripts_DIR)/port_clocks/report.txt; test $$failed -eq 0
+
+# port clocks on the small trunk design without a clock tree, where no arrival may be taken
+.PHONY: scripts-port-clocks-test
+scripts-port-clocks-test:
+	@rm -rf $(scripts_DIR)/tests/port_clocks; mkdir -p $(scripts_DIR)/tests/port_clocks
+	@! $(scripts_TRUNK_ENV) TOP_TREE=0 PARTITION_TREE=0 REPORT=$(scripts_DIR)/tests/port_clocks/untreed.txt \
+	  $(LAYOUT) scripts/port_clocks.tcl > $(scripts_DIR)/tests/port_clocks/untreed.log 2>&1
+	@grep -h "need the clock trees" $(scripts_DIR)/tests/port_clocks/untreed.log
+	@echo "the port clocks script refuses a design without clock trees, as it must"
 
 # partition utilization at the floorplan and as placed, channels at the top, and the SLVT share of each level
 scripts_utilization_session = DATABASE=$(2) ROLE=$(3) REPORT=$(1)/report.txt LEFS="$(4)" \
@@ -212,7 +236,7 @@ scripts-four-state-test:
 
 # every check script's own failure test, cheap enough for every landing
 .PHONY: scripts-test
-scripts-test: scripts-flat-timing-test scripts-trunk-report-test scripts-utilization-test scripts-scan-shift-test scripts-four-state-test
+scripts-test: scripts-flat-timing-test scripts-trunk-report-test scripts-port-clocks-test scripts-utilization-test scripts-scan-shift-test scripts-four-state-test
 
 # every check script on the latest databases, each running even after another failed
 .PHONY: scripts

@@ -21,3 +21,24 @@ if {$clock_tree_built} { set_propagated_clock [all_clocks] }
 if {$env(CROSSINGS) ne ""} {
   foreach instance $env(PARTITIONS) { source $env(CROSSINGS) }
 }
+
+# clock arrival midway between early and late, so that the derates cancel
+proc arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+# clock pins of the flip-flops of a clock, macros and clock gates left out
+proc flop_clock_pins {clock {pattern *}} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    if {[string match fake* [get_property $cell ref_name]]} continue
+    if {[string match $pattern [get_full_name $pin]]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc mean {times} {
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}

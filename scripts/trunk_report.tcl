@@ -9,23 +9,6 @@ proc row {target limit measured pass} {
   puts $report [format "%-58s %-16s %-34s %s" $target $limit $measured $verdict]
 }
 
-# clock arrival midway between early and late, so that the derates cancel
-proc arrival {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
-}
-
-# clock pins of the flip-flops of a clock, macros and clock gates left out
-proc flop_clock_pins {clock {pattern *}} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-    if {[string match fake* [get_property $cell ref_name]]} continue
-    if {[string match $pattern [get_full_name $pin]]} { lappend pins $pin }
-  }
-  return $pins
-}
-
 # latest arrival and spread over pins, less an origin
 proc insertion {pins {origin 0}} {
   set times [lmap pin $pins { expr {[arrival $pin] - $origin} }]
@@ -110,10 +93,6 @@ proc cell_pin {cell name} {
     if {[get_property $pin lib_pin_name] eq $name} { return $pin }
   }
   return ""
-}
-
-proc mean {times} {
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
 if {$env(MODE) eq "func"} {
