@@ -96,6 +96,15 @@ $(cardston_nic_FINAL): $(cardston_nic_DIR)/final/key
 	@convert $(@D)/cardston_nic_full.png -resize 720x720 -colors 32 -strip $(@D)/cardston_nic.png
 	@tail -1 $(@D)/stream.log
 
+# the placed top for the documents, its units, partitions and srams shaded by region and named; it reads the
+# build and never starts the flow
+cardston_nic_REGIONS := doc/images/cardston_nic_regions.png
+.PHONY: cardston_nic-regions
+cardston_nic-regions:
+	@test -s $(cardston_nic_DIR)/place/cardston_nic.def || { echo "no placed top under $(cardston_nic_DIR)/place"; exit 1; }
+	@LEFS="$(call macro_lef,$(cardston_nic_MACROS)) $(cardston_nic_PARTITION_LEF)" klayout -zz -r flow/cardston_nic/region_picture.py \
+	  -rd def_file=$(cardston_nic_DIR)/place/cardston_nic.def -rd out=$(cardston_nic_REGIONS) -rd width=720
+
 # constraints and taps of the placed top, by sign-off's early run
 $(eval $(call early_signoff,cardston_nic,$(cardston_nic_DIR)/place/cardston_nic.def))
 $(cardston_nic_DIR)/place/cardston_nic.def: $(cardston_nic_DIR)/place/cardston_nic.odb
