@@ -530,9 +530,10 @@ FIFOs leave reset with their clocks running (design review R8).
    * - link clock skew
      - 80 ps
      - inside the partition
-   * - cfg_clk insertion, from the divider output
+   * - cfg_clk insertion, from the core_clk pin
      - 420 ps
-     - ``u_regs`` only
+     - the ungated branch to the divider, the divider and its gate, and the tree of
+       ``u_regs``
    * - core_clk flops behind a regional gate
      - at least 90%
      -
@@ -595,15 +596,59 @@ trunk delay to reach 280 ps like the far ones.
    * - rx_clk and tx_clk insertion into a partition, and skew
      - 350 ps, 80 ps
      - 130.5 to 165.0 ps, 9.4 ps
-   * - cfg_clk insertion from ``u_clock.u_cfg_gate``
+   * - cfg_clk insertion from the core_clk pin
      - 420 ps
-     - 85.7 ps
+     - not measured in this run (85.7 ps after ``u_clock.u_cfg_gate``)
    * - core_clk flops behind a regional gate
      - 90%
      - 97.9% of 17,234
    * - gate enables, func and shift, slow and fast corner
      - met
      - setup +197.1 ps, hold +137.6 ps at worst
+
+cfg_clk is generated from the core_clk pin. The constraints define it on the output of
+``u_clock.u_cfg_gate`` with core_clk's port as its source, so its insertion, like every
+other insertion target, counts from the block's clock pin: through the ungated branch
+to the divider, the divider and its gate, and cfg_clk's own tree. The 420 ps target is
+held to that figure. From the pin, 420 ps lies beside the top's core_clk registers
+(429.1 ps mean at the slow corner in the run below, integration notes, section Clocks),
+so the target keeps the two ends of the 2:1 boundary together. Counted from the gate output it would bound only the tree
+of ``u_regs``, about 90 ps long, and say nothing about that boundary. The trunk report
+holds the figure from the pin at the slow corner and reports the others at both
+corners, with the offset between the cfg_clk registers and the core_clk registers they
+exchange data with (those that feed their data inputs or take their outputs).
+
+.. list-table:: cfg_clk from the core_clk pin, routed top of the release run (commit 3b3f0b3, ``make scripts-trunk-report``)
+   :header-rows: 1
+
+   * - arrival
+     - slow
+     - fast
+   * - the divider's clock pin
+     - 374.8 ps
+     - 206.2 ps
+   * - the output of ``u_clock.u_cfg_gate``
+     - 546.8 ps
+     - 286.9 ps
+   * - the cfg_clk registers, latest (mean)
+     - 635.4 ps (632.4 ps)
+     - 344.8 ps (343.1 ps)
+   * - offset of the 92 cfg_clk registers to the 410 core_clk registers they exchange
+       data with
+     - +242.0 ps
+     - +127.0 ps
+
+The target is missed by 215 ps. The divider's clock pin sits on the ungated branch at
+the gated registers' insertion (design review R10), and the divider, an inverter, a
+slew buffer that repair put on its output and the gate then add 172 ps before cfg_clk's
+tree of 88.5 ps. The cfg_clk registers therefore run 242 ps after their core_clk
+partners at the slow corner and 127 ps after them at the fast corner. The core_clk to
+cfg_clk paths pay for it in hold delay and the cfg_clk to core_clk paths in setup, both
+of which sign-off times at both corners. Clocking the divider from the trunk's root,
+ahead of the branch's delay buffers, and keeping repair off its output would bring the
+cfg_clk registers toward their partners. The divider's own clock pin would then stand
+well before the gated registers, so the core_clk skew figure would have to count the
+divider, whose output is a clock, with the clock path rather than among the flops.
 
 Port budgets
 ============

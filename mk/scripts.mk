@@ -94,8 +94,8 @@ scripts-trunk-report: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VI
 	@$(call scripts_trunk_report,$(scripts_DIR)/trunk,$(scripts_FLAT_ENV))
 
 # the trunk report on a small design whose trunk is one buffer long, once with propagated clocks, where
-# every gate output arrives early and cfg_clk's one register meets two core_clk registers, and once
-# without a clock tree, where nothing can be measured
+# every gate output arrives early and cfg_clk comes late behind a heavily loaded divider to a register
+# that meets two core_clk registers, and once without a clock tree, where nothing can be measured
 scripts_TRUNK_CASE := tests/cases/trunk_report
 scripts_TRUNK_ENV = THREADS=$(THREADS) TOP=small_trunk PARTITIONS=u_link0 CROSSINGS= MODE=func CORNER=slow TRUNK=1 TOP_STAGE=route \
   TOP_NETLIST=$(scripts_TRUNK_CASE)/small_trunk.v PARTITION_NETLIST=$(scripts_TRUNK_CASE)/small_link.v \
@@ -108,6 +108,7 @@ scripts-trunk-report-test:
 	@! $(scripts_TRUNK_ENV) TOP_TREE=1 PARTITION_TREE=1 REPORT=$(scripts_DIR)/tests/trunk/early.txt \
 	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/early.log 2>&1
 	@grep -E "arrival at the link0 gate output .* FAIL" $(scripts_DIR)/tests/trunk/early.txt
+	@grep -E "cfg_clk insertion from the core_clk pin .* FAIL" $(scripts_DIR)/tests/trunk/early.txt
 	@grep -E "cfg_clk offset to its core_clk partner flops, func slow .* ps \(1 and 2 flops\)" $(scripts_DIR)/tests/trunk/early.txt
 	@! $(scripts_TRUNK_ENV) TOP_TREE=0 PARTITION_TREE=0 REPORT=$(scripts_DIR)/tests/trunk/untreed.txt \
 	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/untreed.log 2>&1

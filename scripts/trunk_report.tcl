@@ -70,11 +70,14 @@ if {$env(TRUNK)} {
         row "$clock skew within $instance" "at most 80 ps" [format "%.1f ps" $spread] [expr {$spread <= 80}]
       }
     }
+
+    # cfg_clk is generated from the core_clk pin, so its insertion counts from there, through the divider
     set origin [arrival [get_pins u_clock.u_cfg_gate.u_icg/GCLK]]
-    lassign [insertion [flop_clock_pins cfg_clk] $origin] latest spread
-    row "cfg_clk insertion from u_clock.u_cfg_gate" "at most 420 ps" [format "%.1f ps" $latest] [expr {$latest <= 420}]
+    lassign [insertion [flop_clock_pins cfg_clk]] latest spread
+    row "cfg_clk insertion from the core_clk pin" "at most 420 ps" \
+      [format "%.1f ps, %.1f ps after u_cfg_gate" $latest [expr {$latest - $origin}]] [expr {$latest <= 420}]
   } else {
-    foreach target {"link clock insertion" "link clock skew" "cfg_clk insertion from u_clock.u_cfg_gate"} {
+    foreach target {"link clock insertion" "link clock skew" "cfg_clk insertion from the core_clk pin"} {
       row $target - "not measured: no tree at the top" 0
     }
   }
@@ -105,7 +108,7 @@ if {$env(MODE) eq "func"} {
 
     set cfg_pins [flop_clock_pins cfg_clk]
     set cfg_times [lmap pin $cfg_pins { arrival $pin }]
-    figure "cfg_clk insertion from the core_clk pin, $mode_corner" \
+    figure "cfg_clk at its flops, $mode_corner" \
       [format "%.1f ps latest, %.1f ps mean" [tcl::mathfunc::max {*}$cfg_times] [mean $cfg_times]]
 
     # core_clk flops that feed a cfg_clk flop's D or take its output at theirs
@@ -148,7 +151,7 @@ if {$env(MODE) eq "func"} {
         [format "%+.1f ps (%d and %d flops)" [expr {$cfg_mean - $core_mean}] [llength $exchanging] [dict size $partners]]
     }
   } else {
-    foreach target {"cfg_clk from the core_clk pin" "cfg_clk offset to its core_clk partner flops"} {
+    foreach target {"cfg_clk at the divider, its gate and its flops" "cfg_clk offset to its core_clk partner flops"} {
       row "$target, $mode_corner" - "not measured: no tree at the top" 0
     }
   }
