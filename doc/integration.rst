@@ -2,19 +2,69 @@
 Cardston-NIC integration notes
 ==============================
 
-Cardston-NIC is delivered as a hard block for a chip in ASAP7, an L-shaped layout of
-about 390 x 314 um around the PCIe controller, which sits in its south-west notch of
-about 190 x 161 um (plan, section Outline). It has four link ports toward serial PHYs,
-four host streams toward the abutting host interface logic, and an AXI4-Lite slave for
-configuration. The ports and their behaviour are specified in the interface
-specification, and the timing budgets in the plan, section Port budgets.
+Cardston-NIC is delivered as a hard block for a chip in ASAP7. Its outline is an L in a
+box of 390.42 x 313.74 um, around the PCIe controller, which sits in the south-west notch
+of 189.54 x 160.92 um. It has four link ports toward serial PHYs, four host streams
+toward the abutting host interface logic, and an AXI4-Lite slave for configuration. The
+ports and their behaviour are specified in the interface specification, and the timing
+budgets in the plan, section Port budgets. Every figure below names the run that made
+it. The release run is ``make signoff RELEASE=1`` on commit 3b3f0b3, from an empty build
+folder. It did not end in SIGNOFF PASS: the top's clocks check failed on the host0 port
+registers (section Host stream neighbour), and both levels' record checks on figures
+that moved from the recorded ones.
+
+.. figure:: images/cardston_nic_regions.png
+   :width: 100%
+
+   The placed top of the release run (``build/cardston_nic/place``), drawn by
+   ``make cardston_nic-regions``. Link data enters on the north and east edges, passes
+   through the partitions ``u_link0`` to ``u_link3`` to the crossbar at the notch's
+   inner corner, and reaches the host ports, whose streams leave on the notch edges.
+   The partitions' own SRAMs lie inside them.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 10 16
+
+   * - edge
+     - ports
+     - layer
+     - neighbour
+   * - north
+     - link0 and link1 data and types over their partitions, with each link's clocks,
+       resets and scan chain ports beside them
+     - M5
+     - link PHYs
+   * - east
+     - link2 and link3, grouped as on the north edge
+     - M6
+     - link PHYs
+   * - notch, north edge
+     - host0 and host1 streams, and near the inner corner ``core_clk``, ``core_rst_n``,
+       ``scan_en`` and the top's five scan chain ports
+     - M5
+     - host interface logic
+   * - notch, east edge
+     - host2 and host3 streams
+     - M4
+     - host interface logic
+   * - west
+     - AXI4-Lite and ``cfg_clk_out``
+     - M4
+     - AXI4-Lite master
+
+The block routes its signals on M1 to M7, its partitions on M1 to M5. M8 and M9 carry
+only the block's power grid.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 18 28 54
 
    * - clock
      - provided by
@@ -25,87 +75,260 @@ Clocks
        and regional gates from that pin.
    * - ``rx_clkK``
      - link K's PHY
-     - 781.25 MHz, forwarded with the receive data, asynchronous to every other clock
+     - 781.25 MHz or less, forwarded with the receive data, asynchronous to every other
+       clock
    * - ``tx_clkK``
      - link K's PHY transmit PLL
-     - 781.25 MHz, asynchronous to every other clock
+     - 781.25 MHz or less, asynchronous to every other clock
    * - ``cfg_clk_out``
      - the block
      - 562.5 MHz, core_clk divided by 2, the clock of the AXI4-Lite master
 
-Every port budget counts from the mean clock arrival at the block's port registers,
-which the block holds within 30 ps of their mean. A neighbour that shares a clock with
-the block must see the same edge at the same time at its own registers on the shared
-ports, or take any difference out of its own share.
+Every port budget counts from the mean arrival of its clock at the block's registers,
+which the constraints take as their reference (the register nearest that mean). The
+budget's outside share then starts at that mean arrival, so a neighbour that shares a
+clock with the block clocks its own registers on the shared ports at that arrival, or
+takes the difference out of its own share. Sign-off holds every register on a port path
+within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
+link ports are the exception described under Link PHYs. The tables below give the arrivals from the block's
+clock pins, midway between the early and late arrival at the 5% derates, on the routed
+top of the release run with both levels' extracted wires (``make scripts-port-clocks``,
+``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
-=====================
+---------------------
 
-The host interface logic abuts the notch edges and meets the host streams directly.
+The host interface logic abuts the notch edges and meets the host streams directly. Its
+stream registers are clocked from the same core_clk source, and it has 355 ps for its
+own paths in each direction.
 
-- Its stream registers are clocked from the block's core_clk trunk at the insertion of
-  the block's host port registers, and it has 355 ps for its own paths in each
-  direction.
-- It is reset by ``core_rst_n``, the same reset as the host ports. A core reset then
-  cuts a message on both sides at once, so that no half message is taken as a new one
-  (design review R7).
-- It sets ``hostH_in_first`` on every descriptor beat and on no other beat. After a
-  core reset the in-port discards beats up to the next beat with ``hostH_in_first``, so
-  the neighbour must start every message with its descriptor.
-- It finds packets on the out-stream by ``hostH_out_first``, which is set on every
-  descriptor beat. After its own reset it discards out-stream beats up to the next beat
-  with ``hostH_out_first``.
-- It holds ``hostH_in_valid`` and the beat until ``hostH_in_ready`` is high.
+.. list-table:: core_clk at the host port registers, mean (least to most), ps
+   :header-rows: 1
 
-Reassembly of messages from packets, by the first and last packet flags of the header,
-belongs to the neighbour.
+   * - registers
+     - slow
+     - typical
+     - fast
+   * - host0 port registers (140)
+     - 384.3 (382.0 to 389.3)
+     - 276.1 (273.8 to 281.2)
+     - 216.4 (213.4 to 221.5)
+   * - host1 port registers (140)
+     - 396.0 (392.7 to 401.0)
+     - 280.8 (277.2 to 285.5)
+     - 217.9 (213.7 to 222.7)
+   * - host2 port registers (140)
+     - 395.0 (392.2 to 403.0)
+     - 284.8 (282.0 to 290.3)
+     - 223.2 (220.7 to 227.6)
+   * - host3 port registers (140)
+     - 417.7 (410.8 to 424.0)
+     - 303.2 (299.4 to 309.0)
+     - 239.3 (236.0 to 245.2)
+   * - all of the top's core_clk registers (8,662)
+     - 429.1 (374.4 to 476.0)
+     - 306.4 (266.4 to 338.5)
+     - 238.7 (205.3 to 263.1)
+
+The host budgets count from the last row, the mean over all of the top's core_clk
+registers, which the constraints take as their reference. The neighbour's stream
+registers are clocked at that reference, 429.1 ps after the core_clk edge at the
+block's pin at the slow corner, 306.4 ps at the typical and 238.7 ps at the fast
+corner. The host port registers stand up to 45.9 ps before it at the slow corner, at
+host0, which is more than sign-off allows: the release run's clocks check fails there
+(``port_skew/func/SS/core_clk: 0.045919 ns (at most 0.044445)``, 65 of 567 port
+registers over). The block's own paths are timed with its registers where they stand,
+so the neighbour keeps its 355 ps as long as it is clocked at the reference.
+
+It is reset by ``core_rst_n``, the same reset as the host ports. A core reset then cuts
+a message on both sides at once, so that no half message is taken as a new one (design
+review R7). It sets ``hostH_in_first`` on every descriptor beat and on no other beat,
+because after a core reset the in-port discards beats up to the next beat with
+``hostH_in_first``. It finds packets on the out-stream by ``hostH_out_first`` and, after
+its own reset, discards out-stream beats up to the next beat with ``hostH_out_first``.
+It holds ``hostH_in_valid`` and the beat until ``hostH_in_ready`` is high. Reassembly of
+messages from packets, by the first and last packet flags of the header, belongs to the
+neighbour.
 
 AXI4-Lite master
-================
+----------------
 
-The AXI4-Lite master is clocked from ``cfg_clk_out``. Its registers on the AXI4-Lite
-ports must see the ``cfg_clk_out`` edge at the mean arrival of cfg_clk at the block's
-registers, and it has 890 ps for its own paths in each direction.
+The AXI4-Lite master is clocked from ``cfg_clk_out``. The AXI4-Lite ports are budgeted
+against the mean arrival of cfg_clk at the block's AXI4-Lite registers, with 890 ps for
+the master's own paths in each direction. The master's registers would have to see the
+``cfg_clk_out`` edge at that mean arrival, so the master's insertion budget, from the
+block's ``cfg_clk_out`` port to its registers and any wire between them included, is
+that mean less the arrival of ``cfg_clk_out`` at the port.
+
+.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps
+   :header-rows: 1
+
+   * - arrival from the core_clk pin
+     - slow
+     - typical
+     - fast
+   * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
+     - 631.8 (630.5 to 634.8)
+     - 446.3 (444.3 to 448.1)
+     - 343.0 (339.8 to 344.8)
+   * - ``cfg_clk_out`` at its port
+     - 649.4
+     - 460.5
+     - 355.4
+   * - the AXI4-Lite master's insertion budget, the first row less the second
+     - -17.6
+     - -14.2
+     - -12.4
+
+The budget is negative: ``cfg_clk_out`` leaves the block 12 to 18 ps after the mean
+arrival at the block's own AXI4-Lite registers, so the master cannot match that mean
+with a tree of its own. Its registers should see ``cfg_clk_out`` with as little
+insertion as it can build. That insertion and the 12 to 18 ps above come out of its
+890 ps on the paths into the block, and the master needs them as extra hold margin on
+the paths out of it.
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is held and starts at the first core_clk
 edge after the block's core reset synchronizer releases. The master should therefore be
-reset by ``core_rst_n`` and must not rely on its clock during a core reset. The block's
-AXI4-Lite side stays in reset for eight cfg_clk edges after the clock starts, with its
-ready and valid outputs low.
+reset by ``core_rst_n`` and must not rely on its clock during a core reset.
 
 Link PHYs
-=========
+---------
 
 Each link PHY delivers one 64-bit word and a 2-bit block type per rx_clk edge, valid
-from 60 to 575 ps after the edge at the block's receive registers. The PHY cannot be
-stalled, and sends idle words (type 2'b00) when it has nothing to deliver. The PHY
-samples the transmit word on tx_clk, with an output delay of 510 ps and a hold of
-40 ps counted at the block's transmit registers. Both link clocks must run at
-781.25 MHz or less. The partner at the far end of each link must run the link
-protocol of the interface specification, section Link interface, including its quiet
-time after a reset.
+from 60 to 575 ps after the edge. The PHY samples the transmit word on tx_clk, with an
+output delay of 510 ps and a hold of 40 ps. The block meets both windows counted either
+from the clock's edge at the block's pin or from the mean arrival at its port
+registers, the insertion in the table below later. The top's sign-off times them the
+first way, because the top has no link registers of its own to take a mean over, and
+the partition's sign-off and the flat timing of the whole block (``make
+scripts-flat-timing``) the second. The PHY cannot be stalled, and sends idle words
+(type 2'b00) when it has nothing to deliver. The partner at the far end of each link
+must run the link protocol of the interface specification, section Link interface,
+including its quiet time after a reset.
 
-``rx_rst_nK`` and ``tx_rst_nK`` are asserted asynchronously by the PHY while its
-clock is not yet stable, and released once it is. They are released through
-synchronizers in the block, and the link side leaves reset 6 link cycles after the
-release, so each clock must keep running through that time. A reset of one link domain alone is
-supported at any time, and takes only that link through INIT.
+.. list-table:: Link clocks at their port registers, mean, ps
+   :header-rows: 1
+
+   * - clock and registers
+     - slow
+     - typical
+     - fast
+   * - ``rx_clk0``, 66 receive registers of link 0
+     - 152.0
+     - 115.0
+     - 96.5
+   * - ``tx_clk0``, 66 transmit registers of link 0
+     - 153.0
+     - 115.8
+     - 97.2
+   * - ``rx_clk1``, receive registers of link 1
+     - 156.9
+     - 119.2
+     - 100.4
+   * - ``tx_clk1``, transmit registers of link 1
+     - 162.9
+     - 123.9
+     - 104.2
+   * - ``rx_clk2``, receive registers of link 2
+     - 128.3
+     - 97.6
+     - 81.7
+   * - ``tx_clk2``, transmit registers of link 2
+     - 129.6
+     - 99.1
+     - 83.4
+   * - ``rx_clk3``, receive registers of link 3
+     - 125.6
+     - 95.8
+     - 80.5
+   * - ``tx_clk3``, transmit registers of link 3
+     - 130.7
+     - 99.8
+     - 83.9
+
+Each link's port registers lie within 2 ps of their mean. The latest register of any
+link clock is at 166.3 ps (``tx_clk1``, slow corner), inside the 350 ps of the clock
+requirements. Link 0 and link 1 take about 25 ps more than link 2 and link 3, because
+their clock ports on the north edge lie a partition's height away from the partitions'
+clock pins on their core-side edges.
 
 Resets
 ======
 
-``core_rst_n``, ``rx_rst_nK`` and ``tx_rst_nK`` are active low and may be asserted and
-released in any order. Assertion takes effect at once, and release takes effect a few
-cycles later in each domain, as the interface specification, section Resets, lists.
-core_clk must run when ``core_rst_n`` is released, because cfg_clk is derived from it
-and the regional clock gates are held open for 16 core cycles after each release.
+``core_rst_n``, ``rx_rst_nK`` and ``tx_rst_nK`` are active low, asserted
+asynchronously and released through a synchronizer in each domain that they reach.
+They may be asserted and released in any order, on these conditions:
 
-Software
-========
+- core_clk runs when ``core_rst_n`` is released, because cfg_clk is divided from it and
+  the regional clock gates are held open for 16 core cycles after each release.
+- ``rx_rst_nK`` and ``tx_rst_nK`` are held by each PHY while its clock is not yet
+  stable. Each link clock runs from the release of its reset until its domain has left
+  reset, 6 link cycles later.
+- The host interface logic is reset with ``core_rst_n``, and the AXI4-Lite master is
+  held in reset until ``cfg_clk_out`` runs.
+
+A link is held down while any of its three resets is asserted, and goes through INIT
+once the last of them is released, so at power-on each link comes up once, whichever
+reset is released last. A reset of one link domain alone is supported at any time, and
+takes only that link through INIT.
+
+.. list-table:: Release after the last reset rises
+   :header-rows: 1
+
+   * - logic
+     - leaves reset after
+   * - link core logic, host ports, crossbar
+     - 2 core cycles
+   * - core side of each FIFO
+     - 6 core cycles
+   * - link side of each FIFO, receive front end, transmit back end
+     - 6 link cycles (8.6 core cycles)
+   * - AXI4-Lite side of the registers
+     - 16 core cycles after the core logic, at a falling edge of cfg_clk
+   * - regional clock gates held open
+     - 16 core cycles after the region's reset synchronizer releases
+
+While the logic behind a port is in reset, the port takes nothing and its outputs hold
+known values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - reset
+     - ports
+     - while asserted, and after release
+   * - ``core_rst_n``
+     - every port but the clocks and resets
+     - ``linkK_rx_data`` and ``linkK_rx_type`` are ignored, ``linkK_tx_data`` and
+       ``linkK_tx_type`` send idle words, ``hostH_in_ready``,
+       ``hostH_out_valid``, ``hostH_out_first`` and ``hostH_out_last`` are low, the
+       AXI4-Lite ready and valid outputs are low with OKAY responses, and
+       ``cfg_clk_out`` stops low. Every link goes through INIT after release, and each
+       host in-port discards beats up to the next ``hostH_in_first``.
+   * - ``rx_rst_nK``
+     - ``linkK_rx_data``, ``linkK_rx_type``
+     - ignored. Link K ends an open packet nullified and goes through INIT after
+       release. Packets already in its receive queue are delivered.
+   * - ``tx_rst_nK``
+     - ``linkK_tx_data``, ``linkK_tx_type``
+     - idle words. Link K goes through INIT after release, its transmit store is
+       emptied, and packets that arrive meanwhile are sent, numbered from 0, once the
+       link is up.
+
+After release, link K drops every received word for ``REPLAY_TIMEOUT`` core cycles
+while it sends INIT, and comes up about 1,100 core cycles after the release with the
+reset value of ``REPLAY_TIMEOUT`` (interface specification, section Link states).
+
+Link enable and region stop
+===========================
 
 Software configures the block through the registers of the interface specification,
-section Registers. The enables, ``CLOCK_ENABLE`` and ``DISCARD`` all reset to the
-running state, so no setting is needed before traffic.
+section Registers. ``LINK_ENABLE``, ``HOST_ENABLE``, ``CLOCK_ENABLE`` and ``DISCARD``
+all reset to the running state, so no setting is needed before traffic. A link whose
+``LINK_ENABLE`` bit is 0 holds both its FIFOs in reset, sends idle words and sends no
+INIT. Setting the bit again flushes both FIFOs with all clocks running and takes the
+link through INIT with its partner, which also clears its own end.
 
 A region is stopped and restarted in the following order, so that running ports are
 never blocked behind it and no stale word leaves a FIFO.
@@ -126,21 +349,144 @@ never blocked behind it and no stale word leaves a FIFO.
      - clear the region's bit in ``CLOCK_ENABLE``
      - set the port's enable bit
 
-A link that is enabled again goes through INIT with its partner. Packets that the
-crossbar discarded for a stopped region are counted in its ``DROP_COUNT``.
+Packets that the crossbar discards for a stopped region are counted in its
+``DROP_COUNT``. A region's clock gate is held open, whatever its ``CLOCK_ENABLE`` bit,
+while any reset of the region is asserted and for 16 core cycles after release, so a
+reset of a stopped link flushes both sides of its FIFOs (design review R8).
 ``REPLAY_TIMEOUT`` sets both the replay timer and the quiet time after a link reset, in
 core cycles. It must exceed the round trip of the link, from a word leaving the tx pins
 through the PHYs, the cable and the partner's link control to its answer at the rx
 pins. The reset value is 1,024 core cycles (910 ns), so a PHY and cable that add more
 than about 850 ns to the round trip need a larger value.
 
-Scan
+Power
+=====
+
+The supply is VDD and VSS, 0.7 V at the typical corner at which the drop is computed.
+The block's grid continues to M9 and is fed from bump pads above it. The static drop
+figures assume 16 um pads on the M9 straps, each pad at the positions listed in the
+top's sign-off configuration (``signoff/cardston_nic.toml``, section power), which
+``flow/cardston_nic/grid.tcl`` writes for the outline of the run.
+
+.. list-table:: Bump pads assumed
+   :header-rows: 1
+
+   * - rail
+     - pads
+     - strap x (um)
+     - pad centres along the strap (um)
+   * - VDD
+     - 36
+     - 9.08 + 50 i
+     - 50 + 50 j, over the L only
+   * - VSS
+     - 36
+     - 6.08 + 50 i
+     - 25 + 50 j, over the L only
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - level
+   * - M1, M2
+     - rails of 0.018 um under every row (0.54 um)
+     - both
+   * - M5
+     - 0.12 um every 5.4 um, and 0.216 um every 0.72 um over the top's SRAMs. The
+       partition's M5 straps are its supply pins.
+     - both
+   * - M6
+     - 0.288 um every 2.7 um, joined to the partitions' M5 pins
+     - top
+   * - M7
+     - 0.544 um every 5.4 um
+     - top
+   * - M8, M9
+     - 2.0 um every 10 um, VDD and VSS 3 um apart
+     - top
+
+The static drop budget of 3% per rail is shared between the levels, because their drops
+add: 1% inside a partition, counted from its M5 pins, and 2% at the top, counted from
+the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV and
+14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
+the chip up to the pads is outside the block's 3%.
+
+.. list-table:: Static drop and power on the sustained workload, release run's sign-off (``build/signoff/NAME/report.json``)
+   :header-rows: 1
+
+   * - level
+     - VDD drop
+     - VSS drop
+     - limit
+     - power
+   * - ``link_port``, fed at its M5 pins
+     - 0.33% (2.29 mV)
+     - 0.32% (2.22 mV)
+     - 1% (7.0 mV)
+     - 21.94 mW
+   * - ``cardston_nic``, fed at the bump pads, partitions included
+     - 1.74% (12.2 mV)
+     - 1.88% (13.2 mV)
+     - 2% (14.0 mV)
+     - 192.57 mW
+
+The worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the pins of
+``u_link2`` and 0.32% inside the partition). The power is that of the testbench's
+sustained-workload run on the routed netlists at the typical corner, with core_clk at
+its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from a run
+without cell delays, so glitch power is left out. The top's 192.57 mW are 87.77 mW of
+the four partitions, each counted with its own run's 21.94 mW, 76.53 mW of the top's 12
+SRAMs, and 28.27 mW of the top's own cells (9.22 mW of it in the clock tree). Leakage
+is 1.69 mW at the top and 0.28 mW in each partition.
+
+Test
 ====
 
 The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, with
-``scan_en`` as the shift enable. Link K's chains are bits [4K+3:4K] (on rx_clkK,
-tx_clkK and two on core_clk), bits [19:16] are core_clk chains of the top and bit [20]
-is on cfg_clk. A chain never mixes clocks.
+``scan_en`` as the shift enable. A chain never mixes clocks. Link K's chains are bits
+[4K+3:4K], run through partition ``u_linkK``, and the top's are bits [16] to [20].
+
+.. list-table:: Scan chains of the release run's routed databases (``make scripts-scan-shift``)
+   :header-rows: 1
+
+   * - bits of ``scan_in`` and ``scan_out``
+     - chain
+     - clock
+     - scan flops
+   * - 4K
+     - link K receive side
+     - ``rx_clkK``
+     - 1,180
+   * - 4K+1
+     - link K transmit side
+     - ``tx_clkK``
+     - 187
+   * - 4K+2
+     - link K core side
+     - ``core_clk``
+     - 1,063
+   * - 4K+3
+     - link K core side
+     - ``core_clk``
+     - 1,064
+   * - 16, 17, 18
+     - top
+     - ``core_clk``
+     - 2,160 each
+   * - 19
+     - top
+     - ``core_clk``
+     - 2,158
+   * - 20
+     - top
+     - ``cfg_clk``
+     - 142
+
+The chains hold 22,756 scan flops. The longest has 2,160, so a load takes 2,160 shift
+cycles, 10.8 us at 200 MHz. In the release run the shift simulation of the routed
+netlists passed all 21 chains (``SCAN PASS: 21 chains, 22756 flops``).
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +501,55 @@ is on cfg_clk. A chain never mixes clocks.
      - 1
      - every clock port at 200 MHz, cfg_clk at 100 MHz
 
-In shift mode every regional clock gate passes its clock. The reset synchronizers and
-the cfg_clk divider are not on the chains. ``scan_en`` must be tied low in functional
-use, and the resets held released during shift.
+In shift mode every regional clock gate passes its clock through its test enable, and
+``scan_en`` must be held at 1 for the whole shift. Both modes are timed at the slow and
+fast corners. Each scan port has a fifth of its chain's clock period outside the block,
+in both modes (1.0 ns at 200 MHz, 2.0 ns for the cfg_clk chain), counted from the mean
+arrival of that clock as in section Clocks. ``scan_en`` is a static signal. It is tied
+low in functional use and changed only while the clocks are stopped, and the resets are
+held released during shift. The reset synchronizers, the first stages of the signal
+synchronizers, the cfg_clk divider and the cfg_clk reset flop are not on the chains.
+
+Estimates and what was not run
+==============================
+
+These figures rest on estimates:
+
+- The SRAMs have one typical timing view each. They are timed at every corner from that
+  view, with a derate of 10% in place of 5%, so their timing at the slow and fast
+  corners is an estimate.
+- The SRAMs' power is what their Liberty states plus the specification's 2.5 mW for
+  each 256x128 and 1.5 mW for each 128x64 SRAM, which sign-off adds to each instance.
+  The power and static drop figures rest on it.
+- DRC runs the flow's deck for the kit, which has no sign-off deck, on windows of
+  10 um. In the release run it checked 256 of the top's 1,280 windows and 36 of the
+  partition's 90. Markers in rules that the kit's stock blocks also break are not
+  judged (247,954 at the top in 16 rules, 12,080 in the partition in 11 rules), and the
+  SRAMs, which have no layout, are taken as their LEF pins.
+- LVS traces the metal and vias of the GDS to every pin and holds each cell's layout to
+  its library's. No device is extracted, and the partitions are traced to their pins
+  at the top and checked inside by their own run.
+- The kit has one set of wire parasitics, so the slow and fast corners differ in their
+  cells only.
+
+These were not run: dynamic drop and electromigration (current density is not judged),
+crosstalk delay and noise, test pattern generation and its fault coverage, and timing
+of the block inside the chip with the chip's own clock trees. Capture is timed only as
+the functional mode, since ``scan_en`` changes only while the clocks are stopped. The
+host interface logic, the AXI4-Lite master and the PHYs are represented only by the
+budgets above.
 
 What the chip provides
 ======================
 
-- core_clk from the chip PLL at the notch's inner corner, with each neighbour that
-  shares a port clocked at matched insertion as above.
+- core_clk from the chip PLL at the notch's inner corner, and every neighbour that
+  shares a port clocked at the insertion given in section Clocks.
 - The four PHYs with their clocks, resets and the link protocol at the far end.
 - ``core_rst_n``, shared with the host stream neighbour, and the AXI4-Lite master on
   ``cfg_clk_out``.
-- The supply at the bump sites above the block's M9 grid. The block's static IR drop
-  budget of 3% is counted from those sites, 2% at the top level and 1% inside each
-  partition.
+- VDD and VSS at the bump pads above the block's M9 grid.
 - ``scan_en``, the chain inputs and outputs, and a tester at 200 MHz in shift mode.
 
-The block is handed over as its GDS, LEF, Liberty at the slow, typical and fast
-corners, netlist, SPEF and per-mode constraints, together with the partition
-abstracts and the trunk report of the routed top.
+The block is handed over as its GDS, LEF, Liberty at the slow, typical and fast corners,
+netlist, SPEF and per-mode constraints, together with the partition abstracts and the
+trunk report of the routed top.
