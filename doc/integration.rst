@@ -25,34 +25,40 @@ that moved from the recorded ones.
 Outline and pins
 ================
 
-.. list-table::
+.. list-table:: Pins of the release run's routed top by edge
    :header-rows: 1
-   :widths: 22 52 10 16
+   :widths: 18 48 8 8 18
 
    * - edge
      - ports
+     - pins
      - layer
      - neighbour
    * - north
      - link0 and link1 data and types over their partitions, with each link's clocks,
        resets and scan chain ports beside them
+     - 288
      - M5
      - link PHYs
    * - east
      - link2 and link3, grouped as on the north edge
+     - 288
      - M6
      - link PHYs
    * - notch, north edge
      - host0 and host1 streams, and near the inner corner ``core_clk``, ``core_rst_n``,
        ``scan_en`` and the top's five scan chain ports
+     - 285
      - M5
      - host interface logic
    * - notch, east edge
      - host2 and host3 streams
+     - 272
      - M4
      - host interface logic
    * - west
      - AXI4-Lite and ``cfg_clk_out``
+     - 107
      - M4
      - AXI4-Lite master
 
@@ -90,10 +96,10 @@ budget's outside share then starts at that mean arrival, so a neighbour that sha
 clock with the block clocks its own registers on the shared ports at that arrival, or
 takes the difference out of its own share. Sign-off holds every register on a port path
 within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
-link ports are the exception described under Link PHYs. The tables below give the arrivals from the block's
-clock pins, midway between the early and late arrival at the 5% derates, on the routed
-top of the release run with both levels' extracted wires (``make scripts-port-clocks``,
-``build/scripts/port_clocks/report.txt``).
+link ports differ, as section Link PHYs says. The tables below give the arrivals from
+the block's clock pins, midway between the early and late arrival at the 5% derates,
+on the routed top of the release run with both levels' extracted wires (``make
+scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
 ---------------------
@@ -184,8 +190,8 @@ The budget is negative: ``cfg_clk_out`` leaves the block 12 to 18 ps after the m
 arrival at the block's own AXI4-Lite registers, so the master cannot match that mean
 with a tree of its own. Its registers should see ``cfg_clk_out`` with as little
 insertion as it can build. That insertion and the 12 to 18 ps above come out of its
-890 ps on the paths into the block, and the master needs them as extra hold margin on
-the paths out of it.
+890 ps on the paths into the block, and it needs them as extra hold margin on the
+block's outputs.
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is held and starts at the first core_clk
 edge after the block's core reset synchronizer releases. The master should therefore be
@@ -197,14 +203,14 @@ Link PHYs
 Each link PHY delivers one 64-bit word and a 2-bit block type per rx_clk edge, valid
 from 60 to 575 ps after the edge. The PHY samples the transmit word on tx_clk, with an
 output delay of 510 ps and a hold of 40 ps. The block meets both windows counted either
-from the clock's edge at the block's pin or from the mean arrival at its port
-registers, the insertion in the table below later. The top's sign-off times them the
-first way, because the top has no link registers of its own to take a mean over, and
-the partition's sign-off and the flat timing of the whole block (``make
-scripts-flat-timing``) the second. The PHY cannot be stalled, and sends idle words
-(type 2'b00) when it has nothing to deliver. The partner at the far end of each link
-must run the link protocol of the interface specification, section Link interface,
-including its quiet time after a reset.
+from the clock's edge at the block's pin or from the mean arrival at its port registers,
+which is later by the insertion in the table below. The top's sign-off times them the
+first way, because the top has no link registers of its own to take a mean over, and the
+partition's sign-off and the flat timing of the whole block (``make
+scripts-flat-timing``) the second. The PHY cannot be stalled, and sends idle words (type
+2'b00) when it has nothing to deliver. The partner at the far end of each link must run
+the link protocol of the interface specification, section Link interface, including its
+quiet time after a reset.
 
 .. list-table:: Link clocks at their port registers, mean, ps
    :header-rows: 1
@@ -502,13 +508,14 @@ netlists passed all 21 chains (``SCAN PASS: 21 chains, 22756 flops``).
      - every clock port at 200 MHz, cfg_clk at 100 MHz
 
 In shift mode every regional clock gate passes its clock through its test enable, and
-``scan_en`` must be held at 1 for the whole shift. Both modes are timed at the slow and
-fast corners. Each scan port has a fifth of its chain's clock period outside the block,
-in both modes (1.0 ns at 200 MHz, 2.0 ns for the cfg_clk chain), counted from the mean
-arrival of that clock as in section Clocks. ``scan_en`` is a static signal. It is tied
-low in functional use and changed only while the clocks are stopped, and the resets are
-held released during shift. The reset synchronizers, the first stages of the signal
-synchronizers, the cfg_clk divider and the cfg_clk reset flop are not on the chains.
+``scan_en`` must be held at 1 for the whole shift. Both modes are timed at the slow,
+typical and fast corners. Each scan port has a fifth of its chain's clock period outside
+the block, in both modes (1.0 ns at 200 MHz, 2.0 ns for the cfg_clk chain), counted as
+the other ports of that clock are in section Clocks. ``scan_en`` is a static signal. It
+is tied low in functional use and changed only while the clocks are stopped, and the
+resets are held released during shift. The reset synchronizers, the first stages of the
+signal synchronizers, the cfg_clk divider and the cfg_clk reset flop are not on the
+chains.
 
 Estimates and what was not run
 ==============================

@@ -608,15 +608,16 @@ trunk delay to reach 280 ps like the far ones.
 
 cfg_clk is generated from the core_clk pin. The constraints define it on the output of
 ``u_clock.u_cfg_gate`` with core_clk's port as its source, so its insertion, like every
-other insertion target, counts from the block's clock pin: through the ungated branch
-to the divider, the divider and its gate, and cfg_clk's own tree. The 420 ps target is
-held to that figure. From the pin, 420 ps lies beside the top's core_clk registers
-(429.1 ps mean at the slow corner in the run below, integration notes, section Clocks),
-so the target keeps the two ends of the 2:1 boundary together. Counted from the gate output it would bound only the tree
-of ``u_regs``, about 90 ps long, and say nothing about that boundary. The trunk report
-holds the figure from the pin at the slow corner and reports the others at both
-corners, with the offset between the cfg_clk registers and the core_clk registers they
-exchange data with (those that feed their data inputs or take their outputs).
+other insertion target, counts from the block's clock pin: through the ungated branch to
+the divider, the divider and its gate, and cfg_clk's own tree. The 420 ps target is held
+to that figure. From the pin, 420 ps lies beside the top's core_clk registers (429.1 ps
+mean at the slow corner in the run below, integration notes, section Clocks), so the
+target keeps the two ends of the 2:1 boundary together. Counted from the gate output it
+would bound only the tree of ``u_regs``, about 90 ps long, and say nothing about that
+boundary. The trunk report holds the figure from the pin at the slow corner and reports
+the others at both corners, with the offset between the cfg_clk registers and the
+core_clk registers they exchange data with (those that feed their data inputs or take
+their outputs).
 
 .. list-table:: cfg_clk from the core_clk pin, routed top of the release run (commit 3b3f0b3, ``make scripts-trunk-report``)
    :header-rows: 1
