@@ -445,7 +445,7 @@ its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from 
 without cell delays, so glitch power is left out. The top's 192.57 mW are 87.77 mW of
 the four partitions, each counted with its own run's 21.94 mW, 76.53 mW of the top's 12
 SRAMs, and 28.27 mW of the top's own cells (9.22 mW of it in the clock tree). Leakage
-is 1.69 mW at the top and 0.28 mW in each partition.
+is 1.69 mW at the top, partitions aside, and 0.28 mW in each partition.
 
 Test
 ====
