@@ -808,6 +808,13 @@ module cardston_tb;
     if (hop_latency_worst > 24.0) begin
       fail($sformatf("hop latency %0.2f core cycles, at most 24 allowed", hop_latency_worst));
     end
+
+    // the probes cross an empty receive queue and an empty transmit store, and through both
+    // bypasses the pipeline takes at most 16.2 core cycles at the worst phases
+    if (hop_latency_worst > 16.2) begin
+      fail($sformatf("hop latency %0.2f core cycles, more than the 16.2 of the pipeline through both bypasses",
+                     hop_latency_worst));
+    end
     check_no_link_errors("workload");
   endtask
 
@@ -1123,6 +1130,43 @@ module cardston_tb;
     wait_delivered(20000, "slot probe");
   endtask
 
+  // load offered to each host output while the hosts send, by source, as a share of one packet
+  // per 9 core cycles
+  function automatic void report_output_load();
+    int first;
+    int last;
+    first = host_in_cycle[0][0];
+    last = host_in_cycle[0][$];
+    for (int h = 1; h < HOSTS; h++) begin
+      first = (host_in_cycle[h][0] < first) ? host_in_cycle[h][0] : first;
+      last = (host_in_cycle[h][$] > last) ? host_in_cycle[h][$] : last;
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      int from_links;
+      int from_hosts;
+      from_links = 0;
+      from_hosts = 0;
+      for (int index = 0; index < sb_count; index++) begin
+        int cycle;
+        if (sb_dst[index] != LINKS + h || !sb_injected[index]) begin
+          continue;
+        end
+
+        // every host packet enters inside the window, which its own host_in_cycle entries bound
+        if (sb_src[index] >= LINKS) begin
+          from_hosts++;
+          continue;
+        end
+        cycle = int'(sb_inject_time[index] / core_period);
+        if (cycle >= first && cycle <= last) begin
+          from_links++;
+        end
+      end
+      $display("host %0d: offered out load %0.0f%% from links and %0.0f%% from hosts over core cycles %0d to %0d",
+               h, 900.0 * from_links / (last - first), 900.0 * from_hosts / (last - first), first, last);
+    end
+  endfunction
+
   // run: host packets mostly to fully loaded links (R3)
 
   task automatic run_host_mix();
@@ -1162,6 +1206,9 @@ module cardston_tb;
     for (int k = 0; k < LINKS; k++) begin
       link_rates.push_back(rate(pk_header_cycle[k], 150, 150));
       $display("link %0d: out %0.2f link cycles per packet", k, rate(pk_header_cycle[k], 150, 150));
+    end
+    if (mix_link_packets > 0) begin
+      report_output_load();
     end
     figure = worst(host_rates);
     $display("FIGURE mix_host_packet_cycles %0.2f", figure);
@@ -1873,6 +1920,40 @@ module cardston_tb;
       if (pk_stat_acks_received[k] == acks) begin
         fail($sformatf("link %0d sent no keepalive ACK after its clock restarted", k));
       end
+    end
+
+    // stray body words are dropped before the receive FIFO. With link 0's region clock stopped,
+    // two packets with 8 stray words between them fill exactly the 16 entries of the FIFO, and
+    // both must arrive once the clock runs again, with no replay. The partner sends no ACK
+    // word meanwhile, so nothing else takes an entry.
+    begin
+      int replays;
+      int second;
+      int waited;
+      pk_mute_ack[0] = 1;
+      wait_cycles(20);
+      reg_write(12'h00C, 32'h1FE);
+      wait_cycles(60);
+      replays = pk_stat_replays_sent[0];
+      pk_stray_words[0] = 8;
+      link_packet(0, 4, 6);
+      link_packet(0, 5, 6);
+      second = sb_count - 1;
+      wait_cycles(60);
+      reg_write(12'h00C, 32'h1FF);
+      waited = 0;
+      while (!sb_delivered[second] && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!sb_delivered[second] || pk_stat_replays_sent[0] != replays) begin
+        fail($sformatf("link 0: a packet sent with stray words while its clock was stopped was %0s",
+                       sb_delivered[second] ? "resent" : "not delivered within 300 core cycles of the restart"));
+      end else begin
+        $display("link 0: packets sent while its clock was stopped arrived %0d core cycles after the restart",
+                 waited);
+      end
+      pk_mute_ack[0] = 0;
     end
 
     host_message(1, 6, 12);

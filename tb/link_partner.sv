@@ -81,6 +81,7 @@ module link_partner #(
   int    second_nak_timer;
   int    second_nak_seq;
   bit    extra_pending;
+  int    stray_remaining;
   real   up_time;
   real   last_init_sent;
   bit    was_design_up;
@@ -123,6 +124,7 @@ module link_partner #(
     design_nak_open = 0;
     second_nak_timer = 0;
     extra_pending = 0;
+    stray_remaining = 0;
     credit_count = (SLOTS - occupied) & 255;
     dut_credit = 0;
     last_sent_ack = -1;
@@ -372,6 +374,10 @@ module link_partner #(
       out_type = 2'b11;
       out_data = random64();
       extra_pending = 0;
+    end else if (stray_remaining > 0) begin
+      out_type = 2'b11;
+      out_data = random64();
+      stray_remaining--;
     end else if (sending && stretch_remaining > 0) begin
       stretch_remaining--;
     end else if (sending) begin
@@ -396,6 +402,8 @@ module link_partner #(
           extra_pending = 1;
           pk_stat_injected_to_dut[LINK]++;
         end
+        stray_remaining = pk_stray_words[LINK];
+        pk_stray_words[LINK] = 0;
       end
       if (sending && pk_reset_request[LINK] && word_position == pk_reset_after_words[LINK]) begin
         pk_reset_request[LINK] = 0;
@@ -511,10 +519,12 @@ module link_partner #(
         pk_last_init_credit[LINK] = int'(word[47:40]);
         pk_last_init_seen[LINK] = word[59];
         // after a reset of the link one INIT with seen 0 leaves at once and the next one 64
-        // core cycles later; two closer than 60 with no reset between them are a burst
+        // core cycles later. The first can wait behind words still in the transmit FIFO after a
+        // receive reset (16 words and a packet, about 35 core cycles), so only INIT words closer
+        // than 28 core cycles with no reset between them count as a burst
         if (!word[59]) begin
           if (checking && !pk_init_rearmed[LINK] && pk_last_init_zero_time[LINK] >= 0.0 &&
-              pk_last_init_time[LINK] - pk_last_init_zero_time[LINK] < 60.0 * pk_core_period) begin
+              pk_last_init_time[LINK] - pk_last_init_zero_time[LINK] < 28.0 * pk_core_period) begin
             fail($sformatf("link %0d: INIT with seen 0 %0.1f core cycles after the one before it, with no reset between",
                            LINK, (pk_last_init_time[LINK] - pk_last_init_zero_time[LINK]) / pk_core_period));
           end
