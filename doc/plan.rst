@@ -653,16 +653,17 @@ their outputs).
      - +127.0 ps
 
 The target is missed by 215 ps. The divider's clock pin sits on the ungated branch at
-the gated registers' insertion (design review R10), and the divider, an inverter, a
-slew buffer that repair put on its output and the gate then add 172 ps before cfg_clk's
-tree of 88.5 ps. The cfg_clk registers therefore run 242 ps after their core_clk
-partners at the slow corner and 127 ps after them at the fast corner. The core_clk to
-cfg_clk paths pay for it in hold delay and the cfg_clk to core_clk paths in setup, both
-of which sign-off times at both corners. Clocking the divider from the trunk's root,
-ahead of the branch's delay buffers, and keeping repair off its output would bring the
-cfg_clk registers toward their partners. The divider's own clock pin would then stand
-well before the gated registers, so the core_clk skew figure would have to count the
-divider, whose output is a clock, with the clock path rather than among the flops.
+the gated registers' insertion (design review R10), and the divider, an inverter, a slew
+buffer that repair put on its output and the gate then add 172 ps before cfg_clk's tree
+of 88.5 ps. The cfg_clk registers therefore run 242 ps after their core_clk partners at
+the slow corner and 127 ps after them at the fast corner. The core_clk to cfg_clk paths
+pay for it in hold delay (281 hold buffers on 74 endpoints, run
+``cardston_nic-hold-buffers``) and the cfg_clk to core_clk paths in setup, both of which
+sign-off times at both corners. Clocking the divider from the trunk's root, ahead of the
+branch's delay buffers, and keeping repair off its output would bring the cfg_clk
+registers toward their partners. The divider's own clock pin would then stand well
+before the gated registers, so the core_clk skew figure would have to count the divider,
+whose output is a clock, with the clock path rather than among the flops.
 
 Port budgets
 ============
