@@ -25,7 +25,11 @@ foreach side {max min} check {setup hold} {
       foreach slack [dict get $negative $group] { if {$slack < 0} { set tns [expr {$tns + $slack}] } }
     }
     set verdict [expr {$wns < 0 ? "FAIL" : "pass"}]
-    if {$wns < 0} { set failed 1 }
+    if {$wns < 0} {
+      set failed 1
+      report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -path_group $group \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    }
     puts $report [format "%-6s %-5s %-6s %-14s %10.1f %12.1f  %s" $env(MODE) $env(CORNER) $check $group $wns $tns $verdict]
   }
 }
