@@ -64,9 +64,9 @@ if {[llength $additions]} {
 
 # hold behind the later gates, on extracted wires, routed again where it changes anything. The margin
 # covers the flat view, whose port budgets count from the mean over every core_clk register, partitions
-# included: at the fast corner that lay 11 to 22 ps before the top's own, so host inputs get 30 ps more
+# included: at the fast corner that lay 11 to 26 ps before the top's own, so host inputs get 40 ps more
 set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_first host*_in_last host*_out_ready"]
-set_input_delay {*}[at_mean_arrival core_clk] -min -30.0 $host_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min -40.0 $host_inputs
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design \
   -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]

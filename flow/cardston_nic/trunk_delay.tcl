@@ -169,17 +169,22 @@ proc balance_trunk {partition_liberty} {
     set gate [[gate_of $region] getName]
     pad_to_arrival [list $gate/CLK] [list $gate/GCLK] $partition_gate $coarse_delay $fine_delay gate$region
   }
+  # the crossbar region's long tree puts its many registers 40 to 50 ps after the rest and pulls the mean
+  # of the top's registers up with it, so the host port registers aim 30 ps later to stay within 5% of a
+  # period of that mean
+  set host_target [expr {$register_target + 30.0}]
   foreach round {1 2} {
     foreach region {4 5 6 7 8} {
       set gate [gate_of $region]
       set net [[$gate findITerm GCLK] getNet]
+      set aim [expr {$region < 8 ? $host_target : $register_target}]
       estimate_parasitics $::trunk_estimate
       set tree [expr {[slow_arrival [register_sample $net]] - [slow_arrival [list [$gate getName]/GCLK]]}]
-      set target [expr {min($latest, max($earliest, $register_target - $tree))}]
+      set target [expr {min($latest, max($earliest, $aim - $tree))}]
       puts [format "trunk: region %d tree %.1f ps, gate aimed at %.1f ps" $region $tree $target]
       pad_to_arrival [list [$gate getName]/CLK] [list [$gate getName]/GCLK] $target $coarse_delay $fine_delay gate$region
-      if {$register_target - $tree > $latest + 10.0} {
-        pad_to_arrival [loads_of $net] [register_sample $net] $register_target $coarse_delay $fine_delay region$region
+      if {$aim - $tree > $latest + 10.0} {
+        pad_to_arrival [loads_of $net] [register_sample $net] $aim $coarse_delay $fine_delay region$region
       }
     }
   }
