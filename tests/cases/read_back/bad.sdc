@@ -1,0 +1,6 @@
+create_clock -name clk -period 500.0 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_input_delay 100.0 -clock [get_clocks clk] [get_ports a]
+set_output_delay 100.0 -clock [get_clocks clk] [get_ports y]
+set_load 4.0 [get_ports y]
+set_false_path -hold -to [get_pins {u_gone/D}]
