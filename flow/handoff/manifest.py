@@ -3,6 +3,7 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 import time
 from pathlib import Path
 
@@ -13,7 +14,7 @@ work = handoff / "work"
 
 
 def git(*arguments):
-    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
 
 
 def digest(path):
@@ -36,8 +37,8 @@ missing = [name for name in records if not (handoff / name).is_file()]
 if unrecorded or missing:
     sys.exit(f"manifest: files without a record {unrecorded}, records without a file {missing}")
 
-commit = git("rev-parse", "HEAD")
-subject = git("log", "-1", "--format=%s")
+commit = git("rev-parse", "HEAD").strip()
+subject = git("log", "-1", "--format=%s").strip()
 changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line.strip()]
 state = "with uncommitted changes to " + ", ".join(line[3:] for line in changed) if changed else "clean"
 
@@ -57,7 +58,7 @@ for level in ("link_port", "cardston_nic"):
             sys.exit(f"manifest: {path} is not the file that sign-off of {level} judged")
         judged.append(path.name)
     corner_notes.update(report["checks"].get("corners", {}).get("notes", []))
-    corner_notes.update(item["text"] for item in report["checks"].get("corners", {}).get("items", [])
+    corner_notes.update(f"{level}: {item['text']}" for item in report["checks"].get("corners", {}).get("items", [])
                         if item["name"] == "wires/func")
 if not judged:
     sys.exit("manifest: sign-off's reports name no final layout")
@@ -98,42 +99,44 @@ lines = [
     "",
     f"Built by make handoff at commit {commit} ({subject}), worktree {state}, "
     f"{time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}.",
-    f"Sign-off of the layouts: {', '.join(verdicts)}; the views come from the files it judged ({', '.join(judged)}).",
+    f"Sign-off of the layouts: {', '.join(verdicts)}; the views come from the files it judged "
+    f"({', '.join(judged)}).",
     f"Read-back with openroad, sta and KLayout: {checked}.",
     f"Trunk report of the routed top: {trunk_verdict}.",
-    "",
-    f"{'file':<34} {'sha256':<16} {'bytes':>10}  made by / from",
 ]
+lines = [textwrap.fill(line, 100, break_on_hyphens=False) if line else line for line in lines]
+lines += ["", f"{'file':<38} {'sha256':<16} {'bytes':>10}  made by, from"]
 for name in files:
     path = handoff / name
-    command, sources = records.get(name, ("make handoff-read-back (scripts/read_back_*.tcl)", "the views above"))
-    lines.append(f"{name:<34} {digest(path)[:16]:<16} {path.stat().st_size:>10}  {command}")
-    lines.append(f"{'':<34} {'':<16} {'':>10}  from {sources}")
-lines += [
-    "",
-    "Notes",
-    "",
-    f"- Parasitics: the kit has one set of RC rules ({', '.join(sorted(rules))}), with no maximum or minimum",
-    "  RC corner. Sign-off extracts each level once with it and times the slow, typical and fast corners on",
-    "  that extraction, so its three files are equal; link_port.spef and cardston_nic.spef are those",
-    "  extractions and stand for all three corners. Sign-off's reports: " + "; ".join(sorted(corner_notes)) + ".",
-    "- Liberty: the kit's SS (0.63 V, 100 C), TT and FF cell views; the SRAMs have a typical view only, so",
-    "  figures through them are estimates. The block views are timing models written from the functional",
-    "  constraints without the driving cells, one corner a session; the writer leaves out exceptions with",
-    "  -through or -to, so a model can be tighter than the layout.",
-    "- SDC: plain SDC written from the routed layout. Each port budget counts from the register clock pin",
-    "  nearest the mean clock arrival at all three corners, where sign-off picks one in each corner's session.",
-    "  In shift mode the kit's clock gate model passes no rising edge in OpenSTA while scan_en holds it on,",
-    "  so registers behind a gate, and ports budgeted against them, are untimed there; sign-off times them",
-    "  with the gate's clock arc unconditional. read_back.txt notes how many endpoints OpenSTA leaves",
-    "  unconstrained in each mode and corner.",
-    f"- LEF of the top: SIZE {size[0]} x {size[1]} um is the bounding box of the L. The kit's technology has no",
-    "  overlap layer, so the outline is given by the obstructions, which cover "
-    + " and ".join(f"({x0}, {y0}) to ({x1}, {y1})" for x0, y0, x1, y1 in outline) + " um and leave",
-    f"  the notch open. VDD and VSS are pins on the M9 straps at the {supplies['VDD']} and {supplies['VSS']} bump sites",
-    "  that the IR drop figures assume.",
-    "- GDS: the kit's SRAMs (fakeram_256x128, fakeregfile_128x64) have no layout, so their cells are empty.",
-    "- Netlists: without taps, fill and decaps, and without supply connections.",
+    command, sources = records.get(name, ("make handoff-read-back (scripts/read_back_*)", "the views above"))
+    lines.append(f"{name:<38} {digest(path)[:16]:<16} {path.stat().st_size:>10}  {command}")
+    lines.append(f"{'':<67}  from {sources}")
+
+notes = [
+    f"Parasitics: the kit has one set of RC rules ({', '.join(sorted(rules))}), with no maximum or minimum "
+    "RC corner. Sign-off extracts each level once with it and times the slow, typical and fast corners on "
+    "that extraction, so its three files are equal; link_port.spef and cardston_nic.spef are those "
+    "extractions and stand for all three corners. Sign-off's reports: " + "; ".join(sorted(corner_notes)) + ".",
+    "Liberty: the kit's SS (0.63 V, 100 C), TT and FF cell views; the SRAMs have a typical view only, so "
+    "figures through them are estimates. The block views are timing models written from the functional "
+    "constraints without the driving cells, one corner a session. They leave out exceptions given with "
+    "-through or -to, so a model can be tighter than the layout.",
+    "SDC: plain SDC written from the routed layout. Each port budget counts from the register clock pin "
+    "nearest the mean clock arrival at all three corners, where sign-off picks one in each corner's session. "
+    "In shift mode the kit's clock gate model passes no rising edge in OpenSTA while scan_en holds it on, so "
+    "registers behind a gate, and ports budgeted against them, are untimed there; sign-off times them with "
+    "the gate's clock arc unconditional. The shift constraints' reference pins are therefore chosen among "
+    "the registers that OpenSTA times there, and can differ from sign-off's. read_back.txt notes how many "
+    "endpoints OpenSTA leaves unconstrained in each mode and corner.",
+    f"LEF of the top: SIZE {size[0]} x {size[1]} um is the bounding box of the L. The kit's technology has "
+    "no overlap layer, so the outline is given by the obstructions, which cover "
+    + " and ".join(f"({x0}, {y0}) to ({x1}, {y1})" for x0, y0, x1, y1 in outline)
+    + f" um and leave the notch open. VDD and VSS are pins on the M9 straps at the {supplies['VDD']} and "
+    f"{supplies['VSS']} bump sites that the IR drop figures assume.",
+    "GDS: the kit's SRAMs (fakeram_256x128, fakeregfile_128x64) have no layout, so their cells are empty.",
+    "Netlists: without taps, fill and decaps, and without supply connections.",
 ]
+lines += ["", "Notes", ""]
+lines += [textwrap.fill(note, 100, initial_indent="- ", subsequent_indent="  ", break_on_hyphens=False) for note in notes]
 (handoff / "manifest.txt").write_text("\n".join(lines) + "\n")
 print(f"manifest: {len(files)} files, commit {commit[:12]} ({state})")
