@@ -15,10 +15,12 @@ handoff_kit_liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(if $(filter typ
   $(call macro_liberty,$(handoff_MACROS))
 handoff_top_liberty = $(call handoff_kit_liberty,$(1)) $(handoff_PARTITION)/link_port_$(1).lib
 
-# the record of each file for the manifest: the command that made it and what it was made from
+# the record of each file for the manifest: the command that made it, the commit it was made at, and
+# what it was made from
 # $(1) the file, $(2) the command, $(3) the sources
 handoff_record = mkdir -p $(handoff_WORK)/records; \
-  printf '%s\t%s\t%s\n' '$(patsubst $(handoff_DIR)/%,%,$(1))' '$(2)' '$(3)' > $(handoff_WORK)/records/$(subst /,.,$(patsubst $(handoff_DIR)/%,%,$(1)))
+  printf '%s\t%s\t%s\t%s\n' '$(patsubst $(handoff_DIR)/%,%,$(1))' '$(2)' "$$(git describe --always --dirty --abbrev=12)" '$(3)' \
+  > $(handoff_WORK)/records/$(subst /,.,$(patsubst $(handoff_DIR)/%,%,$(1)))
 
 # a key changes only when the content of its inputs does; the inputs are never made from here
 # $(1) the key, $(2) the inputs
@@ -193,6 +195,7 @@ handoff-read-back: $(foreach session,$(handoff_SESSIONS),$(handoff_READ_BACK_DIR
 	    printf "%-34s %-44s %-44s %s\n" $$session "session" "exit status $$status, see $$session.log" FAIL; fi; \
 	done; } > $(handoff_READ_BACK); \
 	cat $(handoff_READ_BACK); \
+	$(call handoff_record,$(handoff_READ_BACK),make handoff-read-back (scripts/read_back_*),the views above); \
 	rows=$$(grep -c " pass$$" $(handoff_READ_BACK) || true); fails=$$(grep -c " FAIL$$" $(handoff_READ_BACK) || true); \
 	echo "read back: $$rows checks passed, $$fails failed"; test $$fails -eq 0
 

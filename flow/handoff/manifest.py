@@ -28,11 +28,11 @@ def digest(path):
 # the command and sources of each file, as its make rule recorded them
 records = {}
 for record in sorted((work / "records").glob("*")):
-    name, command, sources = record.read_text().rstrip("\n").split("\t")
-    records[name] = (command, sources)
+    name, command, made_at, sources = record.read_text().rstrip("\n").split("\t")
+    records[name] = (command, made_at, sources)
 files = sorted(path.relative_to(handoff).as_posix() for path in handoff.rglob("*")
                if path.is_file() and work not in path.parents and path.name != "manifest.txt")
-unrecorded = [name for name in files if name not in records and name != read_back.name]
+unrecorded = [name for name in files if name not in records]
 missing = [name for name in records if not (handoff / name).is_file()]
 if unrecorded or missing:
     sys.exit(f"manifest: files without a record {unrecorded}, records without a file {missing}")
@@ -97,20 +97,21 @@ supplies = {net: len(re.findall(r"^    PORT", re.search(rf"  PIN {net}\n(.*?)  E
 lines = [
     "Cardston-NIC hand-off views",
     "",
-    f"Built by make handoff at commit {commit} ({subject}), worktree {state}, "
-    f"{time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}.",
+    f"Written by make handoff at commit {commit} ({subject}), worktree {state}, "
+    f"{time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}. Each file below names the commit it was made "
+    "at, with -dirty where the worktree had uncommitted changes.",
     f"Sign-off of the layouts: {', '.join(verdicts)}; the views come from the files it judged "
     f"({', '.join(judged)}).",
     f"Read-back with openroad, sta and KLayout: {checked}.",
     f"Trunk report of the routed top: {trunk_verdict}.",
 ]
 lines = [textwrap.fill(line, 100, break_on_hyphens=False) if line else line for line in lines]
-lines += ["", f"{'file':<38} {'sha256':<16} {'bytes':>10}  made by, from"]
+lines += ["", f"{'file':<38} {'sha256':<16} {'bytes':>10}  {'commit':<18} made by, from"]
 for name in files:
     path = handoff / name
-    command, sources = records.get(name, ("make handoff-read-back (scripts/read_back_*)", "the views above"))
-    lines.append(f"{name:<38} {digest(path)[:16]:<16} {path.stat().st_size:>10}  {command}")
-    lines.append(f"{'':<67}  from {sources}")
+    command, made_at, sources = records[name]
+    lines.append(f"{name:<38} {digest(path)[:16]:<16} {path.stat().st_size:>10}  {made_at:<18} {command}")
+    lines.append(f"{'':<87} from {sources}")
 
 notes = [
     f"Parasitics: the kit has one set of RC rules ({', '.join(sorted(rules))}), with no maximum or minimum "
