@@ -47,6 +47,8 @@ state = "with uncommitted changes to " + ", ".join(line[3:] for line in changed)
 verdicts = []
 judged = []
 corner_notes = set()
+sources = set()
+changed_sources = set()
 for level in ("link_port", "cardston_nic"):
     report = json.loads((signoff / level / "report.json").read_text())
     verdicts.append(f"{level} {report['verdict']}{' (release bars)' if report.get('release') else ''}")
@@ -57,6 +59,11 @@ for level in ("link_port", "cardston_nic"):
         if not path.is_file() or digest(path) != recorded:
             sys.exit(f"manifest: {path} is not the file that sign-off of {level} judged")
         judged.append(path.name)
+    for name, recorded in report["inputs"].items():
+        if not name.startswith("build/"):
+            sources.add(name)
+            if not Path(name).is_file() or digest(Path(name)) != recorded:
+                changed_sources.add(name)
     corner_notes.update(report["checks"].get("corners", {}).get("notes", []))
     corner_notes.update(f"{level}: {item['text']}" for item in report["checks"].get("corners", {}).get("items", [])
                         if item["name"] == "wires/func")
@@ -98,10 +105,12 @@ lines = [
     "Cardston-NIC hand-off views",
     "",
     f"Written by make handoff at commit {commit} ({subject}), worktree {state}, "
-    f"{time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}. Each file below names the commit it was made "
-    "at, with -dirty where the worktree had uncommitted changes.",
+    f"{time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}. Each file below names the commit at which make "
+    "handoff made or copied it, with -dirty where the worktree had uncommitted changes.",
     f"Sign-off of the layouts: {', '.join(verdicts)}; the views come from the files it judged "
     f"({', '.join(judged)}).",
+    f"Sign-off read {len(sources)} source files of the project; "
+    + (f"these differ now: {', '.join(sorted(changed_sources))}." if changed_sources else "all equal those of this commit."),
     f"Read-back with openroad, sta and KLayout: {checked}.",
     f"Trunk report of the routed top: {trunk_verdict}.",
 ]
