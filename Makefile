@@ -51,8 +51,8 @@ ci:
 
 # every level from the RTL to GDS, then the sign-off of each level and the project's own checks;
 # outside CI, since a whole run from an empty build folder takes hours. The partition's sign-off
-# runs beside the top's layout, and the project checks beside the top's sign-off. RELEASE=1 applies
-# the release bars at both levels: nothing may be open.
+# runs beside the top's layout, and the project checks beside the top's sign-off; the hand-off views
+# are built last. RELEASE=1 applies the release bars at both levels: nothing may be open.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff
@@ -67,4 +67,5 @@ signoff:
 	$(MAKE) --no-print-directory scripts > $(BUILD)/logs/scripts.txt 2>&1 & checks=$$!; \
 	step "cardston_nic: sign-off" signoff run signoff/cardston_nic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	wait $$checks && status=0 || status=$$?; report "project checks" $(BUILD)/logs/scripts.txt $$status; \
+	step "hand-off views and their read-back" $(MAKE) --no-print-directory handoff; \
 	echo "$$passed passed, $$failed failed ($$(date -u +%H:%M:%S))"; test $$failed -eq 0
