@@ -263,6 +263,6 @@ scripts-test: scripts-flat-timing-test scripts-trunk-report-test scripts-port-cl
 .PHONY: scripts
 scripts:
 	@failed=0; for target in scripts-flat-timing scripts-trunk-report scripts-utilization scripts-scan-shift scripts-four-state \
-	  scripts-four-state-netlist link_port-check-routed cardston_nic-check; do \
+	  scripts-four-state-netlist link_port-check-routed cardston_nic-check scripts-port-clocks; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "FAILED"; }; done; \
-	echo "$$failed of 8 checks failed"; test $$failed -eq 0
+	echo "$$failed of 9 checks failed"; test $$failed -eq 0
