@@ -8,10 +8,11 @@ of 189.54 x 160.92 um. It has four link ports toward serial PHYs, four host stre
 toward the abutting host interface logic, and an AXI4-Lite slave for configuration. The
 ports and their behaviour are specified in the interface specification, and the timing
 budgets in the plan, section Port budgets. Every figure below names the run that made
-it. The release run is ``make signoff RELEASE=1`` on commit 3b3f0b3, from an empty build
-folder. It did not end in SIGNOFF PASS: the top's clocks check failed on the host0 port
-registers (section Host stream neighbour), and both levels' record checks on figures
-that moved from the recorded ones.
+it. The release run is ``make signoff RELEASE=1`` from a fresh clone with an empty build
+folder (run ``release-1.0``). A first release run, on commit 3b3f0b3, did not sign off,
+and the flow was fixed after it (run ``signoff-fresh-clone-1``). That run's placement
+and partitions are those of the release run, and the figures that only its sign-off
+gave are marked as its own.
 
 .. figure:: images/cardston_nic_regions.png
    :width: 100%
@@ -98,8 +99,8 @@ takes the difference out of its own share. Sign-off holds every register on a po
 within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
 link ports differ, as section Link PHYs says. The tables below give the arrivals from
 the block's clock pins, midway between the early and late arrival at the 5% derates,
-on the routed top of the release run with both levels' extracted wires (``make
-scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
+on the routed top of the release run (run ``release-1.0``) with both levels' extracted
+wires (``make scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
 ---------------------
@@ -116,35 +117,37 @@ own paths in each direction.
      - typical
      - fast
    * - host0 port registers (140)
-     - 384.3 (382.0 to 389.3)
-     - 276.1 (273.8 to 281.2)
-     - 216.4 (213.4 to 221.5)
+     - 412.2 (409.6 to 417.1)
+     - 295.2 (292.9 to 300.2)
+     - 230.5 (227.6 to 235.6)
    * - host1 port registers (140)
-     - 396.0 (392.7 to 401.0)
-     - 280.8 (277.2 to 285.5)
-     - 217.9 (213.7 to 222.7)
+     - 409.5 (405.8 to 414.4)
+     - 289.1 (285.2 to 293.8)
+     - 223.1 (218.4 to 227.9)
    * - host2 port registers (140)
-     - 395.0 (392.2 to 403.0)
-     - 284.8 (282.0 to 290.3)
-     - 223.2 (220.7 to 227.6)
+     - 409.5 (405.9 to 417.9)
+     - 294.5 (291.2 to 300.6)
+     - 230.1 (227.2 to 235.2)
    * - host3 port registers (140)
-     - 417.7 (410.8 to 424.0)
-     - 303.2 (299.4 to 309.0)
-     - 239.3 (236.0 to 245.2)
-   * - all of the top's core_clk registers (8,662)
-     - 429.1 (374.4 to 476.0)
-     - 306.4 (266.4 to 338.5)
-     - 238.7 (205.3 to 263.1)
+     - 409.7 (402.9 to 416.2)
+     - 295.3 (291.6 to 301.6)
+     - 231.5 (228.1 to 237.8)
+   * - all of the top's core_clk registers (8,661)
+     - 428.1 (381.2 to 462.0)
+     - 306.1 (272.6 to 330.0)
+     - 238.8 (210.9 to 257.6)
 
 The host budgets count from the last row, the mean over all of the top's core_clk
 registers, which the constraints take as their reference. The neighbour's stream
-registers are clocked at that reference, 429.1 ps after the core_clk edge at the
-block's pin at the slow corner, 306.4 ps at the typical and 238.7 ps at the fast
-corner. The host port registers stand up to 45.9 ps before it at the slow corner, at
-host0, which is more than sign-off allows: the release run's clocks check fails there
-(``port_skew/func/SS/core_clk: 0.045919 ns (at most 0.044445)``, 65 of 567 port
-registers over). The block's own paths are timed with its registers where they stand,
-so the neighbour keeps its 355 ps as long as it is clocked at the reference.
+registers are clocked at that reference, 428.1 ps after the core_clk edge at the
+block's pin at the slow corner, 306.1 ps at the typical and 238.8 ps at the fast
+corner. Every host port register stands within 25.2 ps of it at the slow corner (the
+earliest of host3), 20.9 ps at the typical and 20.4 ps at the fast corner, against the
+44.4 ps that sign-off allows. The host regions are built 30 ps later than the
+partitions' registers for this, because the crossbar and registers region has the
+longest tree and the most registers, and pulls the mean up. The block's own paths are
+timed with its registers where they stand, so the neighbour keeps its 355 ps as long as
+it is clocked at the reference.
 
 It is reset by ``core_rst_n``, the same reset as the host ports. A core reset then cuts
 a message on both sides at once, so that no half message is taken as a new one (design
@@ -174,21 +177,23 @@ that mean less the arrival of ``cfg_clk_out`` at the port.
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 631.8 (630.5 to 634.8)
-     - 446.3 (444.3 to 448.1)
-     - 343.0 (339.8 to 344.8)
+     - 313.7 (312.6 to 316.7)
+     - 223.2 (221.0 to 224.8)
+     - 175.2 (171.9 to 177.1)
    * - ``cfg_clk_out`` at its port
-     - 649.4
-     - 460.5
-     - 355.4
+     - 331.4
+     - 237.4
+     - 187.5
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - -17.6
-     - -14.2
-     - -12.4
+     - -17.7
+     - -14.1
+     - -12.3
 
-The budget is negative: ``cfg_clk_out`` leaves the block 12 to 18 ps after the mean
-arrival at the block's own AXI4-Lite registers, so the master cannot match that mean
-with a tree of its own. Its registers should see ``cfg_clk_out`` with as little
+At every corner cfg_clk reaches its registers well inside the 420 ps that the plan sets
+for its insertion from the core_clk pin (plan, section Clock trunk). The budget is
+negative, because ``cfg_clk_out`` leaves the block 12 to 18 ps after the mean arrival
+at the block's own AXI4-Lite registers, so the master cannot match that mean with a
+tree of its own. Its registers should see ``cfg_clk_out`` with as little
 insertion as it can build. That insertion and the 12 to 18 ps above come out of its
 890 ps on the paths into the block, and it needs them as extra hold margin on the
 block's outputs.
@@ -220,41 +225,41 @@ quiet time after a reset.
      - typical
      - fast
    * - ``rx_clk0``, 66 receive registers of link 0
-     - 152.0
-     - 115.0
-     - 96.5
+     - 154.0
+     - 116.4
+     - 97.6
    * - ``tx_clk0``, 66 transmit registers of link 0
-     - 153.0
-     - 115.8
+     - 153.1
+     - 115.9
      - 97.2
    * - ``rx_clk1``, receive registers of link 1
-     - 156.9
-     - 119.2
+     - 157.0
+     - 119.3
      - 100.4
    * - ``tx_clk1``, transmit registers of link 1
      - 162.9
-     - 123.9
+     - 123.8
      - 104.2
    * - ``rx_clk2``, receive registers of link 2
-     - 128.3
-     - 97.6
-     - 81.7
+     - 127.6
+     - 97.2
+     - 81.5
    * - ``tx_clk2``, transmit registers of link 2
-     - 129.6
-     - 99.1
-     - 83.4
+     - 130.0
+     - 99.3
+     - 83.5
    * - ``rx_clk3``, receive registers of link 3
      - 125.6
      - 95.8
      - 80.5
    * - ``tx_clk3``, transmit registers of link 3
-     - 130.7
-     - 99.8
-     - 83.9
+     - 130.5
+     - 99.7
+     - 83.7
 
 Each link's port registers lie within 2 ps of their mean. The latest register of any
 link clock is at 166.3 ps (``tx_clk1``, slow corner), inside the 350 ps of the clock
-requirements. Link 0 and link 1 take about 25 ps more than link 2 and link 3, because
+requirements. Link 0 and link 1 take about 28 ps more than link 2 and link 3, because
 their clock ports on the north edge lie a partition's height away from the partitions'
 clock pins on their core-side edges.
 
@@ -419,7 +424,7 @@ the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV
 14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
 the chip up to the pads is outside the block's 3%.
 
-.. list-table:: Static drop and power on the sustained workload, release run's sign-off (``build/signoff/NAME/report.json``)
+.. list-table:: Static drop and power on the sustained workload, first release run, commit 3b3f0b3; the release run's figures replace these (sign-off, ``build/signoff/NAME/report.json``)
    :header-rows: 1
 
    * - level
@@ -438,8 +443,8 @@ the chip up to the pads is outside the block's 3%.
      - 2% (14.0 mV)
      - 192.57 mW
 
-The worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the pins of
-``u_link2`` and 0.32% inside the partition). The power is that of the testbench's
+In that run the worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the
+pins of ``u_link2`` and 0.32% inside the partition). The power is that of the testbench's
 sustained-workload run on the routed netlists at the typical corner, with core_clk at
 its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from a run
 without cell delays, so glitch power is left out. The top's 192.57 mW are 87.77 mW of
@@ -454,7 +459,7 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
 ``scan_en`` as the shift enable. A chain never mixes clocks. Link K's chains are bits
 [4K+3:4K], run through partition ``u_linkK``, and the top's are bits [16] to [20].
 
-.. list-table:: Scan chains of the release run's routed databases (``make scripts-scan-shift``)
+.. list-table:: Scan chains of the release run (run ``release-1.0``), stitched at placement (``make scripts-scan-shift``)
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -491,8 +496,9 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
      - 142
 
 The chains hold 22,756 scan flops. The longest has 2,160, so a load takes 2,160 shift
-cycles, 10.8 us at 200 MHz. In the release run the shift simulation of the routed
-netlists passed all 21 chains (``SCAN PASS: 21 chains, 22756 flops``).
+cycles, 10.8 us at 200 MHz. In the first release run (commit 3b3f0b3) the shift
+simulation of the routed netlists passed all 21 chains (``SCAN PASS: 21 chains, 22756
+flops``).
 
 .. list-table::
    :header-rows: 1
@@ -529,10 +535,10 @@ These figures rest on estimates:
   each 256x128 and 1.5 mW for each 128x64 SRAM, which sign-off adds to each instance.
   The power and static drop figures rest on it.
 - DRC runs the flow's deck for the kit, which has no sign-off deck, on windows of
-  10 um. In the release run it checked 256 of the top's 1,280 windows and 36 of the
-  partition's 90. Markers in rules that the kit's stock blocks also break are not
-  judged (247,954 at the top in 16 rules, 12,080 in the partition in 11 rules), and the
-  SRAMs, which have no layout, are taken as their LEF pins.
+  10 um. In the first release run (commit 3b3f0b3) it checked 256 of the top's 1,280
+  windows and 36 of the partition's 90. Markers in rules that the kit's stock blocks
+  also break are not judged (247,954 at the top in 16 rules, 12,080 in the partition in
+  11 rules), and the SRAMs, which have no layout, are taken as their LEF pins.
 - LVS traces the metal and vias of the GDS to every pin and holds each cell's layout to
   its library's. No device is extracted, and the partitions are traced to their pins
   at the top and checked inside by their own run.
