@@ -545,7 +545,7 @@ FIFOs leave reset with their clocks running (design review R8).
      - inside the partition
    * - cfg_clk insertion, from the core_clk pin
      - 420 ps
-     - the ungated branch to the divider, the divider and its gate, and the tree of
+     - the trunk's root to the divider, the divider and its gate, and the tree of
        ``u_regs``
    * - core_clk flops behind a regional gate
      - at least 90%
@@ -557,10 +557,14 @@ FIFOs leave reset with their clocks running (design review R8).
 The skew budget adds up as follows. Gate outputs may differ by 40 ps (280 +/- 20 ps),
 so two partitions built to 60 ps of their own skew span at most 100 ps. The top's
 regional trees are built to the partitions' insertion, so that top flops fall inside
-the same window. The enable flops and the divider sit late on their ungated branch, at
-the insertion of the gated flops, so that they also count within the 100 ps (design
-review R10). SRAM clock pins are hung on the register tree after the tree is built,
-and not on a separate macro tree (design review R11).
+the same window. The host regions aim 30 ps later, because the crossbar and registers
+region, with the longest tree, puts its many registers 40 to 50 ps after the rest (run
+``signoff-fresh-clone-1``) and pulls the mean of the top's registers up, and the host
+port registers must stay within 5% of a period of that mean. The enable flops sit late
+on their ungated branch, at the insertion of the gated flops, so that they also count
+within the 100 ps (design review R10). The cfg_clk divider is clocked from the trunk's
+root instead, for the reason given below. SRAM clock pins are hung on the register tree
+after the tree is built, and not on a separate macro tree (design review R11).
 
 The gates sit early on the trunk, at 280 ps, while the enable flops sit at the gated
 insertion of up to 595 ps. An enable therefore has about 888.9 + 280 - 595 = 574 ps,
@@ -582,9 +586,12 @@ partition gates need no added trunk delay among themselves. Each partition's gat
 stands just outside its pin, facing the north arm's logic for link0 and a channel for
 the others. The host gates sit in their SRAM pairs' pin channels, 60 to 120 um from the
 entry, and the crossbar and registers gate at the entry. These nearer gates take added
-trunk delay to reach 280 ps like the far ones.
+trunk delay to reach 280 ps like the far ones. After routing, the eco lifts a gate that
+came out early on extracted wires only to 270 ps, just inside the window, because the
+crossbar and registers region holds the latest registers and every picosecond its gate
+is lifted adds to the skew across the hierarchy.
 
-.. list-table:: Trunk report on the routed top, slow corner (``make scripts-trunk-report``)
+.. list-table:: Trunk report on the routed top of the release run (run ``release-1.0``), slow corner (``make scripts-trunk-report``)
    :widths: 46 22 32
    :header-rows: 1
 
@@ -593,77 +600,76 @@ trunk delay to reach 280 ps like the far ones.
      - measured
    * - core_clk arrival at the nine gate outputs
      - 280 +/- 20 ps
-     - 277.3 to 289.1 ps
+     - 266.1 to 295.5 ps
    * - core_clk insertion to any flop
      - 595 ps
-     - 441.0 ps
+     - 462.0 ps
    * - core_clk insertion inside a partition, from its pin
      - 280 ps
-     - 112.5 to 112.7 ps
+     - 112.7 to 112.9 ps
    * - core_clk skew across the hierarchy
      - 100 ps
-     - 66.6 ps
+     - 88.4 ps
    * - core_clk skew inside a partition
      - 80 ps (60 ps budgeted)
-     - 11.7 ps
+     - 14.1 ps
    * - rx_clk and tx_clk insertion into a partition, and skew
      - 350 ps, 80 ps
-     - 130.5 to 165.0 ps, 9.4 ps
+     - 133.3 to 166.3 ps, 9.0 ps
    * - cfg_clk insertion from the core_clk pin
      - 420 ps
-     - not measured in this run (85.7 ps after ``u_clock.u_cfg_gate``)
+     - 317.2 ps (87.6 ps after ``u_clock.u_cfg_gate``)
    * - core_clk flops behind a regional gate
      - 90%
-     - 97.9% of 17,234
+     - 97.9% of 17,233
    * - gate enables, func and shift, slow and fast corner
      - met
-     - setup +197.1 ps, hold +137.6 ps at worst
+     - setup +220.3 ps, hold +140.9 ps at worst
 
 cfg_clk is generated from the core_clk pin. The constraints define it on the output of
 ``u_clock.u_cfg_gate`` with core_clk's port as its source, so its insertion, like every
-other insertion target, counts from the block's clock pin: through the ungated branch to
-the divider, the divider and its gate, and cfg_clk's own tree. The 420 ps target is held
-to that figure. From the pin, 420 ps lies beside the top's core_clk registers (429.1 ps
-mean at the slow corner in the run below, integration notes, section Clocks), so the
-target keeps the two ends of the 2:1 boundary together. Counted from the gate output it
-would bound only the tree of ``u_regs``, about 90 ps long, and say nothing about that
-boundary. The trunk report holds the figure from the pin at the slow corner and reports
-the others at both corners, with the offset between the cfg_clk registers and the
-core_clk registers they exchange data with (those that feed their data inputs or take
-their outputs).
+other insertion target, counts from the block's clock pin: from the trunk's root to the
+divider, the divider and its gate, and cfg_clk's own tree. The 420 ps target is held to
+that figure. From the pin, 420 ps lies beside the top's core_clk registers (428.1 ps
+mean at the slow corner, integration notes, section Clocks), so the target keeps the two
+ends of the 2:1 boundary together. Counted from the gate output it would bound only the
+tree of ``u_regs``, about 90 ps long, and say nothing about that boundary. The trunk
+report holds the figure from the pin at the slow corner and reports the others at both
+corners, with the offset between the cfg_clk registers and the core_clk registers they
+exchange data with (those that feed their data inputs or take their outputs).
 
-.. list-table:: cfg_clk from the core_clk pin, routed top of the release run (commit 3b3f0b3, ``make scripts-trunk-report``)
+.. list-table:: cfg_clk from the core_clk pin, routed top of the release run (run ``release-1.0``, ``make scripts-trunk-report``)
    :header-rows: 1
 
    * - arrival
      - slow
      - fast
    * - the divider's clock pin
-     - 374.8 ps
-     - 206.2 ps
+     - 118.6 ps
+     - 60.3 ps
    * - the output of ``u_clock.u_cfg_gate``
-     - 546.8 ps
-     - 286.9 ps
+     - 229.6 ps
+     - 119.7 ps
    * - the cfg_clk registers, latest (mean)
-     - 635.4 ps (632.4 ps)
-     - 344.8 ps (343.1 ps)
+     - 317.2 ps (314.2 ps)
+     - 177.1 ps (175.1 ps)
    * - offset of the 92 cfg_clk registers to the 410 core_clk registers they exchange
        data with
-     - +242.0 ps
-     - +127.0 ps
+     - -81.4 ps
+     - -46.9 ps
 
-The target is missed by 215 ps. The divider's clock pin sits on the ungated branch at
-the gated registers' insertion (design review R10), and the divider, an inverter, a slew
-buffer that repair put on its output and the gate then add 172 ps before cfg_clk's tree
-of 88.5 ps. The cfg_clk registers therefore run 242 ps after their core_clk partners at
-the slow corner and 127 ps after them at the fast corner. The core_clk to cfg_clk paths
-pay for it in hold delay (281 hold buffers on 74 endpoints, run
-``cardston_nic-hold-buffers``) and the cfg_clk to core_clk paths in setup, both of which
-sign-off times at both corners. Clocking the divider from the trunk's root, ahead of the
-branch's delay buffers, and keeping repair off its output would bring the cfg_clk
-registers toward their partners. The divider's own clock pin would then stand well
-before the gated registers, so the core_clk skew figure would have to count the divider,
-whose output is a clock, with the clock path rather than among the flops.
+The target is met by 102.8 ps. The divider hangs on a buffer of its own on the trunk's
+root, and the divider and the inverter behind it are SLVT cells at twice the drive, kept
+from repair. On the ungated branch, behind that branch's delay buffers, the divider's
+clock pin stood at 374.8 ps and cfg_clk reached its registers at 635.4 ps, 242.0 ps after
+their core_clk partners (run ``signoff-fresh-clone-1``). The cfg_clk registers now lie
+81.4 ps ahead of their partners at the slow corner and 46.9 ps ahead at the fast corner.
+Sign-off times the paths between the two clocks at both corners, and the flat timing of
+the same layout meets its cfg_clk group by 165.0 ps in setup at the slow corner and by
+16.9 ps in hold at the fast corner (``make scripts-flat-timing``). The divider's clock
+pin now stands well before the gated registers, so the trunk report and flat timing
+count the divider, whose output is a clock, with cfg_clk's clock path rather than among
+the core_clk flops.
 
 Port budgets
 ============
