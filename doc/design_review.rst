@@ -120,8 +120,9 @@ after the fixes of the first.
        partitions span 120 ps against 100 ps. Ungated enable flops at about 50 ps widen
        it further.
      - medium
-     - Partitions are built to 60 ps of skew, and the enable flops and divider sit late,
-       at the gated insertion.
+     - Partitions are built to 60 ps of skew, and the enable flops sit late, at the
+       gated insertion. The cfg_clk divider hangs on the trunk's root, since it makes
+       cfg_clk and is no core_clk sink (plan, section Clocks).
      - Trunk report on the routed top.
    * - R11
      - The top's 12 SRAMs have 1,424 inputs needing about five hold buffers each, about

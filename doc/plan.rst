@@ -678,7 +678,8 @@ Port budgets count from the mean clock arrival at the port registers, so that th
 clock's insertion delay is common to the design and its neighbour and uses none of the
 budget. The neighbours on the host streams and on AXI4-Lite are clocked from the same
 source at matched insertion (integration notes, section Clocks). The clocks check of
-sign-off holds every port register within 30 ps of the mean arrival of its clock. The
+sign-off holds every port register within 5% of its clock's period (44.4 ps for core_clk)
+of the mean arrival of its clock. The
 share left to the design is the period less the external delay and the setup
 uncertainty.
 
