@@ -5,17 +5,17 @@ cardston_nic,bench_link_packet_cycles,8
 cardston_nic,bench_mix_host_packet_cycles,9
 cardston_nic,bench_mix_link_packet_cycles,8
 cardston_nic,bench_recovered_link_packet_cycles,8
-cardston_nic,cell_area_um2,7589.81
+cardston_nic,cell_area_um2,7658.04
 cardston_nic,core_area_um2,120974
 cardston_nic,die_area_um2,122490
 cardston_nic,excepted_endpoints,152
 cardston_nic,exceptions,10
-cardston_nic,hold_slack_ns,0.012983
+cardston_nic,hold_slack_ns,0.011059
 cardston_nic,max_delays_ns,5.8889
 cardston_nic,period_ns,0.8889
 cardston_nic,power_mw,192.187
-cardston_nic,setup_slack_ns,0.058372
-cardston_nic,synth_cells,28137
+cardston_nic,setup_slack_ns,0.096109
+cardston_nic,synth_cells,27407
 cardston_nic,timed_endpoints,41946
 cardston_nic,wire_length_um,533494
 link_port,bench_hop_latency_cycles,15.58
@@ -24,16 +24,16 @@ link_port,bench_link_packet_cycles,8
 link_port,bench_mix_host_packet_cycles,9
 link_port,bench_mix_link_packet_cycles,8
 link_port,bench_recovered_link_packet_cycles,8
-link_port,cell_area_um2,2571.77
+link_port,cell_area_um2,2574.42
 link_port,core_area_um2,7635.72
 link_port,die_area_um2,8018.07
 link_port,excepted_endpoints,664
 link_port,exceptions,34
-link_port,hold_slack_ns,0.002067
+link_port,hold_slack_ns,0.00606
 link_port,max_delays_ns,5.8889
 link_port,period_ns,0.8889
-link_port,power_mw,21.943
-link_port,setup_slack_ns,0.059337
-link_port,synth_cells,13606
+link_port,power_mw,21.8856
+link_port,setup_slack_ns,0.086582
+link_port,synth_cells,13736
 link_port,timed_endpoints,14970
-link_port,wire_length_um,83342.2
+link_port,wire_length_um,81865.4
