@@ -20,3 +20,6 @@ cardston_nic-power-grid,cardston_nic,eco,0.0724,0.000,0.0132,0,0,52234,55450,wid
 link_port-signoff-pass,link_port,signoff,0.0866,0.000,0.0061,0,0,4260,15669,SIGNOFF PASS; quiet time after reset; core sized after scan and taps
 cardston_nic-signoff,cardston_nic,signoff,0.0584,0.000,0.0130,0,0,52022,55450,SIGNOFF PASS (second whole run); first run failed levels only while the partition run was in progress
 link_port-record-after-init-fix,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,SIGNOFF PASS with --record on the release run's build (commit 3b3f0b3); the INIT fix moved the worst setup path to the rx front end's CRC
+signoff-fresh-clone-1,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 3b3f0b3: SIGNOFF FAIL on record only
+signoff-fresh-clone-1,cardston_nic,signoff,0.0927,0.000,,0,0,,,SIGNOFF FAIL: clocks (host0 port skew 45.9 ps), levels, record; flat hold -0.7 ps; trunk skew 102.7 ps; cfg_clk 635.4 ps from the pin
+cardston_nic-divider-on-root,cardston_nic,eco,0.0917,0.000,0.0104,0,0,,,side build from the placed top: divider on the trunk's root, host aim +30 ps, eco gate lift to 270 ps; trunk skew 88.4 ps, cfg_clk 317.2 ps, flat hold +10.3 ps
