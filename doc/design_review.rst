@@ -214,6 +214,35 @@ and arrive without a replay. Run ``workload`` catches two receive queues that sk
 empty-queue bypass. Every hop latency probe must stay within the 16.2 core cycles of the
 pipeline through both bypasses, and these mutants take up to 17.8.
 
+The release run (commit 4380c60, sign-off with the release bars) drew the same mutants.
+At the top the same three survived. At ``link_port`` two more survived there, 7 and 100,
+which the run on ``cb0e7b2`` caught. The only bench change between the two commits is the
+INIT burst bound, loosened from 60 to 28 core cycles because it could fail on correct
+behaviour; which check caught them at ``cb0e7b2`` was not traced.
+
+.. list-table:: Survivors of the release run at ``link_port`` that the table below does not hold
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - level, number
+     - place
+     - mutation
+     - state
+   * - ``link_port`` 7
+     - ``async_fifo.sv`` line 79, ``u_tx_fifo``
+     - bit 0 of ``write_free`` inverted
+     - The writer sees no free entry at 15 words, and the FIFO refuses a write when full
+       anyway, so the transmit FIFO acts 15 entries deep. Words leave at the link's
+       pace either way; no check of FIFO occupancy exists, and none was added.
+   * - ``link_port`` 100
+     - ``tx_link_control.sv`` line 462
+     - ``carries_ack`` inverted as the condition that clears ``ack_force``
+     - A forced ACK (after a duplicate or on entering UP) is dropped when it cannot
+       leave in the next cycle. The cumulative ACKs, the idle ACK every 256 cycles and
+       the partner's replay timer recover. A bench check that a duplicate draws an ACK
+       within a bound while the design is sending packets would catch it; it was not
+       written in this release.
+
 The survivors below change nothing at the ports of the top. Each was run beside the
 original design under the testbench, with every output of both compared on its clock's
 falling edge, and none differed in any of the twelve runs. Where a proof is named, it is a
