@@ -9,10 +9,9 @@ toward the abutting host interface logic, and an AXI4-Lite slave for configurati
 ports and their behaviour are specified in the interface specification, and the timing
 budgets in the plan, section Port budgets. Every figure below names the run that made
 it. The release run is ``make signoff RELEASE=1`` from a fresh clone with an empty build
-folder (run ``release-1.0``). A first release run, on commit 3b3f0b3, did not sign off,
-and the flow was fixed after it (run ``signoff-fresh-clone-1``). That run's placement
-and partitions are those of the release run, and the figures that only its sign-off
-gave are marked as its own.
+folder on commit 4380c60 (run ``release-1.0``), which ended in SIGNOFF PASS at both
+levels with the release bars. A first release run, on commit 3b3f0b3, did not sign off,
+and the flow was fixed after it (run ``signoff-fresh-clone-1``).
 
 .. figure:: images/cardston_nic_regions.png
    :width: 100%
@@ -424,7 +423,7 @@ the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV
 14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
 the chip up to the pads is outside the block's 3%.
 
-.. list-table:: Static drop and power on the sustained workload, first release run, commit 3b3f0b3; the release run's figures replace these (sign-off, ``build/signoff/NAME/report.json``)
+.. list-table:: Static drop and power on the sustained workload, release run (run ``release-1.0``, sign-off, ``build/signoff/NAME/report.json``)
    :header-rows: 1
 
    * - level
@@ -441,15 +440,15 @@ the chip up to the pads is outside the block's 3%.
      - 1.74% (12.2 mV)
      - 1.88% (13.2 mV)
      - 2% (14.0 mV)
-     - 192.57 mW
+     - 193.01 mW
 
-In that run the worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the
+In the release run the worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the
 pins of ``u_link2`` and 0.32% inside the partition). The power is that of the testbench's
 sustained-workload run on the routed netlists at the typical corner, with core_clk at
 its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from a run
-without cell delays, so glitch power is left out. The top's 192.57 mW are 87.77 mW of
+without cell delays, so glitch power is left out. The top's 193.01 mW are 87.77 mW of
 the four partitions, each counted with its own run's 21.94 mW, 76.53 mW of the top's 12
-SRAMs, and 28.27 mW of the top's own cells (9.22 mW of it in the clock tree). Leakage
+SRAMs, and 28.71 mW of the top's own cells (9.23 mW of it in the clock tree). Leakage
 is 1.69 mW at the top, partitions aside, and 0.28 mW in each partition.
 
 Test
@@ -496,7 +495,7 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
      - 142
 
 The chains hold 22,756 scan flops. The longest has 2,160, so a load takes 2,160 shift
-cycles, 10.8 us at 200 MHz. In the first release run (commit 3b3f0b3) the shift
+cycles, 10.8 us at 200 MHz. In the release run the shift
 simulation of the routed netlists passed all 21 chains (``SCAN PASS: 21 chains, 22756
 flops``).
 
@@ -535,9 +534,9 @@ These figures rest on estimates:
   each 256x128 and 1.5 mW for each 128x64 SRAM, which sign-off adds to each instance.
   The power and static drop figures rest on it.
 - DRC runs the flow's deck for the kit, which has no sign-off deck, on windows of
-  10 um. In the first release run (commit 3b3f0b3) it checked 256 of the top's 1,280
+  10 um. In the release run it checked 256 of the top's 1,280
   windows and 36 of the partition's 90. Markers in rules that the kit's stock blocks
-  also break are not judged (247,954 at the top in 16 rules, 12,080 in the partition in
+  also break are not judged (248,684 at the top in 16 rules, 12,080 in the partition in
   11 rules), and the SRAMs, which have no layout, are taken as their LEF pins.
 - LVS traces the metal and vias of the GDS to every pin and holds each cell's layout to
   its library's. No device is extracted, and the partitions are traced to their pins

@@ -421,7 +421,7 @@ middle of the L.
 .. figure:: images/cardston_nic.png
    :width: 100%
 
-   The routed top. The four partitions stand on the north and east edges, the staging
+   The routed top of the release run (run ``release-1.0``). The four partitions stand on the north and east edges, the staging
    SRAMs of host ports 0 and 1 between link0 and link1, and those of host ports 2 and 3
    on the south edge of the east arm. The PCIe controller takes the notch.
 

@@ -23,3 +23,5 @@ link_port-record-after-init-fix,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,1
 signoff-fresh-clone-1,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 3b3f0b3: SIGNOFF FAIL on record only
 signoff-fresh-clone-1,cardston_nic,signoff,0.0927,0.000,,0,0,,,SIGNOFF FAIL: clocks (host0 port skew 45.9 ps), levels, record; flat hold -0.7 ps; trunk skew 102.7 ps; cfg_clk 635.4 ps from the pin
 cardston_nic-divider-on-root,cardston_nic,eco,0.0917,0.000,0.0104,0,0,,,side build from the placed top: divider on the trunk's root, host aim +30 ps, eco gate lift to 270 ps; trunk skew 88.4 ps, cfg_clk 317.2 ps, flat hold +10.3 ps
+release-1.0,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (29 checks)
+release-1.0,cardston_nic,signoff,0.0961,0.000,0.0111,0,0,52090,54993,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (30 checks); 9 project checks pass
