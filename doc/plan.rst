@@ -263,6 +263,14 @@ floorplan and stitched by location after the first global placement. In the firs
 stitching the partition's chains hold 1,180 (rx_clk), 187 (tx_clk), 1,055 and 1,056
 (core_clk) flops, and the top's core_clk chains about 2,160 each and its cfg_clk chain
 142 (runs ``link_port-2026-12-20-placement-depth16`` and ``cardston_nic-first-placement``).
+Once the clock trees are built, and before hold is repaired, the chains are ordered anew
+along them. A chain takes the flops of one clock region subtree by subtree and leaf
+buffer by leaf buffer, nearest first, so that most links join two flops of one leaf.
+Where a chain passes from one region into the next, a lockup latch (the kit's DLLx1,
+open while its clock is low) on the clock of the last flop of the region holds the bit
+for half a cycle. The top's regions are the host ports, the crossbar and registers, the
+ungated branch and cfg_clk. Its core_clk chains run through host1, host0, the ungated
+branch, the crossbar and registers, host2 and host3, which takes five lockup latches.
 
 Resets are active low, asserted asynchronously and released through a synchronizer in
 each domain. The behaviour of each reset alone is specified in the interface
@@ -504,7 +512,8 @@ and, for a memory, when the cells wired to its pins lie on that side of its cent
 stand within 2 um of a block. Signal wires and the flow's routing settings stay at or below M7
 at the top and M5 in the partition, and supply wires at or below M9. Each of the 21 chains must
 pass either one partition chain or top flops of one clock, exactly as the flow's chain list
-gives it, and every scan flop must be on a chain.
+gives it, and every scan flop must be on a chain. On the routed top a chain may leave the
+region of a clock gate only through a lockup latch on the clock of the flop before it.
 
 Clock trunk
 ===========

@@ -204,6 +204,7 @@ scripts-scan-shift: $(scripts_DIR)/scan/link_port.chains $(scripts_DIR)/scan/car
 .PHONY: scripts-scan-shift-test
 scripts-scan-shift-test: $(scripts_MODELS)
 	@test -n "$(NETLIST_SIMULATION)" || { echo "tools/tools.mk defines no NETLIST_SIMULATION"; exit 1; }
+	@mkdir -p $(scripts_DIR)/tests
 	@for case in misordered broken; do \
 	  ! $(PYTHON) scripts/scan_shift.py $(scripts_DIR)/tests/scan/$$case small_chain tests/cases/scan_shift/small_chain.chains \
 	    -- $(NETLIST_SIMULATION) -- tests/cases/scan_shift/$$case.v $(scripts_KIT_MODELS) > $(scripts_DIR)/tests/scan_$$case.log 2>&1 || exit 1; \
@@ -235,16 +236,20 @@ scripts-four-state-test:
 	@grep "host0_out_valid unknown" $(scripts_DIR)/tests/four_state.log
 	@echo "the four-state simulation fails on the unreset valid, as it must"
 
-# floorplan and scan targets of the placed and the routed top, with the chain lists of each level's latest
-# database; the layouts are no prerequisites, so this never starts the flow
+# floorplan and scan targets of the placed and the routed top, with the chain list of each stage's database,
+# since the clock stage orders the chains anew, and the partition's of its latest database; the layouts are
+# no prerequisites, so this never starts the flow
 cardston_nic_CHECK_STAGES := place final
 .PHONY: cardston_nic-check
-cardston_nic-check: $(scripts_DIR)/scan/cardston_nic.chains $(scripts_DIR)/scan/link_port.chains
+cardston_nic-check: $(scripts_DIR)/scan/link_port.chains
 	@failed=0; for stage in $(cardston_nic_CHECK_STAGES); do \
 	  layout=$(cardston_nic_DIR)/$$stage/cardston_nic.def; echo "== $$layout"; \
 	  test -s $$layout || { echo "cardston_nic has no $$stage layout"; failed=1; continue; }; \
+	  chains=$(scripts_DIR)/scan/cardston_nic_$$stage.chains; \
+	  DATABASE=$(cardston_nic_DIR)/$$stage/cardston_nic.odb CHAINS=$$chains $(LAYOUT) scripts/scan_chains.tcl \
+	    > $(scripts_DIR)/scan/cardston_nic_$$stage.log 2>&1 || { tail -5 $(scripts_DIR)/scan/cardston_nic_$$stage.log; failed=1; continue; }; \
 	  $(PYTHON) scripts/check_floorplan.py cardston_nic $$layout --record $(cardston_nic_DIR)/floorplan/plan.txt \
-	    --settings $(wildcard flow/cardston_nic/*.tcl) --chains $(scripts_DIR)/scan/cardston_nic.chains \
+	    --settings $(wildcard flow/cardston_nic/*.tcl) --chains $$chains \
 	    --partition-chains $(scripts_DIR)/scan/link_port.chains --lef $(cardston_nic_LEFS) \
 	    $$(test $$stage = place || echo --routed) || failed=1; done; \
 	test $$failed -eq 0

@@ -56,6 +56,8 @@ SCAN_CHAINS = 21
 TOP_CHAIN_CLOCKS = ["cfg_clk", "core_clk", "core_clk", "core_clk", "core_clk"]
 PARTITION_CHAIN_CLOCKS = ["core_clk", "core_clk", "rx_clk", "tx_clk"]
 DIVIDER = r"u_clock\.divider\b"
+# the regional gates: the clock_gate wrappers of the clock control
+REGION_GATE = r"u_clock\..*\.u_icg"
 OFF_CHAIN = (SYNCHRONIZER_FIRST_STAGE, RESET_SYNCHRONIZER, DIVIDER + ".*", r"u_clock\.cfg_rst_n\b.*")
 
 findings = []
@@ -547,9 +549,51 @@ def check_top(arguments, layout, views):
     check_top_scan(arguments, layout, views, net_of, loads, driver)
 
 
+def clock_region(layout, net_of, driver, flop, memo):
+    """The regional clock gate above a flop, or 'ungated'; gates that synthesis inferred stay inside a region."""
+    net, path, gates = net_of.get((flop, "CLK")), [], {}
+    while net is not None and net not in memo and len(path) < 200:
+        path.append(net)
+        source = driver.get(net)
+        master = reader.master_of(layout, source[0]) if source else ""
+        if master.startswith("ICG"):
+            if re.fullmatch(REGION_GATE, source[0]):
+                gates[net] = source[0]
+            net = net_of.get((source[0], "CLK"))
+        elif master.startswith(reader.BUFFERS + reader.INVERTERS):
+            net = net_of.get((source[0], "A"))
+        else:
+            net = None
+    region = memo.get(net, "ungated")
+    for visited in reversed(path):
+        if region == "ungated" and visited in gates:
+            region = gates[visited]
+        memo[visited] = region
+    return region
+
+
+def check_lockups(chain, elements, layout, net_of, driver, memo):
+    """A chain leaves a clock region only through a lockup latch on the clock of the flop before it."""
+    previous, region, latched, lockups = None, None, False, 0
+    for kind, name, _ in elements:
+        if kind == "lockup":
+            lockups += 1
+            if previous is None or net_of.get((name, "CLK")) != net_of.get((previous, "CLK")):
+                fail(f"chain {chain}: lockup latch {name} is not on the clock of the flop before it")
+            latched = True
+        elif kind == "flop":
+            flop_region = clock_region(layout, net_of, driver, name, memo)
+            if previous is not None and flop_region != region and not latched:
+                fail(f"chain {chain}: leaves region {region} for {flop_region} at {name} without a lockup latch")
+            previous, region, latched = name, flop_region, False
+    return lockups
+
+
 def check_top_scan(arguments, layout, views, net_of, loads, driver):
     """Chains of the flow's chain lists against the layout: each through one partition chain or through top
-    flops of one clock, four top chains on core_clk and one on cfg_clk, every scan flop on a chain."""
+    flops of one clock, four top chains on core_clk and one on cfg_clk, every scan flop on a chain, and on a
+    routed top a lockup latch wherever a chain leaves a clock region; the placed top's chains are ordered
+    and latched anew at the clock stage, so the latches are not judged there."""
     listed = reader.read_chains(arguments.chains)
     partition_listed = reader.read_chains(arguments.partition_chains)
     partition_clocks = {chain: entry.clock for chain, entry in partition_listed.items()}
@@ -558,7 +602,7 @@ def check_top_scan(arguments, layout, views, net_of, loads, driver):
     ports = sorted(int(re.search(r"\d+", name).group(0)) for name in layout.pins if re.fullmatch(r"scan_in\[\d+\]", name))
     if ports != list(range(SCAN_CHAINS)) or sorted(listed) != list(range(SCAN_CHAINS)):
         fail(f"scan: {len(ports)} scan_in ports and {len(listed)} listed chains, not {SCAN_CHAINS}")
-    memo = {}
+    memo, regions = {}, {}
     scan_flops = {name for name, c in layout.components.items() if c[0].startswith("SDF")}
     on_chain = set()
     partition_chains = []
@@ -601,7 +645,11 @@ def check_top_scan(arguments, layout, views, net_of, loads, driver):
         if entry and entry.clock != clock:
             fail(f"chain {chain}: listed on {entry.clock}, laid out on {clock}")
         top_clocks.append(clock)
-        print(f"chain {chain}: {len(flops)} top flops on {clock}")
+        if not arguments.routed:
+            print(f"chain {chain}: {len(flops)} top flops on {clock}, in the placement's order")
+            continue
+        lockups = check_lockups(chain, elements, layout, net_of, driver, regions)
+        print(f"chain {chain}: {len(flops)} top flops on {clock}, {lockups} lockup latches")
     expected = sorted((name, inner) for name in PARTITIONS for inner in range(len(PARTITION_CHAIN_CLOCKS)))
     if sorted(partition_chains) != expected:
         fail(f"scan: {len(partition_chains)} chains through partitions, not each of the {len(expected)} once")

@@ -4,6 +4,7 @@ from types import SimpleNamespace
 
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
+LOCKUPS = ("DLL",)
 # directions of the few pins that a layout without views must still resolve
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "H", "L")
 
@@ -222,8 +223,8 @@ def clock_root(layout, net_of, driver, net, divider, memo):
 
 
 def chain_elements(layout, views, net_of, loads, net):
-    """Chain elements behind a net: scan flops at SI, blocks at a scan_in pin and scan_out ports, through
-    buffers and inverters, each with its parity."""
+    """Chain elements behind a net: scan flops at SI, lockup latches at D, blocks at a scan_in pin and
+    scan_out ports, through buffers and inverters, each with its parity."""
     found, frontier, seen = [], [(net, False)], set()
     while frontier:
         net, inverted = frontier.pop()
@@ -234,6 +235,8 @@ def chain_elements(layout, views, net_of, loads, net):
             master = master_of(layout, instance)
             if master.startswith("SDF") and pin == "SI":
                 found.append(("flop", instance, None, inverted))
+            elif master.startswith(LOCKUPS) and pin == "D":
+                found.append(("lockup", instance, None, inverted))
             elif views.classes.get(master) == "BLOCK" and re.fullmatch(r"scan_in\[\d+\]", pin):
                 found.append(("block", instance, int(re.search(r"\d+", pin).group(0)), inverted))
             else:
@@ -263,7 +266,10 @@ def trace_chain(layout, views, net_of, loads, chain):
         if element in elements:
             return elements, f"loops at {name}"
         elements.append(element)
-        net = net_of.get((name, "QN")) if kind == "flop" else net_of.get((name, f"scan_out[{inner}]"))
+        if kind == "block":
+            net = net_of.get((name, f"scan_out[{inner}]"))
+        else:
+            net = net_of.get((name, "QN" if kind == "flop" else "Q"))
 
 
 def read_chains(path):
@@ -277,8 +283,8 @@ def read_chains(path):
             chain = chains[int(words[1])] = SimpleNamespace(clock=None, elements=[], end=None)
         elif words[0] == "clock":
             chain.clock = words[1]
-        elif words[0] == "flop":
-            chain.elements.append(("flop", words[1], None))
+        elif words[0] in ("flop", "lockup"):
+            chain.elements.append((words[0], words[1], None))
         elif words[0] == "block":
             chain.elements.append(("block", words[1], int(words[2])))
         elif words[0] == "end":

@@ -12,6 +12,8 @@ proc next_element {net inverted} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin eq "SI"} {
       lappend found [list flop $inst $inverted]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list lockup $inst $inverted]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found [list block $iterm $inverted]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
@@ -73,6 +75,10 @@ foreach port [lsort -dictionary $ports] {
       }
       puts $out "flop [$element getName] $inverted"
       set net [[$element findITerm QN] getNet]
+    } elseif {$kind eq "lockup"} {
+      puts $out "lockup [$element getName] $inverted"
+      set net [[$element findITerm Q] getNet]
+      continue
     } else {
       set inst [$element getInst]
       regexp {\[(\d+)\]} [[$element getMTerm] getName] -> inner

@@ -15,8 +15,8 @@ output.mkdir(parents=True, exist_ok=True)
 
 
 def read_chains(path):
-    """chain number -> (clock, elements, inverters before the output); an element is a flop with the
-    inverters in front of it, or a partition's chain"""
+    """chain number -> (clock, elements, inverters before the output); an element is a flop or a lockup
+    latch with the inverters in front of it, or a partition's chain"""
     chains = {}
     ended = set()
     for line in open(path):
@@ -30,11 +30,15 @@ def read_chains(path):
             chains[number][0] = words[1]
         elif words[0] == "flop":
             chains[number][1].append(("flop", words[1].replace("\\", ""), int(words[2])))
+        elif words[0] == "lockup":
+            chains[number][1].append(("lockup", words[1].replace("\\", ""), int(words[2])))
         elif words[0] == "block":
             chains[number][1].append(("block", words[1].replace("\\", ""), int(words[2]), int(words[3])))
         elif words[0] == "end":
             chains[number][2] = int(words[1])
             ended.add(number)
+        else:
+            sys.exit(f"{path}: unread line {line.strip()}")
     if not chains or ended != set(chains):
         sys.exit(f"{path}: no scan chain, or one without its end")
     return chains
@@ -57,11 +61,18 @@ def expand(chains, partition):
                 flops.append((reference(element[1]), element[1], element[2] + carry))
                 carry = 0
                 continue
+            # a lockup latch is open while its clock is low, so it passes the bit in the same cycle
+            if element[0] == "lockup":
+                carry += element[2]
+                continue
             _, instance, inner, inverted = element
             inner_clock, inner_elements, inner_tail = partition[inner]
             clock = clock or inner_clock
             carry += inverted
-            for _, name, count in inner_elements:
+            for kind, name, count in inner_elements:
+                if kind == "lockup":
+                    carry += count
+                    continue
                 flops.append((reference(name, instance), f"{instance}.{name}", count + carry))
                 carry = 0
             carry = inner_tail

@@ -71,6 +71,11 @@ bad_cases = [
      [("small_top.def", " ( u_regs.counter\\[1\\]$_DFF_P_ CLK ) + USE SIGNAL", " + USE SIGNAL"),
       ("small_top.def", "( u_regs.rdata\\[0\\]$_DFF_P_ CLK )", "( u_regs.rdata\\[0\\]$_DFF_P_ CLK ) ( u_regs.counter\\[1\\]$_DFF_P_ CLK )")],
      "FAIL chain 19: mixes clocks {'core_clk': 1, 'cfg_clk': 1}"),
+    ("a chain that leaves its region without a lockup latch", TOP,
+     [("small_top.def", " ( u_regs.counter\\[1\\]$_DFF_P_ CLK ) + USE SIGNAL", " + USE SIGNAL"),
+      ("small_top.def", "( clkbuf_0_core_clk A )", "( clkbuf_0_core_clk A ) ( u_regs.counter\\[1\\]$_DFF_P_ CLK )")],
+     "FAIL chain 19: leaves region u_clock.u_regs_gate.u_icg for ungated at u_regs.counter\\[1\\]$_DFF_P_ "
+     "without a lockup latch"),
     ("a wire on M8 in a partition", PARTITION,
      [("small_partition.def", "NEW M3 ( 4000 5000 ) ( * 10400 )", "NEW M8 ( 4000 5000 ) ( * 10400 )")],
      "FAIL routing: 1 nets have wires on M8, above M5, scan_in[0] first"),

@@ -169,11 +169,16 @@ scheme = "static"
 from = ["scan_en"]
 reason = "held at 0 in functional mode and at 1 in shift mode, and changed only while the clocks are stopped"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while their clock is low, one where a chain leaves a clock region; they drive only scan inputs of flops"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by place after the first global placement"
+reason = "scan flops are swapped in after the floorplan, chained by place after the first global placement and ordered along the clock tree with lockup latches after the tree is built"
 
 # scan ports take a fifth of their chain's clock in both modes
 [[timing.port]]

@@ -108,6 +108,7 @@ detailed_placement
 set_dont_touch $clock_gates
 
 rule_trunk
+source $env(FLOW_DIR)/scan_order.tcl
 
 source $env(FLOW_DIR)/timing_report.tcl
 top_clock_report $results/clock_tree_built.txt
