@@ -271,6 +271,7 @@ open while its clock is low) on the clock of the last flop of the region holds t
 for half a cycle. The top's regions are the host ports, the crossbar and registers, the
 ungated branch and cfg_clk. Its core_clk chains run through host1, host0, the ungated
 branch, the crossbar and registers, host2 and host3, which takes five lockup latches.
+In the partition each clock is one region, so no chain there needs a latch.
 
 Resets are active low, asserted asynchronously and released through a synchronizer in
 each domain. The behaviour of each reset alone is specified in the interface

@@ -92,4 +92,4 @@ reason = "the link enable holds both FIFOs in reset through the reset synchroniz
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and ordered along the clock tree after the tree is built"

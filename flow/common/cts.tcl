@@ -74,6 +74,7 @@ dict for {sram iterms} $sram_clocks {
   puts "clock tree: $sram clocked by [$buffer getName], beside [$best getName] on [[[$best findITerm A] getNet] getName]"
 }
 detailed_placement
+source $env(FLOW_DIR)/scan_order.tcl
 
 # port budgets follow the tree: the constraints are read again with the tree in place
 set ::clock_tree_built 1
