@@ -42,3 +42,16 @@ link_port-check-routed:
 
 $(eval $(call early_signoff,link_port,$(link_port_PLACED_DEF)))
 
+
+# hold buffers of each stage that adds them, by class; HOLD_FROM may name another build's partition
+link_port_HOLD_FROM ?= $(BUILD)/link_port
+link_port_HOLD_STAGES ?= cts global_route route
+link_port_HOLD_DIR ?= $(BUILD)/link_port/hold
+.PHONY: link_port-hold-buffers
+link_port-hold-buffers:
+	@mkdir -p $(link_port_HOLD_DIR)
+	@for stage in $(link_port_HOLD_STAGES); do \
+	  $(link_port_LAYOUT_ENV) STAGE=$$stage INPUT=$(link_port_HOLD_FROM)/$$stage/link_port.odb RESULTS=$(link_port_HOLD_DIR) \
+	  $(LAYOUT) flow/cardston_nic/hold_buffers.tcl > $(link_port_HOLD_DIR)/buffers_$$stage.log 2>&1 \
+	    || { tail -20 $(link_port_HOLD_DIR)/buffers_$$stage.log; exit 1; }; \
+	  echo "$$stage"; cat $(link_port_HOLD_DIR)/buffers_$$stage.txt; done

@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 close $out
 
 set out [open $results/buffers_$env(STAGE).txt w]
-foreach class {sram partition port other untimed} {
+foreach class {sram partition si port other untimed} {
   puts $out [format "%-10s %8d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
 }
 puts $out [format "%-10s %8d" all [tcl::mathop::+ 0 {*}[dict values $counts]]]

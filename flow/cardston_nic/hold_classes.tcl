@@ -7,10 +7,12 @@ proc pin_kind {pin} {
   return register
 }
 
-# a hold path counts for the srams or the partitions by its end, then for the ports by either end
+# a hold path counts for the srams or the partitions by its end, then for the scan inputs of flops,
+# then for the ports by either end
 proc hold_class {end} {
   set kind [pin_kind [$end pin]]
   if {$kind ne "register"} { return $kind }
+  if {[get_property [$end pin] lib_pin_name] eq "SI"} { return si }
   if {[pin_kind [$end startpoint]] eq "port"} { return port }
   return other
 }
@@ -42,7 +44,7 @@ proc write_hold_endpoints {file limit} {
 proc hold_endpoint_table {tsv file margin} {
   set input [open $tsv]
   gets $input
-  set classes {sram partition port other}
+  set classes {sram partition si port other}
   foreach class $classes { dict set table $class [list 0 0 1e30] }
   while {[gets $input line] >= 0} {
     lassign [split $line \t] endpoint class slack
