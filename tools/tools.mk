@@ -196,3 +196,7 @@ bench-host-mix-links:
 	@log=$(BUILD)/bench-host-mix-links/host_mix.log; \
 	$(SIMULATOR) sim -f tb/files.f --top cardston_tb +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
 	grep -E "offered out load|^FIGURE|with link-bound" $$log; grep -qx "BENCH PASS" $$log
+
+# hold repair mends only the ends under its margin and pads no end that meets it; through the
+# environment for repair_timing, and as hold options of the routed repair
+export LAYOUT_REPAIR_HOLD_ARGS := -hold_missed_only
