@@ -20,7 +20,9 @@ cardston_nic_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7
 cardston_nic_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 cardston_nic_CLOCK_MAX_SKEW := 40
 cardston_nic_CLOCK_MAX_SLEW := 55
-# hold kept in hand for extraction; setup kept for routing, about 3% of the core clock's period
+# hold kept in hand at the clock stage and on the global routes, for the later stages: without padding
+# at ends that meet it, the routed top missed 10 ps by up to 9 ps at about 150 ends, which the eco
+# stage mends on extracted wires; setup kept for routing, about 3% of the core clock's period
 cardston_nic_HOLD_MARGIN := 10
 cardston_nic_SETUP_MARGIN := 25
 cardston_nic_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -70,7 +70,7 @@ if {[llength $additions]} {
 set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_first host*_in_last host*_out_ready"]
 set_input_delay {*}[at_mean_arrival core_clk] -min -40.0 $host_inputs
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design \
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design -hold_args $env(LAYOUT_REPAIR_HOLD_ARGS) \
   -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
 set_case_analysis 0 [get_ports scan_en]
 read_checked_sdc $env(SDC_FUNC)

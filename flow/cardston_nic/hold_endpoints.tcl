@@ -17,7 +17,8 @@ hold_endpoint_table $results/endpoints.tsv $results/endpoints.txt $env(HOLD_MARG
 if {$env(HOLD_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
 }
-repair_timing -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40
+repair_timing -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
+  {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -4,7 +4,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
 # the twelve srams need about 50 ps of hold at every input, which takes more buffers than the default cap
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40
+repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
+  {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
 detailed_placement
 check_placement -verbose
 check_macros

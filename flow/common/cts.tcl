@@ -86,7 +86,8 @@ source flow/common/clock_report.tcl
 source $env(FLOW_DIR)/repair_modes.tcl
 
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
+  {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
 detailed_placement
 check_placement -verbose
 check_macros
