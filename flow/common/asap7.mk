@@ -30,8 +30,11 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEF := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
 
 # flops without a scan twin (the x4 ones have Q), scan flops (swapped in after the floorplan),
-# latches, clock gates other than the wrapper's, and the kit's thin cells that crowd the rails
-DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
+# latches, clock gates other than the wrapper's, and the kit's thin cells that crowd the rails.
+# The thin cells are named by their first letters, so that the hold cells (HB1xp67 to HB4xp67),
+# which the kit characterizes at all three corners, stay free for hold repair
+THIN_CELLS := $(foreach initial,A HA I M N O X,$(initial)*xp*_ASAP7*)
+DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* $(THIN_CELLS)
 
 # macro views: lef, liberty at the slow corner (the kit has one)
 macro_lef = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
