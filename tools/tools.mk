@@ -189,13 +189,15 @@ bench-depth6:
 
 # the host mix with link-to-host traffic added (+mix_link_packets=240: 52% of each host output's
 # capacity from the links, 24% from the hosts); a listed miss in the README, outside CI, which
-# fails while the host ports need more than 9 core cycles per packet
+# fails while the host ports need more than 9 core cycles per packet. A probe beside the bench
+# splits each host input's cycles and the link transmitters' gaps over the bench's host window.
 .PHONY: bench-host-mix-links
 bench-host-mix-links:
 	@mkdir -p $(BUILD)/bench-host-mix-links
 	@log=$(BUILD)/bench-host-mix-links/host_mix.log; \
-	$(SIMULATOR) sim -f tb/files.f --top cardston_tb +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
-	grep -E "offered out load|^FIGURE|with link-bound" $$log; grep -qx "BENCH PASS" $$log
+	$(SIMULATOR) sim -f tb/files.f tests/cases/host_load_probe.sv --top cardston_tb --top host_load_probe \
+	  +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
+	grep -E "offered out load|^FIGURE|with link-bound|^PROBE" $$log; grep -qx "BENCH PASS" $$log
 
 # hold repair mends only the ends under its margin and pads no end that meets it; through the
 # environment for repair_timing, and as hold options of the routed repair
