@@ -95,12 +95,19 @@ scripts-trunk-report: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VI
 
 # the trunk report on a small design whose trunk is one buffer long, once with propagated clocks, where
 # every gate output arrives early and cfg_clk comes late behind a heavily loaded divider to a register
-# that meets two core_clk registers, and once without a clock tree, where nothing can be measured
+# that meets two core_clk registers, and once without a clock tree, where nothing can be measured.
+# A small design that meets every target, with the divider on the trunk's root, must pass with cfg_clk
+# on the gate behind the divider, and fail with cfg_clk on the divider's output, which counts the
+# divider as a twelfth core_clk flop.
 scripts_TRUNK_CASE := tests/cases/trunk_report
 scripts_TRUNK_ENV = THREADS=$(THREADS) TOP=small_trunk PARTITIONS=u_link0 CROSSINGS= MODE=func CORNER=slow TRUNK=1 TOP_STAGE=route \
   TOP_NETLIST=$(scripts_TRUNK_CASE)/small_trunk.v PARTITION_NETLIST=$(scripts_TRUNK_CASE)/small_link.v \
   TOP_SPEF=$(scripts_TRUNK_CASE)/small_trunk.spef PARTITION_SPEF=$(scripts_TRUNK_CASE)/small_link.spef \
   SDC=$(scripts_TRUNK_CASE)/small_trunk.sdc LIBERTY="$(SLOW_LIBERTY)"
+scripts_DIVIDER_TRUNK_ENV = THREADS=$(THREADS) TOP=divider_trunk PARTITIONS=u_link0 CROSSINGS= MODE=func CORNER=slow TRUNK=1 \
+  TOP_STAGE=route TOP_TREE=1 PARTITION_TREE=1 TOP_NETLIST=$(scripts_TRUNK_CASE)/divider_trunk.v \
+  PARTITION_NETLIST=$(scripts_TRUNK_CASE)/small_link.v TOP_SPEF=$(scripts_TRUNK_CASE)/divider_trunk.spef \
+  PARTITION_SPEF=$(scripts_TRUNK_CASE)/small_link.spef LIBERTY="$(SLOW_LIBERTY)"
 
 .PHONY: scripts-trunk-report-test
 scripts-trunk-report-test:
@@ -114,7 +121,15 @@ scripts-trunk-report-test:
 	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/untreed.log 2>&1
 	@grep -E "insertion to any flop .* not measured: no tree at the top +FAIL" $(scripts_DIR)/tests/trunk/untreed.txt
 	@grep -E "cfg_clk offset to its core_clk partner flops, func slow .* not measured: no tree at the top +FAIL" $(scripts_DIR)/tests/trunk/untreed.txt
-	@echo "the trunk report fails on both bad inputs, as it must"
+	@$(scripts_DIVIDER_TRUNK_ENV) SDC=$(scripts_TRUNK_CASE)/divider_trunk.sdc REPORT=$(scripts_DIR)/tests/trunk/divider_gate.txt \
+	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/divider_gate.log 2>&1 || \
+	  { echo "the trunk report fails the divider design with cfg_clk on its gate:"; grep FAIL $(scripts_DIR)/tests/trunk/divider_gate.txt; \
+	    tail -5 $(scripts_DIR)/tests/trunk/divider_gate.log; exit 1; }
+	@! $(scripts_DIVIDER_TRUNK_ENV) SDC=$(scripts_TRUNK_CASE)/divider_output.sdc REPORT=$(scripts_DIR)/tests/trunk/divider_output.txt \
+	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/divider_output.log 2>&1
+	@grep -E "core_clk skew across the hierarchy .* FAIL" $(scripts_DIR)/tests/trunk/divider_output.txt
+	@grep -E "core_clk flops behind a regional gate .* of 12 +FAIL" $(scripts_DIR)/tests/trunk/divider_output.txt
+	@echo "the trunk report fails on the three bad inputs and passes the divider design, as it must"
 
 # clock arrivals at the port registers of the flat design in the functional mode at each corner, for the
 # integration notes; they need both levels' trees
