@@ -59,11 +59,16 @@ scripts-flat-timing: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VIE
 	@$(call scripts_flat_timing,$(scripts_DIR)/flat_timing,$(scripts_FLAT_ENV))
 
 # the flat timing script on a small design whose clock is too fast for the path through its partition,
-# and on a partition whose parasitics are missing, must fail twice, each for its own reason
+# and on a partition whose parasitics are missing, must fail twice, each for its own reason. A small
+# design with the cfg_clk divider on the trunk's root must pass with cfg_clk on the gate behind the
+# divider, and fail in setup with cfg_clk on the divider's output.
 scripts_SMALL_CASE := tests/cases/flat_timing
 scripts_SMALL_ENV = THREADS=$(THREADS) TOP=small_top PARTITIONS=u_part CROSSINGS= TOP_TREE=0 PARTITION_TREE=0 MODE=func CORNER=slow \
   TOP_NETLIST=$(scripts_SMALL_CASE)/small_top.v PARTITION_NETLIST=$(scripts_SMALL_CASE)/small_part.v \
   TOP_SPEF=$(scripts_SMALL_CASE)/small_top.spef SDC=$(scripts_SMALL_CASE)/small_top.sdc LIBERTY="$(SLOW_LIBERTY)"
+scripts_DIVIDER_ENV = THREADS=$(THREADS) TOP=divider_top PARTITIONS=u_part CROSSINGS= TOP_TREE=1 PARTITION_TREE=1 MODE=func CORNER=slow \
+  TOP_NETLIST=$(scripts_SMALL_CASE)/divider_top.v PARTITION_NETLIST=$(scripts_SMALL_CASE)/small_part.v \
+  TOP_SPEF=$(scripts_SMALL_CASE)/divider_top.spef PARTITION_SPEF=$(scripts_SMALL_CASE)/small_part.spef LIBERTY="$(SLOW_LIBERTY)"
 
 .PHONY: scripts-flat-timing-test
 scripts-flat-timing-test:
@@ -74,7 +79,15 @@ scripts-flat-timing-test:
 	@! $(scripts_SMALL_ENV) PARTITION_SPEF=$(scripts_SMALL_CASE)/missing.spef REPORT=$(scripts_DIR)/tests/flat_timing/missing.txt \
 	  $(LAYOUT) scripts/flat_timing.tcl > $(scripts_DIR)/tests/flat_timing/missing.log 2>&1
 	@grep -h "cannot read" $(scripts_DIR)/tests/flat_timing/missing.log
-	@echo "flat timing fails on both bad inputs, as it must"
+	@$(scripts_DIVIDER_ENV) SDC=$(scripts_SMALL_CASE)/divider_top.sdc REPORT=$(scripts_DIR)/tests/flat_timing/divider_gate.txt \
+	  $(LAYOUT) scripts/flat_timing.tcl > $(scripts_DIR)/tests/flat_timing/divider_gate.log 2>&1 || \
+	  { echo "flat timing fails the divider design with cfg_clk on its gate:"; cat $(scripts_DIR)/tests/flat_timing/divider_gate.txt; \
+	    tail -5 $(scripts_DIR)/tests/flat_timing/divider_gate.log; exit 1; }
+	@! $(scripts_DIVIDER_ENV) SDC=$(scripts_SMALL_CASE)/divider_output.sdc REPORT=$(scripts_DIR)/tests/flat_timing/divider_output.txt \
+	  $(LAYOUT) scripts/flat_timing.tcl > $(scripts_DIR)/tests/flat_timing/divider_output.log 2>&1
+	@grep -E "setup +cfg_clk .* FAIL" $(scripts_DIR)/tests/flat_timing/divider_output.txt
+	@grep -h "clocked by cfg_clk')" $(scripts_DIR)/tests/flat_timing/divider_output.log | head -1
+	@echo "flat timing fails on the three bad inputs and passes the divider design, as it must"
 
 # trunk report on the flat design, with the trunk targets at the slow corner in the functional mode and the
 # gate enables in both modes at both corners, which fails until the top is routed
