@@ -40,6 +40,7 @@ ci:
 	step "top: lock, design, bench, coverage and mutants" signoff run signoff/cardston_nic.toml --only lock,design,bench,coverage,mutants -j 4; \
 	step "workload at FIFO depth 6" $(MAKE) --no-print-directory bench-depth6; \
 	step "four-state simulation after reset" $(MAKE) --no-print-directory scripts-four-state; \
+	step "proofs of the surviving mutants, and each without its assumptions" $(MAKE) --no-print-directory proofs proofs-test; \
 	step "project checks fail on bad inputs" $(MAKE) --no-print-directory scripts-test; \
 	step "reference model" $(PYTHON) -m pytest -q model/reference; \
 	step "link_port: synthesis to placement" $(MAKE) --no-print-directory link_port-place; \
