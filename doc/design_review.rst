@@ -216,9 +216,50 @@ pipeline through both bypasses, and these mutants take up to 17.8.
 
 The release run (commit 4380c60, sign-off with the release bars) drew the same mutants.
 At the top the same three survived. At ``link_port`` two more survived there, 7 and 100,
-which the run on ``cb0e7b2`` caught. The only bench change between the two commits is the
-INIT burst bound, loosened from 60 to 28 core cycles because it could fail on correct
-behaviour; which check caught them at ``cb0e7b2`` was not traced.
+which the run on ``cb0e7b2`` caught. Between the two commits the bench gained a report of
+the load offered to the host outputs, printed only when ``host_mix`` adds link-to-host
+traffic, and its INIT burst bound was loosened from 60 to 28 core cycles because it could
+fail on correct behaviour. That bound is what caught both. In the run on ``cb0e7b2`` both
+failed run ``link_resets`` with the same line::
+
+   link 3: INIT with seen 0 56.2 core cycles after the one before it, with no reset between
+
+Sign-off's own mutant builds of the two commits were rerun with the same arguments and the
+words at link 3 traced. The build of ``cb0e7b2`` fails both mutants with that line, and
+that of the release passes them with the same gap. After the rx reset of link 3 the first
+INIT with seen 0 reached the pins 8.6 core cycles later than with no mutant selected (core
+cycle 15,944.8 against 15,936.2), so the INIT that the 64-cycle timer sends next followed
+it by 56.2 core cycles instead of 64.8. The specification lets a first INIT wait behind
+the words still in the transmit FIFO after an rx reset, about 35 core cycles, so the gap is
+legal and the release bench passes it. Neither mutant was caught by a check of what it
+changes. The other eleven bench runs pass with either mutant at both commits.
+
+The trace was repeated on the RTL. The RTL did not change between the two commits, so each
+mutant was applied to a copy of the release RTL, and the bench of each commit was compiled
+against it as sign-off compiles the bench, with random start states (seed 1). Of the 72
+runs, those without a mutant included, only one failed:
+
+.. list-table:: Bench runs on the RTL with mutant 7 or 100
+   :header-rows: 1
+   :widths: 12 30 44
+
+   * - mutant
+     - change in the RTL copy
+     - result
+   * - 7
+     - ``async_fifo.sv`` line 79: ``(5'(DEPTH) - 5'(used)) ^ 5'd1``
+     - Bench of ``cb0e7b2``: ``link_resets`` fails with ``link 1: INIT with seen 0 56.2
+       core cycles after the one before it``, the first INIT leaving 7.2 core cycles late
+       (12,729.9 against 12,722.7). All other runs pass, and every run of the release bench.
+   * - 100
+     - ``tx_link_control.sv`` line 461: ``else if (!carries_ack)``
+     - Every run of both benches passes. On link 1 the first INIT leaves 1.5 core cycles
+       late, and the gap stays over 60 (64.8 core cycles).
+
+Whether the 60-cycle bound catches 100 thus depends on the timing of words around the rx
+reset, which differs between the RTL and sign-off's mutated netlist, with no mutant
+selected, from about 9.7 us on. In the four-state simulation, without random start states,
+every run of both benches passes with either mutant.
 
 .. list-table:: Survivors of the release run at ``link_port`` that the table below does not hold
    :header-rows: 1
@@ -232,22 +273,74 @@ behaviour; which check caught them at ``cb0e7b2`` was not traced.
      - ``async_fifo.sv`` line 79, ``u_tx_fifo``
      - bit 0 of ``write_free`` inverted
      - The writer sees no free entry at 15 words, and the FIFO refuses a write when full
-       anyway, so the transmit FIFO acts 15 entries deep. Words leave at the link's
-       pace either way; no check of FIFO occupancy exists, and none was added.
+       anyway, so the transmit FIFO acts 15 entries deep. Words leave at the link's pace
+       either way, and only their timing moves, within what the specification allows. No
+       check of FIFO occupancy exists, and none was added.
    * - ``link_port`` 100
      - ``tx_link_control.sv`` line 462
      - ``carries_ack`` inverted as the condition that clears ``ack_force``
-     - A forced ACK (after a duplicate or on entering UP) is dropped when it cannot
-       leave in the next cycle. The cumulative ACKs, the idle ACK every 256 cycles and
-       the partner's replay timer recover. A bench check that a duplicate draws an ACK
-       within a bound while the design is sending packets would catch it; it was not
-       written in this release.
+     - A forced ACK (after a duplicate or on entering UP) is dropped when it cannot leave
+       in the next cycle, and one that leaves stays forced, so ACK words with unchanged
+       counts go out back to back until a cycle carries no ACK. In ``link_resets`` link 3
+       sent 42 identical ACK words on entering UP, where the original sends 2, on the RTL
+       and in sign-off's mutant build alike. The specification sends an ACK word only on a
+       change of counts, a duplicate, entry to UP or 255 idle cycles. A bench check of that
+       rule, or one that a duplicate draws an ACK within a bound while packets are sent,
+       would catch it. Neither is in the release bench, and the check waits until the bench
+       is opened again after this release.
 
 The survivors below change nothing at the ports of the top. Each was run beside the
 original design under the testbench, with every output of both compared on its clock's
-falling edge, and none differed in any of the twelve runs. Where a proof is named, it is a
-proof by k-induction on a miter of the mutated logic and the original, under the stated
-properties of the partition around it, and it fails when those properties are left out.
+falling edge, and none differed in any of the twelve runs.
+
+Where a proof is named, it is a proof by k-induction on a miter of the partition's RTL
+and a patched copy of it that carries the mutant as sign-off's netlist has it, under the
+stated properties of the logic around it. Each miter compares the outputs that leave the
+logic and the pins of its SRAMs, and holds every register of the two copies equal outside
+the cycles that the mutant changes. The framing of the transmit FIFO's writes is proved
+as a property of the RTL alone. Every property restricts only inputs and can always be
+met, so none can make a proof vacuous. ``make proofs`` runs the proofs and passes only when
+every k-induction succeeds, so an unknown, a timeout or a failure fails it. ``make
+proofs-test`` runs each proof without its properties, and each must end with a
+counterexample from reset. Both run in CI. The miters, patches and scripts are in
+``tests/cases/proofs``.
+
+.. list-table:: Proofs (``make proofs proofs-test`` on commit 182bdc6, 88 s in all)
+   :header-rows: 1
+   :widths: 16 12 36 8 28
+
+   * - target
+     - mutant
+     - logic and properties
+     - proof
+     - without the properties
+   * - ``proof-core_reset_sync``
+     - ``link_port`` 10, ``cardston_nic`` 22
+     - ``link_port`` with both FIFOs cut at their core sides. The receive FIFO's read_valid
+       is low in the cycle after its read side's reset, the transmit FIFO shows no room
+       while its write side is in reset, and the crossbar sends no word and no credit in
+       the cycle after its own reset.
+     - pass, 33 s, depth 3
+     - fails at step 3, 12 s
+   * - ``proof-tx_framing``
+     - ``link_port`` 8
+     - ``tx_link_control`` alone, no mutant. Its FIFO writes are framed and never meet a
+       full FIFO, given that the FIFO's write side is in reset from the cycle after a core
+       reset begins.
+     - pass, 1 s, depth 6
+     - fails at step 3, 1 s
+   * - ``proof-tx_crc``
+     - ``link_port`` 8
+     - ``tx_back_end`` and its mutant, on any framed word stream that a reset starts
+       between packets.
+     - pass, 9 s, depth 2
+     - fails at step 3, 11 s
+   * - ``proof-read_pending``
+     - ``link_port`` 94
+     - ``tx_link_control`` and its mutant. A FIFO reset lasts at least two cycles, and the
+       link is not UP while it lasts, but for its clearing cycle.
+     - pass, 5 s, depth 4
+     - fails at step 5, 7 s
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -284,21 +377,21 @@ properties of the partition around it, and it fails when those properties are le
        and ``link_reset`` holds the link state, and the crossbar, on its own synchronizer,
        sends no word and no credit. The early cycle loads ``replay_timeout`` and sets
        ``to_xbar_data`` with ``to_xbar_valid`` low, which the crossbar, still in reset,
-       drops. Proved on the core_clk logic of ``link_port``, given that the FIFO core
-       sides leave reset 4 cycles after it and that the crossbar sends nothing in the cycle
-       after its own reset.
+       drops, and the quiet timer takes the early ``replay_timeout`` in the cycle after,
+       while the link is still held in reset. Proved by ``proof-core_reset_sync``.
    * - ``link_port`` 8
      - ``tx_back_end.sv`` line 54
      - bit 31 of ``crc_state`` inverted when a control word or a trailer passes
      - The CRC restarts at every header, and from every reset of the transmit FIFO on, the
        transmit link control writes it as a header, body words and a trailer, with control
        words only between packets. The FIFO keeps that order, and its read side shares its
-       reset with the back end. Proved in two parts: that framing of the FIFO writes, and
-       the mutated back end equal to the original on any framed stream.
+       reset with the back end. Proved in two parts: that framing of the FIFO writes
+       (``proof-tx_framing``), and the mutated back end equal to the original on any framed
+       stream (``proof-tx_crc``). That the FIFO keeps the order of its words is not proved.
    * - ``link_port`` 94
      - ``tx_link_control.sv`` line 388
      - ``read_pending`` not cleared by the transmit FIFO reset
      - The FIFO reset lasts at least 4 cycles and holds the link out of UP, so no packet
        starts. ``read_pending`` can be set only in the first cycle of the reset and clears
-       in the next, while the row registers are still held. Proved on the module, with
-       outputs and store RAM pins equal, assuming those two properties of the resets.
+       in the next, while the row registers are still held. Proved by
+       ``proof-read_pending``.
