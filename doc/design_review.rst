@@ -293,17 +293,17 @@ The survivors below change nothing at the ports of the top. Each was run beside 
 original design under the testbench, with every output of both compared on its clock's
 falling edge, and none differed in any of the twelve runs.
 
-Where a proof is named, it is a proof by k-induction on a miter of the partition's RTL
-and a patched copy of it that carries the mutant as sign-off's netlist has it, under the
+Where a proof is named, it is a proof by k-induction on a miter of the partition's RTL and
+a patched copy of it that carries the mutant as sign-off's netlist has it, under the
 stated properties of the logic around it. Each miter compares the outputs that leave the
-logic and the pins of its SRAMs, and holds every register of the two copies equal outside
-the cycles that the mutant changes. The framing of the transmit FIFO's writes is proved
-as a property of the RTL alone. Every property restricts only inputs and can always be
-met, so none can make a proof vacuous. ``make proofs`` runs the proofs and passes only when
-every k-induction succeeds, so an unknown, a timeout or a failure fails it. ``make
-proofs-test`` runs each proof without its properties, and each must end with a
-counterexample from reset. Both run in CI. The miters, patches and scripts are in
-``tests/cases/proofs``.
+logic and the pins of its SRAMs, and holds the registers of the two copies equal except
+where the mutant's change may still stand (``crc_state`` between packets, say). The
+framing of the transmit FIFO's writes is proved as a property of the RTL alone. Every
+property restricts only inputs and can always be met, so none can make a proof vacuous.
+``make proofs`` runs the proofs and passes only when every k-induction succeeds, so an
+unknown, a timeout or a failure fails it. ``make proofs-test`` runs each proof without its
+properties, and each must end with a counterexample from reset. Both run in CI. The
+miters, patches and scripts are in ``tests/cases/proofs``.
 
 .. list-table:: Proofs (``make proofs proofs-test`` on commit 182bdc6, 88 s in all)
    :header-rows: 1
