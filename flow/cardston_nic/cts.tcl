@@ -68,6 +68,7 @@ foreach nets [list $gated_nets $region_nets] {
 # each sram's clock pins get a buffer of their own beside them, fed from the net above the nearest leaf
 # buffer of their region's tree, so that they are clocked with the registers around them
 set srams {}
+set sram_buffers {}
 foreach {iterm net} $sram_pins { dict lappend srams [[$iterm getInst] getName] $iterm $net }
 dict for {sram pins} $srams {
   lassign $pins first region_net
@@ -99,10 +100,19 @@ dict for {sram pins} $srams {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts "clock tree: $sram clocked by $name beside [$best getName]"
+  lappend sram_buffers $name
 }
 detailed_placement
 
 # the trunk's delay buffers, at the gates and in front of the ungated branch
+balance_trunk [lindex $env(LIBERTY) end]
+detailed_placement
+
+# the srams' clocks against their launching registers, which the trunk's delay buffers have now set;
+# the load that they add to the region trees moves the regions' arrivals, so the trunk is set again
+source flow/common/sram_clocks.tcl
+balance_sram_clocks $sram_buffers $env(CLOCK_BUFFERS)
+detailed_placement
 balance_trunk [lindex $env(LIBERTY) end]
 detailed_placement
 set_dont_touch $clock_gates

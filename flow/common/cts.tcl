@@ -37,6 +37,7 @@ proc ungated_leaf {net port} {
   }
 }
 
+set sram_buffers {}
 # each sram gets a buffer of its own beside its clock pins, driven from the net above the
 # nearest ungated leaf, so that it is clocked with the registers around it
 dict for {sram iterms} $sram_clocks {
@@ -72,7 +73,12 @@ dict for {sram iterms} $sram_clocks {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts "clock tree: $sram clocked by [$buffer getName], beside [$best getName] on [[[$best findITerm A] getNet] getName]"
+  lappend sram_buffers [$buffer getName]
 }
+detailed_placement
+
+source flow/common/sram_clocks.tcl
+balance_sram_clocks $sram_buffers $env(CLOCK_BUFFERS)
 detailed_placement
 
 # port budgets follow the tree: the constraints are read again with the tree in place
