@@ -82,7 +82,7 @@ $(1)_CTS_SETTINGS = CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$($(
   CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$($(1)_CLOCK_MAX_SLEW) HOLD_MARGIN=$($(1)_HOLD_MARGIN) SETUP_MARGIN=$($(1)_SETUP_MARGIN)
 .PHONY: $(1)-cts
 $(1)-cts: $$($(1)_CTS)
-$(call content_key,$(BUILD)/$(1)/cts/key,$$($(1)_PLACED) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl cts.tcl clock_report.tcl timing_report.tcl picture.tcl) flow/$(1)/layers.tcl flow/$(1)/repair_modes.tcl,$(THREADS) $(DONT_USE) $$($(1)_CTS_SETTINGS))
+$(call content_key,$(BUILD)/$(1)/cts/key,$$($(1)_PLACED) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl cts.tcl sram_clocks.tcl clock_report.tcl timing_report.tcl picture.tcl) flow/$(1)/layers.tcl flow/$(1)/repair_modes.tcl,$(THREADS) $(DONT_USE) $$($(1)_CTS_SETTINGS))
 $$($(1)_CTS): $(BUILD)/$(1)/cts/key
 	@$$($(1)_LAYOUT_ENV) $$($(1)_CTS_SETTINGS) PLACED=$$($(1)_PLACED) RESULTS=$$(@D) \
 	$(LAYOUT) flow/common/cts.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
