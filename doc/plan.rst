@@ -329,9 +329,13 @@ The replay SRAM sits flush with the east and south core edges with its pins faci
 west to the transmit logic. The receive queue sits flush with the west and south core
 edges, mirrored, with its pins facing east. Rows stop 2.16 um (8 rows) from each SRAM.
 All link pins (132) are on the north edge, receive over the west half and transmit over
-the east half. Every core-side pin (``to_xbar_``, ``from_xbar_``, ``cfg_``, ``stat_``, the
-three clocks, the three resets and ``scan_``) is on the south edge, ``to_xbar_`` to the
-west, controls in the middle and ``from_xbar_`` to the east. All pins are on M5, and
+the east half, and ``rx_clk`` and ``tx_clk`` enter there too, each in the middle of its own
+words. Every core-side pin (``to_xbar_``, ``from_xbar_``, ``cfg_``, ``stat_``, ``core_clk``,
+the three resets and ``scan_``) is on the south edge, ``to_xbar_`` to the west, controls in
+the middle and ``from_xbar_`` to the east. With the link clocks on the core-side edge, the top
+routed rx_clk across the partition while the receive words entered beside their port, and
+the partitions' inputs took 692 hold buffers at the top at release 1.0, 20 with the clocks
+beside their words. All pins are on M5, and
 the partition routes on M1 to M5.
 
 Top

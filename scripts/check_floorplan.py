@@ -28,7 +28,7 @@ RESET_SYNCHRONIZER = r".*reset_sync\..*"
 PARTITION_LAYER = 5
 PIN_LAYER = "M5"
 M4_PITCH = 0.048
-NORTH_PORTS = r"(rx|tx)_(data|type)\[\d+\]"
+NORTH_PORTS = r"(rx|tx)_(data|type)\[\d+\]|rx_clk|tx_clk"
 CHAIN_CLOCKS = {0: "rx_clk", 1: "tx_clk", 2: "core_clk", 3: "core_clk"}
 
 # targets of the top

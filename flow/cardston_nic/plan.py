@@ -179,10 +179,10 @@ placed = set()
 for index, link in enumerate(links):
     x, y, orient = places[link]
     link_ports = [port for port in ports if port[2] == link and port[3].split("[")[0] in
-                  ("rx_data", "rx_type", "tx_data", "tx_type")]
+                  ("rx_data", "rx_type", "tx_data", "tx_type", "rx_clk", "tx_clk")]
     link_ports.sort(key=lambda port: pins[port[3]][0])
     names = [port[0] for port in link_ports]
-    side = [f"rx_clk{index}", f"tx_clk{index}", f"rx_rst_n{index}", f"tx_rst_n{index}"] + \
+    side = [f"rx_rst_n{index}", f"tx_rst_n{index}"] + \
         [f"scan_in[{4 * index + chain}]" for chain in range(4)] + [f"scan_out[{4 * index + chain}]" for chain in range(4)]
     side = [name for name in side if name in by_name]
     if index < 2:

@@ -113,12 +113,20 @@ middle = (core[0] + store_x) / 2
 logic_left = core[0] + queue["width"] + halo
 logic_right = store_x - halo
 
-# north edge: receive over the west half, transmit over the east half, clear of the store
-spread(group(r"rx_(data|type)\[\d+\]"), core[0], middle, north)
-spread(group(r"tx_(data|type)\[\d+\]"), middle, logic_right, north)
+# north edge: receive over the west half, transmit over the east half, clear of the store. Each link
+# clock enters in the middle of its own words: from the south edge, rx_clk crossed the partition while
+# its data entered at the port, which cost the top hold buffers on every receive bit
+def around_clock(names, clock):
+    return names[:len(names) // 2] + [clock] + names[len(names) // 2:]
+
+
+receive = around_clock(group(r"rx_(data|type)\[\d+\]"), "rx_clk")
+transmit = around_clock(group(r"tx_(data|type)\[\d+\]"), "tx_clk")
+spread(receive, core[0], middle, north)
+spread(transmit, middle, logic_right, north)
 
 # south edge, west to east: to the crossbar beside the queue, control in the middle, from the crossbar beside the store
-controls = group(r"(stat_.*|cfg_.*|core_clk|rx_clk|tx_clk|.*_rst_n|scan_.*)")
+controls = group(r"(stat_.*|cfg_.*|core_clk|.*_rst_n|scan_.*)")
 to_xbar = group(r"to_xbar_.*")
 from_xbar = group(r"from_xbar_.*")
 width = logic_right - logic_left
@@ -129,7 +137,7 @@ spread(to_xbar, logic_left, first, south)
 spread(controls, first, second, south)
 spread(from_xbar, second, logic_right, south)
 
-placed = len(group(r"rx_(data|type)\[\d+\]")) + len(group(r"tx_(data|type)\[\d+\]")) + len(controls) + len(to_xbar) + len(from_xbar)
+placed = len(receive) + len(transmit) + len(controls) + len(to_xbar) + len(from_xbar)
 assert placed == len(ports), f"{len(ports) - placed} ports have no side"
 
 # settings that the floorplan check holds to its targets

@@ -67,7 +67,7 @@ MACRO link_port
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 40.988 0.000 41.012 0.192 ;
+        RECT 10.988 92.148 11.012 92.340 ;
     END
   END rx_clk
   PIN tx_clk
@@ -75,7 +75,7 @@ MACRO link_port
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 41.988 0.000 42.012 0.192 ;
+        RECT 60.988 92.148 61.012 92.340 ;
     END
   END tx_clk
   PIN scan_en

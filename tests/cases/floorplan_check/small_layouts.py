@@ -74,12 +74,12 @@ def chain_list(chains):
     return lines
 
 
-# the partition's view: link pins on its north edge, core-side pins on its south edge
+# the partition's view: link pins and link clocks on its north edge, core-side pins on its south edge
 partition_width, partition_height = 86.832, 92.34
 view_pins = [("rx_data[0]", "INPUT", 10.0, "north"), ("rx_type[0]", "INPUT", 12.0, "north"),
              ("tx_data[0]", "OUTPUT", 60.0, "north"), ("tx_type[0]", "OUTPUT", 62.0, "north"),
              ("to_xbar_data[0]", "OUTPUT", 10.0, "south"), ("from_xbar_data[0]", "INPUT", 70.0, "south"),
-             ("core_clk", "INPUT", 40.0, "south"), ("rx_clk", "INPUT", 41.0, "south"), ("tx_clk", "INPUT", 42.0, "south"),
+             ("core_clk", "INPUT", 40.0, "south"), ("rx_clk", "INPUT", 11.0, "north"), ("tx_clk", "INPUT", 61.0, "north"),
              ("scan_en", "INPUT", 43.0, "south")]
 view_pins += [(f"scan_in[{chain}]", "INPUT", 44.0 + chain, "south") for chain in range(4)]
 view_pins += [(f"scan_out[{chain}]", "OUTPUT", 48.0 + chain, "south") for chain in range(4)]
@@ -234,8 +234,9 @@ places += [("u_clock_gate.u_icg", "ICGx1_ASAP7_75t_R", "PLACED", 12.0, 12.42, "N
            ("clkbuf_0_core_clk", "BUFx4_ASAP7_75t_R", "PLACED", 16.0, 12.42, "N"),
            ("TAP_0", "TAPCELL_ASAP7_75t_R", "PLACED", 1.08, 1.08, "N"),
            ("FILLER_0", "FILLER_ASAP7_75t_R", "PLACED", 2.16, 1.08, "N")]
-ports = [("rx_data[0]", "INPUT", "M5", 6.0, 19.904, True), ("tx_data[0]", "OUTPUT", "M5", 14.0, 19.904, True)]
-ports += [(name, "INPUT", "M5", 2.0 + index, 0.096, True) for index, name in enumerate(("core_clk", "rx_clk", "tx_clk", "scan_en"))]
+ports = [("rx_data[0]", "INPUT", "M5", 6.0, 19.904, True), ("tx_data[0]", "OUTPUT", "M5", 14.0, 19.904, True),
+         ("rx_clk", "INPUT", "M5", 7.0, 19.904, True), ("tx_clk", "INPUT", "M5", 15.0, 19.904, True)]
+ports += [(name, "INPUT", "M5", 2.0 + index, 0.096, True) for index, name in enumerate(("core_clk", "scan_en"))]
 ports += [(f"scan_in[{chain}]", "INPUT", "M5", 8.0 + chain, 0.096, True) for chain in range(4)]
 ports += [(f"scan_out[{chain}]", "OUTPUT", "M5", 12.0 + chain, 0.096, True) for chain in range(4)]
 connections = {name: [("PIN", name)] for name, *_ in ports}

@@ -24,22 +24,22 @@ PINS 14 ;
       + PORT
         + LAYER M5 ( -12 -100 ) ( 12 100 )
         + FIXED ( 14000 19904 ) N ;
+    - rx_clk + NET rx_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -100 ) ( 12 100 )
+        + FIXED ( 7000 19904 ) N ;
+    - tx_clk + NET tx_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -100 ) ( 12 100 )
+        + FIXED ( 15000 19904 ) N ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -100 ) ( 12 100 )
         + FIXED ( 2000 96 ) N ;
-    - rx_clk + NET rx_clk + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -100 ) ( 12 100 )
-        + FIXED ( 3000 96 ) N ;
-    - tx_clk + NET tx_clk + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -100 ) ( 12 100 )
-        + FIXED ( 4000 96 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -100 ) ( 12 100 )
-        + FIXED ( 5000 96 ) N ;
+        + FIXED ( 3000 96 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -100 ) ( 12 100 )
@@ -81,9 +81,9 @@ END SPECIALNETS
 NETS 16 ;
     - rx_data[0] ( PIN rx_data[0] ) ( u_rx_front_end.data\[0\]$_DFF_P_ D ) + USE SIGNAL ;
     - tx_data[0] ( PIN tx_data[0] ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( u_clock_gate.u_icg CLK ) ( clkbuf_0_core_clk A ) + USE SIGNAL ;
     - rx_clk ( PIN rx_clk ) ( u_rx_front_end.data\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
     - tx_clk ( PIN tx_clk ) ( u_tx_back_end.data\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( u_clock_gate.u_icg CLK ) ( clkbuf_0_core_clk A ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_clock_gate.u_icg SE ) ( u_rx_front_end.data\[0\]$_DFF_P_ SE ) ( u_tx_back_end.data\[0\]$_DFF_P_ SE ) ( u_rx_control.state\[0\]$_DFF_P_ SE ) ( u_tx_control.state\[0\]$_DFF_P_ SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_rx_front_end.data\[0\]$_DFF_P_ SI ) + USE SIGNAL
       + ROUTED M5 ( 8000 96 ) ( * 5000 )
