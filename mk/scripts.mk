@@ -145,28 +145,36 @@ scripts-trunk-report-test:
 	@echo "the trunk report fails on the three bad inputs and passes the divider design, as it must"
 
 # clock arrivals at the port registers of the flat design in the functional mode at each corner, for the
-# integration notes; they need both levels' trees
-scripts_port_clocks_session = $(2) MODE=func CORNER=$(3) SDC=constraints/cardston_nic_func.sdc REPORT=$(1)/$(3).txt \
+# integration notes, and the AXI4-Lite master's insertion budget held to its bound; they need both levels' trees
+scripts_port_clocks_session = $(2) MODE=func CORNER=$(3) SDC=$(4) REPORT=$(1)/$(3).txt \
   LIBERTY="$(call scripts_corner_liberty,$(3))" $(LAYOUT) scripts/port_clocks.tcl > $(1)/$(3).log 2>&1 || \
-  { failed=1; echo "$(3) did not run:"; tail -5 $(1)/$(3).log; };
+  { failed=1; grep -q "master's insertion .*FAIL" $(1)/$(3).txt 2>/dev/null || { echo "$(3) did not run:"; tail -5 $(1)/$(3).log; }; };
 
 .PHONY: scripts-port-clocks
 scripts-port-clocks: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VIEWS)/link_port.v
 	@cat $(scripts_TOP_VIEWS)/source.txt $(scripts_PARTITION_VIEWS)/source.txt
 	@rm -rf $(scripts_DIR)/port_clocks; mkdir -p $(scripts_DIR)/port_clocks; failed=0; \
-	$(foreach corner,slow typical fast,$(call scripts_port_clocks_session,$(scripts_DIR)/port_clocks,$(scripts_FLAT_ENV),$(corner))) \
+	$(foreach corner,slow typical fast,$(call scripts_port_clocks_session,$(scripts_DIR)/port_clocks,$(scripts_FLAT_ENV),$(corner),constraints/cardston_nic_func.sdc)) \
 	{ printf "%-10s %-42s %-8s %6s %8s %8s %8s\n" clock registers corner count "mean ps" "min ps" "max ps"; \
 	  cat $(scripts_DIR)/port_clocks/slow.txt $(scripts_DIR)/port_clocks/typical.txt $(scripts_DIR)/port_clocks/fast.txt; } \
 	  > $(scripts_DIR)/port_clocks/report.txt; cat $(scripts_DIR)/port_clocks/report.txt; test $$failed -eq 0
 
-# port clocks on the small trunk design without a clock tree, where no arrival may be taken
+# port clocks on the small trunk design without a clock tree, where no arrival may be taken, and on a small
+# design whose cfg_clk_out leaves through six buffers after the registers of its AXI4-Lite ports
+scripts_PORTS_CASE := tests/cases/port_clocks
+scripts_PORTS_ENV = $(call scripts_flat_env,$(scripts_PORTS_CASE)/small_ports.v,$(scripts_PORTS_CASE)/small_ports.spef,$(scripts_TRUNK_CASE)/small_link.v,$(scripts_TRUNK_CASE)/small_link.spef,) \
+  TOP=small_ports TOP_TREE=1 PARTITION_TREE=1
+
 .PHONY: scripts-port-clocks-test
 scripts-port-clocks-test:
 	@rm -rf $(scripts_DIR)/tests/port_clocks; mkdir -p $(scripts_DIR)/tests/port_clocks
 	@! $(scripts_TRUNK_ENV) TOP_TREE=0 PARTITION_TREE=0 REPORT=$(scripts_DIR)/tests/port_clocks/untreed.txt \
 	  $(LAYOUT) scripts/port_clocks.tcl > $(scripts_DIR)/tests/port_clocks/untreed.log 2>&1
 	@grep -h "need the clock trees" $(scripts_DIR)/tests/port_clocks/untreed.log
-	@echo "the port clocks script refuses a design without clock trees, as it must"
+	@failed=0; $(call scripts_port_clocks_session,$(scripts_DIR)/tests/port_clocks,$(scripts_PORTS_ENV),slow,$(scripts_PORTS_CASE)/small_ports.sdc) \
+	  test $$failed -eq 1
+	@grep -E "master's insertion +slow +-[0-9.]+ ps, at least 100 ps: FAIL" $(scripts_DIR)/tests/port_clocks/slow.txt
+	@echo "the port clocks script refuses a design without clock trees and a late cfg_clk_out, as it must"
 
 # partition utilization at the floorplan and as placed, channels at the top, and the SLVT share of each level
 scripts_utilization_session = DATABASE=$(2) ROLE=$(3) REPORT=$(1)/report.txt LEFS="$(4)" \

@@ -50,12 +50,20 @@ foreach host {0 1 2 3} {
 set top_pins [lmap {name pin} [sinks_of core_clk] { if {[string match u_link* $name]} continue; set pin }]
 line core_clk "top registers" [arrivals $top_pins]
 
-# configuration bus and its forwarded clock; the master's own tree takes the difference
+# configuration bus and its forwarded clock; the master's own tree takes the difference, which must hold a
+# tree the size of one of the block's regions at the slow corner and its share at the fast
 set axi [arrivals [port_registers s_axi_* cfg_clk]]
 line cfg_clk "AXI4-Lite port registers" $axi
 set forwarded [arrival [sta::get_port_pin [get_ports cfg_clk_out]]]
 line cfg_clk "cfg_clk_out port" [list $forwarded]
-line cfg_clk "AXI4-Lite master's insertion" [list [expr {[mean $axi] - $forwarded}]]
+set budget [expr {[mean $axi] - $forwarded}]
+line cfg_clk "AXI4-Lite master's insertion" [list $budget]
+set least [dict get {slow 100.0 typical {} fast 50.0} $corner]
+if {$least ne ""} {
+  set verdict [expr {$budget >= $least ? "pass" : "FAIL"}]
+  puts $report [format "%-10s %-42s %-8s %s, at least %.0f ps: %s" cfg_clk "AXI4-Lite master's insertion" $corner \
+    [format "%.1f ps" $budget] $least $verdict]
+}
 
 # link clocks at their port registers and at every register inside the partition
 foreach link {0 1 2 3} {
@@ -65,3 +73,4 @@ foreach link {0 1 2 3} {
   line tx_clk$link "all registers" [arrivals [flop_clock_pins tx_clk$link]]
 }
 close $report
+if {$least ne "" && $budget < $least} { exit 1 }
