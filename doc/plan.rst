@@ -671,9 +671,9 @@ their core_clk partners (run ``signoff-fresh-clone-1``). The cfg_clk registers n
 Sign-off times the paths between the two clocks at both corners, and the flat timing of
 the same layout meets its cfg_clk group by 165.0 ps in setup at the slow corner and by
 16.9 ps in hold at the fast corner (``make scripts-flat-timing``). The divider's clock
-pin now stands well before the gated registers, so the trunk report and flat timing
-count the divider, whose output is a clock, with cfg_clk's clock path rather than among
-the core_clk flops.
+pin now stands well before the gated registers, so the trunk report counts the divider,
+whose output is a clock, with cfg_clk's clock path rather than among the core_clk flops.
+Flat timing times the divider like any core_clk register.
 
 Port budgets
 ============
