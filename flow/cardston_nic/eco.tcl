@@ -64,11 +64,12 @@ if {[llength $additions]} {
   detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200
 }
 
-# hold behind the later gates, on extracted wires, routed again where it changes anything. The margin
-# covers the flat view, whose port budgets count from the mean over every core_clk register, partitions
-# included: at the fast corner that lay 11 to 26 ps before the top's own, so host inputs get 40 ps more
-set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_first host*_in_last host*_out_ready"]
-set_input_delay {*}[at_mean_arrival core_clk] -min -40.0 $host_inputs
+# hold behind the later gates, on extracted wires, routed again where it changes anything. The port
+# budgets count from the registers' mean arrival when the constraints are read, so they are read again
+# on the extracted wires first: with the route stage's estimates, the host inputs were repaired to
+# 10 ps and met hold by 1.8 ps once the constraints were read on the final wires
+extract_parasitics -ext_model_file $rules -for_timing
+read_checked_sdc $env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design -hold_args $env(LAYOUT_REPAIR_HOLD_ARGS) \
   -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
