@@ -20,7 +20,9 @@ cardston_nic_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7
 cardston_nic_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 cardston_nic_CLOCK_MAX_SKEW := 40
 cardston_nic_CLOCK_MAX_SLEW := 55
-# hold kept in hand for extraction; setup kept for routing, about 3% of the core clock's period
+# hold kept in hand at the clock stage and on the global routes, for the later stages: without padding
+# at ends that meet it, the routed top missed 10 ps by up to 9 ps at about 150 ends, which the eco
+# stage mends on extracted wires; setup kept for routing, about 3% of the core clock's period
 cardston_nic_HOLD_MARGIN := 10
 cardston_nic_SETUP_MARGIN := 25
 cardston_nic_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -49,7 +51,7 @@ $(cardston_nic_NETLIST): $(cardston_nic_DIR)/synth/key
 cardston_nic_PLACE_SCRIPTS := $(addprefix flow/cardston_nic/,plan.py floorplan.tcl pins.tcl macros.tcl grid.tcl global_place.tcl \
   place.tcl scan_swap.tcl scan_stitch.tcl constrained.tcl shift_report.tcl picture.tcl) flow/common/read_netlist.tcl flow/common/checks.tcl
 cardston_nic_TREE_SCRIPTS := $(addprefix flow/cardston_nic/,layers.tcl trunk.tcl trunk_delay.tcl scan_order.tcl repair.tcl timing_report.tcl constrained.tcl) \
-  flow/common/corners.tcl flow/common/checks.tcl flow/common/scan_order.tcl
+  flow/common/corners.tcl flow/common/checks.tcl flow/common/sram_clocks.tcl flow/common/scan_order.tcl
 
 # each stage reads the database of the one before, writes its own with a DEF and a picture
 # $(1) stage, $(2) the stage before, $(3) the scripts it runs

@@ -59,11 +59,16 @@ scripts-flat-timing: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VIE
 	@$(call scripts_flat_timing,$(scripts_DIR)/flat_timing,$(scripts_FLAT_ENV))
 
 # the flat timing script on a small design whose clock is too fast for the path through its partition,
-# and on a partition whose parasitics are missing, must fail twice, each for its own reason
+# and on a partition whose parasitics are missing, must fail twice, each for its own reason. A small
+# design with the cfg_clk divider on the trunk's root must pass with cfg_clk on the gate behind the
+# divider, and fail in setup with cfg_clk on the divider's output.
 scripts_SMALL_CASE := tests/cases/flat_timing
 scripts_SMALL_ENV = THREADS=$(THREADS) TOP=small_top PARTITIONS=u_part CROSSINGS= TOP_TREE=0 PARTITION_TREE=0 MODE=func CORNER=slow \
   TOP_NETLIST=$(scripts_SMALL_CASE)/small_top.v PARTITION_NETLIST=$(scripts_SMALL_CASE)/small_part.v \
   TOP_SPEF=$(scripts_SMALL_CASE)/small_top.spef SDC=$(scripts_SMALL_CASE)/small_top.sdc LIBERTY="$(SLOW_LIBERTY)"
+scripts_DIVIDER_ENV = THREADS=$(THREADS) TOP=divider_top PARTITIONS=u_part CROSSINGS= TOP_TREE=1 PARTITION_TREE=1 MODE=func CORNER=slow \
+  TOP_NETLIST=$(scripts_SMALL_CASE)/divider_top.v PARTITION_NETLIST=$(scripts_SMALL_CASE)/small_part.v \
+  TOP_SPEF=$(scripts_SMALL_CASE)/divider_top.spef PARTITION_SPEF=$(scripts_SMALL_CASE)/small_part.spef LIBERTY="$(SLOW_LIBERTY)"
 
 .PHONY: scripts-flat-timing-test
 scripts-flat-timing-test:
@@ -74,7 +79,15 @@ scripts-flat-timing-test:
 	@! $(scripts_SMALL_ENV) PARTITION_SPEF=$(scripts_SMALL_CASE)/missing.spef REPORT=$(scripts_DIR)/tests/flat_timing/missing.txt \
 	  $(LAYOUT) scripts/flat_timing.tcl > $(scripts_DIR)/tests/flat_timing/missing.log 2>&1
 	@grep -h "cannot read" $(scripts_DIR)/tests/flat_timing/missing.log
-	@echo "flat timing fails on both bad inputs, as it must"
+	@$(scripts_DIVIDER_ENV) SDC=$(scripts_SMALL_CASE)/divider_top.sdc REPORT=$(scripts_DIR)/tests/flat_timing/divider_gate.txt \
+	  $(LAYOUT) scripts/flat_timing.tcl > $(scripts_DIR)/tests/flat_timing/divider_gate.log 2>&1 || \
+	  { echo "flat timing fails the divider design with cfg_clk on its gate:"; cat $(scripts_DIR)/tests/flat_timing/divider_gate.txt; \
+	    tail -5 $(scripts_DIR)/tests/flat_timing/divider_gate.log; exit 1; }
+	@! $(scripts_DIVIDER_ENV) SDC=$(scripts_SMALL_CASE)/divider_output.sdc REPORT=$(scripts_DIR)/tests/flat_timing/divider_output.txt \
+	  $(LAYOUT) scripts/flat_timing.tcl > $(scripts_DIR)/tests/flat_timing/divider_output.log 2>&1
+	@grep -E "setup +cfg_clk .* FAIL" $(scripts_DIR)/tests/flat_timing/divider_output.txt
+	@grep -h "clocked by cfg_clk')" $(scripts_DIR)/tests/flat_timing/divider_output.log | head -1
+	@echo "flat timing fails on the three bad inputs and passes the divider design, as it must"
 
 # trunk report on the flat design, with the trunk targets at the slow corner in the functional mode and the
 # gate enables in both modes at both corners, which fails until the top is routed
@@ -95,12 +108,19 @@ scripts-trunk-report: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VI
 
 # the trunk report on a small design whose trunk is one buffer long, once with propagated clocks, where
 # every gate output arrives early and cfg_clk comes late behind a heavily loaded divider to a register
-# that meets two core_clk registers, and once without a clock tree, where nothing can be measured
+# that meets two core_clk registers, and once without a clock tree, where nothing can be measured.
+# A small design that meets every target, with the divider on the trunk's root, must pass with cfg_clk
+# on the gate behind the divider, and fail with cfg_clk on the divider's output, which counts the
+# divider as a twelfth core_clk flop.
 scripts_TRUNK_CASE := tests/cases/trunk_report
 scripts_TRUNK_ENV = THREADS=$(THREADS) TOP=small_trunk PARTITIONS=u_link0 CROSSINGS= MODE=func CORNER=slow TRUNK=1 TOP_STAGE=route \
   TOP_NETLIST=$(scripts_TRUNK_CASE)/small_trunk.v PARTITION_NETLIST=$(scripts_TRUNK_CASE)/small_link.v \
   TOP_SPEF=$(scripts_TRUNK_CASE)/small_trunk.spef PARTITION_SPEF=$(scripts_TRUNK_CASE)/small_link.spef \
   SDC=$(scripts_TRUNK_CASE)/small_trunk.sdc LIBERTY="$(SLOW_LIBERTY)"
+scripts_DIVIDER_TRUNK_ENV = THREADS=$(THREADS) TOP=divider_trunk PARTITIONS=u_link0 CROSSINGS= MODE=func CORNER=slow TRUNK=1 \
+  TOP_STAGE=route TOP_TREE=1 PARTITION_TREE=1 TOP_NETLIST=$(scripts_TRUNK_CASE)/divider_trunk.v \
+  PARTITION_NETLIST=$(scripts_TRUNK_CASE)/small_link.v TOP_SPEF=$(scripts_TRUNK_CASE)/divider_trunk.spef \
+  PARTITION_SPEF=$(scripts_TRUNK_CASE)/small_link.spef LIBERTY="$(SLOW_LIBERTY)"
 
 .PHONY: scripts-trunk-report-test
 scripts-trunk-report-test:
@@ -114,31 +134,47 @@ scripts-trunk-report-test:
 	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/untreed.log 2>&1
 	@grep -E "insertion to any flop .* not measured: no tree at the top +FAIL" $(scripts_DIR)/tests/trunk/untreed.txt
 	@grep -E "cfg_clk offset to its core_clk partner flops, func slow .* not measured: no tree at the top +FAIL" $(scripts_DIR)/tests/trunk/untreed.txt
-	@echo "the trunk report fails on both bad inputs, as it must"
+	@$(scripts_DIVIDER_TRUNK_ENV) SDC=$(scripts_TRUNK_CASE)/divider_trunk.sdc REPORT=$(scripts_DIR)/tests/trunk/divider_gate.txt \
+	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/divider_gate.log 2>&1 || \
+	  { echo "the trunk report fails the divider design with cfg_clk on its gate:"; grep FAIL $(scripts_DIR)/tests/trunk/divider_gate.txt; \
+	    tail -5 $(scripts_DIR)/tests/trunk/divider_gate.log; exit 1; }
+	@! $(scripts_DIVIDER_TRUNK_ENV) SDC=$(scripts_TRUNK_CASE)/divider_output.sdc REPORT=$(scripts_DIR)/tests/trunk/divider_output.txt \
+	  $(LAYOUT) scripts/trunk_report.tcl > $(scripts_DIR)/tests/trunk/divider_output.log 2>&1
+	@grep -E "core_clk skew across the hierarchy .* FAIL" $(scripts_DIR)/tests/trunk/divider_output.txt
+	@grep -E "core_clk flops behind a regional gate .* of 12 +FAIL" $(scripts_DIR)/tests/trunk/divider_output.txt
+	@echo "the trunk report fails on the three bad inputs and passes the divider design, as it must"
 
 # clock arrivals at the port registers of the flat design in the functional mode at each corner, for the
-# integration notes; they need both levels' trees
-scripts_port_clocks_session = $(2) MODE=func CORNER=$(3) SDC=constraints/cardston_nic_func.sdc REPORT=$(1)/$(3).txt \
+# integration notes, and the AXI4-Lite master's insertion budget held to its bound; they need both levels' trees
+scripts_port_clocks_session = $(2) MODE=func CORNER=$(3) SDC=$(4) REPORT=$(1)/$(3).txt \
   LIBERTY="$(call scripts_corner_liberty,$(3))" $(LAYOUT) scripts/port_clocks.tcl > $(1)/$(3).log 2>&1 || \
-  { failed=1; echo "$(3) did not run:"; tail -5 $(1)/$(3).log; };
+  { failed=1; grep -q "master's insertion .*FAIL" $(1)/$(3).txt 2>/dev/null || { echo "$(3) did not run:"; tail -5 $(1)/$(3).log; }; };
 
 .PHONY: scripts-port-clocks
 scripts-port-clocks: $(scripts_TOP_VIEWS)/cardston_nic.v $(scripts_PARTITION_VIEWS)/link_port.v
 	@cat $(scripts_TOP_VIEWS)/source.txt $(scripts_PARTITION_VIEWS)/source.txt
 	@rm -rf $(scripts_DIR)/port_clocks; mkdir -p $(scripts_DIR)/port_clocks; failed=0; \
-	$(foreach corner,slow typical fast,$(call scripts_port_clocks_session,$(scripts_DIR)/port_clocks,$(scripts_FLAT_ENV),$(corner))) \
+	$(foreach corner,slow typical fast,$(call scripts_port_clocks_session,$(scripts_DIR)/port_clocks,$(scripts_FLAT_ENV),$(corner),constraints/cardston_nic_func.sdc)) \
 	{ printf "%-10s %-42s %-8s %6s %8s %8s %8s\n" clock registers corner count "mean ps" "min ps" "max ps"; \
 	  cat $(scripts_DIR)/port_clocks/slow.txt $(scripts_DIR)/port_clocks/typical.txt $(scripts_DIR)/port_clocks/fast.txt; } \
 	  > $(scripts_DIR)/port_clocks/report.txt; cat $(scripts_DIR)/port_clocks/report.txt; test $$failed -eq 0
 
-# port clocks on the small trunk design without a clock tree, where no arrival may be taken
+# port clocks on the small trunk design without a clock tree, where no arrival may be taken, and on a small
+# design whose cfg_clk_out leaves through six buffers after the registers of its AXI4-Lite ports
+scripts_PORTS_CASE := tests/cases/port_clocks
+scripts_PORTS_ENV = $(call scripts_flat_env,$(scripts_PORTS_CASE)/small_ports.v,$(scripts_PORTS_CASE)/small_ports.spef,$(scripts_TRUNK_CASE)/small_link.v,$(scripts_TRUNK_CASE)/small_link.spef,) \
+  TOP=small_ports TOP_TREE=1 PARTITION_TREE=1
+
 .PHONY: scripts-port-clocks-test
 scripts-port-clocks-test:
 	@rm -rf $(scripts_DIR)/tests/port_clocks; mkdir -p $(scripts_DIR)/tests/port_clocks
 	@! $(scripts_TRUNK_ENV) TOP_TREE=0 PARTITION_TREE=0 REPORT=$(scripts_DIR)/tests/port_clocks/untreed.txt \
 	  $(LAYOUT) scripts/port_clocks.tcl > $(scripts_DIR)/tests/port_clocks/untreed.log 2>&1
 	@grep -h "need the clock trees" $(scripts_DIR)/tests/port_clocks/untreed.log
-	@echo "the port clocks script refuses a design without clock trees, as it must"
+	@failed=0; $(call scripts_port_clocks_session,$(scripts_DIR)/tests/port_clocks,$(scripts_PORTS_ENV),slow,$(scripts_PORTS_CASE)/small_ports.sdc) \
+	  test $$failed -eq 1
+	@grep -E "master's insertion +slow +-[0-9.]+ ps, at least 100 ps: FAIL" $(scripts_DIR)/tests/port_clocks/slow.txt
+	@echo "the port clocks script refuses a design without clock trees and a late cfg_clk_out, as it must"
 
 # partition utilization at the floorplan and as placed, channels at the top, and the SLVT share of each level
 scripts_utilization_session = DATABASE=$(2) ROLE=$(3) REPORT=$(1)/report.txt LEFS="$(4)" \

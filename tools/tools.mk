@@ -82,7 +82,7 @@ $(1)_CTS_SETTINGS = CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$($(
   CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$($(1)_CLOCK_MAX_SLEW) HOLD_MARGIN=$($(1)_HOLD_MARGIN) SETUP_MARGIN=$($(1)_SETUP_MARGIN)
 .PHONY: $(1)-cts
 $(1)-cts: $$($(1)_CTS)
-$(call content_key,$(BUILD)/$(1)/cts/key,$$($(1)_PLACED) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl cts.tcl scan_order.tcl clock_report.tcl timing_report.tcl picture.tcl) flow/$(1)/layers.tcl flow/$(1)/repair_modes.tcl flow/$(1)/scan_order.tcl,$(THREADS) $(DONT_USE) $$($(1)_CTS_SETTINGS))
+$(call content_key,$(BUILD)/$(1)/cts/key,$$($(1)_PLACED) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl cts.tcl sram_clocks.tcl scan_order.tcl clock_report.tcl timing_report.tcl picture.tcl) flow/$(1)/layers.tcl flow/$(1)/repair_modes.tcl flow/$(1)/scan_order.tcl,$(THREADS) $(DONT_USE) $$($(1)_CTS_SETTINGS))
 $$($(1)_CTS): $(BUILD)/$(1)/cts/key
 	@$$($(1)_LAYOUT_ENV) $$($(1)_CTS_SETTINGS) PLACED=$$($(1)_PLACED) RESULTS=$$(@D) \
 	$(LAYOUT) flow/common/cts.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
@@ -189,10 +189,16 @@ bench-depth6:
 
 # the host mix with link-to-host traffic added (+mix_link_packets=240: 52% of each host output's
 # capacity from the links, 24% from the hosts); a listed miss in the README, outside CI, which
-# fails while the host ports need more than 9 core cycles per packet
+# fails while the host ports need more than 9 core cycles per packet. A probe beside the bench
+# splits each host input's cycles and the link transmitters' gaps over the bench's host window.
 .PHONY: bench-host-mix-links
 bench-host-mix-links:
 	@mkdir -p $(BUILD)/bench-host-mix-links
 	@log=$(BUILD)/bench-host-mix-links/host_mix.log; \
-	$(SIMULATOR) sim -f tb/files.f --top cardston_tb +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
-	grep -E "offered out load|^FIGURE|with link-bound" $$log; grep -qx "BENCH PASS" $$log
+	$(SIMULATOR) sim -f tb/files.f tests/cases/host_load_probe.sv --top cardston_tb --top host_load_probe \
+	  +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
+	grep -E "offered out load|^FIGURE|with link-bound|^PROBE" $$log; grep -qx "BENCH PASS" $$log
+
+# hold repair mends only the ends under its margin and pads no end that meets it; through the
+# environment for repair_timing, and as hold options of the routed repair
+export LAYOUT_REPAIR_HOLD_ARGS := -hold_missed_only

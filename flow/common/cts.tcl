@@ -37,6 +37,7 @@ proc ungated_leaf {net port} {
   }
 }
 
+set sram_buffers {}
 # each sram gets a buffer of its own beside its clock pins, driven from the net above the
 # nearest ungated leaf, so that it is clocked with the registers around it
 dict for {sram iterms} $sram_clocks {
@@ -72,9 +73,14 @@ dict for {sram iterms} $sram_clocks {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts "clock tree: $sram clocked by [$buffer getName], beside [$best getName] on [[[$best findITerm A] getNet] getName]"
+  lappend sram_buffers [$buffer getName]
 }
 detailed_placement
 source $env(FLOW_DIR)/scan_order.tcl
+
+source flow/common/sram_clocks.tcl
+balance_sram_clocks $sram_buffers $env(CLOCK_BUFFERS)
+detailed_placement
 
 # port budgets follow the tree: the constraints are read again with the tree in place
 set ::clock_tree_built 1
@@ -87,7 +93,8 @@ source flow/common/clock_report.tcl
 source $env(FLOW_DIR)/repair_modes.tcl
 
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
+  {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
 detailed_placement
 check_placement -verbose
 check_macros
