@@ -25,3 +25,6 @@ signoff-fresh-clone-1,cardston_nic,signoff,0.0927,0.000,,0,0,,,SIGNOFF FAIL: clo
 cardston_nic-divider-on-root,cardston_nic,eco,0.0917,0.000,0.0104,0,0,,,side build from the placed top: divider on the trunk's root, host aim +30 ps, eco gate lift to 270 ps; trunk skew 88.4 ps, cfg_clk 317.2 ps, flat hold +10.3 ps
 release-1.0,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (29 checks)
 release-1.0,cardston_nic,signoff,0.0961,0.000,0.0111,0,0,52090,54993,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (30 checks); 9 project checks pass
+scan-order-top,cardston_nic,eco,0.0882,0.000,0.0122,0,0,,,chains ordered along the clock tree with 5 lockup latches on the release partition views; 4581 hold buffers (SI 161) against 8613 (SI 3640); flat timing passes
+scan-order,link_port,route,0.0750,0.000,0.0049,0,0,,,chains ordered along the clock tree; 651 hold buffers (SI 6) against 699 (SI 44)
+scan-order,cardston_nic,eco,0.0329,0.000,0.0126,,45,,,top resynthesized on the new partition views; 5157 hold buffers (SI 198); 45 router violations at the inner corner, 47 without the chain order
