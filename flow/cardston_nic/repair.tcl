@@ -3,6 +3,9 @@
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
+# setup repair at placement buffers for ideal clocks, and those buffers stay unless a later setup repair
+# runs; with the tree in, slack beyond the margin goes back for area and power first
+repair_timing -recover_power 100 -setup_margin $env(SETUP_MARGIN)
 # the twelve srams need about 50 ps of hold at every input, which takes more buffers than the default cap
 repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
   {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
