@@ -7,6 +7,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 write_hold_endpoints $results/endpoints_tree.tsv 50
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
+repair_timing -recover_power 100 -setup_margin $env(SETUP_MARGIN)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN) -max_buffer_percent 40
 estimate_parasitics -placement
 write_hold_endpoints $results/endpoints.tsv 50
