@@ -28,3 +28,11 @@ release-1.0,cardston_nic,signoff,0.0961,0.000,0.0111,0,0,52090,54993,make signof
 scan-order-top,cardston_nic,eco,0.0882,0.000,0.0122,0,0,,,chains ordered along the clock tree with 5 lockup latches on the release partition views; 4581 hold buffers (SI 161) against 8613 (SI 3640); flat timing passes
 scan-order,link_port,route,0.0750,0.000,0.0049,0,0,,,chains ordered along the clock tree; 651 hold buffers (SI 6) against 699 (SI 44)
 scan-order,cardston_nic,eco,0.0329,0.000,0.0126,,45,,,top resynthesized on the new partition views; 5157 hold buffers (SI 198); 45 router violations at the inner corner, 47 without the chain order
+hold-1,cardston_nic,eco,0.0149,0.000,0.0101,,0,,,hold repair mends only ends under its margin; 4799 hold buffers against 8613
+hold-2,cardston_nic,eco,0.0231,0.000,0.0101,,0,,,kit's hold cells free to repair; 3208 hold buffers
+hold-3,cardston_nic,eco,0.0421,0.000,0.0101,,0,,,sram clocks balanced against their launching registers; 2737 hold buffers; flat +55.5/+0.6 ps
+hold-4,cardston_nic,eco,0.0283,0.000,0.0101,,0,,50087,link clocks on the partition's north edge; 2278 hold buffers; flat +29.4/+10.1 ps
+hold-5,cardston_nic,eco,0.1166,0.000,0.0101,,0,,49805,eco reads the constraints on extracted wires, no extra 40 ps on host inputs; 1996 hold buffers; flat +69.0/+10.1 ps
+hold-6,cardston_nic,eco,0.0991,0.000,0.0102,,0,,50272,scan chains ordered along the clock trees; 536 hold buffers; flat +40.5/+9.2 ps; 8 of 9 project checks pass (AXI4-Lite budget -19.5/-11.9 ps)
+hold-7,cardston_nic,eco,0.0389,0.000,0.0102,,0,,48972,clock stage recovers area beyond the setup margin; 526 hold buffers; flat +38.9/+9.2 ps
+hold-6,link_port,route,0.0405,0.000,0.0064,,0,,15476,all changes at the partition; 180 hold buffers against 699

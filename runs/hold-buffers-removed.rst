@@ -1,0 +1,108 @@
+Hold buffers removed at their causes
+====================================
+
+The routed top of release 1.0 carried 8,613 hold buffers among 55,009 cells without taps and
+fill, and ``link_port`` 699 among 15,609 (the release build of commit 74c0ff7, counted by
+``make cardston_nic-hold-buffers`` and ``make link_port-hold-buffers``). The record
+``cardston_nic-hold-buffers.rst`` named their causes. Each cause was then taken out in a
+commit of its own, and each change was rebuilt from the RTL at both levels on top of the
+one before, except ``hold-5``, which repeated the eco stage on ``hold-4``'s routed top, and
+``hold-7``, which repeated the stages from the clock tree on ``hold-6``'s placement. A buffer counts for the class of the worst fast-corner hold path through it:
+the SRAMs or the partitions by the path's end, then the scan inputs of flops (SI), then the
+ports by either end, and otherwise other.
+
+Routed top (eco stage), hold buffers by class:
+
+=======================  ==========  =======  =========  =====  =====  =====  ======
+run                      change      SRAM     partition  SI     port   other  all
+=======================  ==========  =======  =========  =====  =====  =====  ======
+release 1.0              -           1,613    692        3,640  1,614  1,054  8,613
+``hold-1``               padding     1,373    761        1,553  1,044  68     4,799
+``hold-2``               hold cells  1,094    281        1,092  569    172    3,208
+``hold-3``               SRAM clocks 215      279        1,337  562    344    2,737
+``hold-4``               clock pins  129      20         1,289  583    257    2,278
+``hold-5``               eco budgets 129      20         1,289  310    248    1,996
+``hold-6``               scan order  26       15         19     368    108    536
+``hold-7``               recovery    19       15         21     364    107    526
+=======================  ==========  =======  =========  =====  =====  =====  ======
+
+``link_port``, routed, hold buffers by class (it has no partition class):
+
+=======================  =======  =====  =====  =====
+run                      SRAM     SI     port   all
+=======================  =======  =====  =====  =====
+release 1.0              311      44     344    699
+``hold-1``               266      23     258    547
+``hold-2``               145      21     150    316
+``hold-3``               0        27     157    184
+``hold-4``               1        29     170    200
+``hold-6``               0        8      172    180
+=======================  =======  =====  =====  =====
+
+Timing of each run, setup and hold in ps (the top's worst of all groups, the partition's
+core_clk registers), and the flat timing of core_clk (setup at the slow corner, hold at the
+fast corner) where it was run:
+
+=============  ================  ================  ================  ===============  ========
+run            top, clock stage  top, global       top, eco          flat, core_clk   top
+                                 routes                                               cells
+=============  ================  ================  ================  ===============  ========
+release 1.0    +77.6, +10.0      +94.6, +10.0      +91.7, +10.4      +63.9, +10.3     55,009
+``hold-1``     +69.3, +10.0      +84.6, +10.0      +14.9, +10.1      not run          -
+``hold-2``     +73.4, +10.0      +106.8, +10.0     +23.1, +10.1      not run          -
+``hold-3``     +72.5, +9.5       +72.8, +10.0      +42.1, +10.1      +55.5, +0.6      -
+``hold-4``     +43.0, +9.4       +107.9, +9.8      +28.3, +10.1      +29.4, +10.1     50,087
+``hold-5``     as ``hold-4``     as ``hold-4``     +116.6, +10.1     +69.0, +10.1     49,805
+``hold-6``     +74.2, +10.4      +107.4, +10.0     +99.1, +10.2      +40.5, +9.2      50,272
+``hold-7``     +42.9, +10.4      +39.5, +10.1      +38.9, +10.2      +38.9, +9.2      48,972
+=============  ================  ================  ================  ===============  ========
+
+Every run routed with 0 router violations. ``hold-6`` passed all nine project checks except
+the AXI4-Lite master's insertion budget (``make scripts``), which the next change takes on.
+
+The changes
+-----------
+
+- Padding. Hold repair kept slack in hand at ends that already met its 10 ps margin, at
+  every stage of both levels. It now mends only the ends under the margin. Each stage keeps
+  the 10 ps: without padding the routed top missed it by up to 9 ps at about 150 ends, and
+  the eco stage mends those on extracted wires.
+- Hold cells. The pattern that barred the kit's thin cells also barred HB1xp67 to HB4xp67,
+  which the kit characterizes at all three corners. They are now free to hold repair.
+- SRAM clocks. Each SRAM's own clock buffer is tried on every tree net from its leaf up to
+  its region's first tree buffer and in each clock buffer size, and keeps the place nearest
+  the median arrival of the registers that launch into it. The staging buffers and
+  descriptor queues of host0 and host1 stay 15 to 23 ps late, because even their regions'
+  roots are that far from them. Hung on the gate's output or on the trunk's delay buffers,
+  the buffers slowed whole regions (a trial on the release placement moved region 6's tree
+  from 143 to 200 ps), so those nets are left out.
+- Partition clock pins. ``rx_clk`` and ``tx_clk`` moved to the partition's north edge, each
+  in the middle of its own words, and the top's link clock ports followed.
+- Eco budgets. The eco stage read the constraints before any parasitics, so its hold repair
+  worked against port budgets counted from the mean arrival of an unloaded tree. The host
+  inputs' extra 40 ps stood in for that. Read again on extracted wires, the host inputs
+  meet hold without it, and flat timing of core_clk holds +10.1 ps. With neither the extra
+  40 ps nor the new read, the routed top met hold at the host inputs by 1.8 ps and flat
+  timing by 2.5 ps. A trial with a 20 ps margin at the eco took 3,251 buffers.
+- Scan order. The chains are ordered again along the clock trees at the clock stage, with
+  five lockup latches where a chain leaves a region (``scan-order.rst``).
+- Recovery. The clock stage gives slack beyond its 25 ps setup margin back for area and
+  power before it repairs. The placement stage's setup buffers had gone out again only when
+  the clock stage had setup ends to repair.
+
+Host to crossbar
+----------------
+
+Region 8's tree (crossbar and registers) could not be shortened. Split into a crossbar part
+and a registers part, the crossbar part stayed at 170.5 ps (171.1 before), and the tree
+builder's clustering and buffer distance moved it by 5 ps at most. Aiming the host regions
+at the crossbar's registers took the host-to-crossbar buffers from 827 to 373 at the clock
+stage of the release placement, but the host inputs then took 258 more, and the change was
+not adopted. On ``hold-5``'s routed top the host-to-crossbar paths hold 335 buffers, and on
+``hold-7``'s the class other holds 107 in all.
+
+What was not done
+-----------------
+
+``hold-1`` and ``hold-2`` were not taken through flat timing. The runs were made in scratch
+builds outside the repository at a fixed 4 threads. The eco margin was not swept.
