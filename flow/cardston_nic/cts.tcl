@@ -35,7 +35,7 @@ set tree_nets {}
 foreach region {4 5 6 7 8} {
   lappend tree_nets [[clock_gate_output [gate_of $region]] getName]
 }
-lappend tree_nets core_clk_free [[clock_gate_output [$block findInst u_clock.u_cfg_gate.u_icg]] getName]
+lappend tree_nets core_clk_free cfg_clk_tree
 foreach inst [$block getInsts] {
   if {[string match clockgate* [$inst getName]] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
     lappend tree_nets [[clock_gate_output $inst] getName]

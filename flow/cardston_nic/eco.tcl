@@ -30,10 +30,16 @@ foreach region {0 1 2 3 4 5 6 7 8} {
   if {[llength $cells]} { lappend additions $gate $cells }
 }
 
-# the delay buffers go in front of the gates; every other cell keeps its place, and the nets that the
-# edit touched lose their wires and are routed again
+# cfg_clk registers aimed at their core_clk partners, 35 ps inside cfg_clk's 420 ps insertion target
+set cfg_target 385.0
+set cfg_sample [register_sample [$block findNet cfg_clk_tree]]
+set cfg_arrival [slow_arrival $cfg_sample cfg_clk]
+puts [format "eco: cfg_clk registers at %.1f ps" $cfg_arrival]
+
+# the delay buffers go in front of the gates and of cfg_clk's tree; every other cell keeps its place,
+# and the nets that the edit touched lose their wires and are routed again
 remove_fillers
-if {[llength $additions]} {
+if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0} {
   set kept {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -41,8 +47,8 @@ if {[llength $additions]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set gates [get_cells [dict keys $additions]]
-  unset_dont_touch $gates
+  set gates [get_cells -quiet [dict keys $additions]]
+  if {[llength $gates]} { unset_dont_touch $gates }
   global_route -start_incremental
   set touched {}
   dict for {gate cells} $additions {
@@ -52,13 +58,26 @@ if {[llength $additions]} {
       lappend touched [[$block findITerm $gate/CLK] getNet]
     }
   }
+
+  # cfg_clk's registers are delayed behind their root buffer, so that cfg_clk_out leaves the block well
+  # ahead of them. This is done only here, because the global routes' estimate put them about 30 ps
+  # later than extraction
+  set trunk_estimate extracted
+  pad_to_arrival [list cfg_clk_tree_root/A] $cfg_sample $cfg_target $coarse_delay $fine_delay eco_cfg cfg_clk
+  foreach inst [$block getInsts] {
+    if {![string match trunk_delay_eco_cfg* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend touched [$iterm getNet] }
+    }
+  }
+
   detailed_placement
   foreach inst $kept { $inst setPlacementStatus PLACED }
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  set_dont_touch $gates
+  if {[llength $gates]} { set_dont_touch $gates }
   rule_trunk
 
   detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200

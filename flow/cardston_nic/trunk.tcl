@@ -115,17 +115,29 @@ if {[llength $others]} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $others] -buffer_name cfg_clock_load -net_name cfg_clock_load_net
 }
 
-# the forwarded clock leaves through a buffer of its own at its port, a sink of cfg_clk's tree
+# the cfg_clk registers hang on a root buffer of their own at the gate, and the forwarded clock leaves
+# the gate on a branch of its own: one strong buffer beside the gate drives the port on the trunk's
+# layers. The registers are delayed behind their root once the wires are extracted, so that
+# cfg_clk_out leaves the block well ahead of them and the AXI4-Lite master can build its own tree
+set cfg_root_net [[$cfg_gate findITerm GCLK] getNet]
+$cfg_root_net rename cfg_clk_root
+set cfg_tree_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] cfg_clk_tree_root]
+set cfg_tree_net [odb::dbNet_create $block cfg_clk_tree]
+$cfg_tree_net setSigType CLOCK
+foreach iterm $cfg_sinks { $iterm disconnect; $iterm connect $cfg_tree_net }
+[$cfg_tree_root findITerm A] connect $cfg_root_net
+[$cfg_tree_root findITerm Y] connect $cfg_tree_net
+place_cell $cfg_tree_root [expr {$cfg_x + 1.0}] $cfg_y
+
 set forwarded [$block findBTerm cfg_clk_out]
-set forwarded_box [$forwarded getBBox]
-set forwarded_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] cfg_clk_out_buffer]
+set forwarded_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] cfg_clk_out_buffer]
 set forwarded_net [odb::dbNet_create $block cfg_clk_out_port]
+$forwarded_net setSigType CLOCK
 $forwarded disconnect
 $forwarded connect $forwarded_net
-[[$cfg_gate findITerm GCLK] getNet] rename cfg_clk_root
-[$forwarded_buffer findITerm A] connect [[$cfg_gate findITerm GCLK] getNet]
+[$forwarded_buffer findITerm A] connect $cfg_root_net
 [$forwarded_buffer findITerm Y] connect $forwarded_net
-place_cell $forwarded_buffer [expr {[microns [$forwarded_box xMin]] + 1.0}] [microns [$forwarded_box yMin]]
+place_cell $forwarded_buffer [expr {$cfg_x - 2.0}] $cfg_y
 
 # the ungated branch: u_clock's own registers and the snapshot registers of u_regs stay on the port's net;
 # they move to a net of their own, whose tree is built below and delayed to the gated registers' insertion

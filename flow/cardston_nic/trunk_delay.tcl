@@ -1,14 +1,14 @@
 # parasitics for the arrivals: the placement's at the clock tree, the global routes' after them
 set trunk_estimate -placement
 
-# arrival of core_clk at the slow corner, midway between early and late so that the derates cancel as
-# in the trunk report, averaged over the given pins
-proc slow_arrival {pins} {
+# arrival of core_clk, or of a clock divided from it, at the slow corner, midway between early and late so
+# that the derates cancel as in the trunk report, averaged over the given pins
+proc slow_arrival {pins {clock core_clk}} {
   set total 0.0
   foreach pin $pins {
     with_output_to_variable text { report_arrival -scene slow -digits 2 [get_pins $pin] }
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      error "no core_clk arrival at $pin"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no $clock arrival at $pin"
     }
     set total [expr {$total + ($early + $late) / 2.0}]
   }
@@ -46,11 +46,12 @@ proc remove_delay_buffer {pins} {
 
 # pads load pins with delay buffers until the arrival at reference pins behind them is within a step of
 # the target: coarse steps first, then a fine one, and a buffer is taken out again where it came too late
-proc pad_to_arrival {pins references target coarse fine name} {
+proc pad_to_arrival {pins references target coarse fine name {clock core_clk}} {
   set routed [expr {$::trunk_estimate eq "-global_routing"}]
   for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics $::trunk_estimate
-    set arrival [slow_arrival $references]
+    # extracted parasitics are kept, since the new nets only join cells that abut
+    if {$::trunk_estimate ne "extracted"} { estimate_parasitics $::trunk_estimate }
+    set arrival [slow_arrival $references $clock]
     set short [expr {$target - $arrival}]
     if {$routed} { global_route -start_incremental }
     if {$short > 25.0} {
@@ -84,6 +85,7 @@ proc trunk_nets {} {
     set gate [$block findInst "u_clock.g_region\[$region\].u_gate.u_icg"]
     lappend nets [[[$gate findITerm CLK] getNet] getName]
   }
+  lappend nets cfg_clk_out_port
   lsort -unique $nets
 }
 
