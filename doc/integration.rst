@@ -163,12 +163,14 @@ AXI4-Lite master
 
 The AXI4-Lite master is clocked from ``cfg_clk_out``. The AXI4-Lite ports are budgeted
 against the mean arrival of cfg_clk at the block's AXI4-Lite registers, with 890 ps for
-the master's own paths in each direction. The master's registers would have to see the
+the master's own paths in each direction. The master's registers should see the
 ``cfg_clk_out`` edge at that mean arrival, so the master's insertion budget, from the
 block's ``cfg_clk_out`` port to its registers and any wire between them included, is
-that mean less the arrival of ``cfg_clk_out`` at the port.
+that mean less the arrival of ``cfg_clk_out`` at the port. The block keeps it to at least
+100 ps at the slow corner and 50 ps at the fast corner, room for a tree the size of one of
+its regions (plan, section Clock trunk).
 
-.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps
+.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of run ``cardston_nic-cfg-clk-out`` (``make scripts-port-clocks``)
    :header-rows: 1
 
    * - arrival from the core_clk pin
@@ -176,26 +178,27 @@ that mean less the arrival of ``cfg_clk_out`` at the port.
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 313.7 (312.6 to 316.7)
-     - 223.2 (221.0 to 224.8)
-     - 175.2 (171.9 to 177.1)
+     - 383.3 (376.5 to 388.1)
+     - 273.5 (267.0 to 277.9)
+     - 214.5 (208.2 to 218.6)
    * - ``cfg_clk_out`` at its port
-     - 331.4
-     - 237.4
-     - 187.5
+     - 260.8
+     - 183.2
+     - 142.1
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - -17.7
-     - -14.1
-     - -12.3
+     - 122.5
+     - 90.3
+     - 72.4
+   * - bound on the budget
+     - at least 100
+     -
+     - at least 50
 
-At every corner cfg_clk reaches its registers well inside the 420 ps that the plan sets
-for its insertion from the core_clk pin (plan, section Clock trunk). The budget is
-negative, because ``cfg_clk_out`` leaves the block 12 to 18 ps after the mean arrival
-at the block's own AXI4-Lite registers, so the master cannot match that mean with a
-tree of its own. Its registers should see ``cfg_clk_out`` with as little
-insertion as it can build. That insertion and the 12 to 18 ps above come out of its
-890 ps on the paths into the block, and it needs them as extra hold margin on the
-block's outputs.
+The master should build its tree to the budget of each corner. Where its insertion falls
+short of the budget, its registers are early by the difference, which comes out of its
+890 ps on the block's outputs and must be kept as extra hold margin on the block's inputs.
+In the release run ``cfg_clk_out`` was a sink of cfg_clk's tree, and the budgets were
+-17.7 ps (slow), -14.1 ps (typical) and -12.3 ps (fast) (run ``release-1.0``).
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is held and starts at the first core_clk
 edge after the block's core reset synchronizer releases. The master should therefore be

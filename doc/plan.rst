@@ -550,7 +550,7 @@ FIFOs leave reset with their clocks running (design review R8).
    * - cfg_clk insertion, from the core_clk pin
      - 420 ps
      - the trunk's root to the divider, the divider and its gate, and the tree of
-       ``u_regs``
+       ``u_regs`` with its delay buffers
    * - core_clk flops behind a regional gate
      - at least 90%
      -
@@ -642,38 +642,55 @@ report holds the figure from the pin at the slow corner and reports the others a
 corners, with the offset between the cfg_clk registers and the core_clk registers they
 exchange data with (those that feed their data inputs or take their outputs).
 
-.. list-table:: cfg_clk from the core_clk pin, routed top of the release run (run ``release-1.0``, ``make scripts-trunk-report``)
+.. list-table:: cfg_clk from the core_clk pin, routed top of run ``cardston_nic-cfg-clk-out`` (``make scripts-trunk-report``, ``make scripts-port-clocks``)
    :header-rows: 1
 
    * - arrival
      - slow
      - fast
    * - the divider's clock pin
-     - 118.6 ps
+     - 117.9 ps
      - 60.3 ps
    * - the output of ``u_clock.u_cfg_gate``
-     - 229.6 ps
-     - 119.7 ps
+     - 226.1 ps
+     - 118.7 ps
+   * - ``cfg_clk_out`` at its port
+     - 260.8 ps
+     - 142.1 ps
    * - the cfg_clk registers, latest (mean)
-     - 317.2 ps (314.2 ps)
-     - 177.1 ps (175.1 ps)
+     - 388.1 ps (384.2 ps)
+     - 218.6 ps (215.0 ps)
    * - offset of the 92 cfg_clk registers to the 410 core_clk registers they exchange
        data with
-     - -81.4 ps
-     - -46.9 ps
+     - +13.9 ps
+     - +11.1 ps
 
-The target is met by 102.8 ps. The divider hangs on a buffer of its own on the trunk's
+The target is met by 31.9 ps. The divider hangs on a buffer of its own on the trunk's
 root, and the divider and the inverter behind it are SLVT cells at twice the drive, kept
 from repair. On the ungated branch, behind that branch's delay buffers, the divider's
 clock pin stood at 374.8 ps and cfg_clk reached its registers at 635.4 ps, 242.0 ps after
-their core_clk partners (run ``signoff-fresh-clone-1``). The cfg_clk registers now lie
-81.4 ps ahead of their partners at the slow corner and 46.9 ps ahead at the fast corner.
-Sign-off times the paths between the two clocks at both corners, and the flat timing of
-the same layout meets its cfg_clk group by 165.0 ps in setup at the slow corner and by
-16.9 ps in hold at the fast corner (``make scripts-flat-timing``). The divider's clock
-pin now stands well before the gated registers, so the trunk report and flat timing
-count the divider, whose output is a clock, with cfg_clk's clock path rather than among
-the core_clk flops.
+their core_clk partners (run ``signoff-fresh-clone-1``). The cfg_clk registers hang on a
+root buffer of their own behind the gate, and the eco stage delays them there on extracted
+wires to 385 ps, beside their partners. Sign-off times the paths between the two clocks at
+both corners, and the flat timing of the same layout meets its cfg_clk group by 198.9 ps
+in setup at the slow corner and by 14.8 ps in hold at the fast corner (``make
+scripts-flat-timing``). The divider's clock pin now stands well before the gated
+registers, so the trunk report and flat timing count the divider, whose output is a
+clock, with cfg_clk's clock path rather than among the core_clk flops.
+
+The AXI4-Lite master outside the block is clocked from ``cfg_clk_out``, and the AXI4-Lite
+ports are budgeted from the mean arrival of cfg_clk at the block's AXI4-Lite registers
+(section Port budgets), so the master's registers must see ``cfg_clk_out`` at that mean.
+The master is about the size of one of this block's regions and needs a tree of that size.
+``cfg_clk_out`` must therefore leave the block at least 100 ps before that mean at the slow
+corner, about the shortest region tree here (a partition's insertion from its pin, 112.9 ps
+in run ``release-1.0``), and at least 50 ps before it at the fast corner, where the same
+cells take about 55% of their slow delay. ``cfg_clk_out`` leaves the gate on a branch of
+its own, one SLVT buffer beside the gate that drives the west-edge port on M6 and M7 with
+the trunk's non-default rule, and is no sink of cfg_clk's tree. In run
+``cardston_nic-cfg-clk-out`` the margin is 122.5 ps at the slow corner and 72.4 ps at the
+fast corner (integration notes, section Clocks). ``make scripts-port-clocks`` fails when
+either corner misses its bound.
 
 Port budgets
 ============

@@ -25,3 +25,4 @@ signoff-fresh-clone-1,cardston_nic,signoff,0.0927,0.000,,0,0,,,SIGNOFF FAIL: clo
 cardston_nic-divider-on-root,cardston_nic,eco,0.0917,0.000,0.0104,0,0,,,side build from the placed top: divider on the trunk's root, host aim +30 ps, eco gate lift to 270 ps; trunk skew 88.4 ps, cfg_clk 317.2 ps, flat hold +10.3 ps
 release-1.0,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (29 checks)
 release-1.0,cardston_nic,signoff,0.0961,0.000,0.0111,0,0,52090,54993,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (30 checks); 9 project checks pass
+cardston_nic-cfg-clk-out,cardston_nic,eco,0.0030,0.000,0.0101,,0,51915,,cfg_clk_out on its own branch from the cfg_clk gate; cfg_clk registers delayed at the eco to 385 ps; master budget +122.5 ps slow and +72.4 ps fast
