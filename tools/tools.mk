@@ -41,7 +41,7 @@ $(1)_PLACED_NETLIST := $(BUILD)/$(1)/place/$(1).v
 $(1)_LAYOUT_ENV = DESIGN=$(1) TOP=$($(1)_TOP) FLOW_DIR=flow/$(1) \
   SDC_FUNC=$($(1)_SDC_FUNC) SDC_SHIFT=$($(1)_SDC_SHIFT) \
   TECH_LEF="$(TECH_LEF)" LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" \
-  LIBERTY="$(SLOW_LIBERTY) $(call macro_liberty,$($(1)_MACROS))" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" \
+  LIBERTY="$(SLOW_LIBERTY) $(call macro_liberty,$($(1)_MACROS))" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
   FAST_LIBERTY="$(FAST_LIBERTY) $(call macro_liberty,$($(1)_MACROS))"
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-equiv $(1)-abstract
