@@ -33,7 +33,7 @@ cardston_nic_FAST_LIBERTY = $(FAST_LIBERTY) $(call macro_liberty,$(cardston_nic_
 cardston_nic_NETLIST := $(cardston_nic_DIR)/synth/cardston_nic.v
 cardston_nic_LAYOUT_ENV = DESIGN=cardston_nic TOP=cardston_nic FLOW_DIR=flow/cardston_nic \
   SDC_FUNC=$(cardston_nic_SDC_FUNC) SDC_SHIFT=$(cardston_nic_SDC_SHIFT) PLATFORM_DIR=$(PLATFORM_DIR) \
-  LEFS="$(cardston_nic_LEFS)" LIBERTY="$(cardston_nic_LIBERTY)" DONT_USE="$(DONT_USE)" \
+  LEFS="$(cardston_nic_LEFS)" LIBERTY="$(cardston_nic_LIBERTY)" DONT_USE="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
   DENSITY=$(cardston_nic_DENSITY) NETLIST=$(cardston_nic_NETLIST) FAST_LIBERTY="$(cardston_nic_FAST_LIBERTY)" \
   CLOCK_BUFFERS="$(cardston_nic_CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(cardston_nic_CLOCK_ROOT_BUFFER) \
   CLOCK_MAX_SKEW=$(cardston_nic_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(cardston_nic_CLOCK_MAX_SLEW) \
@@ -112,10 +112,10 @@ $(eval $(call early_signoff,cardston_nic,$(cardston_nic_DIR)/place/cardston_nic.
 $(cardston_nic_DIR)/place/cardston_nic.def: $(cardston_nic_DIR)/place/cardston_nic.odb
 
 # hold endpoints before the clock stage's hold repair, and the hold buffers of each stage that repairs
-# hold, by class; HOLD_FROM may name another build's top, HOLD_CELLS more cells for the repeated repair
+# hold, by class; HOLD_FROM may name another build's top, HOLD_CELLS the cells free to the repeated hold repair
 cardston_nic_HOLD_FROM ?= $(cardston_nic_DIR)
 cardston_nic_HOLD_STAGES ?= cts global_route eco
-cardston_nic_HOLD_CELLS ?=
+cardston_nic_HOLD_CELLS ?= $(HOLD_CELLS)
 cardston_nic_HOLD_DIR ?= $(cardston_nic_DIR)/hold
 .PHONY: cardston_nic-hold-endpoints cardston_nic-hold-buffers
 cardston_nic-hold-endpoints:

@@ -90,8 +90,10 @@ if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0} {
 extract_parasitics -ext_model_file $rules -for_timing
 read_checked_sdc $env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $env(HOLD_CELLS)
 repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design -hold_args $env(LAYOUT_REPAIR_HOLD_ARGS) \
   -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
+set_dont_use $env(HOLD_CELLS)
 set_case_analysis 0 [get_ports scan_en]
 read_checked_sdc $env(SDC_FUNC)
 

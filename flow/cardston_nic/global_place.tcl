@@ -5,6 +5,7 @@ read_db $env(INPUT)
 read_checked_sdc $env(SDC_FUNC)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $env(DONT_USE)
+set_dont_use $env(HOLD_CELLS)
 
 # signals on M2 to M7; M8 and M9 carry the grid alone
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -16,8 +16,11 @@ top_timing_report $results/timing_before_repair.txt
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
   {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
+set_dont_use $env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
 check_placement -verbose

@@ -5,6 +5,7 @@ read_db $env(INPUT)
 read_checked_sdc $env(SDC_FUNC)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $env(DONT_USE)
+set_dont_use $env(HOLD_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set results $env(RESULTS)
 source $env(FLOW_DIR)/constrained.tcl

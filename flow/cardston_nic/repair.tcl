@@ -7,8 +7,11 @@ repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
 # runs; with the tree in, slack beyond the margin goes back for area and power first
 repair_timing -recover_power 100 -setup_margin $env(SETUP_MARGIN)
 # the twelve srams need about 50 ps of hold at every input, which takes more buffers than the default cap
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) -max_buffer_percent 40 \
   {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
+set_dont_use $env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 check_macros

@@ -36,6 +36,10 @@ CELL_LEF := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call VT_TAG,
 THIN_CELLS := $(foreach initial,A HA I M N O X,$(initial)*xp*_ASAP7*)
 DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* $(THIN_CELLS)
 
+# the hold cells serve hold repair alone; left to design and setup repair, they stood as slow buffers
+# on long port paths (five on one link receive input, which missed setup by 4.2 ps in flat timing)
+HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7*)
+
 # macro views: lef, liberty at the slow corner (the kit has one)
 macro_lef = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
 macro_liberty = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)

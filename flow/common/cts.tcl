@@ -1,6 +1,7 @@
 source flow/common/corners.tcl
 read_db $env(PLACED)
 set_dont_use $env(DONT_USE)
+set_dont_use $env(HOLD_CELLS)
 source $env(FLOW_DIR)/layers.tcl
 source $env(PLATFORM_DIR)/setRC.tcl
 read_checked_sdc $env(SDC_FUNC)
@@ -93,8 +94,11 @@ source flow/common/clock_report.tcl
 source $env(FLOW_DIR)/repair_modes.tcl
 
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
   {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
+set_dont_use $env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 check_macros

@@ -9,8 +9,11 @@ source flow/common/timing_report.tcl
 source $env(FLOW_DIR)/repair_modes.tcl
 global_route -start_incremental
 repair_design {*}$env(LAYOUT_REPAIR_DESIGN_ARGS)
-repair_timing -setup -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
   {*}$env(LAYOUT_REPAIR_HOLD_ARGS)
+set_dont_use $env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
 check_placement -verbose

@@ -3,6 +3,7 @@ set_thread_count $env(THREADS)
 foreach liberty $env(LIBERTY) { read_liberty $liberty }
 read_db $env(FLOORPLAN)
 set_dont_use $env(DONT_USE)
+set_dont_use $env(HOLD_CELLS)
 source $env(FLOW_DIR)/layers.tcl
 source $env(PLATFORM_DIR)/setRC.tcl
 read_checked_sdc $env(SDC_FUNC)
