@@ -89,6 +89,12 @@ if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0} {
 # 10 ps and met hold by 1.8 ps once the constraints were read on the final wires
 extract_parasitics -ext_model_file $rules -for_timing
 read_checked_sdc $env(SDC_FUNC)
+
+# The flat view counts the host budgets from the mean over every core_clk register, the partitions'
+# too, which this view cannot see. Flat hold at the host inputs came out up to 15.8 ps under this
+# view's in the rebuilds so far, so the host inputs are repaired against a budget 25 ps tighter.
+set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_last host*_out_ready"]
+set_input_delay {*}[at_mean_arrival core_clk] -min -25.0 $host_inputs
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $env(HOLD_CELLS)
 repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design -hold_args $env(LAYOUT_REPAIR_HOLD_ARGS) \
