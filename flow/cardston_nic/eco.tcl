@@ -7,10 +7,12 @@ set block [ord::get_db_block]
 # the gates' arrival on the extracted trunk; the estimates that placed the delay buffers came out 10 to
 # 25 ps later than extraction, so gates outside the window take more delay buffers here. An early gate
 # is lifted just inside the window, not to its middle: the crossbar's, whose registers are the latest,
-# took 27 ps that way and brought the skew across the hierarchy to 99 ps
+# took 27 ps that way and brought the skew across the hierarchy to 99 ps. Only a gate under the
+# requirements' 260 ps, with 1 ps in hand, is lifted: the smallest delay buffer adds 14 ps, which
+# took the crossbar's gate from 261.9 to 276.7 ps and the skew across the hierarchy to 106.4 ps
 extract_parasitics -ext_model_file $rules -for_timing
 set aim 270.0
-set earliest 266.0
+set earliest 261.0
 set latest 296.0
 set coarse_delay BUFx2_ASAP7_75t_R
 set coarse_step 24.0
