@@ -241,9 +241,11 @@ foreach region {0 1 2 3 4 5 6 7 8} {
 
 
 # the divider leaves the ungated branch for a buffer of its own on the trunk's root: behind the branch's
-# delay buffers, the divider, its gate and cfg_clk's tree put the cfg_clk registers 215 ps past the 420
+# delay buffers, the divider, its gate and cfg_clk's tree put the cfg_clk registers 215 ps past the 420.
+# The buffer is SLVT, since its 140 um to the divider took the clock pin's slew to 62 ps in the typical
+# corner with the trunk's cell, against 60 ps allowed
 set divider_pin [$divider findITerm CLK]
-set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] trunk_divider]
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] trunk_divider]
 set divider_net [odb::dbNet_create $block core_clk_divider]
 $divider_net setSigType CLOCK
 [$divider_buffer findITerm A] connect $root_net
