@@ -178,17 +178,17 @@ its regions (plan, section Clock trunk).
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 383.3 (376.5 to 388.1)
-     - 273.5 (267.0 to 277.9)
-     - 214.5 (208.2 to 218.6)
+     - 382.4 (375.2 to 387.4)
+     - 274.3 (267.5 to 278.8)
+     - 216.1 (209.4 to 220.4)
    * - ``cfg_clk_out`` at its port
-     - 260.8
-     - 183.2
-     - 142.1
+     - 249.9
+     - 178.1
+     - 140.2
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - 122.5
-     - 90.3
-     - 72.4
+     - 132.5
+     - 96.2
+     - 75.8
    * - bound on the budget
      - at least 100
      -

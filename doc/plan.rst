@@ -659,31 +659,32 @@ exchange data with (those that feed their data inputs or take their outputs).
      - slow
      - fast
    * - the divider's clock pin
-     - 117.9 ps
-     - 60.3 ps
+     - 98.0 ps
+     - 54.4 ps
    * - the output of ``u_clock.u_cfg_gate``
-     - 226.1 ps
-     - 118.7 ps
+     - 215.2 ps
+     - 116.8 ps
    * - ``cfg_clk_out`` at its port
-     - 260.8 ps
-     - 142.1 ps
+     - 249.9 ps
+     - 140.2 ps
    * - the cfg_clk registers, latest (mean)
-     - 388.1 ps (384.2 ps)
-     - 218.6 ps (215.0 ps)
+     - 387.4 ps (383.4 ps)
+     - 220.4 ps (216.7 ps)
    * - offset of the 92 cfg_clk registers to the 410 core_clk registers they exchange
        data with
-     - +13.9 ps
-     - +11.1 ps
+     - +13.7 ps
+     - +13.2 ps
 
-The target is met by 31.9 ps. The divider hangs on a buffer of its own on the trunk's
-root, and the divider and the inverter behind it are SLVT cells at twice the drive, kept
-from repair. On the ungated branch, behind that branch's delay buffers, the divider's
+The target is met by 32.6 ps. The divider hangs on an SLVT buffer of its own on the
+trunk's root, strong enough to keep the slew at the divider's clock pin within the limit
+over the 140 um between them. The divider and the inverter behind it are SLVT cells at
+twice the drive, kept from repair. On the ungated branch, behind that branch's delay buffers, the divider's
 clock pin stood at 374.8 ps and cfg_clk reached its registers at 635.4 ps, 242.0 ps after
 their core_clk partners (run ``signoff-fresh-clone-1``). The cfg_clk registers hang on a
 root buffer of their own behind the gate, and the eco stage delays them there on extracted
 wires to 385 ps, beside their partners. Sign-off times the paths between the two clocks at
-both corners, and the flat timing of the same layout meets its cfg_clk group by 198.9 ps
-in setup at the slow corner and by 14.8 ps in hold at the fast corner (``make
+both corners, and the flat timing of the same layout meets its cfg_clk group by 236.8 ps
+in setup at the slow corner and by 14.3 ps in hold at the fast corner (``make
 scripts-flat-timing``). The divider's clock pin now stands well before the gated
 registers, so the trunk report counts the divider, whose output is a clock, with
 cfg_clk's clock path rather than among the core_clk flops. Flat timing times the divider
@@ -699,7 +700,7 @@ in run ``release-1.0``), and at least 50 ps before it at the fast corner, where 
 cells take about 55% of their slow delay. ``cfg_clk_out`` leaves the gate on a branch of
 its own, one SLVT buffer beside the gate that drives the west-edge port on M6 and M7 with
 the trunk's non-default rule, and is no sink of cfg_clk's tree. In run
-``cardston_nic-cfg-clk-out`` the margin is 122.5 ps at the slow corner and 72.4 ps at the
+``cardston_nic-cfg-clk-out`` the budget is 132.5 ps at the slow corner and 75.8 ps at the
 fast corner (integration notes, section Clocks). ``make scripts-port-clocks`` fails when
 either corner misses its bound.
 

@@ -36,4 +36,4 @@ hold-5,cardston_nic,eco,0.1166,0.000,0.0101,,0,,49805,eco reads the constraints 
 hold-6,cardston_nic,eco,0.0991,0.000,0.0102,,0,,50272,scan chains ordered along the clock trees; 536 hold buffers; flat +40.5/+9.2 ps; 8 of 9 project checks pass (AXI4-Lite budget -19.5/-11.9 ps)
 hold-7,cardston_nic,eco,0.0389,0.000,0.0102,,0,,48972,clock stage recovers area beyond the setup margin; 526 hold buffers; flat +38.9/+9.2 ps
 hold-6,link_port,route,0.0405,0.000,0.0064,,0,,15476,all changes at the partition; 180 hold buffers against 699
-cardston_nic-cfg-clk-out,cardston_nic,eco,0.0030,0.000,0.0101,,0,51915,,cfg_clk_out on its own branch from the cfg_clk gate; cfg_clk registers delayed at the eco to 385 ps; master budget +122.5 ps slow and +72.4 ps fast
+cardston_nic-cfg-clk-out,cardston_nic,eco,0.0127,0.000,0.0101,,0,51902,,cfg_clk_out on its own branch from the cfg_clk gate; cfg_clk registers delayed at the eco to 385 ps; SLVT buffer to the divider; master budget +132.5 ps slow and +75.8 ps fast
