@@ -3,20 +3,23 @@ Cardston-NIC integration notes
 ==============================
 
 Cardston-NIC is delivered as a hard block for a chip in ASAP7. Its outline is an L in a
-box of 390.42 x 313.74 um, around the PCIe controller, which sits in the south-west notch
-of 189.54 x 160.92 um. It has four link ports toward serial PHYs, four host streams
+box of 391.50 x 313.74 um, around the PCIe controller, which sits in the south-west notch
+of 190.08 x 161.46 um. It has four link ports toward serial PHYs, four host streams
 toward the abutting host interface logic, and an AXI4-Lite slave for configuration. The
 ports and their behaviour are specified in the interface specification, and the timing
 budgets in the plan, section Port budgets. Every figure below names the run that made
-it. The release run is ``make signoff RELEASE=1`` from a fresh clone with an empty build
-folder on commit 4380c60 (run ``release-1.0``), which ended in SIGNOFF PASS at both
-levels with the release bars. A first release run, on commit 3b3f0b3, did not sign off,
-and the flow was fixed after it (run ``signoff-fresh-clone-1``).
+it. Release 1.0 is signed off: ``make signoff RELEASE=1`` from a fresh clone with an empty
+build folder on commit 4380c60 (run ``release-1.0``) ended in SIGNOFF PASS at both levels
+with the release bars. The figures of the layouts come from the release 1.1 candidate,
+commit 347a2cc, built the same way from a fresh clone (run ``release-1.1-candidate``),
+whose project checks all passed but whose sign-off with the release bars has not been
+run yet. Figures that only sign-off gives (static drop and power) are still those of
+release 1.0.
 
 .. figure:: images/cardston_nic_regions.png
    :width: 100%
 
-   The placed top of the release run (``build/cardston_nic/place``), drawn by
+   The placed top of the release 1.1 candidate (``build/cardston_nic/place``), drawn by
    ``make cardston_nic-regions``. Link data enters on the north and east edges, passes
    through the partitions ``u_link0`` to ``u_link3`` to the crossbar at the notch's
    inner corner, and reaches the host ports, whose streams leave on the notch edges.
@@ -25,7 +28,7 @@ and the flow was fixed after it (run ``signoff-fresh-clone-1``).
 Outline and pins
 ================
 
-.. list-table:: Pins of the release run's routed top by edge
+.. list-table:: Pins of the routed top by edge (run ``release-1.1-candidate``)
    :header-rows: 1
    :widths: 18 48 8 8 18
 
@@ -35,13 +38,14 @@ Outline and pins
      - layer
      - neighbour
    * - north
-     - link0 and link1 data and types over their partitions, with each link's clocks,
+     - link0 and link1 data, types and clocks over their partitions, with each link's
        resets and scan chain ports beside them
      - 288
      - M5
      - link PHYs
    * - east
-     - link2 and link3, grouped as on the north edge
+     - link2 and link3, each link's clocks among its data, the rest grouped as on the
+       north edge
      - 288
      - M6
      - link PHYs
@@ -98,7 +102,7 @@ takes the difference out of its own share. Sign-off holds every register on a po
 within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
 link ports differ, as section Link PHYs says. The tables below give the arrivals from
 the block's clock pins, midway between the early and late arrival at the 5% derates,
-on the routed top of the release run (run ``release-1.0``) with both levels' extracted
+on the routed top of the release 1.1 candidate (run ``release-1.1-candidate``) with both levels' extracted
 wires (``make scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
@@ -116,32 +120,32 @@ own paths in each direction.
      - typical
      - fast
    * - host0 port registers (140)
-     - 412.2 (409.6 to 417.1)
-     - 295.2 (292.9 to 300.2)
-     - 230.5 (227.6 to 235.6)
+     - 404.1 (400.0 to 407.4)
+     - 290.4 (286.6 to 292.6)
+     - 227.4 (223.0 to 229.3)
    * - host1 port registers (140)
-     - 409.5 (405.8 to 414.4)
-     - 289.1 (285.2 to 293.8)
-     - 223.1 (218.4 to 227.9)
+     - 397.8 (394.1 to 401.8)
+     - 283.6 (279.7 to 288.8)
+     - 219.9 (215.6 to 226.0)
    * - host2 port registers (140)
-     - 409.5 (405.9 to 417.9)
-     - 294.5 (291.2 to 300.6)
-     - 230.1 (227.2 to 235.2)
+     - 397.0 (390.5 to 403.5)
+     - 285.0 (280.5 to 289.3)
+     - 222.5 (219.2 to 225.7)
    * - host3 port registers (140)
-     - 409.7 (402.9 to 416.2)
-     - 295.3 (291.6 to 301.6)
-     - 231.5 (228.1 to 237.8)
+     - 399.7 (394.4 to 409.6)
+     - 287.0 (282.9 to 296.4)
+     - 224.1 (220.5 to 233.2)
    * - all of the top's core_clk registers (8,661)
-     - 428.1 (381.2 to 462.0)
-     - 306.1 (272.6 to 330.0)
-     - 238.8 (210.9 to 257.6)
+     - 417.9 (357.6 to 453.7)
+     - 300.7 (255.1 to 324.1)
+     - 236.3 (198.1 to 257.8)
 
 The host budgets count from the last row, the mean over all of the top's core_clk
 registers, which the constraints take as their reference. The neighbour's stream
-registers are clocked at that reference, 428.1 ps after the core_clk edge at the
-block's pin at the slow corner, 306.1 ps at the typical and 238.8 ps at the fast
-corner. Every host port register stands within 25.2 ps of it at the slow corner (the
-earliest of host3), 20.9 ps at the typical and 20.4 ps at the fast corner, against the
+registers are clocked at that reference, 417.9 ps after the core_clk edge at the
+block's pin at the slow corner, 300.7 ps at the typical and 236.3 ps at the fast
+corner. Every host port register stands within 27.4 ps of it at the slow corner (the
+earliest of host2), 21.0 ps at the typical and 20.7 ps at the fast corner, against the
 44.4 ps that sign-off allows. The host regions are built 30 ps later than the
 partitions' registers for this, because the crossbar and registers region has the
 longest tree and the most registers, and pulls the mean up. The block's own paths are
@@ -170,7 +174,7 @@ that mean less the arrival of ``cfg_clk_out`` at the port. The block keeps it to
 100 ps at the slow corner and 50 ps at the fast corner, room for a tree the size of one of
 its regions (plan, section Clock trunk).
 
-.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of run ``cardston_nic-cfg-clk-out`` (``make scripts-port-clocks``)
+.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of run ``release-1.1-candidate`` (``make scripts-port-clocks``)
    :header-rows: 1
 
    * - arrival from the core_clk pin
@@ -178,17 +182,17 @@ its regions (plan, section Clock trunk).
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 382.4 (375.2 to 387.4)
-     - 274.3 (267.5 to 278.8)
-     - 216.1 (209.4 to 220.4)
+     - 388.0 (386.1 to 389.3)
+     - 277.5 (276.6 to 279.2)
+     - 218.2 (216.4 to 220.0)
    * - ``cfg_clk_out`` at its port
-     - 249.9
-     - 178.1
-     - 140.2
+     - 240.2
+     - 171.8
+     - 136.2
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - 132.5
-     - 96.2
-     - 75.8
+     - 147.8
+     - 105.7
+     - 82.0
    * - bound on the budget
      - at least 100
      -
@@ -197,7 +201,7 @@ its regions (plan, section Clock trunk).
 The master should build its tree to the budget of each corner. Where its insertion falls
 short of the budget, its registers are early by the difference, which comes out of its
 890 ps on the block's outputs and must be kept as extra hold margin on the block's inputs.
-In the release run ``cfg_clk_out`` was a sink of cfg_clk's tree, and the budgets were
+In release 1.0 ``cfg_clk_out`` was a sink of cfg_clk's tree, and the budgets were
 -17.7 ps (slow), -14.1 ps (typical) and -12.3 ps (fast) (run ``release-1.0``).
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is held and starts at the first core_clk
@@ -227,43 +231,44 @@ quiet time after a reset.
      - typical
      - fast
    * - ``rx_clk0``, 66 receive registers of link 0
-     - 154.0
-     - 116.4
-     - 97.6
+     - 96.5
+     - 72.6
+     - 60.3
    * - ``tx_clk0``, 66 transmit registers of link 0
-     - 153.1
-     - 115.9
-     - 97.2
+     - 93.7
+     - 70.5
+     - 58.2
    * - ``rx_clk1``, receive registers of link 1
-     - 157.0
-     - 119.3
-     - 100.4
+     - 96.7
+     - 72.7
+     - 60.4
    * - ``tx_clk1``, transmit registers of link 1
-     - 162.9
-     - 123.8
-     - 104.2
+     - 93.7
+     - 70.5
+     - 58.2
    * - ``rx_clk2``, receive registers of link 2
-     - 127.6
-     - 97.2
-     - 81.5
+     - 139.5
+     - 104.9
+     - 87.8
    * - ``tx_clk2``, transmit registers of link 2
-     - 130.0
-     - 99.3
-     - 83.5
+     - 109.3
+     - 81.2
+     - 66.4
    * - ``rx_clk3``, receive registers of link 3
-     - 125.6
-     - 95.8
-     - 80.5
+     - 130.3
+     - 96.7
+     - 79.7
    * - ``tx_clk3``, transmit registers of link 3
-     - 130.5
-     - 99.7
-     - 83.7
+     - 128.2
+     - 94.4
+     - 77.3
 
 Each link's port registers lie within 2 ps of their mean. The latest register of any
-link clock is at 166.3 ps (``tx_clk1``, slow corner), inside the 350 ps of the clock
-requirements. Link 0 and link 1 take about 28 ps more than link 2 and link 3, because
-their clock ports on the north edge lie a partition's height away from the partitions'
-clock pins on their core-side edges.
+link clock is at 144.6 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
+requirements. Each partition takes its link clocks on its link edge, in the middle of
+their words. Link 0's and link 1's clock ports stand straight above those pins, so their
+clocks reach their registers about 35 ps sooner than link 2's and link 3's, whose clock
+ports on the east edge reach the partitions' pins over longer top routes.
 
 Resets
 ======
@@ -426,7 +431,7 @@ the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV
 14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
 the chip up to the pads is outside the block's 3%.
 
-.. list-table:: Static drop and power on the sustained workload, release run (run ``release-1.0``, sign-off, ``build/signoff/NAME/report.json``)
+.. list-table:: Static drop and power on the sustained workload, release 1.0 (run ``release-1.0``, sign-off, ``build/signoff/NAME/report.json``)
    :header-rows: 1
 
    * - level
@@ -445,7 +450,7 @@ the chip up to the pads is outside the block's 3%.
      - 2% (14.0 mV)
      - 193.01 mW
 
-In the release run the worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the
+In release 1.0 the worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the
 pins of ``u_link2`` and 0.32% inside the partition). The power is that of the testbench's
 sustained-workload run on the routed netlists at the typical corner, with core_clk at
 its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from a run
@@ -461,7 +466,7 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
 ``scan_en`` as the shift enable. A chain never mixes clocks. Link K's chains are bits
 [4K+3:4K], run through partition ``u_linkK``, and the top's are bits [16] to [20].
 
-.. list-table:: Scan chains of the release run (run ``release-1.0``), stitched at placement (``make scripts-scan-shift``)
+.. list-table:: Scan chains of the release 1.1 candidate (run ``release-1.1-candidate``, ``make scripts-scan-shift``)
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -498,9 +503,13 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
      - 142
 
 The chains hold 22,756 scan flops. The longest has 2,160, so a load takes 2,160 shift
-cycles, 10.8 us at 200 MHz. In the release run the shift
-simulation of the routed netlists passed all 21 chains (``SCAN PASS: 21 chains, 22756
-flops``).
+cycles, 10.8 us at 200 MHz, since a lockup latch adds no shift cycle. Each chain runs through one
+clock region after another, leaf by leaf of its clock tree, and a lockup latch (DLLx1,
+open while its clock is low) carries it from one region's last flop into the next:
+three on chain 16 and two on chain 19, none in the partitions, whose chains each keep to
+one clock region. The hand-off chain list names every flop and latch in shift order. On
+the candidate's layouts the shift simulation of the routed netlists passed all 21 chains
+(``SCAN PASS: 21 chains, 22756 flops``).
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +546,7 @@ These figures rest on estimates:
   each 256x128 and 1.5 mW for each 128x64 SRAM, which sign-off adds to each instance.
   The power and static drop figures rest on it.
 - DRC runs the flow's deck for the kit, which has no sign-off deck, on windows of
-  10 um. In the release run it checked 256 of the top's 1,280
+  10 um. In release 1.0 it checked 256 of the top's 1,280
   windows and 36 of the partition's 90. Markers in rules that the kit's stock blocks
   also break are not judged (248,684 at the top in 16 rules, 12,080 in the partition in
   11 rules), and the SRAMs, which have no layout, are taken as their LEF pins.

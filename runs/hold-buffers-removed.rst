@@ -13,31 +13,33 @@ ports by either end, and otherwise other.
 
 Routed top (eco stage), hold buffers by class:
 
-=======================  ==========  =======  =========  =====  =====  =====  ======
-run                      change      SRAM     partition  SI     port   other  all
-=======================  ==========  =======  =========  =====  =====  =====  ======
-release 1.0              -           1,613    692        3,640  1,614  1,054  8,613
-``hold-1``               padding     1,373    761        1,553  1,044  68     4,799
-``hold-2``               hold cells  1,094    281        1,092  569    172    3,208
-``hold-3``               SRAM clocks 215      279        1,337  562    344    2,737
-``hold-4``               clock pins  129      20         1,289  583    257    2,278
-``hold-5``               eco budgets 129      20         1,289  310    248    1,996
-``hold-6``               scan order  26       15         19     368    108    536
-``hold-7``               recovery    19       15         21     364    107    526
-=======================  ==========  =======  =========  =====  =====  =====  ======
+=========================  ============  =====  =========  =====  =====  =====  =====
+run                        change        SRAM   partition  SI     port   other  all
+=========================  ============  =====  =========  =====  =====  =====  =====
+release 1.0                -             1,613  692        3,640  1,614  1,054  8,613
+``hold-1``                 padding       1,373  761        1,553  1,044  68     4,799
+``hold-2``                 hold cells    1,094  281        1,092  569    172    3,208
+``hold-3``                 SRAM clocks   215    279        1,337  562    344    2,737
+``hold-4``                 clock pins    129    20         1,289  583    257    2,278
+``hold-5``                 eco budgets   129    20         1,289  310    248    1,996
+``hold-6``                 scan order    26     15         19     368    108    536
+``hold-7``                 recovery      19     15         21     364    107    526
+``release-1.1-candidate``  all, below    208    26         24     584    766    1,608
+=========================  ============  =====  =========  =====  =====  =====  =====
 
 ``link_port``, routed, hold buffers by class (it has no partition class):
 
-=======================  =======  =====  =====  =====
-run                      SRAM     SI     port   all
-=======================  =======  =====  =====  =====
-release 1.0              311      44     344    699
-``hold-1``               266      23     258    547
-``hold-2``               145      21     150    316
-``hold-3``               0        27     157    184
-``hold-4``               1        29     170    200
-``hold-6``               0        8      172    180
-=======================  =======  =====  =====  =====
+=========================  =====  =====  =====  =====
+run                        SRAM   SI     port   all
+=========================  =====  =====  =====  =====
+release 1.0                311    44     344    699
+``hold-1``                 266    23     258    547
+``hold-2``                 145    21     150    316
+``hold-3``                 0      27     157    184
+``hold-4``                 1      29     170    200
+``hold-6``                 0      8      172    180
+``release-1.1-candidate``  0      3      86     89
+=========================  =====  =====  =====  =====
 
 Timing of each run, setup and hold in ps (the top's worst of all groups, the partition's
 core_clk registers), and the flat timing of core_clk (setup at the slow corner, hold at the
@@ -59,6 +61,18 @@ release 1.0    +77.6, +10.0      +94.6, +10.0      +91.7, +10.4      +63.9, +10.
 
 Every run routed with 0 router violations. ``hold-6`` passed all nine project checks except
 the AXI4-Lite master's insertion budget (``make scripts``), which the next change takes on.
+
+The release 1.1 candidate (commit 347a2cc, run ``release-1.1-candidate``, built from a fresh
+clone) adds to ``hold-7`` the AXI4-Lite master's clock branch, the hold cells kept to hold
+repair, host inputs repaired 25 ps tighter in the eco stage, and the eco's gate lift only
+under 261 ps. Keeping the hold cells to hold repair took ``link_port`` from 180 to 89 hold
+buffers and the top's cells from 49,008 to 47,796 on a rebuild of the same netlists, and
+raised the top's hold buffers from 523 to 1,172, since those cells no longer stood as
+setup buffers on paths that needed delay. The candidate's routed top has 48,338 cells
+without taps and fill and 1,608 hold buffers, 674 of them from the host ports into the
+crossbar (class other), where ``hold-5`` had 335. Its setup and hold in the eco stage are
++61.5 and +10.2 ps, flat timing of core_clk +62.0 ps (SS) and +10.2 ps (FF), and all nine
+project checks passed.
 
 The changes
 -----------

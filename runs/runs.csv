@@ -37,3 +37,5 @@ hold-6,cardston_nic,eco,0.0991,0.000,0.0102,,0,,50272,scan chains ordered along 
 hold-7,cardston_nic,eco,0.0389,0.000,0.0102,,0,,48972,clock stage recovers area beyond the setup margin; 526 hold buffers; flat +38.9/+9.2 ps
 hold-6,link_port,route,0.0405,0.000,0.0064,,0,,15476,all changes at the partition; 180 hold buffers against 699
 cardston_nic-cfg-clk-out,cardston_nic,eco,0.0127,0.000,0.0101,,0,51902,,cfg_clk_out on its own branch from the cfg_clk gate; cfg_clk registers delayed at the eco to 385 ps; SLVT buffer to the divider; master budget +132.5 ps slow and +75.8 ps fast
+release-1.1-candidate,link_port,route,,,,,0,,15355,make signoff RELEASE=1 on a fresh clone of 347a2cc; 89 hold buffers; sign-off refused --record beside --release and did not run
+release-1.1-candidate,cardston_nic,eco,0.0615,0.000,0.0102,,0,,48338,make signoff RELEASE=1 on a fresh clone of 347a2cc; 1608 hold buffers; 0 of 9 project checks failed; sign-off did not run
