@@ -7,7 +7,8 @@ began, by working concrete cases through it and recomputing its budgets. Every f
 below has a failing case, and every fix is part of the plan and the interface
 specification. Findings R1 to R11 come from the first review of the plan. S1 to S6 come
 from a second review of the link protocol, the region stop and the host streams, made
-after the fixes of the first.
+after the fixes of the first. T1 and T2 come from the review of release 1.0's layout, and
+changed the plan's partition pins and cfg_clk's tree.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,8 @@ after the fixes of the first.
      - high
      - The east arm is sized from a partition, four SRAMs and two shared pin channels,
        and the box from the content at 54% (plan, section Sizes). The top placement
-       has an east arm of 200.88 um in a box of 390.42 x 313.74 um.
+       of the release 1.1 candidate has an east arm of 201.42 um in a box of 391.50 x
+       313.74 um.
      - Runs ``cardston_nic-first-placement`` and
        ``cardston_nic-placed-partition-views``, and the routed top, with all SRAMs and
        partitions placed legally and no router violation. ``make cardston_nic-check``
@@ -180,6 +182,27 @@ after the fixes of the first.
        only beats before the next first. ``hostH_out_first`` is added to the out-stream
        for the same reason at the neighbour.
      - Bench runs ``core_reset`` and ``host_rules``.
+   * - T1
+     - ``link_port`` took ``rx_clk`` and ``tx_clk`` on its core-side edge. At the top
+       ``rx_clk`` crossed the partition while the receive words entered at the link
+       edge, so ``u_link0`` and ``u_link1`` took 714 hold buffers on their receive
+       inputs.
+     - medium
+     - Each link clock enters on the link edge, in the middle of its own words, and the
+       top's link clock ports follow (plan, section Floorplan).
+     - Run ``hold-4``, in which the partition class of hold buffers fell from 277 to 20.
+       The floorplan check holds the link clocks to the link edge.
+   * - T2
+     - ``cfg_clk_out`` was a sink of cfg_clk's tree and left the block after the mean
+       arrival at the AXI4-Lite registers (-17.7 ps at the slow corner), so the
+       AXI4-Lite master had no room for a clock tree of its own.
+     - medium
+     - ``cfg_clk_out`` leaves the cfg_clk gate on a branch of its own, and the cfg_clk
+       registers are delayed to their core_clk partners, so that the master has at
+       least 100 ps at the slow corner and 50 ps at the fast corner (plan, section
+       Clocks).
+     - ``make scripts-port-clocks``, which fails under those bounds, on the routed top
+       (147.8 and 82.0 ps in run ``release-1.1-candidate``).
 
 Surviving mutants
 =================
