@@ -189,7 +189,7 @@ changed the plan's partition pins and cfg_clk's tree.
        inputs.
      - medium
      - Each link clock enters on the link edge, in the middle of its own words, and the
-       top's link clock ports follow (plan, section Floorplan).
+       top's link clock ports follow (plan, section Partition).
      - Run ``hold-4``, in which the partition class of hold buffers fell from 277 to 20.
        The floorplan check holds the link clocks to the link edge.
    * - T2
@@ -200,7 +200,7 @@ changed the plan's partition pins and cfg_clk's tree.
      - ``cfg_clk_out`` leaves the cfg_clk gate on a branch of its own, and the cfg_clk
        registers are delayed to their core_clk partners, so that the master has at
        least 100 ps at the slow corner and 50 ps at the fast corner (plan, section
-       Clocks).
+       Clock trunk).
      - ``make scripts-port-clocks``, which fails under those bounds, on the routed top
        (147.8 and 82.0 ps in run ``release-1.1-candidate``).
 
