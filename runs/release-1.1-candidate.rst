@@ -66,6 +66,15 @@ What was not run
 
 Sign-off itself did not run in this run, so none of its figures (slack, clocks, static
 drop, power, DRC, LVS, coverage, mutants) stand for the candidate here, and the hand-off
-views were not built. Sign-off runs of their own with ``--record`` were started on the same
-layouts to write runs/signoff.csv; the release run with the release bars, from a fresh
-clone of a commit that holds those figures, is the next step.
+views were not built. Sign-off runs of their own with ``--record`` were then run on the same
+layouts, from 01:45, to write runs/signoff.csv. ``link_port``'s ended in ``SIGNOFF PASS
+link_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``,
+and its figures were committed. The top's run failed the static drop check::
+
+   FAIL  ir           1 of 2 items passed, 3262 s
+           fail drop/VDD: 2.1053 % (at most 2), 14.7 mV at trunk_root (191.754, 162.27)
+
+The worst point is the trunk's root buffer beside the notch's inner corner, whose net
+now also drives the SLVT BUFx16f of ``cfg_clk_out``'s branch and of the divider's clock.
+Release 1.0 read 1.88% (VSS, at the pins of ``u_link2``). The release run needs a fix of
+that drop first.

@@ -24,16 +24,16 @@ link_port,bench_link_packet_cycles,8
 link_port,bench_mix_host_packet_cycles,9
 link_port,bench_mix_link_packet_cycles,8
 link_port,bench_recovered_link_packet_cycles,8
-link_port,cell_area_um2,2571.77
-link_port,core_area_um2,7635.72
-link_port,die_area_um2,8018.07
+link_port,cell_area_um2,2521.35
+link_port,core_area_um2,7674.68
+link_port,die_area_um2,8057.96
 link_port,excepted_endpoints,664
 link_port,exceptions,34
-link_port,hold_slack_ns,0.002067
+link_port,hold_slack_ns,0.003704
 link_port,max_delays_ns,5.8889
 link_port,period_ns,0.8889
-link_port,power_mw,21.943
-link_port,setup_slack_ns,0.059337
-link_port,synth_cells,13606
+link_port,power_mw,21.7395
+link_port,setup_slack_ns,0.092722
+link_port,synth_cells,13999
 link_port,timed_endpoints,14970
-link_port,wire_length_um,83342.2
+link_port,wire_length_um,82188.5
