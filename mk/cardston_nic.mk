@@ -43,7 +43,7 @@ cardston_nic_LAYOUT_ENV = DESIGN=cardston_nic TOP=cardston_nic FLOW_DIR=flow/car
 cardston_nic-synth: $(cardston_nic_NETLIST)
 
 # synthesis of the top alone: link_port is a cell of its timing view
-$(eval $(call content_key,$(cardston_nic_DIR)/synth/key,$(cardston_nic_RTL) $(cardston_nic_SDC_FUNC) tools/synthesis.tcl $(cardston_nic_PARTITION_LIB),$(SLOW_LIBERTY) $(DONT_USE) $(THREADS)))
+$(eval $(call content_key,$(cardston_nic_DIR)/synth/key,$(cardston_nic_RTL) $(cardston_nic_SDC_FUNC) tools/synthesis.tcl $(cardston_nic_PARTITION_LIB),$(SLOW_LIBERTY) $(SYNTHESIS_DONT_USE) $(THREADS)))
 $(cardston_nic_NETLIST): $(cardston_nic_DIR)/synth/key
 	@$(call synthesize,$(@D),cardston_nic,$(cardston_nic_RTL),,$(cardston_nic_SDC_FUNC),$(call macro_liberty,$(cardston_nic_MACROS)) $(cardston_nic_PARTITION_LIB),$(call macro_lef,$(cardston_nic_MACROS)) $(cardston_nic_PARTITION_LEF))
 

@@ -40,6 +40,10 @@ DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6
 # on long port paths (five on one link receive input, which missed setup by 4.2 ps in flat timing)
 HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7*)
 
+# synthesis takes neither: freed there, the hold cells stood in link_port's netlist as buffers (14,001
+# cells against 13,608), which widened the partition from 86.83 to 87.26 um and the top's box with it
+SYNTHESIS_DONT_USE := $(DONT_USE) $(HOLD_CELLS)
+
 # macro views: lef, liberty at the slow corner (the kit has one)
 macro_lef = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
 macro_liberty = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
