@@ -21,7 +21,7 @@ PICTURE_RUN := $(VIEWER)
 synthesize = rm -rf $(1)/stages $(1)/$(2).v; mkdir -p $(1); \
   SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMETERS="$(4)" SYNTH_SDC=$(5) \
   SYNTH_LIBERTY="$(SLOW_LIBERTY)" SYNTH_MACRO_LIBERTY="$(6)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(7)" \
-  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" SYNTH_THREADS=$(THREADS) \
   $(SYNTHESIS) tools/synthesis.tcl > $(1)/log.txt 2>&1 || { tail -20 $(1)/log.txt; exit 1; }; \
   grep -h "FLOW-040\|PROOF-001" $(1)/log.txt
 
@@ -51,7 +51,7 @@ $(1)-place: $$($(1)_PLACED)
 $(1)-equiv: $(BUILD)/$(1)/equiv/pass
 $(1)-abstract: $(BUILD)/$(1)/abstract/$(1)_slow.lib
 
-$(call content_key,$(BUILD)/$(1)/synth/key,$($(1)_RTL) $($(1)_SDC_FUNC) tools/synthesis.tcl,$($(1)_TOP) $($(1)_PARAMETERS) $(SLOW_LIBERTY) $(DONT_USE) $(THREADS))
+$(call content_key,$(BUILD)/$(1)/synth/key,$($(1)_RTL) $($(1)_SDC_FUNC) tools/synthesis.tcl,$($(1)_TOP) $($(1)_PARAMETERS) $(SLOW_LIBERTY) $(SYNTHESIS_DONT_USE) $(THREADS))
 $$($(1)_NETLIST): $(BUILD)/$(1)/synth/key
 	@$$(call synthesize,$$(@D),$($(1)_TOP),$($(1)_RTL),$($(1)_PARAMETERS),$($(1)_SDC_FUNC),$(call macro_liberty,$($(1)_MACROS)),$(call macro_lef,$($(1)_MACROS)))
 
