@@ -200,7 +200,26 @@ $root_net setSigType CLOCK
 foreach iterm [$port_net getITerms] { $iterm disconnect; $iterm connect $root_net }
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
-place_cell $root [expr {$entry_x - 1.0}] [expr {$spine_y - 1.0}]
+
+# the root and the divider's buffer draw about 90 uA together (41 and 24 uW in sign-off's power of the
+# release 1.1 candidate). Placed at the entry, inside the full clock control fence, they were legalized
+# onto the west ends of the east arm's two top rows, whose rails start 4.7 um short of their first M5
+# strap and are fed from that side alone: the static drop there was 2.1% of VDD, the die's worst. They
+# stand on those two rows against that strap, the root below and the divider's buffer above
+source [file dirname $env(RESULTS)]/floorplan/plan.tcl
+lassign [lrange $core_polygon end-1 end] arm_x arm_y
+set strap_x {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    set left [microns [$box xMin]]
+    if {$left < $arm_x || [microns [$box yMin]] > $arm_y - 0.54 || [microns [$box yMax]] < $arm_y} continue
+    if {$strap_x eq {} || $left < $strap_x} { set strap_x $left }
+  }
+}
+if {$strap_x eq {}} { error "trunk.tcl: no M5 VDD strap east of the east arm's edge at y $arm_y" }
+set row_height 0.27
+place_cell $root [expr {$strap_x - 0.5}] [expr {$arm_y - 2 * $row_height}]
 
 set column_x [microns [[[$block findInst u_link2] getBBox] xMin]]
 foreach inst [$block getInsts] {
@@ -253,5 +272,4 @@ $divider_net setSigType CLOCK
 $divider_pin disconnect
 $divider_pin connect $divider_net
 set_dont_touch [get_cells [$divider getName]]
-lassign [pin_place [$root findITerm Y]] root_x root_y
-place_cell $divider_buffer [expr {$root_x + 1.5}] $root_y
+place_cell $divider_buffer [expr {$strap_x - 0.5}] [expr {$arm_y - $row_height}]
