@@ -38,10 +38,37 @@ set cfg_sample [register_sample [$block findNet cfg_clk_tree]]
 set cfg_arrival [slow_arrival $cfg_sample cfg_clk]
 puts [format "eco: cfg_clk registers at %.1f ps" $cfg_arrival]
 
+# the divider's clock buffer moves from the trunk's root to the root net's sink nearest the divider, so
+# that the root's own wire carries the divider's clock most of the way: from the root, its 160 um of
+# wire to the divider took the clock pin's slew to 67.1 ps in the typical corner (sign-off's clocks
+# check on the layout of commit cf94e4b), against 60 ps allowed
+set divider_buffer [$block findInst trunk_divider]
+set divider_pin [lindex [lmap iterm [[[$divider_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+set root_net [[$divider_buffer findITerm A] getNet]
+proc place_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $micron}] [expr {double($y) / $micron}]
+}
+lassign [place_of $divider_pin] divider_x divider_y
+lassign [place_of [$divider_buffer findITerm Y]] buffer_x buffer_y
+set tap {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $divider_buffer} continue
+  lassign [place_of $iterm] x y
+  set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+  if {$tap eq {} || $distance < [lindex $tap 0]} { set tap [list $distance $x $y [[$iterm getInst] getName]] }
+}
+lassign $tap tap_distance tap_x tap_y tap_name
+set buffer_distance [expr {abs($buffer_x - $divider_x) + abs($buffer_y - $divider_y)}]
+set move_divider [expr {$buffer_distance > $tap_distance + 20.0}]
+puts [format "eco: the divider's buffer %.1f um from the divider; beside %s, %.1f um" $buffer_distance $tap_name $tap_distance]
+
 # the delay buffers go in front of the gates and of cfg_clk's tree; every other cell keeps its place,
 # and the nets that the edit touched lose their wires and are routed again
 remove_fillers
-if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0} {
+if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0 || $move_divider} {
   set kept {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -71,6 +98,13 @@ if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend touched [$iterm getNet] }
     }
+  }
+
+  if {$move_divider} {
+    set micron [$block getDbUnitsPerMicron]
+    $divider_buffer setPlacementStatus PLACED
+    $divider_buffer setLocation [expr {round(($tap_x + 1.0) * $micron)}] [expr {round($tap_y * $micron)}]
+    lappend touched $root_net [$divider_pin getNet]
   }
 
   detailed_placement

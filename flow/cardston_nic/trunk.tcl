@@ -205,7 +205,8 @@ foreach iterm [$port_net getITerms] { $iterm disconnect; $iterm connect $root_ne
 # release 1.1 candidate). Placed at the entry, inside the full clock control fence, they were legalized
 # onto the west ends of the east arm's two top rows, whose rails start 4.7 um short of their first M5
 # strap and are fed from that side alone: the static drop there was 2.1% of VDD, the die's worst. They
-# stand on those two rows against that strap, the root below and the divider's buffer above
+# stand on those two rows against that strap, the root below and the divider's buffer above; the eco
+# stage later moves the divider's buffer west, to the root net's sink nearest the divider
 source [file dirname $env(RESULTS)]/floorplan/plan.tcl
 lassign [lrange $core_polygon end-1 end] arm_x arm_y
 set strap_x {}
@@ -262,7 +263,8 @@ foreach region {0 1 2 3 4 5 6 7 8} {
 # the divider leaves the ungated branch for a buffer of its own on the trunk's root: behind the branch's
 # delay buffers, the divider, its gate and cfg_clk's tree put the cfg_clk registers 215 ps past the 420.
 # The buffer is SLVT, since its 140 um to the divider took the clock pin's slew to 62 ps in the typical
-# corner with the trunk's cell, against 60 ps allowed
+# corner with the trunk's cell, against 60 ps allowed. Hung here it sees 160 um of wire; the eco stage
+# moves it beside the root net's sink nearest the divider (eco.tcl)
 set divider_pin [$divider findITerm CLK]
 set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] trunk_divider]
 set divider_net [odb::dbNet_create $block core_clk_divider]
