@@ -5,35 +5,35 @@ cardston_nic,bench_link_packet_cycles,8
 cardston_nic,bench_mix_host_packet_cycles,9
 cardston_nic,bench_mix_link_packet_cycles,8
 cardston_nic,bench_recovered_link_packet_cycles,8
-cardston_nic,cell_area_um2,7658.04
+cardston_nic,cell_area_um2,7022.47
 cardston_nic,core_area_um2,120974
 cardston_nic,die_area_um2,122490
 cardston_nic,excepted_endpoints,152
 cardston_nic,exceptions,10
-cardston_nic,hold_slack_ns,0.011059
+cardston_nic,hold_slack_ns,0.007881
 cardston_nic,max_delays_ns,5.8889
 cardston_nic,period_ns,0.8889
-cardston_nic,power_mw,192.187
-cardston_nic,setup_slack_ns,0.096109
-cardston_nic,synth_cells,27407
-cardston_nic,timed_endpoints,41946
-cardston_nic,wire_length_um,533494
+cardston_nic,power_mw,191.61
+cardston_nic,setup_slack_ns,0.03884
+cardston_nic,synth_cells,27448
+cardston_nic,timed_endpoints,41956
+cardston_nic,wire_length_um,525285
 link_port,bench_hop_latency_cycles,15.58
 link_port,bench_host_packet_cycles,9
 link_port,bench_link_packet_cycles,8
 link_port,bench_mix_host_packet_cycles,9
 link_port,bench_mix_link_packet_cycles,8
 link_port,bench_recovered_link_packet_cycles,8
-link_port,cell_area_um2,2521.35
-link_port,core_area_um2,7674.68
-link_port,die_area_um2,8057.96
+link_port,cell_area_um2,2518.7
+link_port,core_area_um2,7635.72
+link_port,die_area_um2,8018.07
 link_port,excepted_endpoints,664
 link_port,exceptions,34
-link_port,hold_slack_ns,0.003704
+link_port,hold_slack_ns,0.003639
 link_port,max_delays_ns,5.8889
 link_port,period_ns,0.8889
-link_port,power_mw,21.7395
-link_port,setup_slack_ns,0.092722
-link_port,synth_cells,13999
+link_port,power_mw,21.8487
+link_port,setup_slack_ns,0.05182
+link_port,synth_cells,13606
 link_port,timed_endpoints,14970
-link_port,wire_length_um,82188.5
+link_port,wire_length_um,81809.7
