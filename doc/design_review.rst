@@ -111,8 +111,7 @@ changed the plan's partition pins and cfg_clk's tree.
      - high
      - The east arm is sized from a partition, four SRAMs and two shared pin channels,
        and the box from the content at 54% (plan, section Sizes). The top placement
-       of the release 1.1 candidate has an east arm of 201.42 um in a box of 391.50 x
-       313.74 um.
+       of release 1.1 has an east arm of 200.88 um in a box of 390.42 x 313.74 um.
      - Runs ``cardston_nic-first-placement`` and
        ``cardston_nic-placed-partition-views``, and the routed top, with all SRAMs and
        partitions placed legally and no router violation. ``make cardston_nic-check``
@@ -202,7 +201,7 @@ changed the plan's partition pins and cfg_clk's tree.
        least 100 ps at the slow corner and 50 ps at the fast corner (plan, section
        Clock trunk).
      - ``make scripts-port-clocks``, which fails under those bounds, on the routed top
-       (147.8 and 82.0 ps in run ``release-1.1-candidate``).
+       (125.6 and 71.4 ps in run ``release-1.1``).
 
 Surviving mutants
 =================

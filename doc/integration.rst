@@ -3,23 +3,21 @@ Cardston-NIC integration notes
 ==============================
 
 Cardston-NIC is delivered as a hard block for a chip in ASAP7. Its outline is an L in a
-box of 391.50 x 313.74 um, around the PCIe controller, which sits in the south-west notch
-of 190.08 x 161.46 um. It has four link ports toward serial PHYs, four host streams
+box of 390.42 x 313.74 um, around the PCIe controller, which sits in the south-west notch
+of 189.54 x 160.92 um. It has four link ports toward serial PHYs, four host streams
 toward the abutting host interface logic, and an AXI4-Lite slave for configuration. The
 ports and their behaviour are specified in the interface specification, and the timing
 budgets in the plan, section Port budgets. Every figure below names the run that made
-it. Release 1.0 is signed off: ``make signoff RELEASE=1`` from a fresh clone with an empty
-build folder on commit 4380c60 (run ``release-1.0``) ended in SIGNOFF PASS at both levels
-with the release bars. The figures of the layouts come from the release 1.1 candidate,
-commit 347a2cc, built the same way from a fresh clone (run ``release-1.1-candidate``),
-whose project checks all passed but whose sign-off with the release bars has not been
-run yet. Figures that only sign-off gives (static drop and power) are still those of
-release 1.0.
+it. Release 1.1 is signed off: ``make signoff RELEASE=1`` from a fresh clone with an empty
+build folder on commit 8015339 (run ``release-1.1``) ended in SIGNOFF PASS at both levels
+with the release bars, and the figures below come from that run unless they name another.
+Release 1.0 (commit 4380c60, run ``release-1.0``) was signed off the same way, and its
+figures are given where they differ.
 
 .. figure:: images/cardston_nic_regions.png
    :width: 100%
 
-   The placed top of the release 1.1 candidate (``build/cardston_nic/place``), drawn by
+   The placed top of release 1.1 (``build/cardston_nic/place``), drawn by
    ``make cardston_nic-regions``. Link data enters on the north and east edges, passes
    through the partitions ``u_link0`` to ``u_link3`` to the crossbar at the notch's
    inner corner, and reaches the host ports, whose streams leave on the notch edges.
@@ -28,7 +26,7 @@ release 1.0.
 Outline and pins
 ================
 
-.. list-table:: Pins of the routed top by edge (run ``release-1.1-candidate``)
+.. list-table:: Pins of the routed top by edge (run ``release-1.1``)
    :header-rows: 1
    :widths: 18 48 8 8 18
 
@@ -102,7 +100,7 @@ takes the difference out of its own share. Sign-off holds every register on a po
 within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
 link ports differ, as section Link PHYs says. The tables below give the arrivals from
 the block's clock pins, midway between the early and late arrival at the 5% derates,
-on the routed top of the release 1.1 candidate (run ``release-1.1-candidate``) with both levels' extracted
+on the routed top of release 1.1 (run ``release-1.1``) with both levels' extracted
 wires (``make scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
@@ -120,33 +118,33 @@ own paths in each direction.
      - typical
      - fast
    * - host0 port registers (140)
-     - 404.1 (400.0 to 407.4)
-     - 290.4 (286.6 to 292.6)
-     - 227.4 (223.0 to 229.3)
+     - 402.0 (397.2 to 410.2)
+     - 289.4 (285.2 to 295.4)
+     - 227.2 (222.7 to 232.2)
    * - host1 port registers (140)
-     - 397.8 (394.1 to 401.8)
-     - 283.6 (279.7 to 288.8)
-     - 219.9 (215.6 to 226.0)
+     - 389.3 (384.7 to 397.4)
+     - 277.8 (273.8 to 283.6)
+     - 215.9 (212.0 to 220.8)
    * - host2 port registers (140)
-     - 397.0 (390.5 to 403.5)
-     - 285.0 (280.5 to 289.3)
-     - 222.5 (219.2 to 225.7)
+     - 395.8 (391.9 to 400.9)
+     - 282.9 (279.9 to 286.1)
+     - 219.7 (217.1 to 222.1)
    * - host3 port registers (140)
-     - 399.7 (394.4 to 409.6)
-     - 287.0 (282.9 to 296.4)
-     - 224.1 (220.5 to 233.2)
+     - 420.9 (411.7 to 429.6)
+     - 306.2 (301.4 to 314.8)
+     - 242.7 (238.0 to 251.8)
    * - all of the top's core_clk registers (8,661)
-     - 417.9 (357.6 to 453.7)
-     - 300.7 (255.1 to 324.1)
-     - 236.3 (198.1 to 257.8)
+     - 408.1 (359.2 to 433.6)
+     - 290.8 (255.2 to 314.8)
+     - 226.3 (195.8 to 251.8)
 
 The host budgets count from the last row, the mean over all of the top's core_clk
 registers, which the constraints take as their reference. The neighbour's stream
-registers are clocked at that reference, 417.9 ps after the core_clk edge at the
-block's pin at the slow corner, 300.7 ps at the typical and 236.3 ps at the fast
-corner. Every host port register stands within 27.4 ps of it at the slow corner (the
-earliest of host2), 21.0 ps at the typical and 20.7 ps at the fast corner, against the
-44.4 ps that sign-off allows. The host regions are built 30 ps later than the
+registers are clocked at that reference, 408.1 ps after the core_clk edge at the
+block's pin at the slow corner, 290.8 ps at the typical and 226.3 ps at the fast
+corner. Every host port register stands within 23.4 ps of it at the slow corner (the
+earliest of host1), 24.0 ps at the typical and 25.5 ps at the fast corner (the latest of
+host3), against the 44.4 ps that sign-off allows. The host regions are built 30 ps later than the
 partitions' registers for this, because the crossbar and registers region has the
 longest tree and the most registers, and pulls the mean up. The block's own paths are
 timed with its registers where they stand, so the neighbour keeps its 355 ps as long as
@@ -174,7 +172,7 @@ that mean less the arrival of ``cfg_clk_out`` at the port. The block keeps it to
 100 ps at the slow corner and 50 ps at the fast corner, room for a tree the size of one of
 its regions (plan, section Clock trunk).
 
-.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of run ``release-1.1-candidate`` (``make scripts-port-clocks``)
+.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of run ``release-1.1`` (``make scripts-port-clocks``)
    :header-rows: 1
 
    * - arrival from the core_clk pin
@@ -182,17 +180,17 @@ its regions (plan, section Clock trunk).
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 388.0 (386.1 to 389.3)
-     - 277.5 (276.6 to 279.2)
-     - 218.2 (216.4 to 220.0)
+     - 381.1 (378.1 to 382.9)
+     - 274.1 (271.5 to 275.8)
+     - 217.0 (214.4 to 218.5)
    * - ``cfg_clk_out`` at its port
-     - 240.2
-     - 171.8
-     - 136.2
+     - 255.4
+     - 183.3
+     - 145.5
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - 147.8
-     - 105.7
-     - 82.0
+     - 125.6
+     - 90.9
+     - 71.4
    * - bound on the budget
      - at least 100
      -
@@ -223,7 +221,7 @@ scripts-flat-timing``) the second. The PHY cannot be stalled, and sends idle wor
 the link protocol of the interface specification, section Link interface, including its
 quiet time after a reset.
 
-.. list-table:: Link clocks at their port registers, mean, ps
+.. list-table:: Link clocks at their port registers, mean, ps (run ``release-1.1``, ``make scripts-port-clocks``)
    :header-rows: 1
 
    * - clock and registers
@@ -231,43 +229,43 @@ quiet time after a reset.
      - typical
      - fast
    * - ``rx_clk0``, 66 receive registers of link 0
-     - 96.5
-     - 72.6
-     - 60.3
+     - 93.2
+     - 70.6
+     - 59.1
    * - ``tx_clk0``, 66 transmit registers of link 0
-     - 93.7
-     - 70.5
-     - 58.2
+     - 79.3
+     - 59.7
+     - 49.4
    * - ``rx_clk1``, receive registers of link 1
-     - 96.7
-     - 72.7
-     - 60.4
+     - 93.3
+     - 70.7
+     - 59.1
    * - ``tx_clk1``, transmit registers of link 1
-     - 93.7
-     - 70.5
-     - 58.2
+     - 79.3
+     - 59.7
+     - 49.4
    * - ``rx_clk2``, receive registers of link 2
-     - 139.5
-     - 104.9
-     - 87.8
+     - 138.3
+     - 104.1
+     - 87.3
    * - ``tx_clk2``, transmit registers of link 2
-     - 109.3
-     - 81.2
-     - 66.4
+     - 97.0
+     - 71.8
+     - 58.5
    * - ``rx_clk3``, receive registers of link 3
-     - 130.3
-     - 96.7
-     - 79.7
+     - 127.3
+     - 94.6
+     - 78.1
    * - ``tx_clk3``, transmit registers of link 3
-     - 128.2
-     - 94.4
-     - 77.3
+     - 114.4
+     - 84.2
+     - 68.9
 
 Each link's port registers lie within 2 ps of their mean. The latest register of any
-link clock is at 144.6 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
+link clock is at 143.9 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
 requirements. Each partition takes its link clocks on its link edge, in the middle of
 their words. Link 0's and link 1's clock ports stand straight above those pins, so their
-clocks reach their registers about 35 ps sooner than link 2's and link 3's, whose clock
+clocks reach their registers 18 to 45 ps sooner (slow corner) than link 2's and link 3's, whose clock
 ports on the east edge reach the partitions' pins over longer top routes.
 
 Resets
@@ -431,7 +429,7 @@ the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV
 14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
 the chip up to the pads is outside the block's 3%.
 
-.. list-table:: Static drop and power on the sustained workload, release 1.0 (run ``release-1.0``, sign-off, ``build/signoff/NAME/report.json``)
+.. list-table:: Static drop and power on the sustained workload, release 1.1 (run ``release-1.1``, sign-off, ``build/signoff/NAME/report.json``)
    :header-rows: 1
 
    * - level
@@ -443,21 +441,22 @@ the chip up to the pads is outside the block's 3%.
      - 0.33% (2.29 mV)
      - 0.32% (2.22 mV)
      - 1% (7.0 mV)
-     - 21.94 mW
+     - 21.85 mW
    * - ``cardston_nic``, fed at the bump pads, partitions included
-     - 1.74% (12.2 mV)
-     - 1.88% (13.2 mV)
+     - 1.73% (12.1 mV)
+     - 1.88% (13.1 mV)
      - 2% (14.0 mV)
-     - 193.01 mW
+     - 191.61 mW
 
-In release 1.0 the worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the
-pins of ``u_link2`` and 0.32% inside the partition). The power is that of the testbench's
+The worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the pins of
+``u_link2`` and 0.32% inside the partition), as in release 1.0. The power is that of the testbench's
 sustained-workload run on the routed netlists at the typical corner, with core_clk at
 its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from a run
-without cell delays, so glitch power is left out. The top's 193.01 mW are 87.77 mW of
-the four partitions, each counted with its own run's 21.94 mW, 76.53 mW of the top's 12
-SRAMs, and 28.71 mW of the top's own cells (9.23 mW of it in the clock tree). Leakage
-is 1.69 mW at the top, partitions aside, and 0.28 mW in each partition.
+without cell delays, so glitch power is left out. The top's 191.61 mW are 87.39 mW of
+the four partitions, each counted with its own run's 21.85 mW, 76.53 mW of the top's 12
+SRAMs, and 27.69 mW of the top's own cells (9.35 mW of it in the clock tree). Leakage
+is 1.68 mW at the top, partitions aside, and 0.28 mW in each partition. Release 1.0 drew
+193.01 mW at the top and 21.94 mW in each partition with the same activity.
 
 Test
 ====
@@ -466,7 +465,7 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
 ``scan_en`` as the shift enable. A chain never mixes clocks. Link K's chains are bits
 [4K+3:4K], run through partition ``u_linkK``, and the top's are bits [16] to [20].
 
-.. list-table:: Scan chains of the release 1.1 candidate (run ``release-1.1-candidate``, ``make scripts-scan-shift``)
+.. list-table:: Scan chains of release 1.1 (run ``release-1.1``, ``make scripts-scan-shift``)
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -508,7 +507,7 @@ clock region after another, leaf by leaf of its clock tree, and a lockup latch (
 open while its clock is low) carries it from one region's last flop into the next:
 three on chain 16 and two on chain 19, none in the partitions, whose chains each keep to
 one clock region. The hand-off chain list names every flop and latch in shift order. On
-the candidate's layouts the shift simulation of the routed netlists passed all 21 chains
+release 1.1's layouts the shift simulation of the routed netlists passed all 21 chains
 (``SCAN PASS: 21 chains, 22756 flops``).
 
 .. list-table::

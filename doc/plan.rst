@@ -398,35 +398,36 @@ neighbours, and SRAM pin channels of 22.14 um shared by two facing SRAMs.
      - routed top
    * - partitions (um)
      - 98.4 x 92.34
-     - 87.26 x 92.34
+     - 86.83 x 92.34
    * - box (um)
      - 407.16 x 313.74
-     - 391.50 x 313.74
+     - 390.42 x 313.74
    * - east arm (um)
      - 212.22
-     - 201.42
+     - 200.88
    * - notch (um)
      - 194.94 x 163.62
-     - 190.08 x 161.46
+     - 189.54 x 160.92
    * - north arm height (um)
      - 150.12
-     - 152.28
+     - 152.82
    * - die area (um2)
      - 95,846
-     - 92,138
+     - 91,990
    * - utilisation of the core
      - 54%
-     - 54.9%
+     - 54.8%
 
 The plan column takes partitions of 20,000 cells and a top of 20,000 cells. The routed
 top has the partitions at ``FIFO_DEPTH`` 16 and about twice the plan's own cells
 (section Top), which the box absorbs because the partitions came out smaller than
 planned. Its notch is 25.0% of the box. The box is set again whenever either level is
-synthesized anew. The last column is release 1.1 (run ``release-1.1``). Its synthesis of
-``link_port`` gave 14,001 cells and 3,785.0 um2 against 13,608 and 3,776.7 um2 at release
-1.0, since the hold cells are no longer among the cells that synthesis may not use, so the
-partition is one pair of site columns wider (86.83 um at release 1.0) and the box 1.08 um
-wider (390.42 um).
+synthesized anew. The last column is release 1.1 (the floorplan of run
+``release-1.1-record``, commit cf94e4b), and it equals release 1.0's outline. Synthesis
+bars the hold cells as it did at release 1.0, since they serve hold repair alone; with
+them free, ``link_port``'s synthesis gave 14,001 cells against 13,608, the partition one
+pair of site columns wider (87.26 um) and the box 1.08 um wider (run
+``release-1.1-candidate``).
 
 Floorplan
 =========

@@ -25,6 +25,7 @@ release 1.0                -             1,613  692        3,640  1,614  1,054  
 ``hold-6``                 scan order    26     15         19     368    108    536
 ``hold-7``                 recovery      19     15         21     364    107    526
 ``release-1.1-candidate``  all, below    208    26         24     584    766    1,608
+``release-1.1``            all, below    121    27         12     545    142    847
 =========================  ============  =====  =========  =====  =====  =====  =====
 
 ``link_port``, routed, hold buffers by class (it has no partition class):
@@ -39,6 +40,7 @@ release 1.0                311    44     344    699
 ``hold-4``                 1      29     170    200
 ``hold-6``                 0      8      172    180
 ``release-1.1-candidate``  0      3      86     89
+``release-1.1``            2      5      81     88
 =========================  =====  =====  =====  =====
 
 Timing of each run, setup and hold in ps (the top's worst of all groups, the partition's
@@ -73,6 +75,20 @@ without taps and fill and 1,608 hold buffers, 674 of them from the host ports in
 crossbar (class other), where ``hold-5`` had 335. Its setup and hold in the eco stage are
 +61.5 and +10.2 ps, flat timing of core_clk +62.0 ps (SS) and +10.2 ps (FF), and all nine
 project checks passed.
+
+Release 1.1 (commit 8015339, run ``release-1.1``) adds to the candidate three changes: synthesis
+bars the hold cells again, which restores release 1.0's outlines (``link_port`` 13,608 cells
+synthesized, 86.83 um wide; the top's box 390.42 x 313.74 um); the trunk's root stands against
+the east arm's first M5 supply strap, which took the top's static drop from 2.105% to within
+2%; and the eco stage moves the divider's clock buffer next to the root net's sink nearest the
+divider, for the typical-corner slew at the divider's clock pin. With the new placement the
+crossbar's gate output came at 272.8 ps (261.5 on the candidate), the latest flop at 433.6 ps
+(453.7) and the skew across the hierarchy at 74.3 ps (96.1), and the class other, mostly host
+ports into the crossbar, fell from 766 to 142 buffers. That comes from the placement as a
+whole, whose trees came out shorter, and no single one of the three changes was measured
+alone for it. The routed top has 47,694 cells without taps and fill and 847 hold buffers; its
+eco stage ends at +47.3 ps setup and +10.2 ps hold, and flat timing of core_clk at +61.5 ps
+(SS) and +9.9 ps (FF). ``link_port`` has 88 hold buffers among 15,007 cells.
 
 The changes
 -----------

@@ -39,3 +39,8 @@ hold-6,link_port,route,0.0405,0.000,0.0064,,0,,15476,all changes at the partitio
 cardston_nic-cfg-clk-out,cardston_nic,eco,0.0127,0.000,0.0101,,0,51902,,cfg_clk_out on its own branch from the cfg_clk gate; cfg_clk registers delayed at the eco to 385 ps; SLVT buffer to the divider; master budget +132.5 ps slow and +75.8 ps fast
 release-1.1-candidate,link_port,route,,,,,0,,15355,make signoff RELEASE=1 on a fresh clone of 347a2cc; 89 hold buffers; sign-off refused --record beside --release and did not run
 release-1.1-candidate,cardston_nic,eco,0.0615,0.000,0.0102,,0,,48338,make signoff RELEASE=1 on a fresh clone of 347a2cc; 1608 hold buffers; 0 of 9 project checks failed; sign-off did not run
+release-1.1-record,link_port,route,0.0401,0.000,0.0057,,0,2518.7,15007,commit cf94e4b (synthesis bars the hold cells: 13608 cells; 86.83 um partition); 88 hold buffers; sign-off --record run of its own: SIGNOFF PASS; 21.85 mW
+release-1.1-record,cardston_nic,eco,0.0384,0.000,0.0101,,0,7022.5,47681,commit cf94e4b (outlines of release 1.0; trunk root against the first M5 strap); 834 hold buffers; sign-off --record: all but clocks passed (divider clock pin slew 67.09 ps TT against 60); drop 1.88%; 191.61 mW
+release-1.1-eco,cardston_nic,eco,0.0473,0.000,0.0102,,0,,47694,commit eadc215: eco moves the divider's clock buffer beside the root net's sink nearest the divider; 847 hold buffers; 0 of 9 project checks failed; flat +61.5/+9.9 ps
+release-1.1,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15007,make signoff RELEASE=1 on a fresh clone of 8015339: SIGNOFF PASS (29 checks; record 21 of 21); 88 hold buffers; 21.85 mW; drop 0.33%
+release-1.1,cardston_nic,eco,0.0514,0.000,0.0083,,0,7023.5,47694,make signoff RELEASE=1 on a fresh clone of 8015339: SIGNOFF PASS (30 checks; record 21 of 21); 0 of 9 project checks failed; hand-off read back; 847 hold buffers; 191.61 mW; drop 1.88%
