@@ -106,3 +106,52 @@ The differences:
 - The SLVT share fell with the hold buffers and the recovered cells.
 - The outlines are those of release 1.0 again: synthesis bars the hold cells, as the flow
   keeps them to hold repair (with them free, the candidate's partition was 87.26 um wide).
+
+Sign-off excerpts
+-----------------
+
+The top's check lines of this run (notes left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 94 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  bench        23 of 23 items passed, 122 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 488 s
+   PASS  rtl          6 of 6 items passed, 604 s
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  crossings    6 of 6 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 841 s
+   PASS  electrical   13 of 13 items passed, 1316 s
+   PASS  parasitics   3 of 3 items passed, 1317 s
+   PASS  slack        48 of 48 items passed, 1321 s
+   PASS  corners      11 of 11 items passed, 1323 s
+   PASS  lvs          7 of 7 items passed, 1346 s
+   PASS  placement    4 of 4 items passed, 1464 s
+   PASS  grid         7 of 7 items passed, 1482 s
+   PASS  power        11 of 11 items passed, 1623 s
+   PASS  macros       15 of 15 items passed, 1955 s
+   PASS  ir           2 of 2 items passed, 2204 s
+   PASS  drc          3 of 3 items passed, 2235 s
+   PASS  exceptions   3 of 3 items passed, 3289 s
+   PASS  clocks       16 of 16 items passed, 3289 s
+   PASS  constrained  19 of 19 items passed, 3289 s
+   PASS  sdc          28 of 28 items passed, 3291 s
+   PASS  routing      5 of 5 items passed, 4023 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+
+The worst items of slack, drop and power, from the top's report.json::
+
+   setup/func/SS 0.051357 ns (at least 0), host3_out_ready to u_host3.u_receive.fifo_count[1]$_DFF_P_/D
+   hold/func/FF 0.008275 ns (at least 0), u_xbar.g_output[7].u_output.out_data[51]$_DFF_P_/QN to u_host3.u_receive.arrival_data[51]$_DFF_P_/D
+   slew/func/TT 35.573 ps (at most 60), u_xbar.g_input[1].u_input.slot_word[0][31]$_DFFE_PP_/CLK; 0 of 8811 pins over
+   drop/VDD 1.7346 % (at most 2), 12.1 mV at u_link2 (344.568, 156.87)
+   drop/VSS 1.8754 % (at most 2), 13.1 mV at u_link2 (344.376, 156.872)
+   total 191.6 mW on the run test=workload, mode func, corner TT
