@@ -81,6 +81,15 @@ max = 8.0
 figure = "bench_hop_latency_cycles"
 max = 24.0
 
+# the host mix with link-to-host traffic: every port at its rate while host outputs carry link packets too
+[[goal]]
+figure = "bench_mix_host_packet_cycles"
+max = 9.0
+
+[[goal]]
+figure = "bench_mix_link_packet_cycles"
+max = 8.0
+
 # outline at RTL freeze: the L's bounding box, with the partitions and the core at the planned utilization
 [[goal]]
 figure = "die_area_um2"
