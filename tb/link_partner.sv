@@ -85,6 +85,12 @@ module link_partner #(
   real   up_time;
   real   last_init_sent;
   bit    was_design_up;
+  bit    design_counts_known;
+  int    design_last_ack;
+  int    design_last_credit;
+  real   design_last_count_time;
+  int    up_ack_window;
+  int    duplicate_acks_allowed;
   word_t copy_words [256][7];
   bit    copy_valid [256];
 
@@ -222,6 +228,12 @@ module link_partner #(
     repeat_seq = 0;
     drop_position = -1;
     was_design_up = 0;
+    design_counts_known = 0;
+    design_last_ack = 0;
+    design_last_credit = 0;
+    design_last_count_time = 0.0;
+    up_ack_window = 0;
+    duplicate_acks_allowed = 0;
     for (int seq = 0; seq < 256; seq++) begin
       copy_valid[seq] = 0;
     end
@@ -275,6 +287,11 @@ module link_partner #(
       pk_stat_first_sent[LINK]++;
     end else begin
       return 0;
+    end
+
+    // any copy sent again may be a duplicate at the design, which may answer it with an ACK word
+    if (replay) begin
+      duplicate_acks_allowed++;
     end
 
     for (int w = 0; w < 8; w++) begin
@@ -603,6 +620,70 @@ module link_partner #(
     endcase
   endfunction
 
+  // an ACK word that repeats the counts of the last header, ACK or NAK needs the entry to UP, a
+  // duplicate or the 255-cycle keepalive. UP follows an INIT, and the entry ACK can follow an ACK
+  // for a change of counts sent in the same cycle, so one repeat is allowed among the first two
+  // ACK words after each INIT. Each copy this end sends again may be a duplicate. A full transmit
+  // FIFO and its synchronizer (18 link cycles) can shorten the keepalive gap at the pins.
+  function automatic void check_ack_rule(logic [1:0] word_type, word_t word);
+    int  ack;
+    int  credit;
+    real gap;
+    bit  keepalive;
+    bit  counts_word;
+    counts_word = 0;
+    if (word_type == 2'b10) begin
+      ack = int'(word[15:8]);
+      credit = int'(word[7:0]);
+      counts_word = 1;
+    end else if (word_type == 2'b01 && control_word_good(word)) begin
+      ack = int'(word[55:48]);
+      credit = int'(word[47:40]);
+      case (word[63:60])
+        OP_INIT: begin
+          up_ack_window = 2;
+
+          // the transmit FIFO may have been reset, so its last counts are unknown
+          if (!word[59]) begin
+            design_counts_known = 0;
+            duplicate_acks_allowed = 0;
+          end
+        end
+        OP_NAK: begin
+          ack = (ack - 1) & 255;
+          counts_word = 1;
+        end
+        OP_ACK: begin
+          gap = $realtime - design_last_count_time;
+          keepalive = gap >= 255.0 * pk_core_period - 18.0 * 2.0 * HALF_PERIOD;
+          if (design_counts_known && ack == design_last_ack && credit == design_last_credit
+              && !keepalive) begin
+            if (up_ack_window > 0) begin
+              up_ack_window = 0;
+            end else if (duplicate_acks_allowed > 0) begin
+              duplicate_acks_allowed--;
+            end else if (checking) begin
+              fail($sformatf("link %0d: ACK word %h repeats the acknowledge and credit sent %0.1f core cycles before",
+                             LINK, word, gap / pk_core_period));
+            end
+          end
+          if (up_ack_window > 0) begin
+            up_ack_window--;
+          end
+          counts_word = 1;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (counts_word) begin
+      design_counts_known = 1;
+      design_last_ack = ack;
+      design_last_credit = credit;
+      design_last_count_time = $realtime;
+    end
+  endfunction
+
   function automatic void end_packet();
     int status;
     int seq;
@@ -703,6 +784,9 @@ module link_partner #(
     if (checking && tx_rst_n && (^{in_type, in_data} === 1'bx)) begin
       fail($sformatf("link %0d: transmit pins are unknown", LINK));
       in_type = 2'b00;
+    end
+    if (tx_rst_n && (^{in_type, in_data} !== 1'bx)) begin
+      check_ack_rule(in_type, in_data);
     end
 
     // slots drain toward the partner's own consumer
