@@ -64,6 +64,7 @@
       "rtl/top/host_port.sv",
       "rtl/top/host_receive.sv",
       "rtl/top/host_send.sv",
+      "rtl/top/host_send_oldest.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",

@@ -130,6 +130,7 @@ module cardston_nic (
   logic [7:0]       xbar_out_bad;
   logic [7:0]       xbar_out_credit;
   logic [7:0]       xbar_drop;
+  logic [3:0][7:0]  xbar_busy;
 
   logic [3:0]       stat_link_up;
   logic [3:0]       stat_rx_packet;
@@ -333,7 +334,8 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[4]),
     .from_xbar_data   (xbar_out_data[4]),
     .from_xbar_bad    (xbar_out_bad[4]),
-    .from_xbar_credit (xbar_out_credit[4])
+    .from_xbar_credit (xbar_out_credit[4]),
+    .xbar_busy        (xbar_busy[0])
   );
 
   host_port u_host1 (
@@ -356,7 +358,8 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[5]),
     .from_xbar_data   (xbar_out_data[5]),
     .from_xbar_bad    (xbar_out_bad[5]),
-    .from_xbar_credit (xbar_out_credit[5])
+    .from_xbar_credit (xbar_out_credit[5]),
+    .xbar_busy        (xbar_busy[1])
   );
 
   host_port u_host2 (
@@ -379,7 +382,8 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[6]),
     .from_xbar_data   (xbar_out_data[6]),
     .from_xbar_bad    (xbar_out_bad[6]),
-    .from_xbar_credit (xbar_out_credit[6])
+    .from_xbar_credit (xbar_out_credit[6]),
+    .xbar_busy        (xbar_busy[2])
   );
 
   host_port u_host3 (
@@ -402,7 +406,8 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[7]),
     .from_xbar_data   (xbar_out_data[7]),
     .from_xbar_bad    (xbar_out_bad[7]),
-    .from_xbar_credit (xbar_out_credit[7])
+    .from_xbar_credit (xbar_out_credit[7]),
+    .xbar_busy        (xbar_busy[3])
   );
 
   // host packets are never nullified
@@ -420,7 +425,8 @@ module cardston_nic (
     .out_bad    (xbar_out_bad),
     .out_credit (xbar_out_credit),
     .discard    (discard_core),
-    .drop       (xbar_drop)
+    .drop       (xbar_drop),
+    .host_busy  (xbar_busy)
   );
 
   cfg_regs u_regs (

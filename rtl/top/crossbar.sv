@@ -12,7 +12,8 @@ module crossbar #(
   output logic [7:0]       out_bad,
   input  logic [7:0]       out_credit,
   input  logic [7:0]       discard,
-  output logic [7:0]       drop
+  output logic [7:0]       drop,
+  output logic [3:0][7:0]  host_busy
 );
 
   logic [7:0]       head_valid;
@@ -22,6 +23,7 @@ module crossbar #(
   logic [7:0][7:0]  output_request;
   logic [7:0][7:0]  output_grant;
   logic [7:0]       input_granted;
+  logic [7:0][7:0]  output_busy;
   logic             rst_n;
 
   reset_sync u_reset_sync (
@@ -41,6 +43,15 @@ module crossbar #(
       input_granted[i] = 1'b0;
       for (int o = 0; o < 8; o++) begin
         input_granted[i] = input_granted[i] | output_grant[o][i];
+      end
+    end
+  end
+
+  // each host port's view of the outputs, crossbar inputs 4 to 7
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      for (int o = 0; o < 8; o++) begin
+        host_busy[h][o] = output_busy[o][4+h];
       end
     end
   end
@@ -77,7 +88,8 @@ module crossbar #(
       .out_valid  (out_valid[o]),
       .out_data   (out_data[o]),
       .out_bad    (out_bad[o]),
-      .drop       (drop[o])
+      .drop       (drop[o]),
+      .busy       (output_busy[o])
     );
   end
 

@@ -11,7 +11,8 @@ module crossbar_output (
   output logic            out_valid,
   output logic [63:0]     out_data,
   output logic            out_bad,
-  output logic            drop
+  output logic            drop,
+  output logic [7:0]      busy
 );
 
   logic       locked;
@@ -58,6 +59,15 @@ module crossbar_output (
   assign plain_grant = lowest_set(request);
   assign grant = (locked || !(credit_available || discard)) ? 8'd0 : ((masked_request != 8'd0) ? masked_grant : plain_grant);
   assign granting = (grant != 8'd0);
+
+  // busy as each input sees it: locked to or requested by another input, or out of credit. An input's
+  // own packet does not count, since its next packet queues behind it anyway, and a discarding output
+  // takes any packet at once, so it reads clear.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      busy[i] = ((locked && !owner[i]) || !credit_available || ((request & ~(8'd1 << i)) != 8'd0)) && !discard;
+    end
+  end
 
   // steering, an and-or over the one-hot select
   assign select = locked ? owner : grant;

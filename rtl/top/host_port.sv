@@ -1,5 +1,6 @@
 module host_port #(
-  parameter int XBAR_CREDITS = 6
+  parameter int XBAR_CREDITS = 6,
+  parameter int HOLD_BOUND = 32
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
@@ -20,7 +21,8 @@ module host_port #(
   input  logic        from_xbar_valid,
   input  logic [63:0] from_xbar_data,
   input  logic        from_xbar_bad,
-  output logic        from_xbar_credit
+  output logic        from_xbar_credit,
+  input  logic [7:0]  xbar_busy
 );
 
   logic rst_n;
@@ -32,7 +34,8 @@ module host_port #(
   );
 
   host_send #(
-    .XBAR_CREDITS (XBAR_CREDITS)
+    .XBAR_CREDITS (XBAR_CREDITS),
+    .HOLD_BOUND   (HOLD_BOUND)
   ) u_send (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -44,7 +47,8 @@ module host_port #(
     .in_ready       (in_ready),
     .to_xbar_valid  (to_xbar_valid),
     .to_xbar_data   (to_xbar_data),
-    .to_xbar_credit (to_xbar_credit)
+    .to_xbar_credit (to_xbar_credit),
+    .xbar_busy      (xbar_busy)
   );
 
   host_receive u_receive (

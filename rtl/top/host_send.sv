@@ -1,5 +1,6 @@
 module host_send #(
-  parameter int XBAR_CREDITS = 6
+  parameter int XBAR_CREDITS = 6,
+  parameter int HOLD_BOUND = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,7 +12,8 @@ module host_send #(
   output logic        in_ready,
   output logic        to_xbar_valid,
   output logic [63:0] to_xbar_data,
-  input  logic        to_xbar_credit
+  input  logic        to_xbar_credit,
+  input  logic [7:0]  xbar_busy
 );
 
   logic         ready_q;
@@ -25,6 +27,7 @@ module host_send #(
   logic         packet_first;
   logic [31:0]  route_tag;
   logic [5:0]   write_slot;
+  logic [5:0]   packet_slot;
   logic [6:0]   free_slots;
 
   logic         descriptor;
@@ -35,24 +38,60 @@ module host_send #(
   logic [2:0]   close_count;
   logic         close_last;
   logic [63:0]  header;
+  logic [2:0]   close_output;
   logic         allocate;
 
   logic         write_valid;
   logic [63:0]  row_low;
   logic [63:0]  row_high;
 
-  logic [6:0]   pending;
-  logic [5:0]   header_slot;
-  logic         header_ready;
-  logic         read_header;
-  logic [63:0]  header_word;
+  logic [63:0]  free_map;
+  logic [5:0]   next_free;
+  logic [5:0]   lowest_free;
 
-  logic         busy;
+  logic [5:0]   link_next [64];
+  logic [6:0]   link_stamp [64];
+  logic [7:0]   queue_valid;
+  logic [5:0]   queue_head [8];
+  logic [5:0]   queue_tail [8];
+  logic [6:0]   head_stamp [8];
+  logic [7:0]   queue_single;
+  logic [6:0]   close_stamp;
+  logic [7:0]   close_hot;
+  logic         close_joins;
+  logic         link_write;
+  logic [5:0]   pick_next;
+  logic [6:0]   pick_next_stamp;
+  logic [7:0][7:0] older;
+
+  logic [7:0]   busy_q;
+  logic [7:0]   eligible;
+  logic [7:0]   oldest_all;
+  logic [7:0]   oldest_clear;
+  logic         any_clear;
+  logic         any_queued;
+  logic [7:0]   held_cycles;
+  logic         held_out;
+  logic         boundary;
+  logic         start;
+  logic [7:0]   pick;
+  logic [5:0]   pick_slot;
+  logic         pick_single;
+
+  logic         active;
   logic [2:0]   step;
   logic [2:0]   count;
   logic [5:0]   current_slot;
+  logic [63:0]  header_word;
+  logic [127:0] staging_read;
+  logic [127:0] row_data;
+  logic [127:0] row_source;
   logic [63:0]  hold;
+  logic         row_full;
   logic         row_pending;
+  logic [1:0]   rows_read;
+  logic         row_wanted;
+  logic         read_row;
   logic [3:0]   credits;
   logic         credit_pulse;
 
@@ -60,12 +99,7 @@ module host_send #(
   logic [63:0]  step_word;
   logic         advance;
   logic         release_slot;
-  logic [2:0]   next_count;
-  logic         row_ahead;
-  logic         row_late;
-  logic         read_row;
-  logic [7:0]   read_address;
-  logic [127:0] staging_read;
+  logic         odd_leaving;
 
   // beat register at the stream pins
   assign in_ready = ready_q && rst_n;
@@ -95,6 +129,7 @@ module host_send #(
   assign close_count = cut ? word_count : word_count + 3'd1;
   assign close_last = cut || beat_last;
   assign header = {route_tag, close_count, packet_first, close_last, 27'd0};
+  assign close_output = route_tag[10:8];
   assign allocate = payload && (word_count == 3'd0);
 
   always_ff @(posedge clk) begin
@@ -108,7 +143,6 @@ module host_send #(
       message_open <= 1'b0;
       word_count <= 3'd0;
       packet_first <= 1'b0;
-      write_slot <= 6'd0;
     end else begin
       if (descriptor) begin
         message_open <= !beat_last;
@@ -121,9 +155,41 @@ module host_send #(
       end else if (payload) begin
         word_count <= word_count + 3'd1;
       end
-      if (close) begin
-        write_slot <= write_slot + 6'd1;
+    end
+  end
+
+  // slot of the open packet, taken at its first payload word
+  assign packet_slot = allocate ? next_free : write_slot;
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      write_slot <= next_free;
+    end
+  end
+
+  // free map; two allocations are at least two cycles apart, so a registered pick is always current
+  always_comb begin
+    lowest_free = 6'd0;
+    for (int s = 63; s >= 0; s--) begin
+      if (free_map[s]) begin
+        lowest_free = 6'(s);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      next_free <= 6'd0;
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        if (allocate && (next_free == 6'(s))) begin
+          free_map[s] <= 1'b0;
+        end else if (release_slot && (current_slot == 6'(s))) begin
+          free_map[s] <= 1'b1;
+        end
+      end
+      next_free <= lowest_free;
     end
   end
 
@@ -137,78 +203,184 @@ module host_send #(
     end
   end
 
-  // closed packets waiting for their header read
-  assign read_header = !header_ready && (pending != 7'd0);
+  // per-output queues of closed packets, linked through the slots; a close joins the queue of its
+  // output, and a start leaves from the picked queue's head
+  assign close_hot = 8'd1 << close_output;
+  assign close_joins = !((queue_valid & close_hot) != 8'd0) || (start && ((pick & close_hot) != 8'd0) && pick_single);
+  assign link_write = close && !close_joins;
+
+  always_ff @(posedge clk) begin
+    if (link_write) begin
+      link_next[queue_tail[close_output]] <= packet_slot;
+      link_stamp[queue_tail[close_output]] <= close_stamp;
+    end
+  end
+
+  always_comb begin
+    pick_slot = 6'd0;
+    pick_single = 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      queue_single[q] = (queue_head[q] == queue_tail[q]);
+      pick_slot = pick_slot | ({6{pick[q]}} & queue_head[q]);
+      pick_single = pick_single | (pick[q] & queue_single[q]);
+    end
+  end
+
+  assign pick_next = link_next[pick_slot];
+  assign pick_next_stamp = link_stamp[pick_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 7'd0;
-      header_ready <= 1'b0;
+      queue_valid <= 8'd0;
+      close_stamp <= 7'd0;
     end else begin
-      pending <= pending + {6'd0, close} - {6'd0, read_header};
-      if (read_header) begin
-        header_ready <= 1'b1;
-      end else if (advance && !busy) begin
-        header_ready <= 1'b0;
+      queue_valid <= (queue_valid & ~(start && pick_single ? pick : 8'd0)) | (close ? close_hot : 8'd0);
+      if (close) begin
+        close_stamp <= close_stamp + 7'd1;
       end
     end
   end
 
-  // word sequence towards the crossbar
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      if (close && close_hot[q]) begin
+        queue_tail[q] <= packet_slot;
+      end
+      if (close && close_hot[q] && close_joins) begin
+        queue_head[q] <= packet_slot;
+        head_stamp[q] <= close_stamp;
+      end else if (start && pick[q]) begin
+        queue_head[q] <= pick_next;
+        head_stamp[q] <= pick_next_stamp;
+      end
+    end
+  end
+
+  // choice at a packet boundary: the oldest queue head whose output is clear, or the oldest of all once
+  // it has been held HOLD_BOUND cycles. Queued packets span at most 64 closes, so the sign of a 7-bit
+  // stamp difference orders any two heads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 8'hff;
+    end else begin
+      busy_q <= xbar_busy;
+    end
+  end
+
   always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        older[a][b] = !(7'(head_stamp[b] - head_stamp[a]) >= 7'd64);
+      end
+    end
+  end
+
+  assign eligible = queue_valid & ~busy_q;
+  assign any_clear = (eligible != 8'd0);
+  assign any_queued = (queue_valid != 8'd0);
+
+  host_send_oldest u_oldest_all (
+    .candidate (queue_valid),
+    .older     (older),
+    .oldest    (oldest_all)
+  );
+
+  host_send_oldest u_oldest_clear (
+    .candidate (eligible),
+    .older     (older),
+    .oldest    (oldest_clear)
+  );
+
+  assign held_out = (held_cycles == 8'(HOLD_BOUND));
+  assign boundary = !active || (step == 3'd7 && advance);
+  assign start = boundary && (held_out ? any_queued : any_clear);
+  assign pick = held_out ? oldest_all : oldest_clear;
+
+  // the oldest packet's hold, counted whether the send side is busy or idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_cycles <= 8'd0;
+    end else if (!any_queued || (start && ((pick & oldest_all) != 8'd0))) begin
+      held_cycles <= 8'd0;
+    end else if (!held_out) begin
+      held_cycles <= held_cycles + 8'd1;
+    end
+  end
+
+  // word sequence towards the crossbar: header, then six payload words and a closing word
+  always_comb begin
+    row_source = row_pending ? staging_read : row_data;
     step_ready = 1'b1;
     step_word = 64'd0;
-    if (!busy) begin
-      step_ready = header_ready;
+    if (step == 3'd0) begin
       step_word = header_word;
     end else if (step[0] && (step <= count)) begin
-      step_ready = row_pending;
-      step_word = staging_read[63:0];
+      step_ready = row_pending || row_full;
+      step_word = row_source[63:0];
     end else if (!step[0] && (step <= count)) begin
       step_word = hold;
     end
   end
 
-  assign advance = step_ready && (credits != 4'd0);
-  assign release_slot = advance && busy && (step == 3'd7);
+  assign advance = active && step_ready && (credits != 4'd0);
+  assign release_slot = advance && (step == 3'd7);
+  assign odd_leaving = advance && step[0] && (step <= count);
 
-  // a row is read one cycle ahead of its first word, only when that word is sure to leave
-  assign next_count = busy ? count : header_word[31:29];
-  assign row_ahead = advance && !step[0] && (step != 3'd6) && ((step + 3'd1) <= next_count) && (credits > 4'd1);
-  assign row_late = busy && step[0] && (step <= count) && !row_pending && (credits != 4'd0);
-  assign read_row = (row_ahead || row_late) && !write_valid;
-  assign read_address = busy ? {current_slot, step[2:1]} : {header_slot, 2'd0};
+  // staging reads: the first row from the choice on, each later row once the row before has given
+  // its low word; the row writer has the port first, since it never waits
+  always_comb begin
+    row_wanted = 1'b0;
+    if (start) begin
+      row_wanted = 1'b1;
+    end else if (active && (rows_read == 2'd0)) begin
+      row_wanted = 1'b1;
+    end else if (active && (step != 3'd0) && ({rows_read, 1'b1} <= count)) begin
+      row_wanted = (step >= {rows_read, 1'b0}) || ((step == {rows_read, 1'b0} - 3'd1) && odd_leaving);
+    end
+  end
+
+  assign read_row = row_wanted && !write_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      active <= 1'b0;
       step <= 3'd0;
       count <= 3'd0;
       current_slot <= 6'd0;
-      header_slot <= 6'd0;
+      rows_read <= 2'd0;
       row_pending <= 1'b0;
+      row_full <= 1'b0;
     end else begin
       row_pending <= read_row;
-      if (advance) begin
-        if (!busy) begin
-          busy <= 1'b1;
-          step <= 3'd1;
-          count <= header_word[31:29];
-          current_slot <= header_slot;
-          header_slot <= header_slot + 6'd1;
-        end else if (step == 3'd7) begin
-          busy <= 1'b0;
-          step <= 3'd0;
-        end else begin
+      if (start) begin
+        active <= 1'b1;
+        step <= 3'd0;
+        current_slot <= pick_slot;
+        rows_read <= read_row ? 2'd1 : 2'd0;
+      end else begin
+        if (read_row) begin
+          rows_read <= rows_read + 2'd1;
+        end
+        if (advance) begin
+          if (step == 3'd0) begin
+            count <= header_word[31:29];
+          end
+          if (step == 3'd7) begin
+            active <= 1'b0;
+          end
           step <= step + 3'd1;
         end
       end
+      row_full <= (row_full || row_pending) && !odd_leaving;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && step[0]) begin
-      hold <= staging_read[127:64];
+    if (row_pending) begin
+      row_data <= staging_read;
+    end
+    if (odd_leaving) begin
+      hold <= row_source[127:64];
     end
   end
 
@@ -234,19 +406,18 @@ module host_send #(
   sram_2p_128x64 u_descriptor_queue (
     .clk           (clk),
     .write_enable  (close),
-    .write_address ({1'b0, write_slot}),
+    .write_address ({1'b0, packet_slot}),
     .write_data    (header),
-    .read_enable   (read_header),
-    .read_address  ({1'b0, header_slot}),
+    .read_enable   (start),
+    .read_address  ({1'b0, pick_slot}),
     .read_data     (header_word)
   );
 
-  // the row writer has the port first, since it never waits
   sram_1p_256x128 u_send_staging (
     .clk        (clk),
     .enable     (write_valid || read_row),
     .write      (write_valid),
-    .address    (write_valid ? {write_slot, word_count[2:1]} : read_address),
+    .address    (write_valid ? {packet_slot, word_count[2:1]} : start ? {pick_slot, 2'd0} : {current_slot, rows_read}),
     .write_data ({row_high, (payload && !word_count[0]) ? beat_data : row_low}),
     .read_data  (staging_read)
   );
