@@ -8,7 +8,8 @@ below has a failing case, and every fix is part of the plan and the interface
 specification. Findings R1 to R11 come from the first review of the plan. S1 to S6 come
 from a second review of the link protocol, the region stop and the host streams, made
 after the fixes of the first. T1 and T2 come from the review of release 1.0's layout, and
-changed the plan's partition pins and cfg_clk's tree.
+changed the plan's partition pins and cfg_clk's tree. R12 to R16 come from the review of
+release 1.2's host send queues (section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +83,13 @@ changed the plan's partition pins and cfg_clk's tree.
        gets a grant, and link 0 stops until host2 restarts.
      - medium
      - Before a gate closes, the region's crossbar output discards, granting without
-       credits and counting the drops.
+       credits and counting the drops. Since release 1.2 a discarding output reads
+       clear in the host ports' busy vectors, so packets queued for it drain and free
+       their slots.
      - Bench run ``region_stop``, which stops host2 with traffic addressed to it and
-       checks the other ports' rates and the drop count.
+       checks the other ports' rates and the drop count. Bench run
+       ``region_stop_queued``, which stops a host with packets queued for it in the
+       send queues and checks that their slots come back, not yet run.
    * - R7
      - A core reset after beat 10 of a 32-beat message. The neighbour still holds beat
        11, which the in-port takes as a descriptor, and beats 12 to 32 leave with a
@@ -202,6 +207,86 @@ changed the plan's partition pins and cfg_clk's tree.
        Clock trunk).
      - ``make scripts-port-clocks``, which fails under those bounds, on the routed top
        (125.6 and 71.4 ps in run ``release-1.1``).
+
+Release 1.2
+===========
+
+The plan's section Host send queues (release 1.2) was reviewed against the requirements,
+the rest of the plan and the design as built, by working cases through it. Every fix
+below is in that section and in the interface specification, section Send order. The
+runs that cover these findings have not yet been made on the release 1.2 RTL, so the
+last column names each run and its bar, not a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - A busy bit set only while its output is locked reads clear in the grant cycle.
+       Link 2 is granted output 5 (host1) in cycle g, the bit reads clear at the host
+       port in g+2, and host0 starts a packet for host1 whose header requests in g+4,
+       while link 2 holds the output at link pace until about g+10. About half of the
+       packets started on a clear bit meet a busy output and wait about 6 cycles, 0.7
+       cycle a packet of the 0.9 to be removed.
+     - high
+     - The bit is also set while the head of another crossbar input requests the
+       output, which covers the grant cycle and the headers already waiting. The host
+       port registers the vector once.
+     - Bench run ``host_mix`` of sign-off with link-to-host traffic
+       (``+mix_link_packets=240``), whose figures the top's limits hold:
+       ``bench_mix_host_packet_cycles`` at most 9.0 and
+       ``bench_mix_link_packet_cycles`` at most 8.0. Not yet run.
+   * - R13
+     - While a message streams in, the row writer takes the staging port every other
+       cycle. Three rows of the next packet then need five port cycles, so reading
+       every row ahead would choose the packet about six cycles before its boundary,
+       on a bit about 10 cycles old.
+     - high
+     - The packet is chosen at the boundary. Its header and first row are read into a
+       128-bit row register in that cycle, or in the next when a row write has the
+       port, and each later row two cycles before its first word.
+     - The same run with the load probe (``make bench-host-mix-links``), whose count
+       of cycles with an empty head must be 0 or explained. Not yet run.
+   * - R14
+     - The host mix feeds each link from one host at a time with seven of its nine
+       packets. A host at 9.0 core cycles a packet sends a link packet every 11.57 core
+       cycles, 8.04 link cycles, so the link goal fails while the host goal passes.
+       Release 1.1's 9.80 gives 8.75 by the same rule (8.71 measured).
+     - medium
+     - The send side is sized for 8.96 core cycles a packet under this load,
+       8 x 1.44 x 7 / 9 (plan, section Host send queues (release 1.2)).
+     - Bench run ``host_mix`` of sign-off with link-to-host traffic, as for R12,
+       meeting both limits. Not yet run.
+   * - R15
+     - Links 0 and 1 send back to back to host1, so a header always waits when output
+       5 unlocks and its bit never clears. Host0 closes a 12-beat message to host1 and
+       goes quiet, or its enable is cleared before a region stop. Nothing passes its
+       oldest packet, so a bound on pass-overs never fires, and both packets wait as
+       long as the links keep sending.
+     - medium
+     - The bound counts the cycles in which the port's oldest closed packet is held,
+       whether the send side is sending or idle. After ``HOLD_BOUND`` cycles the packet
+       is started whatever the vector says.
+     - Bench runs ``busy_output``, in which links keep one host output busy while a
+       host sends to it and to links, and ``busy_output_quiet``, in which the host
+       then sends nothing else. Every packet for that output must arrive, in order,
+       within a bound. Not yet run.
+   * - R16
+     - ``in_ready`` cannot depend on the descriptor, so a host that sends only to one
+       busy output fills one queue with nearly all 64 slots. Rings would need
+       8 x 64 x 6 = 3,072 flops a port, 12,288 for four. A free list emptied at reset
+       leaves no free slot, and ``in_ready``, which needs four, never rises.
+     - medium
+     - Linked lists with a next pointer per slot, and a core reset that marks all 64
+       slots free.
+     - Bench run ``queue_reset``, a core reset with all eight queues holding packets,
+       after which the in-port accepts a message. Synthesized cell counts of the top
+       in runs/. Not yet run.
 
 Surviving mutants
 =================

@@ -564,15 +564,65 @@ payload beats, with ``in_last`` set on the final payload beat.
      - ignored
 
 The host port cuts the payload into packets of up to six words. A packet is closed at
-its sixth word or at the beat with ``in_last``. Each packet's header holds the route,
-the tag, the count of valid payload words and the first and last packet flags of the
-message, with bits [26:0] 0. Unused payload words and the trailer are 0. A message of N
-payload beats gives ceil(N / 6) packets, which leave for the crossbar in the order in
-which they were closed.
+its sixth word, at the beat with ``in_last``, or by a descriptor that cuts its message
+(section In-stream special cases). Each packet's header holds the route, the tag, the
+count of valid payload words and the first and last packet flags of the message, with
+bits [26:0] 0. Unused payload words and the trailer are 0. A message of N payload beats
+gives ceil(N / 6) packets.
 
 ``in_ready`` is high while the port's ``HOST_ENABLE`` bit is 1 and its send staging
-buffer has at least 4 free packet slots of its 64. The port processes one beat per
-cycle and never stalls a beat that it has taken.
+buffer has at least 4 free packet slots of its 64. A packet takes a slot at its first
+payload word and frees it when its last word leaves for the crossbar, and slots are
+freed in any order. The port processes one beat per cycle and never stalls a beat that
+it has taken.
+
+Send order
+----------
+
+The send side keeps the closed packets in one queue per crossbar output, the output
+that the packet's current hop names. Packets for one output leave for the crossbar in
+the order in which they were closed. Packets for different outputs may pass each other.
+The crossbar and the links keep the order of every path, so a receiver sees the packets
+of each source host and destination in closing order, while the streams of one host to
+different destinations may interleave in any order. Note that the rule is kept per
+crossbar output, so two packets for one link keep their order even when their routes
+part beyond it.
+
+The send side chooses at each packet boundary, which is every cycle in which it is not
+sending a packet and the cycle in which the last word of the current packet leaves. It
+starts the oldest closed packet whose output's bit in the busy vector (section Crossbar)
+is clear, and starts nothing while every queued packet's bit is set. The port's oldest
+closed packet is held at most ``HOLD_BOUND`` core cycles. The count starts when the
+packet becomes the oldest and runs in every cycle, whether the send side is sending or
+idle. Once it reaches ``HOLD_BOUND``, that packet is started at the next boundary
+whatever its bit says. It then waits at the crossbar input for its output's round-robin
+grant, and the packets started after it wait behind it. The next boundary comes when
+the packet being sent has left, at most eight words later, each word waiting for a word
+credit as usual.
+
+.. list-table:: Parameter of ``host_port`` and ``host_send``
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - parameter
+     - value
+     - meaning
+   * - ``HOLD_BOUND``
+     - 32 core cycles
+     - longest hold of the port's oldest closed packet before it is started on a busy
+       output
+
+Packets started back to back leave at one word per cycle while word credits last. A
+row write into the send staging buffer delays a row read without leaving a gap in the
+words, except that the two writes in a row after a cut followed by a one-beat message
+cost one cycle.
+
+An output whose ``DISCARD`` bit is set reads clear in the busy vector, so packets
+queued for a stopped region are started, dropped and counted in that output's
+``DROP_COUNT``, and their slots are freed. While the port's ``HOST_ENABLE`` bit is 0,
+``in_ready`` is low and packets already closed still leave by the same rule. A core
+reset empties every queue and frees all 64 slots, and the packets queued are lost.
+After it the in-port accepts a message as after any core reset (section Resets).
 
 Out-stream
 ----------
@@ -638,6 +688,30 @@ An output whose bit in ``DISCARD`` is set grants without credits and spends none
 drops the packet, keeping its valid low for the eight words, and increments its
 ``DROP_COUNT``. The words still leave the input and return their word credits. The bit
 is sampled at the grant and holds for the whole packet.
+
+The crossbar gives each host port an 8-bit busy vector (``xbar_busy``), bit k for
+output k (0 to 3 for link0 to link3, 4 to 7 for host0 to host3), which the host port
+registers once. The send side therefore chooses on the vector of the cycle before
+(section Send order). The bit of an output is set while any of the following holds,
+and clear while the output's ``DISCARD`` bit is set, whatever else holds.
+
+.. list-table:: Busy bit of output k, as host port H sees it
+   :header-rows: 1
+   :widths: 50 50
+
+   * - condition
+     - note
+   * - output k is locked to an input other than host port H's
+     - for the packet's eight words
+   * - output k holds no packet credit
+     - its destination has no free slot
+   * - the header at the head register of an input other than host port H's names
+       output k
+     - covers the grant cycle, in which the output is not yet locked, and the headers
+       already waiting
+
+Host port H's own packet does not set the bits, because its later packets queue behind
+it in its crossbar input whatever they are sent to.
 
 Registers
 =========
@@ -873,6 +947,14 @@ Requests that meet
    * - ``DISCARD`` bit
      - changed while its output streams a packet
      - the bit is sampled at the grant, so the change applies from the next grant
+   * - a host port's send side
+     - closed packets for different crossbar outputs at one packet boundary
+     - the oldest whose busy bit is clear starts, or the port's oldest once held
+       ``HOLD_BOUND`` core cycles, so the order between outputs is free and each
+       output's packets keep closing order (section Send order)
+   * - busy bit of an output
+     - its ``DISCARD`` bit set while it is locked, without credit or requested
+     - the bit reads clear
 
 Resets
 ======
@@ -911,11 +993,12 @@ transmit back end with the transmit FIFO's read side.
        crossbar, the registers, the link control, receive queues and transmit stores,
        and both sides of all eight FIFOs with the receive front ends and transmit back
        ends. Every register returns to its reset value and the timer and counters to 0.
-       Packets inside the design are lost. All four links go through INIT. Each host
-       in-port then discards beats until the next beat with ``in_first``. cfg_clk, and
-       with it ``cfg_clk_out``, stops low while ``core_rst_n`` is held and starts at the
-       first core_clk edge after the core reset synchronizer releases. The AXI4-Lite side
-       stays in reset for 16 core cycles more, eight cfg_clk edges.
+       Packets inside the design are lost, and every host port's send queues are
+       emptied with all 64 send staging slots free. All four links go through INIT.
+       Each host in-port then discards beats until the next beat with ``in_first``.
+       cfg_clk, and with it ``cfg_clk_out``, stops low while ``core_rst_n`` is held and
+       starts at the first core_clk edge after the core reset synchronizer releases. The
+       AXI4-Lite side stays in reset for 16 core cycles more, eight cfg_clk edges.
    * - ``rx_rst_nK``
      - Resets link K's receive front end and both sides of its receive FIFO. The core
        side ends an open packet nullified and takes link K through INIT. Packets already

@@ -163,6 +163,192 @@ and in the four-state simulator, against the limit of 24. The same run gave
 margin of about 8 core cycles covers a stage added for timing at the crossbar's
 converging inputs.
 
+Host send queues (release 1.2)
+==============================
+
+Release 1.1 meets the host rate of 9 core cycles a packet on the workload and on the
+host mix, but not when the links also send to the hosts. With the host mix and
+link-to-host traffic at 52% of each host output's capacity on top of the mix's own 24%
+(240 link packets a link, ``make bench-host-mix-links``), a host input needs 9.80 core
+cycles a packet and the links send one packet every 8.71 link cycles. The bench's load
+probe splits each host input's cycles per packet into 8.0 moving words, 0.8 with an
+empty head while a staging row read waits behind a row write, and 1.0 at a host-bound
+header, 0.9 of it while that host output carries another packet. Each host input was one
+in-order queue, so the link-bound packets behind that header waited with it. Release 1.2
+removes both waits in the send side of the host port. Function changes only in the order
+in which a host port's packets leave for the crossbar (interface specification, section
+Send order). The links, the crossbar's allocator, input buffers and credits, and the
+receive side are unchanged.
+
+Rate under link load
+--------------------
+
+In the host mix each link is fed by one host at a time, with seven of that host's nine
+packets. A link at 8 link cycles a packet therefore needs its host at
+8 x 1.44 x 7 / 9 = 8.96 core cycles a packet, since a link cycle is 1.44 core cycles.
+The link goal of 8 in the host mix is thus a host rate of 8.96, and the send side is
+sized for 8.96 under this load, not for 9. A host at 9.00 would give 8.04 link cycles a
+packet. Release 1.1's figures follow the same rule, 9.80 giving 8.75 against the 8.71
+measured (design review R14).
+
+Queues
+------
+
+The send side keeps one queue of closed packets for each crossbar output, eight in all,
+as linked lists over the 64 slots of the send staging buffer. Each slot has a 6-bit next
+pointer and a 7-bit close stamp in flops, and each queue a head, a tail, a valid bit and
+its head's stamp. A 64-bit free map gives a packet's first payload word the lowest free
+slot and takes the slot back when the packet's last word leaves, in any order. The
+descriptor queue and the send staging buffer keep their sizes, ports and wrappers.
+``in_ready`` stays a function of the port's enable and its count of free slots, because
+the port must set it before it sees a message's descriptor.
+
+Rings are not used. Since ``in_ready`` cannot depend on the descriptor, a host that
+sends only to one busy output can fill one queue with nearly all 64 slots, so each of
+the eight rings would need 64 entries, 8 x 64 x 6 = 3,072 flops a port and 12,288 for
+the four ports, against 832 for the lists' pointers and stamps. Core reset fills the
+free map, so that all 64 slots are free. A free list emptied at reset would hold no
+free slot, and ``in_ready``, which needs four, would never rise (design review R16).
+
+The close stamp counts closed packets modulo 128. The queued packets span at most 64
+closes, so the sign bit of the 7-bit difference of two heads' stamps tells which is
+older, and the eight heads are ordered by 28 such differences.
+
+Busy vector
+-----------
+
+Each host port registers an 8-bit busy vector from the crossbar, one bit per output,
+whose conditions are given in the interface specification (section Crossbar). A bit set
+only while its output is locked reads clear in the output's grant cycle. Link 2 is
+granted output 5 (host1) in cycle g, the bit reads clear at the host port in g+2, and
+host0 starts a packet for host1 whose header requests in g+4, while link 2 holds the
+output at link pace until about g+10. At the stated load about half of the packets
+started on a clear bit would meet a busy output and wait about 6 cycles, 0.7 cycle a
+packet of the 0.9 to be removed. The bit is therefore also set while the head of
+another crossbar input requests the output, which covers the grant cycle and the
+headers already waiting (design review R12). An output that discards reads clear, so
+packets queued for a stopped region drain (design review R6).
+
+The vector runs about 250 um in one cycle, from the crossbar at the notch's inner corner
+to the farthest host port, and is registered once at the host port.
+
+Choice and staging reads
+------------------------
+
+At each packet boundary the send side starts the oldest closed packet whose output's
+bit is clear. Reading every row ahead cannot follow a choice made at the boundary.
+While a message streams in, the row writer takes the staging port every other cycle,
+so three rows of the next packet need five port cycles, and the packet would have to be
+chosen about six cycles ahead, on a bit about 10 cycles old (design review R13). The send side therefore chooses at the boundary and reads with the
+schedule below, through a 128-bit row register. As in release 1.1, a row's high word
+waits in a 64-bit register (``hold``) while its low word leaves.
+
+.. list-table:: Reads of a packet chosen in cycle c
+   :header-rows: 1
+   :widths: 40 60
+
+   * - read
+     - cycle
+   * - header, from the descriptor queue
+     - c
+   * - row 0 (words 1 and 2) into the row register
+     - c, or c + 1 when a row write has the staging port
+   * - row 1 (words 3 and 4)
+     - two cycles before word 3 leaves
+   * - row 2 (words 5 and 6)
+     - two cycles before word 5 leaves
+
+The row writer has the staging port first, because the in-port never stalls a beat.
+A write then delays a read by one cycle, which the two cycles of lead absorb without
+emptying the head. Two writes in a row occur only after a cut followed by a one-beat
+message, and cost one cycle. A packet still takes three row writes and three row reads
+(section Data path and throughput), and packets started back to back leave at one word
+a cycle, eight cycles a packet.
+
+Age bound
+---------
+
+A bound that counts how often the oldest packet is passed over never fires at an idle
+head. Links 0 and 1 send back to back to host1, so a header always waits when output 5
+unlocks, and its bit never clears. Host0 closes a 12-beat message to host1 and goes
+quiet, or its enable is cleared before a region stop. Nothing passes its oldest packet,
+so a count of pass-overs stays at 0, and both packets wait as long as the links keep
+sending (design review R15). The bound therefore counts the cycles in which the port's
+oldest closed packet is held, whether the send side is sending or idle. Once the count
+reaches ``HOLD_BOUND``, that packet is started at the next boundary whatever the vector
+says, and it waits at its crossbar input for the output's round-robin grant. An output
+kept busy by other inputs thus cannot starve a queue, and a port whose traffic stops
+still drains.
+
+``HOLD_BOUND`` is a parameter of ``host_port`` and ``host_send``, and its value stands
+in the interface specification (section Send order). It is set from the bench's
+figures. In the loaded host mix it must seldom fire, because a packet started on a busy
+output brings back the wait that the vector removes, and in runs ``busy_output`` and
+``busy_output_quiet`` it bounds the delivery of the packets for the busy output.
+
+Size
+----
+
+.. list-table:: Flops of the send queues, each host port
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - flops
+   * - next pointers and close stamps, 64 slots of 13 bits
+     - 832
+   * - free map
+     - 64
+   * - queue heads, tails, valid bits and head stamps
+     - about 150
+   * - row register
+     - 128
+   * - age count and other control
+     - about 20
+   * - total
+     - about 1,190
+
+The four host ports add about 4,800 flops, besides the pointer read multiplexers and the
+stamp comparisons. The top synthesized to 27,407 cells of its own at release 1.0 (run
+``release-1.0``). The top's synthesized count with the send queues has not been measured
+yet. The box is set again from that synthesis (section Outline).
+
+Tests
+-----
+
+.. list-table:: Bench runs of the send queues
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - run
+     - what it drives and checks
+     - review findings
+   * - ``host_mix`` with ``+mix_link_packets=240``
+     - the host mix with link-to-host traffic, in sign-off, whose
+       ``bench_mix_host_packet_cycles`` and ``bench_mix_link_packet_cycles`` the top's
+       limits hold to at most 9.0 and 8.0
+     - R12, R14
+   * - ``make bench-host-mix-links``
+     - the same run with the load probe, which counts the cycles with an empty head
+     - R13
+   * - ``busy_output``
+     - links keep one host output busy while a host sends to it and to links, and every
+       packet for that output arrives, in order, within a bound
+     - R15
+   * - ``busy_output_quiet``
+     - the same, with the host sending nothing else after its packets for that output
+     - R15
+   * - ``queue_reset``
+     - a core reset with all eight queues holding packets, after which the in-port
+       accepts a message
+     - R16
+   * - ``region_stop_queued``
+     - a stopped host with packets queued for it in the send queues, whose slots come
+       back
+     - R6
+
+These runs have not yet been made on the release 1.2 RTL.
+
 Clock-crossing FIFOs
 ====================
 

@@ -177,7 +177,8 @@ class HostInPort:
 
     A packet of six words is emitted as soon as its sixth word is taken, and
     a shorter one when the message ends.  After reset, and after a beat with
-    last, beats are discarded until one with first set.
+    last, beats are discarded until one with first set.  packets holds them
+    in closing order.
     """
 
     def __init__(self):
@@ -235,6 +236,95 @@ def host_in_packets(beats):
     return port.packets
 
 
+# host send order
+
+def send_output(packet):
+    """Crossbar output whose queue a host packet joins."""
+    return header_port(packet.words[0])
+
+
+def busy_vector(locked=0, no_credit=0, requested=0, discard=0):
+    """Busy bits of the eight outputs as one host port sees them.
+
+    locked and requested name outputs locked to or requested by crossbar
+    inputs other than the port's own. A discarding output reads clear, so
+    packets queued for it drain.
+    """
+    return (locked | no_credit | requested) & ~discard & 0xFF
+
+
+class HostSendQueues:
+    """Closed packets of one host port, one queue per crossbar output.
+
+    At a packet boundary the oldest packet whose output is not busy starts.
+    Once the port's oldest packet has been held for the hold bound, it starts
+    whatever the busy bits say.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.queues = {port: [] for port in range(8)}
+        self.stamp = 0
+
+    def close(self, packet):
+        self.queues[send_output(packet)].append((self.stamp, packet))
+        self.stamp += 1
+
+    def queued(self):
+        return sum(len(queue) for queue in self.queues.values())
+
+    def start(self, busy=0, held_out=False):
+        """The packet started at this boundary, or None."""
+        heads = [(queue[0][0], port) for port, queue in self.queues.items() if queue]
+        if not held_out:
+            heads = [(stamp, port) for stamp, port in heads if not busy >> port & 1]
+        if not heads:
+            return None
+        _, port = min(heads)
+        return self.queues[port].pop(0)[1]
+
+
+def stream_order_errors(expected, observed, stream):
+    """Where observed packets break the order of their streams; empty when none.
+
+    stream(packet) names a packet's stream. Within a stream the observed
+    packets must be the expected ones, each once and in the expected order.
+    Different streams may interleave in any order.
+    """
+    expected_streams = {}
+    observed_streams = {}
+    for packet in expected:
+        expected_streams.setdefault(stream(packet), []).append(packet)
+    for packet in observed:
+        observed_streams.setdefault(stream(packet), []).append(packet)
+    errors = []
+    for key in sorted(set(expected_streams) | set(observed_streams)):
+        want = expected_streams.get(key, [])
+        seen = observed_streams.get(key, [])
+        if want == seen:
+            continue
+        if len(want) != len(seen):
+            errors.append("stream %s: %d packets observed, %d expected" % (key, len(seen), len(want)))
+            continue
+        place = next(index for index, packet in enumerate(seen) if packet != want[index])
+        errors.append("stream %s: packet %d out of order" % (key, place))
+    return errors
+
+
+def send_order_errors(closed, sent):
+    """A host port's packets for one output leave in closing order."""
+    return stream_order_errors(closed, sent, send_output)
+
+
+def delivery_order_errors(per_pair, arrivals):
+    """Arrivals as (source, output, packet) against deliver()'s per_pair streams."""
+    expected = [(pair, packet) for pair, packets in per_pair.items() for packet in packets]
+    observed = [((source, port), packet) for source, port, packet in arrivals]
+    return stream_order_errors(expected, observed, lambda item: item[0])
+
+
 # crossbar and destinations
 
 def route_packet(packet):
@@ -286,8 +376,10 @@ class CrossbarOutput:
 def deliver(packets_by_source, discard_mask=0):
     """Route lists of packets, one list per source port, through the crossbar.
 
-    Order is kept per source and destination; the interleaving of sources at
-    an output is the arbiter's and is free.
+    Order is kept per source and destination. A host source's list may be in
+    closing order, because its packets for one output leave in that order and
+    those for different outputs may pass each other. The interleaving of
+    sources at an output is the arbiter's and is free.
     """
     outputs = [CrossbarOutput(discard=bool(discard_mask >> port & 1)) for port in range(8)]
     per_pair = {}

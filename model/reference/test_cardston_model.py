@@ -96,6 +96,120 @@ def test_discard_counts_drops():
     assert len(pairs[(4, 5)]) == 1
 
 
+def host_packet(output, value):
+    return model.make_packet(output, value, [value], 1, 1)
+
+
+def drain_queues(queues, rng):
+    sent = []
+    for _ in range(1000):
+        packet = queues.start(busy=rng.getrandbits(8), held_out=rng.random() < 0.1)
+        if packet is not None:
+            sent.append(packet)
+        if not queues.queued():
+            break
+    return sent
+
+
+def test_same_output_keeps_closing_order():
+    rng = random.Random(12)
+    for _ in range(50):
+        queues = model.HostSendQueues()
+        closed = [host_packet(rng.choice((0, 2, 5, 6)), value) for value in range(40)]
+        sent = []
+        for packet in closed:
+            queues.close(packet)
+            if rng.random() < 0.5:
+                started = queues.start(busy=rng.getrandbits(8))
+                if started is not None:
+                    sent.append(started)
+        sent += drain_queues(queues, rng)
+        assert sorted(p.words[1] for p in sent) == list(range(40))
+        for output in (0, 2, 5, 6):
+            assert ([p for p in sent if model.send_output(p) == output]
+                    == [p for p in closed if model.send_output(p) == output])
+        assert model.send_order_errors(closed, sent) == []
+
+
+def test_different_outputs_may_pass():
+    queues = model.HostSendQueues()
+    to_host1 = host_packet(5, 1)
+    to_link0 = host_packet(0, 2)
+    queues.close(to_host1)
+    queues.close(to_link0)
+    assert queues.start(busy=1 << 5) is to_link0
+    assert queues.start(busy=1 << 5) is None
+    assert queues.start(busy=0) is to_host1
+    assert model.send_order_errors([to_host1, to_link0], [to_link0, to_host1]) == []
+
+
+def test_oldest_clear_packet_starts_first():
+    queues = model.HostSendQueues()
+    packets = [host_packet(5, 1), host_packet(0, 2), host_packet(6, 3), host_packet(0, 4)]
+    for packet in packets:
+        queues.close(packet)
+    assert queues.start(busy=1 << 5) is packets[1]
+    assert queues.start(busy=1 << 5) is packets[2]
+    assert queues.start(busy=1 << 5) is packets[3]
+    assert queues.start(busy=1 << 5) is None
+
+
+def test_held_out_oldest_starts_against_busy_output():
+    queues = model.HostSendQueues()
+    oldest = host_packet(5, 1)
+    queues.close(oldest)
+    queues.close(host_packet(0, 2))
+    assert queues.start(busy=0xFF) is None
+    assert queues.start(busy=0xFF, held_out=True) is oldest
+
+
+def test_send_order_check_rejects_broken_orders():
+    first, second, other = host_packet(5, 1), host_packet(5, 2), host_packet(0, 3)
+    closed = [first, second, other]
+    assert model.send_order_errors(closed, [other, first, second]) == []
+    assert model.send_order_errors(closed, [second, first, other]) == ["stream 5: packet 0 out of order"]
+    assert model.send_order_errors(closed, [first, other]) == ["stream 5: 1 packets observed, 2 expected"]
+    assert model.send_order_errors(closed, [first, second, second, other]) != []
+    assert model.send_order_errors(closed, [first, second]) == ["stream 0: 0 packets observed, 1 expected"]
+
+
+def test_busy_vector_discard_reads_clear():
+    assert model.busy_vector(locked=1 << 5, no_credit=1 << 0, requested=1 << 2) == 0b0010_0101
+    assert model.busy_vector(locked=1 << 5, requested=1 << 5, discard=1 << 5) == 0
+    queues = model.HostSendQueues()
+    stopped = host_packet(6, 1)
+    queues.close(stopped)
+    busy = model.busy_vector(locked=1 << 6, discard=1 << 6)
+    assert queues.start(busy=busy) is stopped
+    outputs, _ = model.deliver({4: [stopped]}, discard_mask=1 << 6)
+    assert outputs[6].drop_count == 1
+
+
+def test_reset_empties_send_queues():
+    queues = model.HostSendQueues()
+    for output in range(8):
+        queues.close(host_packet(output, output))
+        queues.close(host_packet(output, 8 + output))
+    assert queues.queued() == 16
+    queues.reset()
+    assert queues.queued() == 0
+    assert queues.start(busy=0, held_out=True) is None
+
+
+def test_delivery_order_per_source_and_destination():
+    host0 = [host_packet(5, 1), host_packet(6, 2), host_packet(5, 3)]
+    host1 = [host_packet(5, 4), host_packet(6, 5)]
+    _, pairs = model.deliver({4: host0, 5: host1})
+    arrivals = []
+    for source, packets in ((5, host1), (4, [host0[1], host0[0], host0[2]])):
+        for packet in packets:
+            port, leaving = model.route_packet(packet)
+            arrivals.append((source, port, leaving))
+    assert model.delivery_order_errors(pairs, arrivals) == []
+    swapped = [arrivals[0], arrivals[1], arrivals[2], arrivals[4], arrivals[3]]
+    assert model.delivery_order_errors(pairs, swapped) == ["stream (4, 5): packet 0 out of order"]
+
+
 def run_link(error_at, drop_header_at=None, count=60):
     """One direction of a link with go-back-N; returns accepted payloads and NAK count."""
     tx = model.LinkTransmitter()
