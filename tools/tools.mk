@@ -28,6 +28,9 @@ synthesize = rm -rf $(1)/stages $(1)/$(2).v; mkdir -p $(1); \
 # options of the layout tool's own, handed to the flow scripts
 export LAYOUT_REPAIR_DESIGN_ARGS := -case_ports
 
+# the layout tool's own check of the wiring, which the routed stages source for their count of opens
+export LAYOUT_WIRING_CHECK := tools/wiring_check.tcl
+
 # stages of a hardened partition
 # $(1) the partition; mk/$(1).mk sets $(1)_TOP, _RTL, _PARAMETERS, _SDC_FUNC, _SDC_SHIFT, _MACROS
 define partition_stages
@@ -104,7 +107,7 @@ $$($(1)_GLOBAL_ROUTE): $(BUILD)/$(1)/global_route/key
 	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png \
 	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
 	@cat $$(@D)/timing.txt
-$(call content_key,$(BUILD)/$(1)/route/key,$$($(1)_GLOBAL_ROUTE) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl read_stage.tcl detail_route.tcl timing_report.tcl clock_report.tcl picture.tcl) flow/$(1)/layers.tcl,$(THREADS) $(DONT_USE) $$($(1)_ROUTE_SETTINGS))
+$(call content_key,$(BUILD)/$(1)/route/key,$$($(1)_GLOBAL_ROUTE) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl read_stage.tcl detail_route.tcl timing_report.tcl clock_report.tcl picture.tcl) flow/$(1)/layers.tcl $(LAYOUT_WIRING_CHECK),$(THREADS) $(DONT_USE) $$($(1)_ROUTE_SETTINGS))
 $$($(1)_ROUTED): $(BUILD)/$(1)/route/key
 	@$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE_SETTINGS) INPUT=$$($(1)_GLOBAL_ROUTE) RESULTS=$$(@D) \
 	$(LAYOUT) flow/common/detail_route.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
