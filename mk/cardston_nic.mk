@@ -74,10 +74,10 @@ $(eval $(call cardston_nic_stage,global_place,$(cardston_nic_DIR)/grid/cardston_
 $(eval $(call cardston_nic_stage,place,$(cardston_nic_DIR)/global_place/cardston_nic.odb,$(cardston_nic_PLACE_SCRIPTS)))
 $(eval $(call cardston_nic_stage,cts,$(cardston_nic_DIR)/place/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS)))
 $(eval $(call cardston_nic_stage,global_route,$(cardston_nic_DIR)/cts/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl))
-$(eval $(call cardston_nic_stage,route,$(cardston_nic_DIR)/global_route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl))
+$(eval $(call cardston_nic_stage,route,$(cardston_nic_DIR)/global_route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl flow/common/route_check.tcl $(LAYOUT_WIRING_CHECK)))
 
 # the trunk's gates set on extracted wires, with delay buffers routed in, and hold repaired behind them
-$(eval $(call cardston_nic_stage,eco,$(cardston_nic_DIR)/route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl))
+$(eval $(call cardston_nic_stage,eco,$(cardston_nic_DIR)/route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl flow/common/route_check.tcl $(LAYOUT_WIRING_CHECK)))
 
 # the final layout: database, def and netlist of the eco stage, the gds with the partitions' own
 # merged in, parasitics and a small picture

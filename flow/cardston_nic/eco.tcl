@@ -1,4 +1,5 @@
 source flow/common/read_stage.tcl
+source flow/common/route_check.tcl
 source $env(FLOW_DIR)/trunk_delay.tcl
 source $env(FLOW_DIR)/timing_report.tcl
 set rules $env(PLATFORM_DIR)/rcx_patterns.rules
@@ -143,7 +144,7 @@ filler_placement $env(FILLERS)
 check_placement -verbose
 global_connect
 check_supplies
-detailed_route -check_only -output_drc $results/drc.rpt
+check_routes $results/drc.rpt
 
 write_db $results/cardston_nic.odb
 write_def $results/cardston_nic.def

@@ -1,4 +1,5 @@
 source flow/common/read_stage.tcl
+source flow/common/route_check.tcl
 source $env(FLOW_DIR)/timing_report.tcl
 
 # signals up to M7; over the partitions the top has M6 and M7 only, since their views block M1 to M5
@@ -12,7 +13,7 @@ filler_placement $env(FILLERS)
 check_placement -verbose
 global_connect
 check_supplies
-detailed_route -check_only -output_drc $results/drc.rpt
+check_routes $results/drc.rpt
 
 write_db $results/cardston_nic.odb
 write_def $results/cardston_nic.def

@@ -1,4 +1,5 @@
 source flow/common/read_stage.tcl
+source flow/common/route_check.tcl
 
 # the kit has no antenna rules, so this finds nothing on asap7; it stays for the record
 check_antennas
@@ -13,7 +14,7 @@ check_placement -verbose
 global_connect
 check_supplies
 check_grid
-detailed_route -check_only -output_drc $results/drc.rpt
+check_routes $results/drc.rpt
 
 write_db $results/$env(DESIGN).odb
 write_def $results/$env(DESIGN).def
