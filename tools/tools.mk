@@ -107,7 +107,7 @@ $$($(1)_GLOBAL_ROUTE): $(BUILD)/$(1)/global_route/key
 	@LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$$(@D)/$(1).def PICTURE=$$(@D)/$(1).png \
 	$(VIEWER) flow/common/picture.tcl > $$(@D)/picture.log 2>&1
 	@cat $$(@D)/timing.txt
-$(call content_key,$(BUILD)/$(1)/route/key,$$($(1)_GLOBAL_ROUTE) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl read_stage.tcl detail_route.tcl timing_report.tcl clock_report.tcl picture.tcl) flow/$(1)/layers.tcl $(LAYOUT_WIRING_CHECK),$(THREADS) $(DONT_USE) $$($(1)_ROUTE_SETTINGS))
+$(call content_key,$(BUILD)/$(1)/route/key,$$($(1)_GLOBAL_ROUTE) $($(1)_SDC_FUNC) $(addprefix flow/common/,checks.tcl corners.tcl read_stage.tcl detail_route.tcl route_check.tcl timing_report.tcl clock_report.tcl picture.tcl) flow/$(1)/layers.tcl $(LAYOUT_WIRING_CHECK),$(THREADS) $(DONT_USE) $$($(1)_ROUTE_SETTINGS))
 $$($(1)_ROUTED): $(BUILD)/$(1)/route/key
 	@$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE_SETTINGS) INPUT=$$($(1)_GLOBAL_ROUTE) RESULTS=$$(@D) \
 	$(LAYOUT) flow/common/detail_route.tcl > $$(@D)/log.txt 2>&1 || { tail -20 $$(@D)/log.txt; exit 1; }
