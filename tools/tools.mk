@@ -31,6 +31,9 @@ export LAYOUT_REPAIR_DESIGN_ARGS := -case_ports
 # the layout tool's own check of the wiring, which the routed stages source for their count of opens
 export LAYOUT_WIRING_CHECK := tools/wiring_check.tcl
 
+# the top's eco stage sources its repair on the routed wires, a step of the layout tool's own
+export LAYOUT_ECO_REPAIR := tools/eco_repair.tcl
+
 # stages of a hardened partition
 # $(1) the partition; mk/$(1).mk sets $(1)_TOP, _RTL, _PARAMETERS, _SDC_FUNC, _SDC_SHIFT, _MACROS
 define partition_stages
