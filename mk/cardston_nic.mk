@@ -77,7 +77,7 @@ $(eval $(call cardston_nic_stage,global_route,$(cardston_nic_DIR)/cts/cardston_n
 $(eval $(call cardston_nic_stage,route,$(cardston_nic_DIR)/global_route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl flow/common/route_check.tcl $(LAYOUT_WIRING_CHECK)))
 
 # the trunk's gates set on extracted wires, with delay buffers routed in, and hold repaired behind them
-$(eval $(call cardston_nic_stage,eco,$(cardston_nic_DIR)/route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl flow/common/route_check.tcl $(LAYOUT_WIRING_CHECK)))
+$(eval $(call cardston_nic_stage,eco,$(cardston_nic_DIR)/route/cardston_nic.odb,$(cardston_nic_TREE_SCRIPTS) flow/common/read_stage.tcl flow/common/route_check.tcl $(LAYOUT_WIRING_CHECK) $(LAYOUT_ECO_REPAIR)))
 
 # the final layout: database, def and netlist of the eco stage, the gds with the partitions' own
 # merged in, parasitics and a small picture

@@ -134,8 +134,13 @@ set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_last host*_ou
 set_input_delay {*}[at_mean_arrival core_clk] -min -25.0 $host_inputs
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $env(HOLD_CELLS)
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 10 -skip_design -hold_args $env(LAYOUT_REPAIR_HOLD_ARGS) \
-  -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer M7 -droute_time_limit 900]
+
+# the router's own repair on routed wires, a hook under tools/
+set repair_setup_margin 0
+set repair_hold_margin 10
+set repair_top_layer M7
+source $env(LAYOUT_ECO_REPAIR)
+
 set_dont_use $env(HOLD_CELLS)
 set_case_analysis 0 [get_ports scan_en]
 read_checked_sdc $env(SDC_FUNC)
