@@ -196,7 +196,7 @@ Queues
 
 The send side keeps one queue of closed packets for each crossbar output, eight in all,
 as linked lists over the 64 slots of the send staging buffer. Each slot has a 6-bit next
-pointer and a 7-bit close stamp in flops, and each queue a head, a tail, a valid bit and
+pointer and a 10-bit close stamp in flops, and each queue a head, a tail, a valid bit and
 its head's stamp. A 64-bit free map gives a packet's first payload word the lowest free
 slot and takes the slot back when the packet's last word leaves, in any order. The
 descriptor queue and the send staging buffer keep their sizes, ports and wrappers.
@@ -206,13 +206,19 @@ the port must set it before it sees a message's descriptor.
 Rings are not used. Since ``in_ready`` cannot depend on the descriptor, a host that
 sends only to one busy output can fill one queue with nearly all 64 slots, so each of
 the eight rings would need 64 entries, 8 x 64 x 6 = 3,072 flops a port and 12,288 for
-the four ports, against 832 for the lists' pointers and stamps. Core reset fills the
+the four ports, against 1,024 for the lists' pointers and stamps. Core reset fills the
 free map, so that all 64 slots are free. A free list emptied at reset would hold no
 free slot, and ``in_ready``, which needs four, would never rise (design review R16).
 
-The close stamp counts closed packets modulo 128. The queued packets span at most 64
-closes, so the sign bit of the 7-bit difference of two heads' stamps tells which is
-older, and the eight heads are ordered by 28 such differences.
+The close stamp counts closed packets modulo 1,024, and the eight heads are ordered by
+the sign bits of their 28 pairwise stamp differences. That holds while fewer than 512
+packets close after any queued packet. A queued packet waits behind at most 63 older
+ones, each of which leaves once it has been the oldest for ``HOLD_BOUND`` cycles, and at
+most ``HOLD_BOUND`` / 8 + 1 packets start in that time, four at 32 cycles. At most
+64 x 4 packets start, and 64 x 4 + 64 close, while a packet is queued. A 7-bit stamp,
+sized for the 64 packets that can be queued at once, misordered heads in the bench
+(random run, seed 2, and ``busy_output``), because packets for clear outputs keep closing
+and leaving while an older one waits.
 
 Busy vector
 -----------
@@ -295,20 +301,20 @@ Size
 
    * - item
      - flops
-   * - next pointers and close stamps, 64 slots of 13 bits
-     - 832
+   * - next pointers and close stamps, 64 slots of 16 bits
+     - 1,024
    * - free map
      - 64
    * - queue heads, tails, valid bits and head stamps
-     - about 150
+     - 184
    * - row register
      - 128
    * - age count and other control
      - about 20
    * - total
-     - about 1,190
+     - about 1,420
 
-The four host ports add about 4,800 flops, besides the pointer read multiplexers and the
+The four host ports add about 5,700 flops, besides the pointer read multiplexers and the
 stamp comparisons. The top synthesized to 27,407 cells of its own at release 1.0 (run
 ``release-1.0``). The top's synthesized count with the send queues has not been measured
 yet. The box is set again from that synthesis (section Outline).

@@ -50,18 +50,18 @@ module host_send #(
   logic [5:0]   lowest_free;
 
   logic [5:0]   link_next [64];
-  logic [6:0]   link_stamp [64];
+  logic [9:0]   link_stamp [64];
   logic [7:0]   queue_valid;
   logic [5:0]   queue_head [8];
   logic [5:0]   queue_tail [8];
-  logic [6:0]   head_stamp [8];
+  logic [9:0]   head_stamp [8];
   logic [7:0]   queue_single;
-  logic [6:0]   close_stamp;
+  logic [9:0]   close_stamp;
   logic [7:0]   close_hot;
   logic         close_joins;
   logic         link_write;
   logic [5:0]   pick_next;
-  logic [6:0]   pick_next_stamp;
+  logic [9:0]   pick_next_stamp;
   logic [7:0][7:0] older;
 
   logic [7:0]   busy_q;
@@ -232,11 +232,11 @@ module host_send #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= 8'd0;
-      close_stamp <= 7'd0;
+      close_stamp <= 10'd0;
     end else begin
       queue_valid <= (queue_valid & ~(start && pick_single ? pick : 8'd0)) | (close ? close_hot : 8'd0);
       if (close) begin
-        close_stamp <= close_stamp + 7'd1;
+        close_stamp <= close_stamp + 10'd1;
       end
     end
   end
@@ -257,8 +257,10 @@ module host_send #(
   end
 
   // choice at a packet boundary: the oldest queue head whose output is clear, or the oldest of all once
-  // it has been held HOLD_BOUND cycles. Queued packets span at most 64 closes, so the sign of a 7-bit
-  // stamp difference orders any two heads.
+  // it has been held HOLD_BOUND cycles. While a packet is queued, each older packet leaves once it has
+  // been the oldest for HOLD_BOUND cycles, and at most HOLD_BOUND / 8 + 1 packets start in that time
+  // (four at 32). Fewer than 64 x 4 + 64 packets therefore close after any queued packet, and the sign
+  // of a 10-bit stamp difference orders any two heads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 8'hff;
@@ -270,7 +272,7 @@ module host_send #(
   always_comb begin
     for (int a = 0; a < 8; a++) begin
       for (int b = 0; b < 8; b++) begin
-        older[a][b] = !(7'(head_stamp[b] - head_stamp[a]) >= 7'd64);
+        older[a][b] = !(10'(head_stamp[b] - head_stamp[a]) >= 10'd512);
       end
     end
   end
