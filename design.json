@@ -24,7 +24,8 @@
     "rtl/top/crossbar_output.sv",
     "rtl/top/host_port.sv",
     "rtl/top/host_receive.sv",
-    "rtl/top/host_send.sv"
+    "rtl/top/host_send.sv",
+    "rtl/top/host_send_oldest.sv"
   ],
   "inc": [],
   "clocks": [
@@ -141,13 +142,13 @@
     "plusargs": [
       "+test=workload",
       "+test=errors",
-      "+test=host_mix",
-      "+test=core_reset",
+      "+test=host_mix +mix_link_packets=240",
+      "+test=core_reset,queue_reset",
       "+test=link_resets",
       "+test=partner_faults",
-      "+test=region_stop",
+      "+test=region_stop,region_stop_queued",
       "+test=registers",
-      "+test=host_rules",
+      "+test=host_rules,busy_output,busy_output_quiet",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -8,6 +8,9 @@ module cardston_tb;
   localparam int REPLAY_TIMEOUT_RESET = 1024;
   localparam int VECTOR_WORDS = 4096;
 
+  // the host ports' HOLD_BOUND, given here because the testbench never reads the design's parameters
+  localparam int HOLD_BOUND = 32;
+
   localparam int KIND_CRC = 1;
   localparam int KIND_CONTROL = 2;
   localparam int KIND_HOST = 3;
@@ -1174,6 +1177,7 @@ module cardston_tb;
     real host_rates [$];
     real link_rates [$];
     real figure;
+    real link_figure;
     if (!$value$plusargs("mix_link_packets=%d", mix_link_packets)) begin
       mix_link_packets = 0;
     end
@@ -1211,12 +1215,186 @@ module cardston_tb;
       report_output_load();
     end
     figure = worst(host_rates);
+    link_figure = worst(link_rates);
     $display("FIGURE mix_host_packet_cycles %0.2f", figure);
-    $display("FIGURE mix_link_packet_cycles %0.2f", worst(link_rates));
-    if (figure > 9.0) begin
+    $display("FIGURE mix_link_packet_cycles %0.2f", link_figure);
+    // sign-off holds both figures to the specification's goals; make bench-host-mix-links asks the
+    // bench to fail on them as well
+    if ($test$plusargs("mix_rate_check") && figure > 9.0) begin
       fail($sformatf("with link-bound host traffic the host ports need %0.2f core cycles per packet", figure));
     end
+    if ($test$plusargs("mix_rate_check") && link_figure > 8.0) begin
+      fail($sformatf("with link-bound host traffic the link transmitters need %0.2f link cycles per packet",
+                     link_figure));
+    end
     check_no_link_errors("host mix");
+  endtask
+
+  // run: links keep host 1's output busy while host 0 sends to it (R12, R15)
+
+  int path_cycles;
+
+  // close to arrival of one packet from host 0 to host 1 while nothing else moves
+  task automatic measure_host_path(input string what);
+    int index;
+    index = sb_count;
+    host_message(0, 5, 6);
+    wait_delivered(2000, what);
+    path_cycles = sb_arrival_cycle[index] - sb_close_cycle[index];
+    $display("%s: a packet from host 0 to host 1 alone takes %0d core cycles from close to arrival", what,
+             path_cycles);
+  endtask
+
+  // Links 0 and 1 send short packets back to back to one host, more than its output carries, so
+  // that a header always waits for the output. Their payload of 1 to 3 words leaves the receiving
+  // host faster than the output delivers, so its receive staging buffer holds almost nothing.
+  task automatic start_busy_load(input int host, input int packets, input string what);
+    int delivered;
+    int waited;
+    for (int p = 0; p < packets; p++) begin
+      link_packet(0, 4 + host, 1 + p % 3);
+      link_packet(1, 4 + host, 1 + (p + 1) % 3);
+    end
+    delivered = delivered_at[4 + host];
+    waited = 0;
+    while (delivered_at[4 + host] < delivered + 8 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (delivered_at[4 + host] < delivered + 8) begin
+      fail($sformatf("%s: the links' packets do not reach host %0d", what, host));
+    end
+  endtask
+
+  task automatic wait_packets(input int first, input int last, input int timeout_cycles);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    while (!done && waited < timeout_cycles) begin
+      @(posedge core_clk);
+      waited++;
+      done = 1;
+      for (int index = first; index < last; index++) begin
+        done &= sb_delivered[index];
+      end
+    end
+  endtask
+
+  // Each packet from host 0 to host 1 arrives within HOLD_BOUND + 56 core cycles more than the
+  // unloaded path, counted from its close or from the arrival of the packet before it on that path,
+  // whichever is later: the packet being sent at the boundary and up to two older packets (8 cycles
+  // each), two link packets granted ahead of it at output 5 (16) and two short link packets ahead
+  // of it in host 1's receive staging buffer (16). While both links still send, output 5's bit
+  // never clears, so no packet starts before HOLD_BOUND after its close, and none arrives sooner
+  // than HOLD_BOUND and the unloaded path less 8 cycles (the unloaded path's own wait to start).
+  task automatic check_busy_path(input int first, input string what);
+    int late_limit;
+    int early_limit;
+    int load_end [2];
+    int previous_arrival;
+    int checked;
+    int loaded;
+    int longest;
+    int shortest;
+    late_limit = path_cycles + HOLD_BOUND + 56;
+    early_limit = path_cycles + HOLD_BOUND - 8;
+    load_end[0] = 0;
+    load_end[1] = 0;
+    for (int index = first; index < sb_count; index++) begin
+      if (sb_src[index] < 2 && sb_dst[index] == 5 && sb_injected[index]) begin
+        int cycle;
+        cycle = int'(sb_inject_time[index] / core_period);
+        load_end[sb_src[index]] = (cycle > load_end[sb_src[index]]) ? cycle : load_end[sb_src[index]];
+      end
+    end
+    previous_arrival = 0;
+    checked = 0;
+    loaded = 0;
+    longest = 0;
+    shortest = 1 << 30;
+    for (int index = first; index < sb_count; index++) begin
+      int start;
+      int waited;
+      if (sb_src[index] != 4 || sb_dst[index] != 5 || !sb_delivered[index]) begin
+        continue;
+      end
+      start = (sb_close_cycle[index] > previous_arrival) ? sb_close_cycle[index] : previous_arrival;
+      waited = sb_arrival_cycle[index] - start;
+      longest = (waited > longest) ? waited : longest;
+      if (waited > late_limit) begin
+        fail($sformatf("%s: %s arrived %0d core cycles after its close or the packet before it, at most %0d allowed",
+                       what, describe(index), waited, late_limit));
+      end
+      if (sb_arrival_cycle[index] <= load_end[0] && sb_arrival_cycle[index] <= load_end[1]) begin
+        waited = sb_arrival_cycle[index] - sb_close_cycle[index];
+        shortest = (waited < shortest) ? waited : shortest;
+        loaded++;
+        if (waited < early_limit) begin
+          fail($sformatf("%s: %s arrived %0d core cycles after its close while output 5 was busy, so it started before its hold of %0d",
+                         what, describe(index), waited, HOLD_BOUND));
+        end
+      end
+      previous_arrival = sb_arrival_cycle[index];
+      checked++;
+    end
+    $display("%s: %0d packets from host 0 to host 1 took at most %0d core cycles (limit %0d); %0d arrived under load, after at least %0d (limit %0d)",
+             what, checked, longest, late_limit, loaded, (loaded > 0) ? shortest : 0, early_limit);
+    if (loaded == 0) begin
+      fail($sformatf("%s: no packet from host 0 to host 1 arrived while the links kept output 5 busy", what));
+    end
+  endtask
+
+  task automatic run_busy_output();
+    int first;
+    measure_host_path("busy output");
+    first = sb_count;
+    start_busy_load(1, 440, "busy output");
+
+    // host 0 offers less than its send side takes, so that few packets wait in its staging buffer
+    host_valid_permille[0] = 600;
+    for (int round = 0; round < 12; round++) begin
+      host_message(0, 5, (round % 4 == 3) ? 12 : 6);
+      host_message(0, round % 4, 42);
+      host_message(0, (round + 1) % 4, 42);
+    end
+
+    // 48 packets for host 1 at once, then link packets, which pass them one hold after another
+    // until far more than 64 packets have closed since the oldest of them
+    host_message(0, 5, 288);
+    for (int m = 0; m < 60; m++) begin
+      host_message(0, m % 4, 42);
+    end
+    wait_delivered(40000, "busy output");
+    host_valid_permille[0] = 1000;
+    check_busy_path(first, "busy output");
+  endtask
+
+  // host 0 sends only to host 1, two packets at a time, and then nothing; the second time its
+  // HOST_ENABLE bit is cleared as soon as the message is in
+  task automatic run_busy_output_quiet();
+    int first;
+    int index;
+    measure_host_path("busy output, quiet host");
+    first = sb_count;
+    start_busy_load(1, 100, "busy output, quiet host");
+
+    index = sb_count;
+    host_message(0, 5, 12);
+    wait_packets(index, sb_count, 4000);
+
+    index = sb_count;
+    host_message(0, 5, 12);
+    while (host_beats[0].size() > 0 || host_presenting[0]) begin
+      @(negedge core_clk);
+    end
+    reg_write(12'h008, 32'hE);
+    host_enabled[0] = 1'b0;
+    wait_packets(index, sb_count, 4000);
+    host_enabled[0] = 1'b1;
+    reg_write(12'h008, 32'hF);
+    wait_delivered(20000, "busy output, quiet host");
+    check_busy_path(first, "busy output, quiet host");
   endtask
 
   // run: each reset alone in mid-traffic, with an access in the first cycle after it (R5, R7)
@@ -1320,6 +1498,157 @@ module cardston_tb;
     end
     settle_links(300, "second core reset");
     wait_delivered(20000, "message after core reset");
+  endtask
+
+  // run: a core reset while every send queue of host 0 holds packets (R16)
+
+  // Host h stops taking packets and the links fill its receive staging buffer, whose 64 slots are
+  // its output's packet credits. The 8 packets beyond them wait at the link inputs. The packets
+  // have six payload words, so that none can leave the staging buffer while the host takes nothing.
+  task automatic block_host_output(input int host, input int fate, input string what);
+    int waited;
+    host_ready_permille[host] = 0;
+    for (int p = 0; p < 18; p++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        link_packet(k, 4 + host, 6);
+        sb_set_fate(sb_count - 1, fate);
+      end
+    end
+    waited = 0;
+    while ((link_queue[0].size() > 0 || link_queue[1].size() > 0 || link_queue[2].size() > 0
+            || link_queue[3].size() > 0) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("%s: the links did not send their packets to host %0d", what, host));
+    end
+
+    // the output grants one packet per 8 words, so its 64 credits may still be in use
+    wait_cycles(64 * 9);
+  endtask
+
+  // The in-port stops only with fewer than 4 of its 64 slots free, and at most one slot in use
+  // belongs to a packet still open, so a port that cannot send stops with 60 to 64 closed packets.
+  localparam int HELD_PACKETS = 60;
+
+  task automatic wait_in_port_stopped(input int host, input int closed_before, input string what,
+                                      output int closed);
+    int quiet;
+    int waited;
+    int last;
+    quiet = 0;
+    waited = 0;
+    last = host_in_packets[host];
+    while (quiet < 300 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+      quiet++;
+      if (host_in_packets[host] != last) begin
+        last = host_in_packets[host];
+        quiet = 0;
+      end
+    end
+    closed = host_in_packets[host] - closed_before;
+    $display("%s: host %0d holds %0d closed packets as its in-port stops", what, host, closed);
+    if (quiet < 300 || closed < HELD_PACKETS || closed > 64) begin
+      fail($sformatf("%s: host %0d's in-port took %0d packets %0s, %0d to 64 expected and then a stop", what,
+                     host, closed, (quiet < 300) ? "and went on" : "and stopped", HELD_PACKETS));
+    end
+  endtask
+
+  // A packet for a full host 3 is started at the age bound and waits at host 0's crossbar input,
+  // so that nothing else leaves host 0. Packets for every output then fill its staging buffer.
+  task automatic fill_all_queues(input int fate, input string what, output int first);
+    int closed_before;
+    int closed;
+    int per_output [PORTS];
+    block_host_output(3, fate, what);
+    closed_before = host_in_packets[0];
+    first = sb_count;
+    host_message(0, 7, 6);
+    wait_cycles(HOLD_BOUND + 100);
+    for (int m = 0; m < 80; m++) begin
+      host_message(0, m % 8, 6);
+    end
+    wait_in_port_stopped(0, closed_before, what, closed);
+    for (int port = 0; port < PORTS; port++) begin
+      per_output[port] = 0;
+    end
+    for (int index = first; index < sb_count; index++) begin
+      if (sb_close_cycle[index] >= 0) begin
+        per_output[sb_dst[index]]++;
+      end
+      if (sb_delivered[index]) begin
+        fail($sformatf("%s: %s left host 0 while its crossbar input was held", what, describe(index)));
+      end
+    end
+    $display("%s: closed packets queued for outputs 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", what, per_output[0],
+             per_output[1], per_output[2], per_output[3], per_output[4], per_output[5], per_output[6],
+             per_output[7]);
+    for (int port = 0; port < PORTS; port++) begin
+      if (per_output[port] == 0) begin
+        fail($sformatf("%s: host 0 holds no packet for output %0d", what, port));
+      end
+    end
+  endtask
+
+  task automatic run_queue_reset();
+    int first;
+    int waited;
+    int later [$];
+    bit begun;
+
+    fill_all_queues(FATE_LOSSY, "queue reset", first);
+
+    // the queued packets never arrive, before the reset or after it, and the messages not yet
+    // begun when the reset comes are taken after it
+    for (int index = first; index < sb_count; index++) begin
+      sb_set_fate(index, FATE_DROP);
+    end
+    host_pause_at_message[0] = 1;
+    begun = host_presenting[0] && host_current[0].first;
+    if (begun && host_current[0].has_packet) begin
+      later.push_back(int'(host_current[0].packet));
+    end
+    foreach (host_beats[0][position]) begin
+      begun |= host_beats[0][position].first;
+      if (begun && host_beats[0][position].has_packet) begin
+        later.push_back(int'(host_beats[0][position].packet));
+      end
+    end
+    core_reset_pulse(12);
+    foreach (later[i]) begin
+      sb_set_fate(later[i], FATE_DELIVER);
+    end
+    for (int port = 4; port < 8; port++) begin
+      sb_settle(port);
+    end
+    host_ready_permille[3] = 1000;
+    host_pause_at_message[0] = 0;
+
+    // the in-port takes the next message at once
+    if (later.size() == 0) begin
+      fail("queue reset: no message of host 0 was left for after the reset");
+    end else begin
+      waited = 0;
+      while (!sb_injected[later[0]] && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      $display("queue reset: host 0 took the first word of its next message %0d core cycles after the reset",
+               waited + 4);
+      if (!sb_injected[later[0]] || waited + 4 > 32) begin
+        fail("queue reset: host 0's in-port took no message within 32 core cycles of the reset");
+      end
+    end
+    settle_links(300, "queue reset");
+    wait_delivered(20000, "queue reset");
+
+    // every slot is free again: the queues fill as before, then drain
+    fill_all_queues(FATE_DELIVER, "queues after the reset", first);
+    host_ready_permille[3] = 1000;
+    wait_delivered(20000, "queues after the reset");
   endtask
 
   // the partner sees the restart once the design's first INIT has crossed the link
@@ -1708,6 +2037,77 @@ module cardston_tb;
     check_credit_conservation("region stop");
   endtask
 
+  // run: a stopped host with packets queued for it at another host port (R6 with queues)
+
+  task automatic run_region_stop_queued();
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    int delivered_before;
+    int closed_before;
+    int closed;
+    int discard_cycle;
+    int drained;
+    int host_packets;
+
+    reg_read(12'h05C, drops_before);
+    delivered_before = delivered_at[7];
+    block_host_output(3, FATE_LOSSY, "stopped host with queues");
+
+    // host 0 sends only to host 3, so that its queue for output 7 takes nearly all 64 slots
+    closed_before = host_in_packets[0];
+    host_packets = 84;
+    for (int m = 0; m < host_packets / 6; m++) begin
+      host_message(0, 7, 36);
+    end
+    for (int index = sb_count - host_packets; index < sb_count; index++) begin
+      sb_set_fate(index, FATE_DROP);
+    end
+    wait_in_port_stopped(0, closed_before, "host 0 toward a full host 3", closed);
+
+    // stop host 3: disable, discard, gate. Output 7 then reads clear, so every packet waiting
+    // for it leaves at the output's pace of one per 9 core cycles or less, and is dropped.
+    reg_write(12'h008, 32'h7);
+    host_enabled[3] = 1'b0;
+    reg_write(12'h010, 32'h80);
+    discard_cycle = core_cycle;
+    reg_write(12'h00C, 32'h17F);
+    drops = drops_before;
+    while (16'(drops - drops_before) < 16'(host_packets + 8) && core_cycle - discard_cycle < 3000) begin
+      reg_read(12'h05C, drops);
+    end
+    drained = core_cycle - discard_cycle;
+    $display("stopped host with queues: DROP_COUNT7 grew by %0d within %0d core cycles of the discard",
+             16'(drops - drops_before), drained);
+    if (16'(drops - drops_before) != 16'(host_packets + 8) || drained > (host_packets + 8) * 9 + 100) begin
+      fail($sformatf("stopped host with queues: %0d of %0d packets dropped after %0d core cycles, at most %0d allowed",
+                     16'(drops - drops_before), host_packets + 8, drained, (host_packets + 8) * 9 + 100));
+    end
+
+    // host 0's slots are all free again: its queue for a full host 2 fills as far as before
+    block_host_output(2, FATE_DELIVER, "host 0 after the drops");
+    closed_before = host_in_packets[0];
+    for (int m = 0; m < 11; m++) begin
+      host_message(0, 6, 36);
+    end
+    wait_in_port_stopped(0, closed_before, "host 0 after the drops", closed);
+    host_ready_permille[2] = 1000;
+    wait_delivered(20000, "host 0 after the drops");
+
+    // restart in the reverse order; host 3 gives out the 64 packets that it held
+    reg_write(12'h00C, 32'h1FF);
+    reg_write(12'h010, 32'h00);
+    host_enabled[3] = 1'b1;
+    reg_write(12'h008, 32'hF);
+    host_ready_permille[3] = 1000;
+    wait_cycles(64 * 9 + 300);
+    reg_read(12'h05C, drops);
+    if (delivered_at[7] - delivered_before != 64 || 16'(drops - drops_before) != 16'(host_packets + 8)) begin
+      fail($sformatf("stopped host with queues: host 3 gave out %0d packets and %0d were dropped, expected 64 and %0d",
+                     delivered_at[7] - delivered_before, 16'(drops - drops_before), host_packets + 8));
+    end
+    wait_delivered(20000, "stopped host with queues");
+  endtask
+
   // run: register accesses and collisions
 
   task automatic run_registers();
@@ -2055,19 +2455,20 @@ module cardston_tb;
     check_vectors();
     initial_reset();
 
-    case (test_name)
-      "workload": run_workload();
-      "errors": run_errors();
-      "host_mix": run_host_mix();
-      "core_reset": run_core_reset();
-      "link_resets": run_link_resets();
-      "partner_faults": run_partner_faults();
-      "region_stop": run_region_stop();
-      "registers": run_registers();
-      "host_rules": run_host_rules();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, which follow each other
+    begin
+      int start;
+      start = 0;
+      for (int position = 0; position <= test_name.len(); position++) begin
+        if (position == test_name.len() || test_name.getc(position) == ",") begin
+          if (start > 0) begin
+            traffic_knobs_default();
+          end
+          run_test(test_name.substr(start, position - 1));
+          start = position + 1;
+        end
+      end
+    end
 
     wait_delivered(40000, "end of run");
     sb_final_check();
@@ -2083,6 +2484,45 @@ module cardston_tb;
     end
     finish_run();
   end
+
+  // host stream rates and link gaps as at the start of a run
+  function automatic void traffic_knobs_default();
+    for (int h = 0; h < HOSTS; h++) begin
+      host_valid_permille[h] = 1000;
+      host_ready_permille[h] = 1000;
+      host_pause[h] = 0;
+      host_pause_at_message[h] = 0;
+      host_directed[h] = 0;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      pk_gap_period[k] = 0;
+      pk_gap_cycles[k] = 1;
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    if (name != test_name) begin
+      $display("test %s", name);
+    end
+    case (name)
+      "workload": run_workload();
+      "errors": run_errors();
+      "host_mix": run_host_mix();
+      "busy_output": run_busy_output();
+      "busy_output_quiet": run_busy_output_quiet();
+      "core_reset": run_core_reset();
+      "queue_reset": run_queue_reset();
+      "link_resets": run_link_resets();
+      "partner_faults": run_partner_faults();
+      "region_stop": run_region_stop();
+      "region_stop_queued": run_region_stop_queued();
+      "registers": run_registers();
+      "host_rules": run_host_rules();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    wait_delivered(40000, $sformatf("end of %s", name));
+  endtask
 
   task automatic finish_run();
     if (error_count == 0) begin

@@ -56,6 +56,8 @@ package cardston_tb_pkg;
   bit    sb_delivered [MAX_PACKETS];
   real   sb_inject_time [MAX_PACKETS];
   real   sb_latency [MAX_PACKETS];
+  int    sb_close_cycle [MAX_PACKETS];
+  int    sb_arrival_cycle [MAX_PACKETS];
   word_t sb_sent_header [MAX_PACKETS];
   int    sb_copies [MAX_PACKETS];
   int    sb_count;
@@ -408,6 +410,8 @@ package cardston_tb_pkg;
       sb_injected[index] = 0;
       sb_delivered[index] = 0;
       sb_latency[index] = -1.0;
+      sb_close_cycle[index] = -1;
+      sb_arrival_cycle[index] = -1;
       sb_copies[index] = 0;
       if (src_disturbed[src] || dst_disturbed[dst]) begin
         sb_fate[index] = FATE_LOSSY;
@@ -480,6 +484,7 @@ package cardston_tb_pkg;
       int index;
       int pair;
       word_t expected_header;
+      bit queued;
       bit found;
       if (words[1][63:56] != ID_MARK) begin
         fail($sformatf("port %0d: packet without a known identity, header %h word1 %h", port, words[0],
@@ -524,10 +529,19 @@ package cardston_tb_pkg;
         fail($sformatf("port %0d: %s should have been discarded", port, describe(index)));
       end
 
-      // order per source and destination
+      // order per source and destination; a packet that comes after a later one of its path is no
+      // longer queued, and the packets queued behind it stay
       pair = sb_src[index]*PORTS + sb_dst[index];
+      queued = 0;
+      foreach (pair_queue[pair][position]) begin
+        queued |= (pair_queue[pair][position] == index);
+      end
+      if (!queued) begin
+        fail($sformatf("port %0d: %s arrived out of order, after a later packet of its source and destination",
+                       port, describe(index)));
+      end
       found = 0;
-      while (pair_queue[pair].size() > 0 && !found) begin
+      while (queued && !found) begin
         int head;
         head = pair_queue[pair].pop_front();
         if (head == index) begin
@@ -540,13 +554,11 @@ package cardston_tb_pkg;
           lost_count++;
         end
       end
-      if (!found) begin
-        fail($sformatf("port %0d: %s arrived out of order", port, describe(index)));
-      end
       if (sb_fate[index] == FATE_DELIVER) begin
         sb_pending--;
       end
       sb_delivered[index] = 1;
+      sb_arrival_cycle[index] = core_cycle;
       delivered_at[port]++;
       if (header_time >= 0.0) begin
         sb_latency[index] = header_time - sb_inject_time[index];

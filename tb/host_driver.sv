@@ -40,6 +40,9 @@ module host_driver #(
         sb_inject(int'(beat.packet));
       end
       if (beat.ends_packet) begin
+        if (beat.has_packet) begin
+          sb_close_cycle[beat.packet] = core_cycle;
+        end
         host_in_packets[HOST]++;
         host_in_cycle[HOST].push_back(core_cycle);
       end
