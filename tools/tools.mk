@@ -180,29 +180,30 @@ endef
 RTL_SIMULATION := $(SIMULATOR) sim
 NETLIST_SIMULATION := $(SIMULATOR) sim -nospecify
 
-# the workload, the host mix, the error run and the link resets with the smallest accepted FIFO depth,
-# outside sign-off (design review R4); a second top sets the depth, since the testbench overrides
-# no parameter
+# the workload, the host mix with link-to-host traffic, the error run and the link resets with the
+# smallest accepted FIFO depth, outside sign-off (design review R4); a second top sets the depth,
+# since the testbench overrides no parameter
 .PHONY: bench-depth6
 bench-depth6:
 	@mkdir -p $(BUILD)/bench-depth6
-	@for test in workload host_mix errors link_resets; do \
-	  log=$(BUILD)/bench-depth6/$$test.log; \
+	@for run in workload "host_mix +mix_link_packets=240" errors link_resets; do \
+	  test=$${run%% *}; log=$(BUILD)/bench-depth6/$$test.log; \
 	  $(SIMULATOR) sim -f tb/files.f tests/cases/fifo_depth_6.sv --top cardston_tb --top fifo_depth_6 \
-	    +test=$$test +period_ns=0.8889 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    +test=$$run +period_ns=0.8889 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -qx "BENCH PASS" $$log || { tail -20 $$log; exit 1; }; \
 	  grep "^FIGURE" $$log | sed "s/^/$$test: /" || true; done
 
-# the host mix with link-to-host traffic added (+mix_link_packets=240: 52% of each host output's
-# capacity from the links, 24% from the hosts); a listed miss in the README, outside CI, which
-# fails while the host ports need more than 9 core cycles per packet. A probe beside the bench
-# splits each host input's cycles and the link transmitters' gaps over the bench's host window.
+# the host mix with link-to-host traffic as sign-off runs it (+mix_link_packets=240: 52% of each
+# host output's capacity from the links, 24% from the hosts), failing when the host or link figure
+# misses the specification's goal (+mix_rate_check), with a probe beside the bench that splits each
+# host input's cycles over the bench's host window, counts its send side's starts at the age bound
+# and longest hold, and the link transmitters' gaps; a listed miss in the README, outside CI
 .PHONY: bench-host-mix-links
 bench-host-mix-links:
 	@mkdir -p $(BUILD)/bench-host-mix-links
 	@log=$(BUILD)/bench-host-mix-links/host_mix.log; \
 	$(SIMULATOR) sim -f tb/files.f tests/cases/host_load_probe.sv --top cardston_tb --top host_load_probe \
-	  +test=host_mix +mix_link_packets=240 > $$log 2>&1 || true; \
+	  +test=host_mix +mix_link_packets=240 +mix_rate_check > $$log 2>&1 || true; \
 	grep -E "offered out load|^FIGURE|with link-bound|^PROBE" $$log; grep -qx "BENCH PASS" $$log
 
 # hold repair mends only the ends under its margin and pads no end that meets it; through the
