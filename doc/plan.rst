@@ -195,18 +195,28 @@ Queues
 ------
 
 The send side keeps one queue of closed packets for each crossbar output, eight in all,
-as linked lists over the 64 slots of the send staging buffer. Each slot has a 6-bit next
-pointer and a 10-bit close stamp in flops, and each queue a head, a tail, a valid bit and
-its head's stamp. A 64-bit free map gives a packet's first payload word the lowest free
-slot and takes the slot back when the packet's last word leaves, in any order. The
-descriptor queue and the send staging buffer keep their sizes, ports and wrappers.
+as linked lists over the 64 slots of the send staging buffer. Each queue has a head, a
+tail, a valid bit and its head's 10-bit close stamp in flops. Each slot's link, the next
+slot of its queue and that packet's stamp, is a row of the descriptor queue's upper 64
+rows, which the headers leave unused. A 64-bit free map gives a packet's first payload
+word the lowest free slot and takes the slot back when the packet's last word leaves, in
+any order. The descriptor queue and the send staging buffer keep their sizes, ports and
+wrappers.
+
+The descriptor queue's write port takes a header at each close, so a link waits in one
+of two registers for a cycle without a close. Closes never come three cycles in a row (a
+cut and a one-beat message give two), so two registers suffice. The read port takes a
+header at each start. The started packet's link is read once its header has left, from a
+register if the link is still waiting there, and the queue's next head and stamp are set
+a cycle later, before the next boundary. The choice reads no link,
+so the link rows cost no multiplexer on its path.
 ``in_ready`` stays a function of the port's enable and its count of free slots, because
 the port must set it before it sees a message's descriptor.
 
 Rings are not used. Since ``in_ready`` cannot depend on the descriptor, a host that
 sends only to one busy output can fill one queue with nearly all 64 slots, so each of
 the eight rings would need 64 entries, 8 x 64 x 6 = 3,072 flops a port and 12,288 for
-the four ports, against 1,024 for the lists' pointers and stamps. Core reset fills the
+the four ports, against 64 link rows that the descriptor queue already has. Core reset fills the
 free map, so that all 64 slots are free. A free list emptied at reset would hold no
 free slot, and ``in_ready``, which needs four, would never rise (design review R16).
 
@@ -301,8 +311,10 @@ Size
 
    * - item
      - flops
-   * - next pointers and close stamps, 64 slots of 16 bits
-     - 1,024
+   * - links waiting for the write port, two of 22 bits
+     - 44
+   * - link read, bypass and queue to promote
+     - 28
    * - free map
      - 64
    * - queue heads, tails, valid bits and head stamps
@@ -312,10 +324,11 @@ Size
    * - age count and other control
      - about 20
    * - total
-     - about 1,420
+     - about 470
 
-The four host ports add about 5,700 flops, besides the pointer read multiplexers and the
-stamp comparisons. The top synthesized to 27,407 cells of its own at release 1.0 (run
+The four host ports add about 1,900 flops, besides the stamp comparisons. Held in flops,
+the links would cost 1,024 more a port, and synthesis gave the port 6,534 cells that way
+against 4,761 with the links in the descriptor queue (``host_port`` alone). The top synthesized to 27,407 cells of its own at release 1.0 (run
 ``release-1.0``). The top's synthesized count with the send queues has not been measured
 yet. The box is set again from that synthesis (section Outline).
 

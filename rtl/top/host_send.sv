@@ -49,8 +49,17 @@ module host_send #(
   logic [5:0]   next_free;
   logic [5:0]   lowest_free;
 
-  logic [5:0]   link_next [64];
-  logic [9:0]   link_stamp [64];
+  logic [1:0]   link_pending;
+  logic [5:0]   link_slot [2];
+  logic [15:0]  link_entry [2];
+  logic         link_drain;
+  logic         link_wanted;
+  logic         link_read;
+  logic         link_return;
+  logic         link_bypass;
+  logic [15:0]  link_bypass_entry;
+  logic [15:0]  link_read_entry;
+  logic [7:0]   promote_queue;
   logic [7:0]   queue_valid;
   logic [5:0]   queue_head [8];
   logic [5:0]   queue_tail [8];
@@ -60,8 +69,6 @@ module host_send #(
   logic [7:0]   close_hot;
   logic         close_joins;
   logic         link_write;
-  logic [5:0]   pick_next;
-  logic [9:0]   pick_next_stamp;
   logic [7:0][7:0] older;
 
   logic [7:0]   busy_q;
@@ -209,10 +216,61 @@ module host_send #(
   assign close_joins = !((queue_valid & close_hot) != 8'd0) || (start && ((pick & close_hot) != 8'd0) && pick_single);
   assign link_write = close && !close_joins;
 
+  // links live in the descriptor queue's upper 64 rows, one per slot: the next slot of the queue and that
+  // packet's stamp. A close writes its header, so a link waits in one of two registers for a cycle
+  // without a close; closes never come three cycles in a row.
+  assign link_drain = link_pending[0] && !close;
+
   always_ff @(posedge clk) begin
-    if (link_write) begin
-      link_next[queue_tail[close_output]] <= packet_slot;
-      link_stamp[queue_tail[close_output]] <= close_stamp;
+    if (!rst_n) begin
+      link_pending <= 2'd0;
+    end else if (link_write) begin
+      link_pending <= {link_pending[0], 1'b1};
+    end else if (link_drain) begin
+      link_pending <= {1'b0, link_pending[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_write && !link_pending[0]) begin
+      link_slot[0] <= queue_tail[close_output];
+      link_entry[0] <= {close_stamp, packet_slot};
+    end else if (link_write) begin
+      link_slot[1] <= queue_tail[close_output];
+      link_entry[1] <= {close_stamp, packet_slot};
+    end else if (link_drain) begin
+      link_slot[0] <= link_slot[1];
+      link_entry[0] <= link_entry[1];
+    end
+  end
+
+  // a started packet's link is read once its header has left, and the queue's next head taken from it a
+  // cycle later, long before the next boundary; a link still waiting in a register is taken from there
+  assign link_read = link_wanted && (step != 3'd0);
+  assign link_read_entry = link_bypass ? link_bypass_entry : header_word[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_wanted <= 1'b0;
+      link_return <= 1'b0;
+    end else begin
+      if (start) begin
+        link_wanted <= !pick_single;
+      end else if (link_read) begin
+        link_wanted <= 1'b0;
+      end
+      link_return <= link_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      promote_queue <= pick;
+    end
+    if (link_read) begin
+      link_bypass <= (link_pending[0] && (link_slot[0] == current_slot))
+                     || (link_pending[1] && (link_slot[1] == current_slot));
+      link_bypass_entry <= (link_pending[0] && (link_slot[0] == current_slot)) ? link_entry[0] : link_entry[1];
     end
   end
 
@@ -226,8 +284,6 @@ module host_send #(
     end
   end
 
-  assign pick_next = link_next[pick_slot];
-  assign pick_next_stamp = link_stamp[pick_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,9 +305,9 @@ module host_send #(
       if (close && close_hot[q] && close_joins) begin
         queue_head[q] <= packet_slot;
         head_stamp[q] <= close_stamp;
-      end else if (start && pick[q]) begin
-        queue_head[q] <= pick_next;
-        head_stamp[q] <= pick_next_stamp;
+      end else if (link_return && promote_queue[q]) begin
+        queue_head[q] <= link_read_entry[5:0];
+        head_stamp[q] <= link_read_entry[15:6];
       end
     end
   end
@@ -407,11 +463,11 @@ module host_send #(
 
   sram_2p_128x64 u_descriptor_queue (
     .clk           (clk),
-    .write_enable  (close),
-    .write_address ({1'b0, packet_slot}),
-    .write_data    (header),
-    .read_enable   (start),
-    .read_address  ({1'b0, pick_slot}),
+    .write_enable  (close || link_drain),
+    .write_address (close ? {1'b0, packet_slot} : {1'b1, link_slot[0]}),
+    .write_data    (close ? header : {48'd0, link_entry[0]}),
+    .read_enable   (start || link_read),
+    .read_address  (start ? {1'b0, pick_slot} : {1'b1, current_slot}),
     .read_data     (header_word)
   );
 
