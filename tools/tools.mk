@@ -197,14 +197,16 @@ bench-depth6:
 # host output's capacity from the links, 24% from the hosts), failing when the host or link figure
 # misses the specification's goal (+mix_rate_check), with a probe beside the bench that splits each
 # host input's cycles over the bench's host window, counts its send side's starts at the age bound
-# and longest hold, and the link transmitters' gaps; a listed miss in the README, outside CI
+# and longest hold, and the link transmitters' gaps, and a second probe that gives the host outputs'
+# locks by owner and, at host 0, the runs of clear bits and the waits of packets started on them;
+# a listed miss in the README, outside CI
 .PHONY: bench-host-mix-links
 bench-host-mix-links:
 	@mkdir -p $(BUILD)/bench-host-mix-links
 	@log=$(BUILD)/bench-host-mix-links/host_mix.log; \
-	$(SIMULATOR) sim -f tb/files.f tests/cases/host_load_probe.sv --top cardston_tb --top host_load_probe \
-	  +test=host_mix +mix_link_packets=240 +mix_rate_check > $$log 2>&1 || true; \
-	grep -E "offered out load|^FIGURE|with link-bound|^PROBE" $$log; grep -qx "BENCH PASS" $$log
+	$(SIMULATOR) sim -f tb/files.f tests/cases/host_load_probe.sv tests/cases/host_gap_probe.sv --top cardston_tb \
+	  --top host_load_probe --top host_gap_probe +test=host_mix +mix_link_packets=240 +mix_rate_check > $$log 2>&1 || true; \
+	grep -E "offered out load|^FIGURE|with link-bound|^PROBE|^GAP" $$log; grep -qx "BENCH PASS" $$log
 
 # hold repair mends only the ends under its margin and pads no end that meets it; through the
 # environment for repair_timing, and as hold options of the routed repair
