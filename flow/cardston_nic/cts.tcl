@@ -116,6 +116,26 @@ balance_sram_clocks $sram_buffers $env(CLOCK_BUFFERS)
 detailed_placement
 balance_trunk [lindex $env(LIBERTY) end]
 detailed_placement
+
+# the host ports' registers towards the crossbar are clocked about 25 ps later than the rest of their
+# region. Their short paths into the crossbar's inputs, clocked some 45 ps after them, had setup to spare
+# (370 ps and more) but took over 400 hold buffers, while the paths into them held 38 ps of hold slack.
+set crossbar_lead 25.0
+foreach host {0 1 2 3} {
+  set leaves {}
+  foreach pin [get_pins u_host$host.u_send.to_xbar_*/CLK] {
+    set name [get_full_name $pin]
+    dict lappend leaves [[[$block findITerm $name] getNet] getName] $name
+  }
+  set leaf 0
+  dict for {net pins} $leaves {
+    estimate_parasitics $::trunk_estimate
+    set target [expr {[slow_arrival $pins] + $crossbar_lead}]
+    pad_to_arrival $pins $pins $target BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL host${host}_to_xbar_$leaf
+    incr leaf
+  }
+}
+detailed_placement
 set_dont_touch $clock_gates
 
 rule_trunk
