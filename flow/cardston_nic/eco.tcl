@@ -120,6 +120,47 @@ if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0 || $move_divider} {
   detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200
 }
 
+# a gate's delay buffer takes load off the trunk net that it shares with its neighbours, which then
+# arrive earlier: on one rebuild gate 5 came out at 255.4 ps, from 262.6, once gates 4 and 6 had
+# theirs. The gates are measured again on the new wires, and one under the window is lifted again.
+extract_parasitics -ext_model_file $rules -for_timing
+set lifts {}
+foreach region {0 1 2 3 4 5 6 7 8} {
+  set gate [[gate_of $region] getName]
+  set arrival [slow_arrival [list $gate/GCLK]]
+  if {$arrival < $earliest} {
+    puts [format "eco: gate %d at %.1f ps on the new wires, one more delay buffer" $region $arrival]
+    lappend lifts $gate [expr {$aim - $arrival > $coarse_step - 4.0 ? $coarse_delay : $fine_delay}]
+  }
+}
+if {[llength $lifts]} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend kept $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set gates [get_cells [dict keys $lifts]]
+  unset_dont_touch $gates
+  global_route -start_incremental
+  set touched {}
+  dict for {gate cell} $lifts {
+    lappend touched [[$block findITerm $gate/CLK] getNet]
+    add_delay_buffer [list $gate/CLK] $cell eco_lift_[regsub -all {[^A-Za-z0-9]+} $gate _]
+    lappend touched [[$block findITerm $gate/CLK] getNet]
+  }
+  detailed_placement
+  foreach inst $kept { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set_dont_touch $gates
+  rule_trunk
+  detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7
+}
+
 # hold behind the later gates, on extracted wires, routed again where it changes anything. The port
 # budgets count from the registers' mean arrival when the constraints are read, so they are read again
 # on the extracted wires first: with the route stage's estimates, the host inputs were repaired to
