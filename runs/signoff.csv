@@ -19,9 +19,9 @@ cardston_nic,synth_cells,27448
 cardston_nic,timed_endpoints,41956
 cardston_nic,wire_length_um,525285
 link_port,bench_hop_latency_cycles,15.58
-link_port,bench_host_packet_cycles,9
+link_port,bench_host_packet_cycles,8
 link_port,bench_link_packet_cycles,8
-link_port,bench_mix_host_packet_cycles,9
+link_port,bench_mix_host_packet_cycles,7.86
 link_port,bench_mix_link_packet_cycles,8
 link_port,bench_recovered_link_packet_cycles,8
 link_port,cell_area_um2,2518.7
@@ -32,7 +32,7 @@ link_port,exceptions,34
 link_port,hold_slack_ns,0.003639
 link_port,max_delays_ns,5.8889
 link_port,period_ns,0.8889
-link_port,power_mw,21.8487
+link_port,power_mw,21.8484
 link_port,setup_slack_ns,0.05182
 link_port,synth_cells,13606
 link_port,timed_endpoints,14970
