@@ -214,8 +214,8 @@ Release 1.2
 The plan's section Host send queues (release 1.2) was reviewed against the requirements,
 the rest of the plan and the design as built, by working cases through it. Every fix
 below is in that section and in the interface specification, section Send order. The
-runs that cover these findings have not yet been made on the release 1.2 RTL, so the
-last column names each run and its bar, not a result.
+results in the last column are from sign-off's bench on commit 8c59b82 (23 of 23 items)
+and the runs named there.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,10 @@ last column names each run and its bar, not a result.
      - Bench run ``host_mix`` of sign-off with link-to-host traffic
        (``+mix_link_packets=240``), whose figures the top's limits hold:
        ``bench_mix_host_packet_cycles`` at most 9.0 and
-       ``bench_mix_link_packet_cycles`` at most 8.0. Not yet run.
+       ``bench_mix_link_packet_cycles`` at most 8.0. Missed, 10.10 and 9.08: a bit
+       that has just cleared still meets the next link packet, because link packets
+       hold a host output 9 cycles at link pace and leave gaps of about 6 (run record
+       Host send queues under link-to-host load). Listed in signoff/pending.
    * - R13
      - While a message streams in, the row writer takes the staging port every other
        cycle. Three rows of the next packet then need five port cycles, so reading
@@ -251,7 +254,9 @@ last column names each run and its bar, not a result.
        128-bit row register in that cycle, or in the next when a row write has the
        port, and each later row two cycles before its first word.
      - The same run with the load probe (``make bench-host-mix-links``), whose count
-       of cycles with an empty head must be 0 or explained. Not yet run.
+       of cycles with an empty head must be 0 or explained. Met: 0.00 at every host
+       input, which moves its words in 7.98 to 8.04 cycles a packet. The workload's host
+       rate is 8.00 (9.00 at release 1.1).
    * - R14
      - The host mix feeds each link from one host at a time with seven of its nine
        packets. A host at 9.0 core cycles a packet sends a link packet every 11.57 core
@@ -261,7 +266,7 @@ last column names each run and its bar, not a result.
      - The send side is sized for 8.96 core cycles a packet under this load,
        8 x 1.44 x 7 / 9 (plan, section Host send queues (release 1.2)).
      - Bench run ``host_mix`` of sign-off with link-to-host traffic, as for R12,
-       meeting both limits. Not yet run.
+       meeting both limits. Missed, as for R12.
    * - R15
      - Links 0 and 1 send back to back to host1, so a header always waits when output
        5 unlocks and its bit never clears. Host0 closes a 12-beat message to host1 and
@@ -275,7 +280,10 @@ last column names each run and its bar, not a result.
      - Bench runs ``busy_output``, in which links keep one host output busy while a
        host sends to it and to links, and ``busy_output_quiet``, in which the host
        then sends nothing else. Every packet for that output must arrive, in order,
-       within a bound. Not yet run.
+       within the measured path, ``HOLD_BOUND`` and 56 cycles of its close (111 cycles),
+       and none sooner than 47 while the links send. Both pass (run
+       ``host_rules,busy_output,busy_output_quiet``); each fails on a copy whose bound
+       never fires or counts pass-overs.
    * - R16
      - ``in_ready`` cannot depend on the descriptor, so a host that sends only to one
        busy output fills one queue with nearly all 64 slots. Rings would need
@@ -285,8 +293,19 @@ last column names each run and its bar, not a result.
      - Linked lists with a next pointer per slot, and a core reset that marks all 64
        slots free.
      - Bench run ``queue_reset``, a core reset with all eight queues holding packets,
-       after which the in-port accepts a message. Synthesized cell counts of the top
-       in runs/. Not yet run.
+       after which the in-port accepts a message within 32 cycles. It passes (run
+       ``core_reset,queue_reset``) and fails on a copy whose free map is empty after
+       reset. The top synthesizes to 38,289 cells (27,448 at release 1.1), with the
+       links in the descriptor queue's spare rows.
+
+Two faults of the plan's text came out of the bench and synthesis, not the review. A bit
+that also counts the port's own packet stopped a host that streams to one output after
+every packet, 12.00 core cycles a packet in the workload, so the vector leaves out each
+input's own lock and request (interface specification, section Crossbar). Close stamps
+sized for the 64 packets that can be queued at once misordered the queue heads, because
+packets for clear outputs keep closing and leaving while an older one waits; the stamps
+are 10 bits, with the bound derived in the plan (section Queues), and sign-off's random
+run with seed 2 and ``busy_output`` catch the 7-bit stamps.
 
 Surviving mutants
 =================
@@ -391,10 +410,11 @@ every run of both benches passes with either mutant.
        counts go out back to back until a cycle carries no ACK. In ``link_resets`` link 3
        sent 42 identical ACK words on entering UP, where the original sends 2, on the RTL
        and in sign-off's mutant build alike. The specification sends an ACK word only on a
-       change of counts, a duplicate, entry to UP or 255 idle cycles. A bench check of that
-       rule, or one that a duplicate draws an ACK within a bound while packets are sent,
-       would catch it. Neither is in the release bench, and the check waits until the bench
-       is opened again after this release.
+       change of counts, a duplicate, entry to UP or 255 idle cycles. Since release 1.2
+       the link partner checks that rule at the design's transmit pins, and sign-off's
+       mutant run at ``link_port`` catches 100 in run ``host_rules`` with ``link 0: ACK
+       word 10ff1000b3f1917a repeats the acknowledge and credit sent 1.4 core cycles
+       before``. Whether a duplicate draws an ACK within a bound is not checked.
 
 The survivors below change nothing at the ports of the top. Each was run beside the
 original design under the testbench, with every output of both compared on its clock's
