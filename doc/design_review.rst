@@ -89,7 +89,8 @@ release 1.2's host send queues (section Release 1.2).
      - Bench run ``region_stop``, which stops host2 with traffic addressed to it and
        checks the other ports' rates and the drop count. Bench run
        ``region_stop_queued``, which stops a host with packets queued for it in the
-       send queues and checks that their slots come back, not yet run.
+       send queues and checks that their slots come back; it passes, and fails on a
+       copy in which a discarding output reads busy.
    * - R7
      - A core reset after beat 10 of a 32-beat message. The neighbour still holds beat
        11, which the in-port takes as a descriptor, and beats 12 to 32 leave with a

@@ -328,9 +328,11 @@ Size
 
 The four host ports add about 1,900 flops, besides the stamp comparisons. Held in flops,
 the links would cost 1,024 more a port, and synthesis gave the port 6,534 cells that way
-against 4,761 with the links in the descriptor queue (``host_port`` alone). The top synthesized to 27,407 cells of its own at release 1.0 (run
-``release-1.0``). The top's synthesized count with the send queues has not been measured
-yet. The box is set again from that synthesis (section Outline).
+against 4,761 with the links in the descriptor queue (``host_port`` alone). The top
+synthesizes to 38,289 cells of its own with the send queues (commit 8c59b82), against
+27,448 at release 1.1, within sign-off's 45,000 (1.5 times the 30,000 planned). With the
+links in flops it came to 45,495. The routed top keeps the outline of release 1.1 (section
+Outline).
 
 Tests
 -----
@@ -366,7 +368,10 @@ Tests
        back
      - R6
 
-These runs have not yet been made on the release 1.2 RTL.
+Sign-off runs them as ``host_mix +mix_link_packets=240``, ``host_rules,busy_output,busy_output_quiet``,
+``core_reset,queue_reset`` and ``region_stop,region_stop_queued``, since it takes twelve
+runs at most. On commit 8c59b82 all pass but the loaded host mix, which misses both goals
+(10.10 and 9.08, run record Host send queues under link-to-host load).
 
 Clock-crossing FIFOs
 ====================
