@@ -8,8 +8,11 @@ GRID = 0.54
 M4_PITCH = 0.048
 M5_PITCH = 0.048
 MARGIN = 1.08
-UTILIZATION = 0.54
 NOTCH_SHARE = 0.25
+# the outline of release 1.1, which later releases keep: the send queues of release 1.2 raise the top's
+# starting utilization from 54% to about 57% rather than move its edges
+HELD_BOX = (390.42, 313.74)
+HELD_NOTCH = (189.54, 160.92)
 PIN_DEPTH = 0.2
 # the notch counts as an obstruction to the router, so pins on its edges stand this far inside it
 NOTCH_INSET = 0.1
@@ -72,16 +75,20 @@ sram_width, sram_height = sizes["fakeram_256x128"]
 queue_width, queue_height = sizes["fakeregfile_128x64"]
 macro_area = sum(width * height for _, width, height in macros.values())
 
-# outline: three partitions and two channels stacked on the east edge set the height, the area at
-# the planned utilization sets the box, the staging memories and partitions set the east arm
+# outline: three partitions and two channels stacked on the east edge set the height, the staging
+# memories and partitions the east arm; the box and notch are those of release 1.1, which the area at
+# the planned utilization had set then, and must still hold the partitions and memories
 height = up(2 * MARGIN + 3 * partition_height + 2 * CHANNEL + 2 * PORT_STRIP)
-l_area = (cell_area + macro_area) / UTILIZATION
-box_area = l_area / (1 - NOTCH_SHARE)
 east_arm = up(2 * MARGIN + partition_width + MACRO_GAP + 4 * sram_width + 2 * PIN_CHANNEL)
 north_band = 4 * sram_width + 2 * PIN_CHANNEL
-width = up(max(box_area / height, 2 * MARGIN + 2 * partition_width + north_band + 2 * CHANNEL))
-notch_width = width - east_arm
-notch_height = down(min(box_area * NOTCH_SHARE / notch_width, height - partition_height - MARGIN - LINK_ROOM))
+width, notch_width, notch_height = HELD_BOX[0], HELD_NOTCH[0], HELD_NOTCH[1]
+if abs(height - HELD_BOX[1]) > 1e-6 or abs(width - notch_width - east_arm) > 1e-6:
+    sys.exit(f"plan.py: the held outline {HELD_BOX} does not fit a height of {height:.2f} um "
+             f"and an east arm of {east_arm:.2f} um")
+if width < 2 * MARGIN + 2 * partition_width + north_band + 2 * CHANNEL:
+    sys.exit(f"plan.py: the held box of {width:.2f} um is too narrow for the north arm")
+if notch_height > height - partition_height - MARGIN - LINK_ROOM:
+    sys.exit(f"plan.py: the held notch of {notch_height:.2f} um leaves no room under link0")
 
 die = [(notch_width, 0), (width, 0), (width, height), (0, height), (0, notch_height), (notch_width, notch_height)]
 core = [(notch_width + MARGIN, MARGIN), (width - MARGIN, MARGIN), (width - MARGIN, height - MARGIN),
@@ -251,4 +258,4 @@ with open(text_file, "w") as out:
     out.write(f"box {width:.2f} x {height:.2f} um, notch {notch_width:.2f} x {notch_height:.2f} um, "
               f"east arm {east_arm:.2f} um\n")
     out.write(f"die area {width * height - notch_width * notch_height:.0f} um2, core area {core_area:.0f} um2, "
-              f"utilization {100 * used / core_area:.1f}% (aim {100 * UTILIZATION:.0f}%)\n")
+              f"utilization {100 * used / core_area:.1f}% (box of release 1.1)\n")
