@@ -18,6 +18,9 @@ import layout_reader as reader
 # targets of both levels
 START_UTILISATION = 0.54
 START_TOLERANCE = 0.01
+# the top keeps the box of release 1.1, and its start rises with its cells to a cap
+TOP_BOX = (390.42, 313.74)
+TOP_START_MAX = 0.60
 PLACED_UTILISATION_MAX = 0.70
 HALO_MIN = 2.0
 SLVT_MAX = 0.32
@@ -278,11 +281,11 @@ def check_partition(arguments, layout, views):
 
 def read_plan_record(path):
     text = open(path).read()
-    start = re.search(r"utilization ([\d.]+)% \(aim ([\d.]+)%\)", text)
+    start = re.search(r"utilization ([\d.]+)% \(box of release 1.1\)", text)
     core = re.search(r"core area (\d+) um2", text)
     if not start or not core:
-        raise ValueError(f"{path}: no utilization or core area line")
-    return float(start.group(1)) / 100, float(start.group(2)) / 100, float(core.group(1))
+        raise ValueError(f"{path}: no utilization line for the box of release 1.1, or no core area line")
+    return float(start.group(1)) / 100, float(core.group(1))
 
 
 def l_outline(die):
@@ -369,13 +372,16 @@ def check_top(arguments, layout, views):
         fail(f"outline: the notch is {share:.1%} of the box, not about {NOTCH_SHARE:.0%}")
     edges = edges_of(outline, notch)
 
-    # utilisation: the floorplan's record, then cells, taps, memories and partitions over the core
-    start, aim, core_area = read_plan_record(arguments.record)
-    print(f"utilisation {start:.3f} at the floorplan, aim {aim:.2f}")
-    if abs(aim - START_UTILISATION) > 1e-6:
-        fail(f"utilisation: the floorplan aims at {aim:.2f}, not {START_UTILISATION:.2f}")
-    if abs(start - START_UTILISATION) > START_TOLERANCE:
-        fail(f"utilisation: the floorplan starts at {start:.3f}, not {START_UTILISATION} +/- {START_TOLERANCE}")
+    # the box of release 1.1, and the utilisation: the floorplan's record, then cells, taps, memories and
+    # partitions over the core
+    box = (outline[2] - outline[0], outline[3] - outline[1])
+    if abs(box[0] - TOP_BOX[0]) > 0.005 or abs(box[1] - TOP_BOX[1]) > 0.005:
+        fail(f"outline: the box is {box[0]:.2f} x {box[1]:.2f} um, not the {TOP_BOX[0]} x {TOP_BOX[1]} um "
+             f"of release 1.1")
+    start, core_area = read_plan_record(arguments.record)
+    print(f"utilisation {start:.3f} at the floorplan, in the box of release 1.1")
+    if start > TOP_START_MAX:
+        fail(f"utilisation: the floorplan starts at {start:.3f}, over {TOP_START_MAX}")
     check_utilisation(layout, views, core_area)
     check_threshold(layout, views)
 
