@@ -218,7 +218,9 @@ module host_send #(
 
   // links live in the descriptor queue's upper 64 rows, one per slot: the next slot of the queue and that
   // packet's stamp. A close writes its header, so a link waits in one of two registers for a cycle
-  // without a close; closes never come three cycles in a row.
+  // without a close; closes never come three cycles in a row. Both kinds of row take the same write
+  // data, a header's upper bits and a link, and each reader keeps its own part, so that no multiplexer
+  // stands at the queue's pins.
   assign link_drain = link_pending[0] && !close;
 
   always_ff @(posedge clk) begin
@@ -371,7 +373,7 @@ module host_send #(
     step_ready = 1'b1;
     step_word = 64'd0;
     if (step == 3'd0) begin
-      step_word = header_word;
+      step_word = {header_word[63:27], 27'd0};
     end else if (step[0] && (step <= count)) begin
       step_ready = row_pending || row_full;
       step_word = row_source[63:0];
@@ -465,7 +467,7 @@ module host_send #(
     .clk           (clk),
     .write_enable  (close || link_drain),
     .write_address (close ? {1'b0, packet_slot} : {1'b1, link_slot[0]}),
-    .write_data    (close ? header : {48'd0, link_entry[0]}),
+    .write_data    ({header[63:16], link_entry[0]}),
     .read_enable   (start || link_read),
     .read_address  (start ? {1'b0, pick_slot} : {1'b1, current_slot}),
     .read_data     (header_word)
