@@ -143,8 +143,15 @@ for host, (x, y) in pair_starts.items():
         # level with its foot, which leaves the channel under u_link2 open
         queue_x = on_queue_grid(column_x - QUEUE_TO_PARTITION - queue_width - QUEUE_GRID)
         queue_y = up(places[links[2]][1], M4_PITCH)
+    orient = "R0"
+    if host == 1:
+        # mirrored, pins east: the notch's inner corner pulls host1's logic east, towards the crossbar,
+        # and with its pins west some 200 wires crossed over it on M6, which the router could not close
+        # in the box of release 1.1 (191 violations)
+        queue_x = on_queue_grid(queue_x + queue_width) - queue_width
+        orient = "MY"
     for queue in memories(host, "fakeregfile_128x64"):
-        places[queue] = (queue_x, queue_y, "R0")
+        places[queue] = (queue_x, queue_y, orient)
 
 # pins: link pins beside their partitions' link edge, host streams on the notch edges, the
 # configuration bus on the west edge, core_clk and its companions at the notch's inner corner
