@@ -143,7 +143,7 @@
       "+test=workload",
       "+test=errors",
       "+test=host_mix +mix_link_packets=240",
-      "+test=core_reset,queue_reset",
+      "+test=core_reset,queue_reset,full_every_host",
       "+test=link_resets",
       "+test=partner_faults",
       "+test=region_stop,region_stop_queued",

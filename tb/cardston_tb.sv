@@ -1651,6 +1651,70 @@ module cardston_tb;
     wait_delivered(20000, "queues after the reset");
   endtask
 
+  // run: every host port full, drained and full again
+
+  // Host 3 takes nothing, so output 7 runs out of packet credits. Each host port, host 3's own
+  // included, first closes a packet for host 3, which is started at the age bound and waits at
+  // its crossbar input with six words pushed and no word credit left. Packets for every output
+  // then fill the port's staging buffer behind it until the in-port stops. When host 3 takes
+  // again, the held packet's last words leave as its credits return one a cycle, and the queued
+  // packets start back to back behind it.
+  task automatic fill_every_host(input string what);
+    int closed_before [HOSTS];
+    int first;
+    int closed;
+    int per_output [PORTS];
+    block_host_output(3, FATE_DELIVER, what);
+    first = sb_count;
+    for (int h = 0; h < HOSTS; h++) begin
+      closed_before[h] = host_in_packets[h];
+      host_message(h, 7, 6);
+    end
+    wait_cycles(HOLD_BOUND + 100);
+    for (int h = 0; h < HOSTS; h++) begin
+      for (int m = 0; m < 80; m++) begin
+        host_message(h, m % 8, 6);
+      end
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      wait_in_port_stopped(h, closed_before[h], what, closed);
+    end
+
+    // nothing leaves a port whose crossbar input holds a header for a full output
+    for (int index = first; index < sb_count; index++) begin
+      if (sb_src[index] >= 4 && sb_delivered[index]) begin
+        fail($sformatf("%s: %s left its host port while its crossbar input was held", what, describe(index)));
+      end
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        per_output[port] = 0;
+      end
+      for (int index = first; index < sb_count; index++) begin
+        if (sb_src[index] == 4 + h && sb_close_cycle[index] >= 0) begin
+          per_output[sb_dst[index]]++;
+        end
+      end
+      $display("%s: host %0d holds closed packets for outputs 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", what, h,
+               per_output[0], per_output[1], per_output[2], per_output[3], per_output[4], per_output[5],
+               per_output[6], per_output[7]);
+      for (int port = 0; port < PORTS; port++) begin
+        if (per_output[port] == 0) begin
+          fail($sformatf("%s: host %0d holds no packet for output %0d", what, h, port));
+        end
+      end
+    end
+
+    // every packet arrives intact and in order once host 3 takes again
+    host_ready_permille[3] = 1000;
+    wait_delivered(20000, what);
+  endtask
+
+  task automatic run_full_every_host();
+    fill_every_host("every host full");
+    fill_every_host("every host full again");
+  endtask
+
   // the partner sees the restart once the design's first INIT has crossed the link
   task automatic wait_link_restart(input int link, input int timeout_cycles);
     int waited;
@@ -2512,6 +2576,7 @@ module cardston_tb;
       "busy_output_quiet": run_busy_output_quiet();
       "core_reset": run_core_reset();
       "queue_reset": run_queue_reset();
+      "full_every_host": run_full_every_host();
       "link_resets": run_link_resets();
       "partner_faults": run_partner_faults();
       "region_stop": run_region_stop();
