@@ -631,9 +631,12 @@ neighbours, and SRAM pin channels of 22.14 um shared by two facing SRAMs.
 The plan column takes partitions of 20,000 cells and a top of 20,000 cells. The routed
 top has the partitions at ``FIFO_DEPTH`` 16 and about twice the plan's own cells
 (section Top), which the box absorbs because the partitions came out smaller than
-planned. Its notch is 25.0% of the box. The box is set again whenever either level is
-synthesized anew. The last column is release 1.1 (the floorplan of run
-``release-1.1-record``, commit cf94e4b), and it equals release 1.0's outline. Synthesis
+planned. Its notch is 25.0% of the box. Until release 1.1 the box was set again
+whenever either level was synthesized anew. The last column is release 1.1 (the
+floorplan of run ``release-1.1-record``, commit cf94e4b), and it equals release 1.0's
+outline. Since release 1.2 the top keeps that box and notch: at 54% the send queues
+would have widened the box to 402.84 um, 126,387 um2 against the goal of 123,000, and
+in the held box the top starts at 56.6% (floorplan of commit 491463a). Synthesis
 bars the hold cells as it did at release 1.0, since they serve hold repair alone; with
 them free, ``link_port``'s synthesis gave 14,001 cells against 13,608, the partition one
 pair of site columns wider (87.26 um) and the box 1.08 um wider (run
