@@ -8,25 +8,38 @@ of 189.54 x 160.92 um. It has four link ports toward serial PHYs, four host stre
 toward the abutting host interface logic, and an AXI4-Lite slave for configuration. The
 ports and their behaviour are specified in the interface specification, and the timing
 budgets in the plan, section Port budgets. Every figure below names the run that made
-it. Release 1.1 is signed off: ``make signoff RELEASE=1`` from a fresh clone with an empty
-build folder on commit 8015339 (run ``release-1.1``) ended in SIGNOFF PASS at both levels
-with the release bars, and the figures below come from that run unless they name another.
-Release 1.0 (commit 4380c60, run ``release-1.0``) was signed off the same way, and its
-figures are given where they differ.
+it.
+
+Release 1.1 (commit 8015339) is the last release signed off. ``make signoff RELEASE=1``
+from a fresh clone with an empty build folder (run ``release-1.1``) ended in SIGNOFF PASS
+at both levels with the release bars, as it had for release 1.0 (commit 4380c60, run
+``release-1.0``). Release 1.2 (commit c053030) misses two goals of the host mix under
+link-to-host load, 10.10 core cycles a packet at the host ports and 9.08 link cycles at
+the links against 9.0 and 8.0, which signoff/pending lists, so its ``make signoff
+RELEASE=1`` cannot end in SIGNOFF PASS. The figures below are of the layouts that commit
+c053030 rebuilds, the top's of commit 491463a and ``link_port``'s unchanged since release
+1.1, and come from the runs named: the project's own checks on the build of commit
+491463a (run ``release-1.2-checks``, ``make scripts``, 0 of 9 checks failed) and
+sign-off's recording runs of both levels on the same layouts (run
+``release-1.2-record``). The top's recording run ended in SIGNOFF FAIL, with the two
+goals open and its check of the levels failed, because ``link_port``'s recording
+predates a change of ``rtl/top/host_send.sv``, which that level's testbench reads. Every
+other check that applies passed at both levels. Earlier releases' figures are given
+beside some that changed, with their runs.
 
 .. figure:: images/cardston_nic_regions.png
    :width: 100%
 
-   The placed top of release 1.1 (``build/cardston_nic/place``), drawn by
-   ``make cardston_nic-regions``. Link data enters on the north and east edges, passes
-   through the partitions ``u_link0`` to ``u_link3`` to the crossbar at the notch's
-   inner corner, and reaches the host ports, whose streams leave on the notch edges.
-   The partitions' own SRAMs lie inside them.
+   The placed top of release 1.2, the layout of commit 491463a
+   (``build/cardston_nic/place``), drawn by ``make cardston_nic-regions``. Link data
+   enters on the north and east edges, passes through the partitions ``u_link0`` to
+   ``u_link3`` to the crossbar at the notch's inner corner, and reaches the host ports,
+   whose streams leave on the notch edges. The partitions' own SRAMs lie inside them.
 
 Outline and pins
 ================
 
-.. list-table:: Pins of the routed top by edge (run ``release-1.1``)
+.. list-table:: Pins of the routed top by edge (layout of commit 491463a, run ``release-1.2-checks``)
    :header-rows: 1
    :widths: 18 48 8 8 18
 
@@ -64,8 +77,8 @@ Outline and pins
      - M4
      - AXI4-Lite master
 
-The block routes its signals on M1 to M7, its partitions on M1 to M5. M8 and M9 carry
-only the block's power grid.
+The counts and layers are those of release 1.1. The block routes its signals on M1 to
+M7, its partitions on M1 to M5. M8 and M9 carry only the block's power grid.
 
 Clocks
 ======
@@ -100,8 +113,8 @@ takes the difference out of its own share. Sign-off holds every register on a po
 within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
 link ports differ, as section Link PHYs says. The tables below give the arrivals from
 the block's clock pins, midway between the early and late arrival at the 5% derates,
-on the routed top of release 1.1 (run ``release-1.1``) with both levels' extracted
-wires (``make scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
+on the routed top of commit 491463a (run ``release-1.2-checks``) with both levels'
+extracted wires (``make scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
 ---------------------
@@ -110,7 +123,7 @@ The host interface logic abuts the notch edges and meets the host streams direct
 stream registers are clocked from the same core_clk source, and it has 355 ps for its
 own paths in each direction.
 
-.. list-table:: core_clk at the host port registers, mean (least to most), ps
+.. list-table:: core_clk at the host port registers, mean (least to most), ps (run ``release-1.2-checks``)
    :header-rows: 1
 
    * - registers
@@ -118,37 +131,38 @@ own paths in each direction.
      - typical
      - fast
    * - host0 port registers (140)
-     - 402.0 (397.2 to 410.2)
-     - 289.4 (285.2 to 295.4)
-     - 227.2 (222.7 to 232.2)
+     - 392.8 (388.5 to 405.5)
+     - 282.1 (277.9 to 290.4)
+     - 220.8 (216.5 to 227.5)
    * - host1 port registers (140)
-     - 389.3 (384.7 to 397.4)
-     - 277.8 (273.8 to 283.6)
-     - 215.9 (212.0 to 220.8)
+     - 402.7 (398.9 to 407.2)
+     - 285.8 (282.2 to 290.9)
+     - 221.6 (217.6 to 227.1)
    * - host2 port registers (140)
-     - 395.8 (391.9 to 400.9)
-     - 282.9 (279.9 to 286.1)
-     - 219.7 (217.1 to 222.1)
+     - 394.0 (389.2 to 400.4)
+     - 281.3 (277.2 to 287.0)
+     - 218.8 (215.2 to 224.0)
    * - host3 port registers (140)
-     - 420.9 (411.7 to 429.6)
-     - 306.2 (301.4 to 314.8)
-     - 242.7 (238.0 to 251.8)
-   * - all of the top's core_clk registers (8,661)
-     - 408.1 (359.2 to 433.6)
-     - 290.8 (255.2 to 314.8)
-     - 226.3 (195.8 to 251.8)
+     - 400.5 (390.5 to 414.3)
+     - 288.0 (280.4 to 297.7)
+     - 225.3 (218.8 to 233.6)
+   * - all of the top's core_clk registers (10,541)
+     - 416.0 (361.6 to 457.0)
+     - 297.8 (260.5 to 326.1)
+     - 233.1 (203.7 to 255.3)
 
 The host budgets count from the last row, the mean over all of the top's core_clk
 registers, which the constraints take as their reference. The neighbour's stream
-registers are clocked at that reference, 408.1 ps after the core_clk edge at the
-block's pin at the slow corner, 290.8 ps at the typical and 226.3 ps at the fast
-corner. Every host port register stands within 23.4 ps of it at the slow corner (the
-earliest of host1), 24.0 ps at the typical and 25.5 ps at the fast corner (the latest of
-host3), against the 44.4 ps that sign-off allows. The host regions are built 30 ps later than the
-partitions' registers for this, because the crossbar and registers region has the
-longest tree and the most registers, and pulls the mean up. The block's own paths are
-timed with its registers where they stand, so the neighbour keeps its 355 ps as long as
-it is clocked at the reference.
+registers are clocked at that reference, 416.0 ps after the core_clk edge at the
+block's pin at the slow corner, 297.8 ps at the typical and 233.1 ps at the fast
+corner. Every host port register stands within 27.5 ps of it at the slow corner (the
+earliest of host0), 20.6 ps at the typical and 17.9 ps at the fast corner (the earliest
+of host2), against the 44.4 ps that sign-off allows. In release 1.1 the figures were
+23.4, 24.0 and 25.5 ps (run ``release-1.1``). The host regions are built 30 ps later
+than the partitions' registers for this, because the crossbar and registers region has
+the longest tree and the most registers, and pulls the mean up. The block's own paths
+are timed with its registers where they stand, so the neighbour keeps its 355 ps as long
+as it is clocked at the reference.
 
 It is reset by ``core_rst_n``, the same reset as the host ports. A core reset then cuts
 a message on both sides at once, so that no half message is taken as a new one (design
@@ -172,7 +186,7 @@ that mean less the arrival of ``cfg_clk_out`` at the port. The block keeps it to
 100 ps at the slow corner and 50 ps at the fast corner, room for a tree the size of one of
 its regions (plan, section Clock trunk).
 
-.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of run ``release-1.1`` (``make scripts-port-clocks``)
+.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of commit 491463a (run ``release-1.2-checks``, ``make scripts-port-clocks``)
    :header-rows: 1
 
    * - arrival from the core_clk pin
@@ -180,17 +194,17 @@ its regions (plan, section Clock trunk).
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 381.1 (378.1 to 382.9)
-     - 274.1 (271.5 to 275.8)
-     - 217.0 (214.4 to 218.5)
+     - 396.1 (394.3 to 398.4)
+     - 286.8 (284.7 to 288.7)
+     - 228.1 (225.7 to 229.9)
    * - ``cfg_clk_out`` at its port
-     - 255.4
-     - 183.3
-     - 145.5
+     - 257.5
+     - 185.9
+     - 148.4
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - 125.6
-     - 90.9
-     - 71.4
+     - 138.5
+     - 100.9
+     - 79.7
    * - bound on the budget
      - at least 100
      -
@@ -199,8 +213,10 @@ its regions (plan, section Clock trunk).
 The master should build its tree to the budget of each corner. Where its insertion falls
 short of the budget, its registers are early by the difference, which comes out of its
 890 ps on the block's outputs and must be kept as extra hold margin on the block's inputs.
-In release 1.0 ``cfg_clk_out`` was a sink of cfg_clk's tree, and the budgets were
--17.7 ps (slow), -14.1 ps (typical) and -12.3 ps (fast) (run ``release-1.0``).
+The budgets are computed from unrounded arrivals. They were 125.6 ps (slow), 90.9 ps
+(typical) and 71.4 ps (fast) in release 1.1 (run ``release-1.1``). In release 1.0
+``cfg_clk_out`` was a sink of cfg_clk's tree, and the budgets were -17.7 ps (slow),
+-14.1 ps (typical) and -12.3 ps (fast) (run ``release-1.0``).
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is held and starts at the first core_clk
 edge after the block's core reset synchronizer releases. The master should therefore be
@@ -221,7 +237,7 @@ scripts-flat-timing``) the second. The PHY cannot be stalled, and sends idle wor
 the link protocol of the interface specification, section Link interface, including its
 quiet time after a reset.
 
-.. list-table:: Link clocks at their port registers, mean, ps (run ``release-1.1``, ``make scripts-port-clocks``)
+.. list-table:: Link clocks at their port registers, mean, ps (run ``release-1.2-checks``, ``make scripts-port-clocks``)
    :header-rows: 1
 
    * - clock and registers
@@ -245,28 +261,29 @@ quiet time after a reset.
      - 59.7
      - 49.4
    * - ``rx_clk2``, receive registers of link 2
-     - 138.3
-     - 104.1
-     - 87.3
+     - 137.3
+     - 103.4
+     - 86.7
    * - ``tx_clk2``, transmit registers of link 2
-     - 97.0
-     - 71.8
-     - 58.5
+     - 95.4
+     - 70.8
+     - 57.8
    * - ``rx_clk3``, receive registers of link 3
-     - 127.3
-     - 94.6
-     - 78.1
+     - 124.3
+     - 92.5
+     - 76.6
    * - ``tx_clk3``, transmit registers of link 3
-     - 114.4
-     - 84.2
-     - 68.9
+     - 115.0
+     - 84.6
+     - 69.2
 
 Each link's port registers lie within 2 ps of their mean. The latest register of any
-link clock is at 143.9 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
+link clock is at 142.9 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
 requirements. Each partition takes its link clocks on its link edge, in the middle of
 their words. Link 0's and link 1's clock ports stand straight above those pins, so their
-clocks reach their registers 18 to 45 ps sooner (slow corner) than link 2's and link 3's, whose clock
-ports on the east edge reach the partitions' pins over longer top routes.
+clocks reach their registers 16 to 44 ps sooner (slow corner) than link 2's and link
+3's, whose clock ports on the east edge reach the partitions' pins over longer top
+routes.
 
 Resets
 ======
@@ -347,7 +364,8 @@ INIT. Setting the bit again flushes both FIFOs with all clocks running and takes
 link through INIT with its partner, which also clears its own end.
 
 A region is stopped and restarted in the following order, so that running ports are
-never blocked behind it and no stale word leaves a FIFO.
+never blocked behind it and no stale word leaves a FIFO. A host region needs a wait
+before step 3 of the stop, as section Host send order says.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +392,28 @@ core cycles. It must exceed the round trip of the link, from a word leaving the 
 through the PHYs, the cable and the partner's link control to its answer at the rx
 pins. The reset value is 1,024 core cycles (910 ns), so a PHY and cable that add more
 than about 850 ns to the round trip need a larger value.
+
+Host send order
+===============
+
+Since release 1.2 each host port queues its closed packets by crossbar output and may
+start a packet for a free output ahead of an older one for a busy output (interface
+specification, section Send order). Packets of one host port for one crossbar output
+keep their closing order, and packets for different outputs may pass each other. A
+receiver, the host interface logic included, must therefore not expect one host's
+packets to different destinations to arrive in the order in which they were sent.
+
+Software must let the send side drain before it stops a host region's clock. Packets
+already closed still leave after ``HOST_ENABLE`` is cleared, so the send side drains
+once their outputs take them. If a host region is stopped (``HOST_ENABLE`` cleared,
+``DISCARD`` set, ``CLOCK_ENABLE`` cleared) while one of its packets waits at its
+crossbar input, the word credits that the crossbar returns while the region's clock is
+off are lost. After the restart the port stays at the packet's sixth word with no
+credit, and the crossbar output granted to the packet stays locked to it, so every
+other input's packets for that output wait as well. This was seen in a scratch
+testbench run, not in the project's testbench. The register map shows no state of the
+send queues, so the drain must be judged from the traffic. The wait is needed until the
+RTL keeps the credits returned while the clock is off.
 
 Power
 =====
@@ -429,7 +469,7 @@ the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV
 14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
 the chip up to the pads is outside the block's 3%.
 
-.. list-table:: Static drop and power on the sustained workload, release 1.1 (run ``release-1.1``, sign-off, ``build/signoff/NAME/report.json``)
+.. list-table:: Static drop and power on the sustained workload, layouts of release 1.2 (run ``release-1.2-record``, sign-off's ``report.json`` of each level)
    :header-rows: 1
 
    * - level
@@ -443,20 +483,22 @@ the chip up to the pads is outside the block's 3%.
      - 1% (7.0 mV)
      - 21.85 mW
    * - ``cardston_nic``, fed at the bump pads, partitions included
-     - 1.73% (12.1 mV)
+     - 1.74% (12.2 mV)
      - 1.88% (13.1 mV)
      - 2% (14.0 mV)
-     - 191.61 mW
+     - 193.44 mW
 
-The worst drops of both levels add up to 2.20% of the 3% (VSS, 1.88% at the pins of
-``u_link2`` and 0.32% inside the partition), as in release 1.0. The power is that of the testbench's
-sustained-workload run on the routed netlists at the typical corner, with core_clk at
-its 888.9 ps period and the link clocks at 1.28 ns, and its activity comes from a run
-without cell delays, so glitch power is left out. The top's 191.61 mW are 87.39 mW of
-the four partitions, each counted with its own run's 21.85 mW, 76.53 mW of the top's 12
-SRAMs, and 27.69 mW of the top's own cells (9.35 mW of it in the clock tree). Leakage
-is 1.68 mW at the top, partitions aside, and 0.28 mW in each partition. Release 1.0 drew
-193.01 mW at the top and 21.94 mW in each partition with the same activity.
+The worst drops of both levels add up to 2.19% of the 3% (VSS, 1.876% at the pins of
+``u_link2`` and 0.317% inside the partition), at the same place as in releases 1.0 and
+1.1. The power is that of the testbench's sustained-workload run on the routed netlists
+at the typical corner, with core_clk at its 888.9 ps period and the link clocks at
+1.28 ns, and its activity comes from a run without cell delays, so glitch power is left
+out. The top's 193.44 mW are 87.39 mW of the four partitions, each counted with its own
+run's 21.85 mW, 76.42 mW of the top's 12 SRAMs, and 29.62 mW of the top's own cells
+(10.77 mW of it in the clock tree). Leakage is 1.74 mW at the top, partitions aside, and
+0.28 mW in each partition. Release 1.1 drew 191.61 mW at the top (27.69 mW in its own
+cells) and 21.85 mW in each partition (run ``release-1.1``), and release 1.0 drew
+193.01 mW and 21.94 mW (run ``release-1.0``).
 
 Test
 ====
@@ -465,7 +507,7 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
 ``scan_en`` as the shift enable. A chain never mixes clocks. Link K's chains are bits
 [4K+3:4K], run through partition ``u_linkK``, and the top's are bits [16] to [20].
 
-.. list-table:: Scan chains of release 1.1 (run ``release-1.1``, ``make scripts-scan-shift``)
+.. list-table:: Scan chains of release 1.2's layouts (run ``release-1.2-checks``, ``make scripts-scan-shift``)
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -491,24 +533,25 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
    * - 16, 17, 18
      - top
      - ``core_clk``
-     - 2,160 each
+     - 2,630 each
    * - 19
      - top
      - ``core_clk``
-     - 2,158
+     - 2,628
    * - 20
      - top
      - ``cfg_clk``
      - 142
 
-The chains hold 22,756 scan flops. The longest has 2,160, so a load takes 2,160 shift
-cycles, 10.8 us at 200 MHz, since a lockup latch adds no shift cycle. Each chain runs through one
-clock region after another, leaf by leaf of its clock tree, and a lockup latch (DLLx1,
-open while its clock is low) carries it from one region's last flop into the next:
-three on chain 16 and two on chain 19, none in the partitions, whose chains each keep to
-one clock region. The hand-off chain list names every flop and latch in shift order. On
-release 1.1's layouts the shift simulation of the routed netlists passed all 21 chains
-(``SCAN PASS: 21 chains, 22756 flops``).
+The chains hold 24,636 scan flops, 1,880 more than in release 1.1, all of them on the
+top's core_clk chains. The longest has 2,630, so a load takes 2,630 shift cycles,
+13.15 us at 200 MHz, since a lockup latch adds no shift cycle. Each chain runs through
+one clock region after another, leaf by leaf of its clock tree, and a lockup latch
+(DLLx1, open while its clock is low) carries it from one region's last flop into the
+next: two on chain 16 and one each on chains 17 and 19, none in the partitions, whose
+chains each keep to one clock region. The hand-off chain list names every flop and latch
+in shift order. On release 1.2's layouts the shift simulation of the routed netlists
+passed all 21 chains (``SCAN PASS: 21 chains, 24636 flops``).
 
 .. list-table::
    :header-rows: 1
@@ -545,10 +588,11 @@ These figures rest on estimates:
   each 256x128 and 1.5 mW for each 128x64 SRAM, which sign-off adds to each instance.
   The power and static drop figures rest on it.
 - DRC runs the flow's deck for the kit, which has no sign-off deck, on windows of
-  10 um. In release 1.0 it checked 256 of the top's 1,280
-  windows and 36 of the partition's 90. Markers in rules that the kit's stock blocks
-  also break are not judged (248,684 at the top in 16 rules, 12,080 in the partition in
-  11 rules), and the SRAMs, which have no layout, are taken as their LEF pins.
+  10 um. On release 1.2's layouts (run ``release-1.2-record``) it checked 256 of the
+  top's 1,280 windows and 36 of the partition's 90. Markers in rules that the kit's
+  stock blocks also break are not judged (254,296 at the top in 16 rules, 12,040 in the
+  partition in 11 rules), and the SRAMs, which have no layout, are taken as their LEF
+  pins.
 - LVS traces the metal and vias of the GDS to every pin and holds each cell's layout to
   its library's. No device is extracted, and the partitions are traced to their pins
   at the top and checked inside by their own run.

@@ -26,7 +26,16 @@ release 1.0                -             1,613  692        3,640  1,614  1,054  
 ``hold-7``                 recovery      19     15         21     364    107    526
 ``release-1.1-candidate``  all, below    208    26         24     584    766    1,608
 ``release-1.1``            all, below    121    27         12     545    142    847
+1.2, links in flops        send queues   45     25         51     571    200    892
+``release-1.2-checks``     held box      95     19         60     544    273    991
 =========================  ============  =====  =========  =====  =====  =====  =====
+
+Release 1.2's send queues first came to 1,079 at the top, 407 of them on the host ports'
+paths into the crossbar inputs, which are clocked some 45 ps after the host registers. The
+clock stage now clocks those host registers about 25 ps later (commit 2ea7298), which took
+the count to 892 in a box widened to 402.84 um. In the box of release 1.1, held since
+(commit 5bd5ce3, layout of 491463a), the top has 991, within the 1,000 allowed; the
+crossbar inputs still take 188 of the 273 in class other.
 
 ``link_port``, routed, hold buffers by class (it has no partition class):
 

@@ -44,3 +44,10 @@ release-1.1-record,cardston_nic,eco,0.0384,0.000,0.0101,,0,7022.5,47681,commit c
 release-1.1-eco,cardston_nic,eco,0.0473,0.000,0.0102,,0,,47694,commit eadc215: eco moves the divider's clock buffer beside the root net's sink nearest the divider; 847 hold buffers; 0 of 9 project checks failed; flat +61.5/+9.9 ps
 release-1.1,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15007,make signoff RELEASE=1 on a fresh clone of 8015339: SIGNOFF PASS (29 checks; record 21 of 21); 88 hold buffers; 21.85 mW; drop 0.33%
 release-1.1,cardston_nic,eco,0.0514,0.000,0.0083,,0,7023.5,47694,make signoff RELEASE=1 on a fresh clone of 8015339: SIGNOFF PASS (30 checks; record 21 of 21); 0 of 9 project checks failed; hand-off read back; 847 hold buffers; 191.61 mW; drop 1.88%
+1.2-links-in-flops,cardston_nic,synthesis,,,,,,,45495,commit a469409: send queues with links and 10-bit stamps in flops; over sign-off's 45000 synthesized cells (1.5 x 30000); links moved into the descriptor queue at 8c59b82 (37700)
+1.2-first-layout,cardston_nic,eco,0.0357,0.000,0.0102,,0,,,commit 68ea8cb (7-bit stamps; box 402.84 um from the cell area at 54%); 1079 hold buffers (407 on host to crossbar paths); skew across the hierarchy 96.8 ps
+1.2-crossbar-skew,cardston_nic,eco,0.0429,0.000,0.0101,,0,,,commit e6262ea: host registers towards the crossbar clocked 25 ps later and a second gate lift; 892 hold buffers; box 402.84 um over the die area goal
+1.2-held-box,cardston_nic,route,,,,,92,,,commit 5bd5ce3 (box of release 1.1): the route check stopped the build on 92 violations over u_host1's descriptor queue; 142 with a second router call and 191 with one write data for both row kinds (f3a8f92); neither adopted
+1.2-mirrored-queue,cardston_nic,eco,0.0476,0.000,0.0104,,0,,60505,commit 491463a: host1's descriptor queue mirrored; routed clean; 991 hold buffers; gates 266.1-280.0 ps; make scripts 0 of 9 failed (run release-1.2-checks)
+release-1.2-record,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15005,sign-off --record on the unchanged layout: SIGNOFF PASS (28 checks); 21.85 mW; drop 0.33%; mutants 90/95%
+release-1.2-record,cardston_nic,eco,0.0589,0.000,0.0095,,0,8772.9,60505,sign-off --record on the layout of 491463a: 27 passed; levels failed (link_port's recording predates a change of host_send.sv); goals open (10.10 and 9.08); 193.44 mW; drop 1.88%; mutants 86.7/100%
