@@ -1,9 +1,11 @@
-# proofs by k-induction that surviving mutants leave the partition's ports unchanged
-# (design review, section Surviving mutants); each miter compares the RTL with a patched copy
+# proofs by k-induction for the surviving mutants (design review, section Surviving mutants).
+# A miter compares the RTL with a patched copy and proves the ports unchanged; free_map and
+# header_read instead prove a property of one copy of host_send, with parts of it cut to free
+# inputs, from which the design review argues that the ports are unchanged
 
 proofs_SOURCE := tests/cases/proofs
 proofs_DIR := $(BUILD)/proofs
-PROOFS := read_pending tx_framing tx_crc core_reset_sync
+PROOFS := read_pending tx_framing tx_crc core_reset_sync free_map header_read
 PROOF_TIMEOUT := 900
 
 # inputs of a proof, made afresh: the RTL, its patched copy, the miter, the macro models and
