@@ -300,7 +300,11 @@ still drains.
 in the interface specification (section Send order). It is set from the bench's
 figures. In the loaded host mix it must seldom fire, because a packet started on a busy
 output brings back the wait that the vector removes, and in runs ``busy_output`` and
-``busy_output_quiet`` it bounds the delivery of the packets for the busy output.
+``busy_output_quiet`` it bounds the delivery of the packets for the busy output. At 32
+cycles, about two link packets and a host packet, it fired 8 to 17 times in each host
+port's window of 1,424 cycles of the loaded host mix, and gave 10.10 core cycles a packet
+against 10.39 at 64 (``make bench-host-mix-links`` on commit 40b8d81); the delivery bound
+of ``busy_output`` is then 111 cycles from a packet's close.
 
 Size
 ----
