@@ -34,6 +34,10 @@ export LAYOUT_WIRING_CHECK := tools/wiring_check.tcl
 # the top's eco stage sources its repair on the routed wires, a step of the layout tool's own
 export LAYOUT_ECO_REPAIR := tools/eco_repair.tcl
 
+# the router's own options of the top's detailed routes and trunk nets, which the clock tree,
+# route and eco stages source
+export LAYOUT_ROUTER_OPTIONS := tools/router_options.tcl
+
 # stages of a hardened partition
 # $(1) the partition; mk/$(1).mk sets $(1)_TOP, _RTL, _PARAMETERS, _SDC_FUNC, _SDC_SHIFT, _MACROS
 define partition_stages
