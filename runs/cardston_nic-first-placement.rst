@@ -13,10 +13,9 @@ polygon, tapcell and the grid followed it, and global and detailed placement put
 the notch (``check_placement`` clean, and sign-off's early run found every cell within tap distance).
 No blockage over the notch was needed.
 
-::
+The floorplan made 1,204 rows in the polygon (log lines in
+``tools/logs/cardston_nic-first-placement.txt``), and the flow's own scripts reported::
 
-   [INFO IFP-0106] Initializing floorplan in polygon mode.
-   [INFO IFP-1002] Added 1204 polygon-aware rows for site asap7sc7p5t.
    scan: 8781 flops swapped, 1 kept plain
    scan chain 16: 2160 flops ... scan chain 20: 142 flops
    worst slack max -168.29

@@ -9,13 +9,9 @@ the channel under ``u_link2`` stays open (``QUEUE_TO_PARTITION`` in the plan scr
 
 The first detailed routes of the top then stopped with violations that no further pass
 removed. The router's report, sorted by place, gave four causes, each mended in the
-floorplan:
-
-.. code-block:: text
-
-   [WARNING DRT-9950] 1114 violations lie between ports or fixed metal and a notch of the die,
-   which counts as an obstruction (first: core_clk). No wire mends them.
-   Violations left: 294 Short on M4, 293 Lef58SpacingEndOfLine on M5, 289 Short on M5, ...
+floorplan. It named 1,114 violations between ports or fixed metal and the notch, which
+counts as an obstruction, among 294 shorts on M4, 293 end-of-line spacings on M5 and 289
+shorts on M5 (router log lines in ``tools/logs/cardston_nic-floorplan-for-routing.txt``).
 
 - The notch counts as an obstruction on every layer, and the pins on its two edges
   touched it (570 markers on M5, 544 on M4). Those pins now stand 0.1 um inside the notch

@@ -10,12 +10,9 @@ timing figures below are estimates.
 The real views showed a crossing that the stand-in had hidden. ``cfg_link_enable`` leaves a
 core_clk register at the top, and inside the partition it also reaches the reset synchronizers of
 the rx_clk and tx_clk FIFO sides. The timing view carries that as checks against rx_clk and tx_clk,
-so the top timed it as a synchronous path between unrelated clocks:
-
-::
-
-   [WARNING STA-1010] clocks core_clk and rx_clk0 have no common period in reach.
-   u_link2/cfg_link_enable (link_port)  116376.84 116530.22 -153.38 (VIOLATED)
+so the top timed it as a synchronous path between unrelated clocks, core_clk against
+rx_clk0 with no common period, and ``u_link2/cfg_link_enable`` missed by 153.38 ps (the
+timing report's lines are in ``tools/logs/cardston_nic-placed-partition-views.txt``).
 
 Both SDCs now bound it with ``set_max_delay -ignore_clock_latency`` of one core period (one shift
 period in shift mode) from core_clk through the partitions' ``cfg_link_enable`` pins to the link

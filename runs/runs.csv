@@ -9,7 +9,7 @@ cardston_nic-clock-control-fence,cardston_nic,placement,-0.3111,-1.5411,0.0229,0
 cardston_nic-routed-partition-views,cardston_nic,placement,-0.3051,-1.5017,0.0284,0.0986,,48359,39402,ideal top clocks; routed link_port views; core_clk +0.177; failing paths u_clock.cfg_rst_n to AXI outputs
 cardston_nic-routed-partition-views-pairs-pitch,cardston_nic,placement,-0.2955,-1.4633,0.0283,0.0986,,48455,39518,ideal top clocks; routed link_port views; staging pairs on a fixed pitch; core_clk +0.141
 cardston_nic-cfg-reset-off-chains,cardston_nic,placement,-0.2903,-2.5844,0.0284,0.0961,,48407,38963,ideal top clocks; routed link_port views; u_clock.cfg_rst_n kept plain; core_clk +0.150; nine AXI outputs fail through u_clock.cfg_rst_n
-link_port-sram-pin-access,link_port,detailed route,,,,0,,,,router stopped: 477 SRAM pins off the M4 tracks (DRT-0073); macros moved onto the M4 pitch
+link_port-sram-pin-access,link_port,detailed route,,,,0,,,,router stopped: 477 SRAM pins off the M4 tracks (tools/logs/link_port-sram-pin-access.txt); macros moved onto the M4 pitch
 link_port-first-route,link_port,route,0.0574,0.000,-0.0157,0,0,4282,15644,sign-off slack at SS; hold at FF in shift mode (link inputs); 86 ports without a buffer
 link_port-routed-signoff,link_port,route,0.0759,0.000,0.0080,0,0,4269,15633,ports buffered; shift hold repaired in the flow; sign-off timing and layout pass
 cardston_nic-clock-trunk,cardston_nic,cts,0.0420,0.000,0.0100,,,48879,,placement estimates; own trunk and two tree calls; top registers aimed at 386 ps
