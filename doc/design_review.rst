@@ -432,8 +432,11 @@ the two proofs of release 1.2's send side, whose miters were too slow for CI (on
 restricts only inputs and can always be met, so none can make a proof vacuous.
 ``make proofs`` runs the proofs and passes only when every k-induction succeeds, so an
 unknown, a timeout or a failure fails it. ``make proofs-test`` runs each proof without its
-properties, and each must end with a counterexample from reset. Both run in CI. The
-miters, patches and scripts are in ``tests/cases/proofs``.
+properties, and each must end with a counterexample from reset. For the two proofs of a
+property it also searches a broken copy of ``host_send`` (the patch under ``broken/``) to the
+stated depth for a trace that breaks the main property, with the other properties left out,
+and must find one. Both run in CI. The miters, patches and scripts are in
+``tests/cases/proofs``.
 
 .. list-table:: Proofs (``make proofs proofs-test`` on commit 182bdc6, 88 s in all; the last two on the tree of commit 1b2a2a6)
    :header-rows: 1
@@ -480,7 +483,9 @@ miters, patches and scripts are in ``tests/cases/proofs``.
        after that cycle. That the outputs then stay the same is argued in the table below,
        not proved.
      - pass, 41 s, depth 16
-     - fails at step 2, 3 s, at the six-word credit loop
+     - fails at step 2, 3 s, at the six-word credit loop. On a broken copy whose choice
+       does not wait for the last word to leave, the main property alone fails at step 18
+       (85 s, run ``proofs-broken``)
    * - ``proof-free_map``
      - ``cardston_nic`` 27
      - ``host_send`` with slot 53 never released, the release cut to a free input that may
@@ -488,7 +493,9 @@ miters, patches and scripts are in ``tests/cases/proofs``.
        set of free slots but slot 53, and the in-port's count is the number of free slots.
        It rests on each packet's slot being given back once, which no proof covers.
      - pass, 70 s, depth 8
-     - fails at step 2, 2 s, at the free-slot count
+     - fails at step 2, 2 s, at the free-slot count. On a broken copy whose allocation
+       leaves the slot in the free map, the main property alone fails at step 6 (2 s, run
+       ``proofs-broken``)
 
 .. list-table:: Surviving mutants
    :header-rows: 1

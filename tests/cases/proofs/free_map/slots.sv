@@ -63,15 +63,20 @@ module proof (
     end
 `endif
 
-    // no allocation takes a slot in use; slot 53 leaves the map for good once taken
+    // no allocation takes a slot in use; slot 53 leaves the map for good once taken. With
+    // MAIN_ONLY the first property stands alone, for a search on a broken copy.
+`ifndef MAIN_ONLY
     assert (first || initialized);
+`endif
     if (initialized && rst_n) begin
       if (u_send.allocate) begin
         assert (!in_use[u_send.next_free]);
       end
+`ifndef MAIN_ONLY
       assert ((u_send.free_map | 64'(1) << 53) == (~in_use | 64'(1) << 53));
       assert (!(u_send.free_map[53] && in_use[53]));
       assert (7'($countones(~in_use)) == u_send.free_slots);
+`endif
     end
   end
 

@@ -80,11 +80,15 @@ module proof (
     assume (!granted || head_request != 8'd0);
 `endif
 
+`ifndef MAIN_ONLY
     assert (first || initialized);
+`endif
     if (initialized && rst_n) begin
-      // a started packet's header leaves in the cycle after its start
+      // a started packet's header leaves in the cycle after its start. With MAIN_ONLY this
+      // property stands alone, for a search on a broken copy.
       assert (!(u_send.active && u_send.step == 3'd0) || u_send.credits != 4'd0);
 
+`ifndef MAIN_ONLY
       assert (in_loop == 8'd6);
       assert (3'(u_input.arrival_position + 3'(u_send.to_xbar_valid)) == u_send.step);
       assert (u_input.fill <= 3'd5);
@@ -103,6 +107,7 @@ module proof (
           end
         end
       end
+`endif
     end
   end
 
