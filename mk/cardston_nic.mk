@@ -51,7 +51,7 @@ $(cardston_nic_NETLIST): $(cardston_nic_DIR)/synth/key
 cardston_nic_PLACE_SCRIPTS := $(addprefix flow/cardston_nic/,plan.py floorplan.tcl pins.tcl macros.tcl grid.tcl global_place.tcl \
   place.tcl scan_swap.tcl scan_stitch.tcl constrained.tcl shift_report.tcl picture.tcl) flow/common/read_netlist.tcl flow/common/checks.tcl
 cardston_nic_TREE_SCRIPTS := $(addprefix flow/cardston_nic/,layers.tcl trunk.tcl trunk_delay.tcl scan_order.tcl repair.tcl timing_report.tcl constrained.tcl) \
-  flow/common/corners.tcl flow/common/checks.tcl flow/common/sram_clocks.tcl flow/common/scan_order.tcl
+  flow/common/corners.tcl flow/common/checks.tcl flow/common/sram_clocks.tcl flow/common/scan_order.tcl $(LAYOUT_ROUTER_OPTIONS)
 
 # each stage reads the database of the one before, writes its own with a DEF and a picture
 # $(1) stage, $(2) the stage before, $(3) the scripts it runs

@@ -316,9 +316,11 @@ def routing_settings(paths):
         text = open(path).read().replace("\\\n", " ")
         for line in text.splitlines():
             line = line.split("#", 1)[0]
-            for option, low, high in re.findall(r"-(signal|clock|layers) M(\d+)-M(\d+)", line):
-                if re.search(r"\b(set_routing_layers|set_net_routing)\b", line):
+            for option, low, high in re.findall(r"-(signal|clock) M(\d+)-M(\d+)", line):
+                if re.search(r"\bset_routing_layers\b", line):
                     settings.append((path, option, int(low), int(high)))
+            for low, high in re.findall(r"\broute_net_on_layers \S+ M(\d+)-M(\d+)", line):
+                settings.append((path, "layers", int(low), int(high)))
             for option, layer in re.findall(r"-(top_routing_layer|max_routing_layer) M(\d+)", line):
                 settings.append((path, option, None, int(layer)))
     return settings

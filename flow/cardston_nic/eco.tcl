@@ -117,7 +117,7 @@ if {[llength $additions] || $cfg_arrival < $cfg_target - 5.0 || $move_divider} {
   if {[llength $gates]} { set_dont_touch $gates }
   rule_trunk
 
-  detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1200
+  detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 {*}$::eco_route_options
 }
 
 # a gate's delay buffer takes load off the trunk net that it shares with its neighbours, which then

@@ -3,8 +3,8 @@ source flow/common/route_check.tcl
 source $env(FLOW_DIR)/timing_report.tcl
 
 # signals up to M7; over the partitions the top has M6 and M7 only, since their views block M1 to M5
-# with a time limit the router goes on with new starts where a first pass leaves violations at pins
-detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 -droute_time_limit 1800
+source $::env(LAYOUT_ROUTER_OPTIONS)
+detailed_route -output_drc $results/route_drc.rpt -verbose 1 -top_routing_layer M7 {*}$::route_options
 check_antennas
 
 # filler in every gap of the rows; decap cells are left out, since after routing they can break

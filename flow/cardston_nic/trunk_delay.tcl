@@ -1,3 +1,5 @@
+source $::env(LAYOUT_ROUTER_OPTIONS)
+
 # parasitics for the arrivals: the placement's at the clock tree, the global routes' after them
 set trunk_estimate -placement
 
@@ -96,7 +98,7 @@ proc rule_trunk {} {
   }
   foreach net [trunk_nets] {
     assign_ndr -ndr trunk -net $net
-    set_net_routing -layers M6-M7 [get_nets $net]
+    route_net_on_layers $net M6-M7
   }
 }
 
