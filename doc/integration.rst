@@ -408,10 +408,13 @@ already closed still leave after ``HOST_ENABLE`` is cleared, so the send side dr
 once their outputs take them. If a host region is stopped (``HOST_ENABLE`` cleared,
 ``DISCARD`` set, ``CLOCK_ENABLE`` cleared) while one of its packets waits at its
 crossbar input, the word credits that the crossbar returns while the region's clock is
-off are lost. After the restart the port stays at the packet's sixth word with no
-credit, and the crossbar output granted to the packet stays locked to it, so every
-other input's packets for that output wait as well. This was seen in a scratch
-testbench run, not in the project's testbench. The register map shows no state of the
+off are lost. The crossbar output granted to the packet is locked to it from the grant,
+while the region is stopped, so every other input's packets for that output wait as well.
+After the restart the port stays at the packet's sixth word with no credit, and the
+output stays locked. This was seen in a scratch testbench run, not in the project's
+testbench. A link region whose packet waits at its crossbar input when its clock stops
+returns its credits the same way, so the same loss is expected there, though no run has
+shown it, and its traffic should also be stopped and drained first. The register map shows no state of the
 send queues, so the drain must be judged from the traffic. The wait is needed until the
 RTL keeps the credits returned while the clock is off.
 
