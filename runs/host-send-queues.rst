@@ -115,6 +115,50 @@ order meets both goals (8.37 and 8.00). The goal therefore needs the crossbar's
 arbitration, or link packets forwarded whole, and not the send side alone. Both are
 changes of the plan and go to a design review first.
 
+Link packets started with part of their words
+=============================================
+
+The run record's other remedy, link packets forwarded whole, was measured on copies of
+commit df4c697 (run ``link-start-words``) in which a link's receive queue starts a packet
+towards the crossbar only once it holds a number of its words, or all of them. The host
+output is then held for close to eight cycles a link packet, but every hop waits for those
+words, and the workload's hop latency passes the pipeline bound that the bench checks
+(16.2 core cycles through both bypasses) and, from six words on, the limit of 24:
+
+.. list-table:: Link packets started after N stored words (``host_mix +mix_link_packets=240`` and ``workload``, both with the testbench's default parameters, as ``make bench-host-mix-links`` runs them)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - words stored before the start
+     - host mix, host
+     - host mix, link
+     - workload hop latency
+     - workload host, link
+   * - 1 (as built)
+     - 10.10
+     - 9.08
+     - 15.63
+     - 8.00, 8.00
+   * - 4
+     - 9.39
+     - 8.12
+     - 22.13
+     - 8.00, 8.00
+   * - 5
+     - 9.31
+     - 8.09
+     - 23.80
+     - 8.00, 8.00
+   * - 6
+     - 9.16
+     - 8.02
+     - 25.20
+     - 8.00, 8.00
+
+None meets both goals, and each changes ``link_port``, which the release keeps, and costs
+the hop latency that the plan's pipeline gives. Of the variants measured, only the
+crossbar that grants host inputs first meets both goals within the hop latency.
+
 State
 =====
 
