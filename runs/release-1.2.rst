@@ -4,31 +4,58 @@ Release 1.2
 
 Release 1.2 gives each host port one send queue per crossbar output, linked through the 64
 staging slots, and a busy vector from the crossbar, so that a host input sends around a
-busy output (plan, section Host send queues (release 1.2)). It is commit c053030. It is not
-signed off: the host mix with link-to-host load misses both of its new goals, which stand in
-signoff/pending, so the release bars cannot pass at the top.
+busy output (plan, section Host send queues (release 1.2)). It is commit f3c6baa, whose RTL,
+constraints and layout are those of commit c053030. It is not signed off: the host mix with
+link-to-host load misses both of its new goals, which stand in signoff/pending, so the
+release bars cannot pass at the top. Every other check of both levels passes.
 
-The run
-=======
+The runs
+========
 
-Run ``release-1.2``: a fresh clone of commit c053030 in /work/release13, its build/ linked to
-an empty folder, and an empty home folder::
+Run ``release-1.2`` took a fresh clone of commit c053030, its build/ linked to an empty
+folder, with an empty home folder, and started ``make signoff RELEASE=1 SIGNOFF_JOBS=12`` at
+12:41:22 on 2026-12-21. Both layouts came out byte-identical to those of the working build
+that made runs ``release-1.2-checks`` and ``release-1.2-record`` (DEF, and the top's
+synthesized netlist), and ``link_port``'s sign-off passed at 13:05:45::
 
-   make signoff RELEASE=1 SIGNOFF_JOBS=12
-
-It started at 12:41:22 on 2026-12-21. The ``link_port`` flow took 1.8 minutes and the top's
-22.5, and both layouts came out byte-identical to those of the working build that made runs
-``release-1.2-checks`` and ``release-1.2-record`` (DEF, and the top's synthesized netlist).
-
-::
-
-   == link_port: sign-off (13:05:45)
    SIGNOFF PASS link_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's sign-off started at 13:05:45 and had passed its first checks, among them drc,
-ir, mutants and gatesim, when the machine was shut down at about 13:58, before the run
-ended. The run's log and build folder were lost with the machine, so this run gives no
-verdict for the top.
+The machine was shut down at about 13:58, during the top's sign-off, and the run's log and
+build folder were lost with it, so that run gives no verdict for the top.
+
+Run ``release-1.2-second`` repeated it on a new machine, on a fresh clone of commit f3c6baa.
+Between the two commits the router's own options of the top's route and eco stages moved
+into a hook under tools/, the proofs gained their broken copies, and documents and records
+changed. The command was the same, with build/ linked to an empty folder and an empty home
+folder. It started at 14:35:46 and ended at 17:17:35 (UTC, 2026-12-21) with ``5 passed, 1
+failed``. ``link_port`` was built to its views by 14:37:48 and the top to GDS by 15:07:30,
+each DEF byte-identical to that of the working build before and after the move of the
+router's options, and the top's GDS equal to it in KLayout's comparison (the files differ
+only in their time stamps). The sign-off lines::
+
+   SIGNOFF PASS link_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cardston_nic (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The top failed only the goals, on the two items that signoff/pending lists::
+
+   FAIL  goals        4 of 6 items passed, 0 s
+         fail bench_mix_host_packet_cycles: 10.1 (at most 9) [open: 10.10 against 9.0: ...]
+         fail bench_mix_link_packet_cycles: 9.08 (at most 8) [open: 9.08 against 8.0: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+Both record checks passed, so each level's figures lie within 2% of runs/signoff.csv, and
+the top's levels check passed on ``link_port``'s report of the same run. The project
+checks ended with ``0 of 9 checks failed``, and the hand-off views were built and read back
+(``read back: 147 checks passed, 0 failed``; ``manifest: 22 files, commit f3c6baada712
+(clean)``). The top's sign-off took 116 minutes, most of it in the single-threaded timing
+audits of the clocks, constrained and routing checks (``routing`` ended at 6,860 s).
+
+The top's figures in this run: setup +58.9 ps and hold +9.5 ps in sign-off, 193.44 mW on
+the workload, 37,684 synthesized cells, cell area 8,772.9 um2, die 122,490 um2; flat
+core_clk timing +47.6 ps (SS setup) and +5.2 ps (FF hold); the trunk report, utilization,
+port clocks and four-state checks as in the table below. ``link_port``: setup +51.8 ps,
+hold +3.6 ps, 21.85 mW.
 
 Changes and their runs
 ======================
@@ -61,7 +88,7 @@ vector's paths from the crossbar's registers to the host ports' registers have 2
 to the staging memory's pins 109.7 to 117.4 ps, and the send side's worst path, the free
 map's priority encoder, 49.7 to 57.4 ps.
 
-.. list-table:: Against release 1.1 (runs ``release-1.1``; ``release-1.2-checks`` and ``release-1.2-record``)
+.. list-table:: Against release 1.1 (runs ``release-1.1``; ``release-1.2-second``, whose layouts, sign-off figures and project checks equal those of ``release-1.2-checks`` and ``release-1.2-record``; hold buffers by class from ``make cardston_nic-hold-buffers`` on the working build of the same layout)
    :header-rows: 1
    :widths: 44 28 28
 
