@@ -16,23 +16,23 @@ cardston_nic-clock-trunk,cardston_nic,cts,0.0420,0.000,0.0100,,,48879,,placement
 cardston_nic-floorplan-for-routing,cardston_nic,global_route,0.0915,0.000,0.0101,0,,49738,,port rows; notch pins inset; queues off the M5 tracks; 0.54 um between partitions and memories
 cardston_nic-floorplan-for-routing,cardston_nic,route,0.0968,0.000,0.0071,0,0,49738,,extracted; first clean detailed route (was 1774 then 452 violations)
 cardston_nic-trunk-eco,cardston_nic,eco,0.0968,0.000,0.0065,0,0,49738,53224,extracted; one delay buffer in front of five gates; cells without taps and fill
-cardston_nic-power-grid,cardston_nic,eco,0.0724,0.000,0.0132,0,0,52234,55450,wider link_port; M6 every 2.7 um, M7 every 5.4, M8/M9 2 um every 10 um, dense M5 over memories; bump pads; flow extraction; trunk report all pass (skew 66.6 ps)
+cardston_nic-power-grid,cardston_nic,eco,0.0724,0.000,0.0132,0,0,52234,55450,"wider link_port; M6 every 2.7 um, M7 every 5.4, M8/M9 2 um every 10 um, dense M5 over memories; bump pads; flow extraction; trunk report all pass (skew 66.6 ps)"
 link_port-signoff-pass,link_port,signoff,0.0866,0.000,0.0061,0,0,4260,15669,SIGNOFF PASS; quiet time after reset; core sized after scan and taps
 cardston_nic-signoff,cardston_nic,signoff,0.0584,0.000,0.0130,0,0,52022,55450,SIGNOFF PASS (second whole run); first run failed levels only while the partition run was in progress
 link_port-record-after-init-fix,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,SIGNOFF PASS with --record on the release run's build (commit 3b3f0b3); the INIT fix moved the worst setup path to the rx front end's CRC
 signoff-fresh-clone-1,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 3b3f0b3: SIGNOFF FAIL on record only
-signoff-fresh-clone-1,cardston_nic,signoff,0.0927,0.000,,0,0,,,SIGNOFF FAIL: clocks (host0 port skew 45.9 ps), levels, record; flat hold -0.7 ps; trunk skew 102.7 ps; cfg_clk 635.4 ps from the pin
-cardston_nic-divider-on-root,cardston_nic,eco,0.0917,0.000,0.0104,0,0,,,side build from the placed top: divider on the trunk's root, host aim +30 ps, eco gate lift to 270 ps; trunk skew 88.4 ps, cfg_clk 317.2 ps, flat hold +10.3 ps
+signoff-fresh-clone-1,cardston_nic,signoff,0.0927,0.000,,0,0,,,"SIGNOFF FAIL: clocks (host0 port skew 45.9 ps), levels, record; flat hold -0.7 ps; trunk skew 102.7 ps; cfg_clk 635.4 ps from the pin"
+cardston_nic-divider-on-root,cardston_nic,eco,0.0917,0.000,0.0104,0,0,,,"side build from the placed top: divider on the trunk's root, host aim +30 ps, eco gate lift to 270 ps; trunk skew 88.4 ps, cfg_clk 317.2 ps, flat hold +10.3 ps"
 release-1.0,link_port,signoff,0.0593,0.000,0.0021,0,0,4257,15607,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (29 checks)
 release-1.0,cardston_nic,signoff,0.0961,0.000,0.0111,0,0,52090,54993,make signoff RELEASE=1 on a fresh clone of 4380c60: SIGNOFF PASS under the release bars (30 checks); 9 project checks pass
 scan-order-top,cardston_nic,eco,0.0882,0.000,0.0122,0,0,,,chains ordered along the clock tree with 5 lockup latches on the release partition views; 4581 hold buffers (SI 161) against 8613 (SI 3640); flat timing passes
 scan-order,link_port,route,0.0750,0.000,0.0049,0,0,,,chains ordered along the clock tree; 651 hold buffers (SI 6) against 699 (SI 44)
-scan-order,cardston_nic,eco,0.0329,0.000,0.0126,,45,,,top resynthesized on the new partition views; 5157 hold buffers (SI 198); 45 router violations at the inner corner, 47 without the chain order
+scan-order,cardston_nic,eco,0.0329,0.000,0.0126,,45,,,"top resynthesized on the new partition views; 5157 hold buffers (SI 198); 45 router violations at the inner corner, 47 without the chain order"
 hold-1,cardston_nic,eco,0.0149,0.000,0.0101,,0,,,hold repair mends only ends under its margin; 4799 hold buffers against 8613
 hold-2,cardston_nic,eco,0.0231,0.000,0.0101,,0,,,kit's hold cells free to repair; 3208 hold buffers
 hold-3,cardston_nic,eco,0.0421,0.000,0.0101,,0,,,sram clocks balanced against their launching registers; 2737 hold buffers; flat +55.5/+0.6 ps
 hold-4,cardston_nic,eco,0.0283,0.000,0.0101,,0,,50087,link clocks on the partition's north edge; 2278 hold buffers; flat +29.4/+10.1 ps
-hold-5,cardston_nic,eco,0.1166,0.000,0.0101,,0,,49805,eco reads the constraints on extracted wires, no extra 40 ps on host inputs; 1996 hold buffers; flat +69.0/+10.1 ps
+hold-5,cardston_nic,eco,0.1166,0.000,0.0101,,0,,49805,"eco reads the constraints on extracted wires, no extra 40 ps on host inputs; 1996 hold buffers; flat +69.0/+10.1 ps"
 hold-6,cardston_nic,eco,0.0991,0.000,0.0102,,0,,50272,scan chains ordered along the clock trees; 536 hold buffers; flat +40.5/+9.2 ps; 8 of 9 project checks pass (AXI4-Lite budget -19.5/-11.9 ps)
 hold-7,cardston_nic,eco,0.0389,0.000,0.0102,,0,,48972,clock stage recovers area beyond the setup margin; 526 hold buffers; flat +38.9/+9.2 ps
 hold-6,link_port,route,0.0405,0.000,0.0064,,0,,15476,all changes at the partition; 180 hold buffers against 699
@@ -51,3 +51,7 @@ release-1.1,cardston_nic,eco,0.0514,0.000,0.0083,,0,7023.5,47694,make signoff RE
 1.2-mirrored-queue,cardston_nic,eco,0.0476,0.000,0.0104,,0,,60505,commit 491463a: host1's descriptor queue mirrored; routed clean; 991 hold buffers; gates 266.1-280.0 ps; make scripts 0 of 9 failed (run release-1.2-checks)
 release-1.2-record,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15005,sign-off --record on the unchanged layout: SIGNOFF PASS (28 checks); 21.85 mW; drop 0.33%; mutants 90/95%
 release-1.2-record,cardston_nic,eco,0.0589,0.000,0.0095,,0,8772.9,60505,sign-off --record on the layout of 491463a: 27 passed; levels failed (link_port's recording predates a change of host_send.sv); goals open (10.10 and 9.08); 193.44 mW; drop 1.88%; mutants 86.7/100%
+release-1.2,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15005,make signoff RELEASE=1 on a fresh clone of c053030: SIGNOFF PASS (29 checks; record 21 of 21); the machine was shut down during the top's sign-off and the run's log was lost
+release-1.2-second,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15005,make signoff RELEASE=1 on a fresh clone of f3c6baa: SIGNOFF PASS (29 checks; record 21 of 21); 21.85 mW; drop 0.33%
+release-1.2-second,cardston_nic,eco,0.0589,0.000,0.0095,,0,8772.9,60505,make signoff RELEASE=1 on a fresh clone of f3c6baa: SIGNOFF FAIL on goals alone (10.10 and 9.08; 29 passed; record 21 of 21); 0 of 9 project checks failed; hand-off read back; 991 hold buffers; 193.44 mW; drop 1.88%
+link-start-words,cardston_nic,bench,,,,,,,,copies of df4c697 whose link receive queues start a packet after 4/5/6 stored words: loaded host mix 9.39/8.12 9.31/8.09 9.16/8.02; hop latency 22.13/23.80/25.20 against 15.63
