@@ -13,15 +13,16 @@ it.
 Release 1.1 (commit 8015339) is the last release signed off. ``make signoff RELEASE=1``
 from a fresh clone with an empty build folder (run ``release-1.1``) ended in SIGNOFF PASS
 at both levels with the release bars, as it had for release 1.0 (commit 4380c60, run
-``release-1.0``). Release 1.2 (commit c053030) misses two goals of the host mix under
+``release-1.0``). Release 1.2 (commit f3c6baa) misses two goals of the host mix under
 link-to-host load, 10.10 core cycles a packet at the host ports and 9.08 link cycles at
 the links against 9.0 and 8.0, which signoff/pending lists, so its ``make signoff
-RELEASE=1`` cannot end in SIGNOFF PASS. The figures below are of the layouts that commit
-c053030 rebuilds, the top's of commit 491463a and ``link_port``'s unchanged since release
-1.1, and come from the runs named: the project's own checks on the build of commit
-491463a (run ``release-1.2-checks``, ``make scripts``, 0 of 9 checks failed) and
-sign-off's recording runs of both levels on the same layouts (run
-``release-1.2-record``). The top's recording run ended in SIGNOFF FAIL, with the two
+RELEASE=1`` ended in SIGNOFF FAIL at the top on those goals alone, and in SIGNOFF PASS at
+``link_port`` (run ``release-1.2-second``). The figures below are of the layouts that
+commit f3c6baa rebuilds, the top's of commit 491463a and ``link_port``'s unchanged since
+release 1.1, and come from the runs named: the project's own checks on the build of commit
+491463a (run ``release-1.2-checks``, ``make scripts``, 0 of 9 checks failed), which the
+release run repeated with the same figures, and sign-off's recording runs of both levels
+on the same layouts (run ``release-1.2-record``). The top's recording run ended in SIGNOFF FAIL, with the two
 goals open and its check of the levels failed, because ``link_port``'s recording
 predates a change of ``rtl/top/host_send.sv``, which that level's testbench reads. Every
 other check that applies passed at both levels. Earlier releases' figures are given
