@@ -2172,6 +2172,59 @@ module cardston_tb;
     wait_delivered(20000, "stopped host with queues");
   endtask
 
+  // run: a host region stopped while one of its packets waits at its crossbar input. This is a
+  // listed miss of the design as built, which loses the credits returned while the region's
+  // clock is off (README, Open items); sign-off's bench does not run it.
+
+  task automatic run_region_stop_waiting();
+    int closed_before;
+    int delivered_before;
+    int waited;
+
+    // host 3 takes nothing, so output 7 has no credit; host 0's packet for it starts at the
+    // hold bound and pushes its first six words into its crossbar input
+    block_host_output(3, FATE_DELIVER, "stop while waiting");
+    closed_before = host_in_packets[0];
+    host_message(0, 7, 6);
+    wait_cycles(200);
+    if (host_in_packets[0] != closed_before + 1) begin
+      fail("stop while waiting: host 0's packet for host 3 was not closed");
+    end
+
+    // stop host 0: disable, discard, gate
+    reg_write(12'h008, 32'hE);
+    host_enabled[0] = 1'b0;
+    reg_write(12'h010, 32'h10);
+    reg_write(12'h00C, 32'h1EF);
+
+    // host 3 takes its packets again: the 72 link packets held for it and one more must arrive
+    // while host 0 is stopped, since a running port never waits behind a stopped one
+    delivered_before = delivered_at[7];
+    host_ready_permille[3] = 1000;
+    link_packet(1, 7, 6);
+    waited = 0;
+    while (delivered_at[7] < delivered_before + 73 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("stop while waiting: host 3 took %0d of 73 link packets with host 0 stopped",
+             delivered_at[7] - delivered_before);
+    if (delivered_at[7] < delivered_before + 73) begin
+      fail($sformatf("stop while waiting: host 3 took %0d of 73 link packets with host 0 stopped",
+                     delivered_at[7] - delivered_before));
+    end
+
+    // restart in the reverse order; host 0's packet and new traffic arrive
+    reg_write(12'h00C, 32'h1FF);
+    reg_write(12'h010, 32'h00);
+    host_enabled[0] = 1'b1;
+    reg_write(12'h008, 32'hF);
+    host_message(0, 7, 12);
+    host_message(0, 1, 12);
+    wait_delivered(20000, "stop while waiting");
+    check_credit_conservation("stop while waiting");
+  endtask
+
   // run: register accesses and collisions
 
   task automatic run_registers();
@@ -2581,6 +2634,7 @@ module cardston_tb;
       "partner_faults": run_partner_faults();
       "region_stop": run_region_stop();
       "region_stop_queued": run_region_stop_queued();
+      "region_stop_waiting": run_region_stop_waiting();
       "registers": run_registers();
       "host_rules": run_host_rules();
       "random": run_random();
