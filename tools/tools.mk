@@ -212,6 +212,15 @@ bench-host-mix-links:
 	  --top host_load_probe --top host_gap_probe +test=host_mix +mix_link_packets=240 +mix_rate_check > $$log 2>&1 || true; \
 	grep -E "offered out load|^FIGURE|with link-bound|^PROBE|^GAP" $$log; grep -qx "BENCH PASS" $$log
 
+# a host region stopped while its packet waits at its crossbar input, a listed miss of the
+# design as built (README, Open items); fails until the RTL keeps the credits returned meanwhile
+.PHONY: bench-region-stop-waiting
+bench-region-stop-waiting:
+	@mkdir -p $(BUILD)/bench-region-stop-waiting
+	@log=$(BUILD)/bench-region-stop-waiting/region_stop_waiting.log; \
+	$(SIMULATOR) sim -f tb/files.f --top cardston_tb +test=region_stop_waiting > $$log 2>&1 || true; \
+	grep -E "stop while waiting|never delivered" $$log | head -20; grep -qx "BENCH PASS" $$log
+
 # hold repair mends only the ends under its margin and pads no end that meets it; through the
 # environment for repair_timing, and as hold options of the routed repair
 export LAYOUT_REPAIR_HOLD_ARGS := -hold_missed_only
