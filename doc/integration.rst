@@ -412,8 +412,9 @@ crossbar input, the word credits that the crossbar returns while the region's cl
 off are lost. The crossbar output granted to the packet is locked to it from the grant,
 while the region is stopped, so every other input's packets for that output wait as well.
 After the restart the port stays at the packet's sixth word with no credit, and the
-output stays locked. This was seen in a scratch testbench run, not in the project's
-testbench. A link region whose packet waits at its crossbar input when its clock stops
+output stays locked. The testbench's run ``region_stop_waiting`` shows it (``make
+bench-region-stop-waiting``, which fails): with host 0 stopped, host 3 took 67 of 73 link
+packets before output 7 locked, and 11 packets were never delivered. A link region whose packet waits at its crossbar input when its clock stops
 returns its credits the same way, so the same loss is expected there, though no run has
 shown it, and its traffic should also be stopped and drained first. The register map shows no state of the
 send queues, so the drain must be judged from the traffic. The wait is needed until the
