@@ -21,9 +21,11 @@ module link_port #(
   output logic        from_xbar_credit,
   input  logic        cfg_link_enable,
   input  logic [15:0] cfg_replay_timeout,
+  input  logic        cfg_stop,
   output logic        stat_link_up,
   output logic        stat_rx_packet,
   output logic        stat_tx_packet,
+  output logic        stat_parked,
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out
@@ -86,6 +88,7 @@ module link_port #(
   logic        init_seen;
   logic        partner_active;
   logic        packet_accepted;
+  logic        receive_idle;
 
   // link state
   logic        link_up;
@@ -104,6 +107,11 @@ module link_port #(
   logic        tx_word_valid;
   logic [65:0] tx_word;
   logic        packet_sent;
+  logic        transmit_idle;
+
+  // region stop
+  logic        stop_request;
+  logic        queue_idle;
 
   // a fifo side is reset by the resets of both its clocks and by the link enable
   assign rx_source_n = rx_rst_n & core_rst_n & cfg_link_enable;
@@ -231,7 +239,8 @@ module link_port #(
     .init_valid       (init_valid),
     .init_seen        (init_seen),
     .partner_active   (partner_active),
-    .packet_accepted  (packet_accepted)
+    .packet_accepted  (packet_accepted),
+    .idle             (receive_idle)
   );
 
   rx_queue #(
@@ -257,7 +266,9 @@ module link_port #(
     .to_xbar_valid  (to_xbar_valid),
     .to_xbar_data   (to_xbar_data),
     .to_xbar_bad    (to_xbar_bad),
-    .to_xbar_credit (to_xbar_credit)
+    .to_xbar_credit (to_xbar_credit),
+    .stop           (stop_request),
+    .idle           (queue_idle)
   );
 
   // link state
@@ -278,15 +289,18 @@ module link_port #(
     .quiet          (quiet)
   );
 
-  // transmit
+  // configuration
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       replay_timeout <= 16'd0;
+      stop_request <= 1'b0;
     end else begin
       replay_timeout <= cfg_replay_timeout;
+      stop_request <= cfg_stop;
     end
   end
 
+  // transmit
   tx_link_control u_tx_link_control (
     .clk              (core_clk),
     .reset_n          (core_reset_n),
@@ -317,7 +331,8 @@ module link_port #(
     .fifo_free        (tx_fifo_free),
     .fifo_write       (tx_fifo_write),
     .fifo_data        (tx_fifo_data),
-    .packet_sent      (packet_sent)
+    .packet_sent      (packet_sent),
+    .idle             (transmit_idle)
   );
 
   async_fifo #(
@@ -345,16 +360,19 @@ module link_port #(
     .tx_type    (tx_type)
   );
 
-  // status
+  // status; the region's clock gate closes two cycles after stat_parked rises, so each idle term
+  // also holds the valid, credit and status pulses low through those two cycles
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       stat_link_up <= 1'b0;
       stat_rx_packet <= 1'b0;
       stat_tx_packet <= 1'b0;
+      stat_parked <= 1'b0;
     end else begin
       stat_link_up <= link_up;
       stat_rx_packet <= packet_accepted;
       stat_tx_packet <= packet_sent;
+      stat_parked <= stop_request && queue_idle && receive_idle && transmit_idle;
     end
   end
 

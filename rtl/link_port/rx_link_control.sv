@@ -36,7 +36,8 @@ module rx_link_control (
   output logic        init_valid,
   output logic        init_seen,
   output logic        partner_active,
-  output logic        packet_accepted
+  output logic        packet_accepted,
+  output logic        idle
 );
 
   localparam logic [1:0] TYPE_TRAILER = 2'b00;
@@ -242,6 +243,9 @@ module rx_link_control (
       packet_accepted <= trailer && fate == FATE_ACCEPT && trailer_good;
     end
   end
+
+  // no accept pulse now, and none next cycle since no packet is open
+  assign idle = !open && !packet_accepted;
 
   always_ff @(posedge clk) begin
     ack_value <= is_control ? word_data[55:48] : header_ack;

@@ -21,13 +21,16 @@ module rx_queue #(
   output logic        to_xbar_valid,
   output logic [63:0] to_xbar_data,
   output logic        to_xbar_bad,
-  input  logic        to_xbar_credit
+  input  logic        to_xbar_credit,
+  input  logic        stop,
+  output logic        idle
 );
 
   logic [3:0]  slot_words [16];
   logic [15:0] slot_done;
   logic [15:0] slot_bad;
   logic [15:0] slot_credit;
+  logic [15:0] slot_host;
   logic [2:0]  read_word;
   logic [4:0]  xbar_credits;
   logic        credit_return;
@@ -41,6 +44,9 @@ module rx_queue #(
   logic        present;
   logic        stored;
   logic        head_done;
+  logic        first_word;
+  logic        head_ready;
+  logic        bypass_ready;
   logic        zero_fill;
   logic        catch_up;
   logic        can_send;
@@ -59,12 +65,19 @@ module rx_queue #(
   assign zero_fill = !stored && head_done;
   assign catch_up = write_valid && write_slot == head_slot && write_word == read_word && !pipe_valid;
   assign can_send = present && xbar_credits != 5'd0;
-  assign issue = can_send && (stored || zero_fill);
-  assign bypass = can_send && !stored && !head_done && catch_up;
+
+  // packet start: a packet for a host output waits for four stored words or its end, so that
+  // it then leaves at one word a cycle; none starts during a stop request
+  assign first_word = read_word == 3'd0;
+  assign head_ready = !slot_host[head_slot] || slot_words[head_slot][3:2] != 2'd0 || head_done;
+  assign bypass_ready = !first_word || (!stop && !write_data[42]);
+  assign issue = can_send && (stored || zero_fill) && (!first_word || (!stop && head_ready));
+  assign bypass = can_send && !stored && !head_done && catch_up && bypass_ready;
   assign send = issue || bypass;
   assign last = read_word == 3'd7;
   assign drain_valid = send && last;
   assign drain_credit = bypass ? write_credit : slot_credit[head_slot];
+  assign idle = first_word && xbar_credits == 5'(XBAR_CREDITS);
 
   sram_2p_128x64 u_queue_ram (
     .clk           (clk),
@@ -138,6 +151,13 @@ module rx_queue #(
         to_xbar_data <= (pipe_zero || pipe_last) ? 64'd0 : ram_read_data;
         to_xbar_bad <= pipe_last && pipe_bad;
       end
+    end
+  end
+
+  // route bit 42 of the first word selects a host output
+  always_ff @(posedge clk) begin
+    if (write_valid && write_word == 3'd0) begin
+      slot_host[write_slot] <= write_data[42];
     end
   end
 

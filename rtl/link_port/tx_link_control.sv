@@ -28,7 +28,8 @@ module tx_link_control (
   input  logic [4:0]  fifo_free,
   output logic        fifo_write,
   output logic [65:0] fifo_data,
-  output logic        packet_sent
+  output logic        packet_sent,
+  output logic        idle
 );
 
   localparam logic [1:0] TYPE_TRAILER = 2'b00;
@@ -441,6 +442,11 @@ module tx_link_control (
       packet_sent <= push && word == 3'd7;
     end
   end
+
+  // nothing that would pulse from_xbar_credit or packet_sent in the next two cycles: slots all
+  // released with no window move under way, no packet arriving from the crossbar, reader at rest
+  assign idle = release_slot == base && !from_xbar_credit && !ack_ok && !nak_ok && !clear &&
+                !entry_valid && !arriving && !reader_active && !packet_sent;
 
   // acknowledge and credit last sent
   assign carries_ack = (push && word == 3'd0) || send_ack || (send_control && nak_now);
