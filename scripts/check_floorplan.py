@@ -210,8 +210,9 @@ def check_partition(arguments, layout, views):
         fail(f"outline: {len(layout.die)} corners given, the partition is a rectangle")
 
     # utilisation: cells, taps and macros over the core
-    if abs(record["utilisation"] - START_UTILISATION) > 1e-6:
-        fail(f"utilisation: the floorplan starts at {record['utilisation']:.2f}, not {START_UTILISATION:.2f}")
+    if abs(record["utilisation"] - START_UTILISATION) > START_TOLERANCE + 1e-6:
+        fail(f"utilisation: the floorplan starts at {record['utilisation']:.3f}, not within "
+             f"{START_TOLERANCE:.2f} of {START_UTILISATION:.2f}")
     check_utilisation(layout, views, (core[2] - core[0]) * (core[3] - core[1]))
     check_threshold(layout, views)
 

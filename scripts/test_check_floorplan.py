@@ -82,6 +82,9 @@ bad_cases = [
     ("a wire on M8 in a partition", PARTITION,
      [("small_partition.def", "NEW M3 ( 4000 5000 ) ( * 10400 )", "NEW M8 ( 4000 5000 ) ( * 10400 )")],
      "FAIL routing: 1 nets have wires on M8, above M5, scan_in[0] first"),
+    ("a partition that starts at 56%", PARTITION,
+     [("small_partition.json", '"utilisation": 0.54,', '"utilisation": 0.56,')],
+     "FAIL utilisation: the floorplan starts at 0.560, not within 0.01 of 0.54"),
 ]
 
 failed = []

@@ -42,6 +42,14 @@ core_width = up(content / utilisation / core_height, x_grid)
 for _ in range(5):
     taps = rows * (core_width / tap_spacing + 2) * tap_area
     core_width = up((content + taps) / utilisation / core_height, x_grid)
+
+# the top's box of release 1.1 is planned round a partition of this core width, so the core keeps it
+# while the start stays within a point of the target; past that the plan of the top must change
+held_width = 84.672
+taps = rows * (held_width / tap_spacing + 2) * tap_area
+start = (content + taps) / (held_width * core_height)
+assert abs(start - utilisation) <= 0.01, f"held core width {held_width} um starts at {start:.3f}"
+core_width = held_width
 margin = 4 * row
 core = (margin, margin, margin + core_width, margin + core_height)
 die = (0.0, 0.0, core[2] + margin, core[3] + margin)
@@ -142,7 +150,7 @@ assert placed == len(ports), f"{len(ports) - placed} ports have no side"
 
 # settings that the floorplan check holds to its targets
 record = {
-    "utilisation": utilisation, "halo": halo, "pin_layer": pin_layer,
+    "utilisation": round(start, 4), "halo": halo, "pin_layer": pin_layer,
     "core": core, "die": die,
     "macros": {store["name"]: "R0", queue["name"]: "MY"},
 }
@@ -150,4 +158,4 @@ with open(tcl_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 with open(record_path, "w") as handle:
     json.dump(record, handle, indent=1)
-print(f"core {core_width:.2f} x {core_height:.2f} um, cells {inventory['cell_area']:.0f} um2, macros {macro_area:.0f} um2")
+print(f"core {core_width:.2f} x {core_height:.2f} um at a start of {start:.3f}, cells {inventory['cell_area']:.0f} um2, macros {macro_area:.0f} um2")
