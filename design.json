@@ -24,8 +24,7 @@
     "rtl/top/crossbar_output.sv",
     "rtl/top/host_port.sv",
     "rtl/top/host_receive.sv",
-    "rtl/top/host_send.sv",
-    "rtl/top/host_send_oldest.sv"
+    "rtl/top/host_send.sv"
   ],
   "inc": [],
   "clocks": [

@@ -64,7 +64,6 @@
       "rtl/top/host_port.sv",
       "rtl/top/host_receive.sv",
       "rtl/top/host_send.sv",
-      "rtl/top/host_send_oldest.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
@@ -85,9 +84,9 @@
       "+test=errors",
       "+test=host_mix",
       "+test=core_reset",
-      "+test=link_resets",
-      "+test=partner_faults",
-      "+test=region_stop",
+      "+test=link_resets,link_to_host",
+      "+test=partner_faults,link_behind_host",
+      "+test=region_stop,region_stop_link_waiting,region_stop_unacked",
       "+test=registers",
       "+test=host_rules",
       "+test=random +seed=1",

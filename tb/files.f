@@ -25,7 +25,6 @@ rtl/top/crossbar_output.sv
 rtl/top/host_port.sv
 rtl/top/host_receive.sv
 rtl/top/host_send.sv
-rtl/top/host_send_oldest.sv
 tb/cardston_tb_pkg.sv
 tb/host_driver.sv
 tb/host_monitor.sv

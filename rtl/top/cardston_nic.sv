@@ -130,7 +130,6 @@ module cardston_nic (
   logic [7:0]       xbar_out_bad;
   logic [7:0]       xbar_out_credit;
   logic [7:0]       xbar_drop;
-  logic [3:0][7:0]  xbar_busy;
 
   logic [3:0]       stat_link_up;
   logic [3:0]       stat_rx_packet;
@@ -148,6 +147,11 @@ module cardston_nic (
   logic [7:0]       discard_core;
 
   logic [15:0]      link_scan_out;
+
+  logic [8:0]       region_stop;
+  logic [8:0]       region_parked;
+  logic [8:0]       region_stopped;
+  logic [3:0]       link_stop;
 
   // port bundles
   assign rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
@@ -172,19 +176,26 @@ module cardston_nic (
 
   // clocks
   clock_ctrl u_clock (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .rx_rst_n     (rx_rst_n),
-    .tx_rst_n     (tx_rst_n),
-    .scan_en      (scan_en),
-    .clock_enable (clock_enable),
-    .cfg_clk      (cfg_clk),
-    .cfg_rst_n    (cfg_rst_n),
-    .region_clk   (region_clk)
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_rst_n       (rx_rst_n),
+    .tx_rst_n       (tx_rst_n),
+    .scan_en        (scan_en),
+    .clock_enable   (clock_enable),
+    .region_parked  (region_parked),
+    .region_stop    (region_stop),
+    .region_stopped (region_stopped),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .region_clk     (region_clk)
   );
 
   assign xbar_clk = region_clk[8];
   assign cfg_clk_out = cfg_clk;
+
+  // a stop of the crossbar region holds the packet starts of every port, so that none is sent
+  // to a crossbar input once its clock has stopped
+  assign link_stop = region_stop[3:0] | {4{region_stop[8]}};
 
   // configuration retimed on core_clk before it reaches the partitions and ports
   always_ff @(posedge xbar_clk) begin
@@ -218,6 +229,8 @@ module cardston_nic (
     .from_xbar_credit   (xbar_out_credit[0]),
     .cfg_link_enable    (link_enable_core[0]),
     .cfg_replay_timeout (replay_timeout_core[0]),
+    .cfg_stop           (link_stop[0]),
+    .stat_parked        (region_parked[0]),
     .stat_link_up       (stat_link_up[0]),
     .stat_rx_packet     (stat_rx_packet[0]),
     .stat_tx_packet     (stat_tx_packet[0]),
@@ -247,6 +260,8 @@ module cardston_nic (
     .from_xbar_credit   (xbar_out_credit[1]),
     .cfg_link_enable    (link_enable_core[1]),
     .cfg_replay_timeout (replay_timeout_core[1]),
+    .cfg_stop           (link_stop[1]),
+    .stat_parked        (region_parked[1]),
     .stat_link_up       (stat_link_up[1]),
     .stat_rx_packet     (stat_rx_packet[1]),
     .stat_tx_packet     (stat_tx_packet[1]),
@@ -276,6 +291,8 @@ module cardston_nic (
     .from_xbar_credit   (xbar_out_credit[2]),
     .cfg_link_enable    (link_enable_core[2]),
     .cfg_replay_timeout (replay_timeout_core[2]),
+    .cfg_stop           (link_stop[2]),
+    .stat_parked        (region_parked[2]),
     .stat_link_up       (stat_link_up[2]),
     .stat_rx_packet     (stat_rx_packet[2]),
     .stat_tx_packet     (stat_tx_packet[2]),
@@ -305,6 +322,8 @@ module cardston_nic (
     .from_xbar_credit   (xbar_out_credit[3]),
     .cfg_link_enable    (link_enable_core[3]),
     .cfg_replay_timeout (replay_timeout_core[3]),
+    .cfg_stop           (link_stop[3]),
+    .stat_parked        (region_parked[3]),
     .stat_link_up       (stat_link_up[3]),
     .stat_rx_packet     (stat_rx_packet[3]),
     .stat_tx_packet     (stat_tx_packet[3]),
@@ -318,6 +337,9 @@ module cardston_nic (
     .clk              (region_clk[4]),
     .core_rst_n       (core_rst_n),
     .cfg_host_enable  (host_enable_core[0]),
+    .stop             (region_stop[4]),
+    .send_hold        (region_stop[8]),
+    .parked           (region_parked[4]),
     .in_data          (host_in_data[0]),
     .in_valid         (host_in_valid[0]),
     .in_first         (host_in_first[0]),
@@ -334,14 +356,16 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[4]),
     .from_xbar_data   (xbar_out_data[4]),
     .from_xbar_bad    (xbar_out_bad[4]),
-    .from_xbar_credit (xbar_out_credit[4]),
-    .xbar_busy        (xbar_busy[0])
+    .from_xbar_credit (xbar_out_credit[4])
   );
 
   host_port u_host1 (
     .clk              (region_clk[5]),
     .core_rst_n       (core_rst_n),
     .cfg_host_enable  (host_enable_core[1]),
+    .stop             (region_stop[5]),
+    .send_hold        (region_stop[8]),
+    .parked           (region_parked[5]),
     .in_data          (host_in_data[1]),
     .in_valid         (host_in_valid[1]),
     .in_first         (host_in_first[1]),
@@ -358,14 +382,16 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[5]),
     .from_xbar_data   (xbar_out_data[5]),
     .from_xbar_bad    (xbar_out_bad[5]),
-    .from_xbar_credit (xbar_out_credit[5]),
-    .xbar_busy        (xbar_busy[1])
+    .from_xbar_credit (xbar_out_credit[5])
   );
 
   host_port u_host2 (
     .clk              (region_clk[6]),
     .core_rst_n       (core_rst_n),
     .cfg_host_enable  (host_enable_core[2]),
+    .stop             (region_stop[6]),
+    .send_hold        (region_stop[8]),
+    .parked           (region_parked[6]),
     .in_data          (host_in_data[2]),
     .in_valid         (host_in_valid[2]),
     .in_first         (host_in_first[2]),
@@ -382,14 +408,16 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[6]),
     .from_xbar_data   (xbar_out_data[6]),
     .from_xbar_bad    (xbar_out_bad[6]),
-    .from_xbar_credit (xbar_out_credit[6]),
-    .xbar_busy        (xbar_busy[2])
+    .from_xbar_credit (xbar_out_credit[6])
   );
 
   host_port u_host3 (
     .clk              (region_clk[7]),
     .core_rst_n       (core_rst_n),
     .cfg_host_enable  (host_enable_core[3]),
+    .stop             (region_stop[7]),
+    .send_hold        (region_stop[8]),
+    .parked           (region_parked[7]),
     .in_data          (host_in_data[3]),
     .in_valid         (host_in_valid[3]),
     .in_first         (host_in_first[3]),
@@ -406,8 +434,7 @@ module cardston_nic (
     .from_xbar_valid  (xbar_out_valid[7]),
     .from_xbar_data   (xbar_out_data[7]),
     .from_xbar_bad    (xbar_out_bad[7]),
-    .from_xbar_credit (xbar_out_credit[7]),
-    .xbar_busy        (xbar_busy[3])
+    .from_xbar_credit (xbar_out_credit[7])
   );
 
   // host packets are never nullified
@@ -426,7 +453,8 @@ module cardston_nic (
     .out_credit (xbar_out_credit),
     .discard    (discard_core),
     .drop       (xbar_drop),
-    .host_busy  (xbar_busy)
+    .stop       (region_stop[8]),
+    .parked     (region_parked[8])
   );
 
   cfg_regs u_regs (
@@ -456,6 +484,7 @@ module cardston_nic (
     .stat_rx_packet (stat_rx_packet),
     .stat_tx_packet (stat_tx_packet),
     .drop           (xbar_drop),
+    .region_stopped (region_stopped),
     .link_enable    (link_enable),
     .host_enable    (host_enable),
     .clock_enable   (clock_enable),

@@ -27,6 +27,7 @@ module cfg_regs (
   input  logic [3:0]  stat_rx_packet,
   input  logic [3:0]  stat_tx_packet,
   input  logic [7:0]  drop,
+  input  logic [8:0]  region_stopped,
 
   output logic [3:0]  link_enable,
   output logic [3:0]  host_enable,
@@ -286,7 +287,7 @@ module cfg_regs (
   always_comb begin
     read_value = 32'd0;
     case (read_code)
-      CODE_STATUS: read_value = {28'd0, link_up_q};
+      CODE_STATUS: read_value = {19'd0, region_stopped, link_up_q};
       CODE_TIMER_LO: read_value = timer[31:0];
       CODE_TIMER_HI: read_value = timer_high;
       default: begin

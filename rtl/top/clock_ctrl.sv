@@ -5,6 +5,9 @@ module clock_ctrl (
   input  logic [3:0] tx_rst_n,
   input  logic       scan_en,
   input  logic [8:0] clock_enable,
+  input  logic [8:0] region_parked,
+  output logic [8:0] region_stop,
+  output logic [8:0] region_stopped,
   output logic       cfg_clk,
   output logic       cfg_rst_n,
   output logic [8:0] region_clk
@@ -47,12 +50,19 @@ module clock_ctrl (
 
   assign region_forced = {forced[4], {4{forced[4]}}, forced[3:0]};
 
+  // A cleared bit asks the region to stop, and its gate closes only once the region reports itself
+  // parked, so that nothing that running logic samples freezes in mid-transfer. Setting the bit opens
+  // the gate and drops the request at once.
+  assign region_stop = ~clock_enable & ~region_forced;
+
   // enable flops on the ungated branch
   always_ff @(posedge core_clk) begin
     for (int r = 0; r < 9; r++) begin
-      enable_q[r] <= region_forced[r] || clock_enable[r];
+      enable_q[r] <= region_forced[r] || clock_enable[r] || !region_parked[r];
     end
   end
+
+  assign region_stopped = ~enable_q;
 
   for (genvar r = 0; r < 9; r++) begin : g_region
     clock_gate u_gate (

@@ -13,7 +13,8 @@ module crossbar #(
   input  logic [7:0]       out_credit,
   input  logic [7:0]       discard,
   output logic [7:0]       drop,
-  output logic [3:0][7:0]  host_busy
+  input  logic             stop,
+  output logic             parked
 );
 
   logic [7:0]       head_valid;
@@ -23,8 +24,18 @@ module crossbar #(
   logic [7:0][7:0]  output_request;
   logic [7:0][7:0]  output_grant;
   logic [7:0]       input_granted;
-  logic [7:0][7:0]  output_busy;
+  logic [7:0]       input_idle;
+  logic [7:0]       output_settled;
+  logic             stop_q;
+  logic             quiet;
+  logic [2:0]       quiet_edges;
   logic             rst_n;
+
+  // A packet that a port starts just before its hold register rises, on the edge that sets stop_q,
+  // reaches its input after two quiet edges, and a header that waits for a word credit never sees
+  // its input quiet, since at least four of the six credits are then words held or in flight.
+  // Parking needs three quiet edges in a row, and three more are kept as margin.
+  localparam int PARK_EDGES = 6;
 
   reset_sync u_reset_sync (
     .clk         (clk),
@@ -47,12 +58,25 @@ module crossbar #(
     end
   end
 
-  // each host port's view of the outputs, crossbar inputs 4 to 7
-  always_comb begin
-    for (int h = 0; h < 4; h++) begin
-      for (int o = 0; o < 8; o++) begin
-        host_busy[h][o] = output_busy[o][4+h];
+  // stop request and parked report. An output moves a word only as its input gives one up, so
+  // idle inputs leave every output idle too. Every destination must also have returned all of its
+  // packet credits, since a credit that arrives while the clock is off is lost. Grants wait while
+  // parked, because the gate may close after any edge from then on.
+  assign quiet = stop_q && (input_idle == 8'hff) && (output_settled == 8'hff);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_q <= 1'b0;
+      quiet_edges <= 3'd0;
+      parked <= 1'b0;
+    end else begin
+      stop_q <= stop;
+      if (!quiet) begin
+        quiet_edges <= 3'd0;
+      end else if (quiet_edges != 3'(PARK_EDGES - 1)) begin
+        quiet_edges <= quiet_edges + 3'd1;
       end
+      parked <= quiet && (quiet_edges == 3'(PARK_EDGES - 1));
     end
   end
 
@@ -70,7 +94,8 @@ module crossbar #(
       .head_valid   (head_valid[i]),
       .head_bad     (head_bad[i]),
       .head_data    (head_data[i]),
-      .head_request (head_request[i])
+      .head_request (head_request[i]),
+      .idle         (input_idle[i])
     );
   end
 
@@ -84,12 +109,13 @@ module crossbar #(
       .head_data  (head_data),
       .credit     (out_credit[o]),
       .discard    (discard[o]),
+      .hold       (parked),
       .grant      (output_grant[o]),
       .out_valid  (out_valid[o]),
       .out_data   (out_data[o]),
       .out_bad    (out_bad[o]),
       .drop       (drop[o]),
-      .busy       (output_busy[o])
+      .settled    (output_settled[o])
     );
   end
 

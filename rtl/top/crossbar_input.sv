@@ -11,7 +11,8 @@ module crossbar_input #(
   output logic        head_valid,
   output logic        head_bad,
   output logic [63:0] head_data,
-  output logic [7:0]  head_request
+  output logic [7:0]  head_request,
+  output logic        idle
 );
 
   // the head register is one of the DEPTH words, so the array behind it has one slot fewer
@@ -117,6 +118,10 @@ module crossbar_input #(
       end
     end
   end
+
+  // no word of a packet held or still to come, and no credit owed to the port; the head is filled
+  // before the array, so an empty head means an empty array
+  assign idle = !head_valid && (arrival_position == 3'd0) && !in_credit;
 
   // one credit per word that leaves
   always_ff @(posedge clk) begin

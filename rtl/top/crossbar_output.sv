@@ -7,12 +7,13 @@ module crossbar_output (
   input  logic [7:0][63:0] head_data,
   input  logic            credit,
   input  logic            discard,
+  input  logic            hold,
   output logic [7:0]      grant,
   output logic            out_valid,
   output logic [63:0]     out_data,
   output logic            out_bad,
   output logic            drop,
-  output logic [7:0]      busy
+  output logic            settled
 );
 
   logic       locked;
@@ -53,21 +54,12 @@ module crossbar_output (
     return above;
   endfunction
 
-  // round-robin grant, inputs above the last winner first
+  // round-robin grant, inputs above the last winner first; none while the crossbar is parked
   assign masked_request = request & priority_mask;
   assign masked_grant = lowest_set(masked_request);
   assign plain_grant = lowest_set(request);
-  assign grant = (locked || !(credit_available || discard)) ? 8'd0 : ((masked_request != 8'd0) ? masked_grant : plain_grant);
+  assign grant = (locked || hold || !(credit_available || discard)) ? 8'd0 : ((masked_request != 8'd0) ? masked_grant : plain_grant);
   assign granting = (grant != 8'd0);
-
-  // busy as each input sees it: locked to or requested by another input, or out of credit. An input's
-  // own packet does not count, since its next packet queues behind it anyway, and a discarding output
-  // takes any packet at once, so it reads clear.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      busy[i] = ((locked && !owner[i]) || !credit_available || ((request & ~(8'd1 << i)) != 8'd0)) && !discard;
-    end
-  end
 
   // steering, an and-or over the one-hot select
   assign select = locked ? owner : grant;
@@ -134,5 +126,9 @@ module crossbar_output (
       credit_available <= (credits_next != 7'd0);
     end
   end
+
+  // every packet credit back from the destination; the count never exceeds 64, so bit 6 alone
+  // marks it full
+  assign settled = credits[6];
 
 endmodule

@@ -1,6 +1,7 @@
 module host_receive (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        stop,
   input  logic        from_xbar_valid,
   input  logic [63:0] from_xbar_data,
   input  logic        from_xbar_bad,
@@ -9,7 +10,8 @@ module host_receive (
   output logic        out_valid,
   output logic        out_first,
   output logic        out_last,
-  input  logic        out_ready
+  input  logic        out_ready,
+  output logic        idle
 );
 
   logic         arrival_valid;
@@ -104,7 +106,7 @@ module host_receive (
   end
 
   // row reader, one packet after another in arrival order
-  assign start = !reading && (committed != 7'd0);
+  assign start = !reading && (committed != 7'd0) && !stop;
   assign last_row = (count_q == 3'd0 || count_q == 3'd7) ? 2'd3 : count_q[2:1];
   assign row_needed = !count_known || (read_row <= last_row);
   assign skip_rest = reading && count_known && (read_row > last_row);
@@ -218,6 +220,10 @@ module host_receive (
       from_xbar_credit <= (owed != 3'd0);
     end
   end
+
+  // out-stream at a packet boundary, nothing partly taken from the crossbar and no credit owed
+  assign idle = !reading && !arriving && (fifo_count == 2'd0) && !out_valid_q && (owed == 3'd0) && !from_xbar_credit
+                && (position == 3'd0) && !arrival_valid;
 
   sram_1p_256x128 u_receive_staging (
     .clk        (clk),

@@ -1,10 +1,11 @@
 module host_send #(
-  parameter int XBAR_CREDITS = 6,
-  parameter int HOLD_BOUND = 32
+  parameter int XBAR_CREDITS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
+  input  logic        stop,
+  input  logic        start_hold,
   input  logic [63:0] in_data,
   input  logic        in_valid,
   input  logic        in_first,
@@ -13,7 +14,7 @@ module host_send #(
   output logic        to_xbar_valid,
   output logic [63:0] to_xbar_data,
   input  logic        to_xbar_credit,
-  input  logic [7:0]  xbar_busy
+  output logic        idle
 );
 
   logic         ready_q;
@@ -26,8 +27,8 @@ module host_send #(
   logic [2:0]   word_count;
   logic         packet_first;
   logic [31:0]  route_tag;
+  logic [6:0]   close_pointer;
   logic [5:0]   write_slot;
-  logic [5:0]   packet_slot;
   logic [6:0]   free_slots;
 
   logic         descriptor;
@@ -37,59 +38,23 @@ module host_send #(
   logic         close;
   logic [2:0]   close_count;
   logic         close_last;
-  logic [63:0]  header;
-  logic [2:0]   close_output;
+  logic [36:0]  header;
   logic         allocate;
 
   logic         write_valid;
   logic [63:0]  row_low;
   logic [63:0]  row_high;
 
-  logic [63:0]  free_map;
-  logic [5:0]   next_free;
-  logic [5:0]   lowest_free;
-
-  logic [1:0]   link_pending;
-  logic [5:0]   link_slot [2];
-  logic [15:0]  link_entry [2];
-  logic         link_drain;
-  logic         link_wanted;
-  logic         link_read;
-  logic         link_return;
-  logic         link_bypass;
-  logic [15:0]  link_bypass_entry;
-  logic [15:0]  link_read_entry;
-  logic [7:0]   promote_queue;
-  logic [7:0]   queue_valid;
-  logic [5:0]   queue_head [8];
-  logic [5:0]   queue_tail [8];
-  logic [9:0]   head_stamp [8];
-  logic [7:0]   queue_single;
-  logic [9:0]   close_stamp;
-  logic [7:0]   close_hot;
-  logic         close_joins;
-  logic         link_write;
-  logic [7:0][7:0] older;
-
-  logic [7:0]   busy_q;
-  logic [7:0]   eligible;
-  logic [7:0]   oldest_all;
-  logic [7:0]   oldest_clear;
-  logic         any_clear;
-  logic         any_queued;
-  logic [7:0]   held_cycles;
-  logic         held_out;
+  logic [6:0]   start_pointer;
   logic         boundary;
   logic         start;
-  logic [7:0]   pick;
-  logic [5:0]   pick_slot;
-  logic         pick_single;
 
   logic         active;
   logic [2:0]   step;
   logic [2:0]   count;
   logic [5:0]   current_slot;
-  logic [63:0]  header_word;
+  logic [36:0]  header_word;
+  logic [26:0]  header_unused;
   logic [127:0] staging_read;
   logic [127:0] row_data;
   logic [127:0] row_source;
@@ -123,7 +88,7 @@ module host_send #(
       ready_q <= 1'b0;
     end else begin
       beat_valid <= in_valid && ready_q;
-      ready_q <= enable && (free_slots > 7'd3);
+      ready_q <= enable && !stop && (free_slots > 7'd3);
     end
   end
 
@@ -135,8 +100,7 @@ module host_send #(
   assign close = close_payload || cut;
   assign close_count = cut ? word_count : word_count + 3'd1;
   assign close_last = cut || beat_last;
-  assign header = {route_tag, close_count, packet_first, close_last, 27'd0};
-  assign close_output = route_tag[10:8];
+  assign header = {route_tag, close_count, packet_first, close_last};
   assign allocate = payload && (word_count == 3'd0);
 
   always_ff @(posedge clk) begin
@@ -165,38 +129,20 @@ module host_send #(
     end
   end
 
-  // slot of the open packet, taken at its first payload word
-  assign packet_slot = allocate ? next_free : write_slot;
-
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      write_slot <= next_free;
-    end
-  end
-
-  // free map; two allocations are at least two cycles apart, so a registered pick is always current
-  always_comb begin
-    lowest_free = 6'd0;
-    for (int s = 63; s >= 0; s--) begin
-      if (free_map[s]) begin
-        lowest_free = 6'(s);
-      end
-    end
-  end
+  // slots in closing order; the pointers carry a wrap bit, so that 64 closed packets read as full
+  assign write_slot = close_pointer[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_map <= '1;
-      next_free <= 6'd0;
+      close_pointer <= 7'd0;
+      start_pointer <= 7'd0;
     end else begin
-      for (int s = 0; s < 64; s++) begin
-        if (allocate && (next_free == 6'(s))) begin
-          free_map[s] <= 1'b0;
-        end else if (release_slot && (current_slot == 6'(s))) begin
-          free_map[s] <= 1'b1;
-        end
+      if (close) begin
+        close_pointer <= close_pointer + 7'd1;
       end
-      next_free <= lowest_free;
+      if (start) begin
+        start_pointer <= start_pointer + 7'd1;
+      end
     end
   end
 
@@ -210,162 +156,9 @@ module host_send #(
     end
   end
 
-  // per-output queues of closed packets, linked through the slots; a close joins the queue of its
-  // output, and a start leaves from the picked queue's head
-  assign close_hot = 8'd1 << close_output;
-  assign close_joins = !((queue_valid & close_hot) != 8'd0) || (start && ((pick & close_hot) != 8'd0) && pick_single);
-  assign link_write = close && !close_joins;
-
-  // links live in the descriptor queue's upper 64 rows, one per slot: the next slot of the queue and that
-  // packet's stamp. A close writes its header, so a link waits in one of two registers for a cycle
-  // without a close; closes never come three cycles in a row. Both kinds of row take the same write
-  // data, a header's upper bits and a link, and each reader keeps its own part, so that no multiplexer
-  // stands at the queue's pins.
-  assign link_drain = link_pending[0] && !close;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_pending <= 2'd0;
-    end else if (link_write) begin
-      link_pending <= {link_pending[0], 1'b1};
-    end else if (link_drain) begin
-      link_pending <= {1'b0, link_pending[1]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (link_write && !link_pending[0]) begin
-      link_slot[0] <= queue_tail[close_output];
-      link_entry[0] <= {close_stamp, packet_slot};
-    end else if (link_write) begin
-      link_slot[1] <= queue_tail[close_output];
-      link_entry[1] <= {close_stamp, packet_slot};
-    end else if (link_drain) begin
-      link_slot[0] <= link_slot[1];
-      link_entry[0] <= link_entry[1];
-    end
-  end
-
-  // a started packet's link is read once its header has left, and the queue's next head taken from it a
-  // cycle later, long before the next boundary; a link still waiting in a register is taken from there
-  assign link_read = link_wanted && (step != 3'd0);
-  assign link_read_entry = link_bypass ? link_bypass_entry : header_word[15:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_wanted <= 1'b0;
-      link_return <= 1'b0;
-    end else begin
-      if (start) begin
-        link_wanted <= !pick_single;
-      end else if (link_read) begin
-        link_wanted <= 1'b0;
-      end
-      link_return <= link_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      promote_queue <= pick;
-    end
-    if (link_read) begin
-      link_bypass <= (link_pending[0] && (link_slot[0] == current_slot))
-                     || (link_pending[1] && (link_slot[1] == current_slot));
-      link_bypass_entry <= (link_pending[0] && (link_slot[0] == current_slot)) ? link_entry[0] : link_entry[1];
-    end
-  end
-
-  always_comb begin
-    pick_slot = 6'd0;
-    pick_single = 1'b0;
-    for (int q = 0; q < 8; q++) begin
-      queue_single[q] = (queue_head[q] == queue_tail[q]);
-      pick_slot = pick_slot | ({6{pick[q]}} & queue_head[q]);
-      pick_single = pick_single | (pick[q] & queue_single[q]);
-    end
-  end
-
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_valid <= 8'd0;
-      close_stamp <= 10'd0;
-    end else begin
-      queue_valid <= (queue_valid & ~(start && pick_single ? pick : 8'd0)) | (close ? close_hot : 8'd0);
-      if (close) begin
-        close_stamp <= close_stamp + 10'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
-      if (close && close_hot[q]) begin
-        queue_tail[q] <= packet_slot;
-      end
-      if (close && close_hot[q] && close_joins) begin
-        queue_head[q] <= packet_slot;
-        head_stamp[q] <= close_stamp;
-      end else if (link_return && promote_queue[q]) begin
-        queue_head[q] <= link_read_entry[5:0];
-        head_stamp[q] <= link_read_entry[15:6];
-      end
-    end
-  end
-
-  // choice at a packet boundary: the oldest queue head whose output is clear, or the oldest of all once
-  // it has been held HOLD_BOUND cycles. While a packet is queued, each older packet leaves once it has
-  // been the oldest for HOLD_BOUND cycles, and at most HOLD_BOUND / 8 + 1 packets start in that time
-  // (four at 32). Fewer than 64 x 4 + 64 packets therefore close after any queued packet, and the sign
-  // of a 10-bit stamp difference orders any two heads.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy_q <= 8'hff;
-    end else begin
-      busy_q <= xbar_busy;
-    end
-  end
-
-  always_comb begin
-    for (int a = 0; a < 8; a++) begin
-      for (int b = 0; b < 8; b++) begin
-        older[a][b] = !(10'(head_stamp[b] - head_stamp[a]) >= 10'd512);
-      end
-    end
-  end
-
-  assign eligible = queue_valid & ~busy_q;
-  assign any_clear = (eligible != 8'd0);
-  assign any_queued = (queue_valid != 8'd0);
-
-  host_send_oldest u_oldest_all (
-    .candidate (queue_valid),
-    .older     (older),
-    .oldest    (oldest_all)
-  );
-
-  host_send_oldest u_oldest_clear (
-    .candidate (eligible),
-    .older     (older),
-    .oldest    (oldest_clear)
-  );
-
-  assign held_out = (held_cycles == 8'(HOLD_BOUND));
+  // the oldest closed packet starts at a packet boundary, and its header is read in that cycle
   assign boundary = !active || (step == 3'd7 && advance);
-  assign start = boundary && (held_out ? any_queued : any_clear);
-  assign pick = held_out ? oldest_all : oldest_clear;
-
-  // the oldest packet's hold, counted whether the send side is busy or idle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_cycles <= 8'd0;
-    end else if (!any_queued || (start && ((pick & oldest_all) != 8'd0))) begin
-      held_cycles <= 8'd0;
-    end else if (!held_out) begin
-      held_cycles <= held_cycles + 8'd1;
-    end
-  end
+  assign start = boundary && (close_pointer != start_pointer) && !stop && !start_hold;
 
   // word sequence towards the crossbar: header, then six payload words and a closing word
   always_comb begin
@@ -373,7 +166,7 @@ module host_send #(
     step_ready = 1'b1;
     step_word = 64'd0;
     if (step == 3'd0) begin
-      step_word = {header_word[63:27], 27'd0};
+      step_word = {header_word, 27'd0};
     end else if (step[0] && (step <= count)) begin
       step_ready = row_pending || row_full;
       step_word = row_source[63:0];
@@ -386,8 +179,9 @@ module host_send #(
   assign release_slot = advance && (step == 3'd7);
   assign odd_leaving = advance && step[0] && (step <= count);
 
-  // staging reads: the first row from the choice on, each later row once the row before has given
-  // its low word; the row writer has the port first, since it never waits
+  // staging reads: the first row with the header, each later row once the row before has given
+  // its low word, so that a row write delays a read without emptying the head. The row writer has
+  // the port first, since it never waits.
   always_comb begin
     row_wanted = 1'b0;
     if (start) begin
@@ -405,8 +199,6 @@ module host_send #(
     if (!rst_n) begin
       active <= 1'b0;
       step <= 3'd0;
-      count <= 3'd0;
-      current_slot <= 6'd0;
       rows_read <= 2'd0;
       row_pending <= 1'b0;
       row_full <= 1'b0;
@@ -415,16 +207,12 @@ module host_send #(
       if (start) begin
         active <= 1'b1;
         step <= 3'd0;
-        current_slot <= pick_slot;
         rows_read <= read_row ? 2'd1 : 2'd0;
       end else begin
         if (read_row) begin
           rows_read <= rows_read + 2'd1;
         end
         if (advance) begin
-          if (step == 3'd0) begin
-            count <= header_word[31:29];
-          end
           if (step == 3'd7) begin
             active <= 1'b0;
           end
@@ -436,6 +224,12 @@ module host_send #(
   end
 
   always_ff @(posedge clk) begin
+    if (start) begin
+      current_slot <= start_pointer[5:0];
+    end
+    if (advance && (step == 3'd0)) begin
+      count <= header_word[4:2];
+    end
     if (row_pending) begin
       row_data <= staging_read;
     end
@@ -463,21 +257,25 @@ module host_send #(
     to_xbar_data <= step_word;
   end
 
+  // nothing in flight towards the crossbar: every word of the last packet has left its crossbar
+  // input, and the in-port is not ready
+  assign idle = !active && (credits == 4'(XBAR_CREDITS)) && !ready_q;
+
   sram_2p_128x64 u_descriptor_queue (
     .clk           (clk),
-    .write_enable  (close || link_drain),
-    .write_address (close ? {1'b0, packet_slot} : {1'b1, link_slot[0]}),
-    .write_data    ({header[63:16], link_entry[0]}),
-    .read_enable   (start || link_read),
-    .read_address  (start ? {1'b0, pick_slot} : {1'b1, current_slot}),
-    .read_data     (header_word)
+    .write_enable  (close),
+    .write_address ({1'b0, write_slot}),
+    .write_data    ({header, 27'd0}),
+    .read_enable   (start),
+    .read_address  ({1'b0, start_pointer[5:0]}),
+    .read_data     ({header_word, header_unused})
   );
 
   sram_1p_256x128 u_send_staging (
     .clk        (clk),
     .enable     (write_valid || read_row),
     .write      (write_valid),
-    .address    (write_valid ? {packet_slot, word_count[2:1]} : start ? {pick_slot, 2'd0} : {current_slot, rows_read}),
+    .address    (write_valid ? {write_slot, word_count[2:1]} : start ? {start_pointer[5:0], 2'd0} : {current_slot, rows_read}),
     .write_data ({row_high, (payload && !word_count[0]) ? beat_data : row_low}),
     .read_data  (staging_read)
   );
