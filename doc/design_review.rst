@@ -9,7 +9,8 @@ specification. Findings R1 to R11 come from the first review of the plan. S1 to 
 from a second review of the link protocol, the region stop and the host streams, made
 after the fixes of the first. T1 and T2 come from the review of release 1.0's layout, and
 changed the plan's partition pins and cfg_clk's tree. R12 to R16 come from the review of
-release 1.2's host send queues (section Release 1.2).
+release 1.2's host send queues (section Release 1.2), and R17 and R18 from the review of
+release 1.3's link packet start, send order and region stop (section Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +84,12 @@ release 1.2's host send queues (section Release 1.2).
        gets a grant, and link 0 stops until host2 restarts.
      - medium
      - Before a gate closes, the region's crossbar output discards, granting without
-       credits and counting the drops. Since release 1.2 a discarding output reads
-       clear in the host ports' busy vectors, so packets queued for it drain and free
-       their slots.
+       credits and counting the drops, so packets queued for it at the host ports
+       drain and free their slots.
      - Bench run ``region_stop``, which stops host2 with traffic addressed to it and
        checks the other ports' rates and the drop count. Bench run
-       ``region_stop_queued``, which stops a host with packets queued for it in the
-       send queues and checks that their slots come back; it passes, and fails on a
-       copy in which a discarding output reads busy.
+       ``region_stop_queued``, which stops a host with packets queued for it at
+       another host port and checks that their slots come back.
    * - R7
      - A core reset after beat 10 of a 32-beat message. The neighbour still holds beat
        11, which the in-port takes as a descriptor, and beats 12 to 32 leave with a
@@ -212,11 +211,19 @@ release 1.2's host send queues (section Release 1.2).
 Release 1.2
 ===========
 
-The plan's section Host send queues (release 1.2) was reviewed against the requirements,
-the rest of the plan and the design as built, by working cases through it. Every fix
-below is in that section and in the interface specification, section Send order. The
-results in the last column are from sign-off's bench on commit 8c59b82 (23 of 23 items)
-and the runs named there.
+Release 1.2's plan for host send queues was reviewed against the requirements, the rest
+of the plan and the design as built, by working cases through it. The results in the
+last column are from sign-off's bench on commit 8c59b82 (23 of 23 items) and the runs
+named there.
+
+Release 1.3 removed the per-output queues, the free map, the busy vector and the hold
+bound, and the host ports send in closing order again, keeping the staging read
+schedule of R13. As built, release 1.2 gave 10.10 core cycles a packet at the hosts and
+9.08 link cycles at the links in the loaded host mix (run record Host send queues under
+link-to-host load). A trial on a copy of release 1.2 in closing order, with link packets
+for a host started on their fourth word, gave 8.71 and 8.00 (plan, section Host send
+side), so the choice on the busy vector gained nothing. The findings that concern the
+removed logic are closed by its removal, as the last column says.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +251,8 @@ and the runs named there.
        ``bench_mix_link_packet_cycles`` at most 8.0. Missed, 10.10 and 9.08: a bit
        that has just cleared still meets the next link packet, because link packets
        hold a host output 9 cycles at link pace and leave gaps of about 6 (run record
-       Host send queues under link-to-host load). Listed in signoff/pending.
+       Host send queues under link-to-host load). Closed by the removal of the busy
+       vector in release 1.3.
    * - R13
      - While a message streams in, the row writer takes the staging port every other
        cycle. Three rows of the next packet then need five port cycles, so reading
@@ -257,7 +265,8 @@ and the runs named there.
      - The same run with the load probe (``make bench-host-mix-links``), whose count
        of cycles with an empty head must be 0 or explained. Met: 0.00 at every host
        input, which moves its words in 7.98 to 8.04 cycles a packet. The workload's host
-       rate is 8.00 (9.00 at release 1.1).
+       rate is 8.00 (9.00 at release 1.1). The choice at the boundary was removed in
+       release 1.3, and the read schedule stays, covered by the same run.
    * - R14
      - The host mix feeds each link from one host at a time with seven of its nine
        packets. A host at 9.0 core cycles a packet sends a link packet every 11.57 core
@@ -265,9 +274,10 @@ and the runs named there.
        Release 1.1's 9.80 gives 8.75 by the same rule (8.71 measured).
      - medium
      - The send side is sized for 8.96 core cycles a packet under this load,
-       8 x 1.44 x 7 / 9 (plan, section Host send queues (release 1.2)).
+       8 x 1.44 x 7 / 9 (plan, section Rate under link load).
      - Bench run ``host_mix`` of sign-off with link-to-host traffic, as for R12,
-       meeting both limits. Missed, as for R12.
+       meeting both limits. Missed at release 1.2, as for R12. The sizing stands in
+       release 1.3 and is covered by the same run (R17).
    * - R15
      - Links 0 and 1 send back to back to host1, so a header always waits when output
        5 unlocks and its bit never clears. Host0 closes a 12-beat message to host1 and
@@ -284,7 +294,10 @@ and the runs named there.
        within the measured path, ``HOLD_BOUND`` and 56 cycles of its close (111 cycles),
        and none sooner than 47 while the links send. Both pass (run
        ``host_rules,busy_output,busy_output_quiet``); each fails on a copy whose bound
-       never fires or counts pass-overs.
+       never fires or counts pass-overs. Closed by the removal of the hold bound in
+       release 1.3. Both runs stay, restated for closing order, and
+       ``saturated_output`` bounds the wait at a busy output (plan, section Wait at a
+       busy output).
    * - R16
      - ``in_ready`` cannot depend on the descriptor, so a host that sends only to one
        busy output fills one queue with nearly all 64 slots. Rings would need
@@ -297,16 +310,84 @@ and the runs named there.
        after which the in-port accepts a message within 32 cycles. It passes (run
        ``core_reset,queue_reset``) and fails on a copy whose free map is empty after
        reset. The top synthesizes to 38,289 cells (27,448 at release 1.1), with the
-       links in the descriptor queue's spare rows.
+       links in the descriptor queue's spare rows. Closed by the removal of the linked
+       lists and free map in release 1.3, whose ring of slots a core reset empties.
+       ``queue_reset`` stays.
 
 Two faults of the plan's text came out of the bench and synthesis, not the review. A bit
 that also counts the port's own packet stopped a host that streams to one output after
-every packet, 12.00 core cycles a packet in the workload, so the vector leaves out each
-input's own lock and request (interface specification, section Crossbar). Close stamps
+every packet, 12.00 core cycles a packet in the workload, so the vector left out each
+input's own lock and request. Close stamps
 sized for the 64 packets that can be queued at once misordered the queue heads, because
-packets for clear outputs keep closing and leaving while an older one waits; the stamps
-are 10 bits, with the bound derived in the plan (section Queues), and sign-off's random
-run with seed 2 and ``busy_output`` catch the 7-bit stamps.
+packets for clear outputs keep closing and leaving while an older one waits, so the
+stamps became 10 bits, and sign-off's random run with seed 2 and ``busy_output`` caught
+the 7-bit stamps. Both concern logic that release 1.3 removed.
+
+Release 1.3
+===========
+
+The plan's sections Host send side and Region stop were reviewed against the
+requirements, the plan and the design of release 1.2, by working cases through them.
+The review found the round-robin wait bound, the staging read schedule, the timing of
+the new enable paths and the documented stop order sound. Every fix below is in those
+sections and in the interface specification, sections Reception and Region stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - Packet H for host 1 and packet L for link 2 arrive back to back on one link, with
+       both outputs idle. H's last word is written in cycle T and its eight words are
+       read in T+1 to T+8. If H starts only once whole, L's header reaches the
+       ``to_xbar_`` register at T+11 instead of T+3 through the bypass, and L takes 23.6
+       to 25.2 core cycles from pin to pin against the limit of 24. The hop probes of
+       the workload cross an empty queue, and the loaded host mix has no link-to-link
+       traffic, so neither shows it.
+     - high
+     - A packet for a host output starts once four of its words are stored, or once it
+       has ended with fewer. At 1.44 core cycles a link word its later words are stored
+       before a reader at one word a cycle needs them, the host output is still held
+       for eight cycles, and L waits about two cycles more (plan, section Link packets
+       for a host output).
+     - Bench run ``link_behind_host``, in which a packet for a link output sent
+       directly behind one for a host output on the same link must reach its link's
+       pins within 24 core cycles and prints its latency. It fails on a copy whose
+       host-bound packets start only when whole (24.27 core cycles). The loaded host
+       mix in sign-off (``host_mix`` with ``+mix_link_packets=240``), with its goals of
+       9.0 and 8.0.
+   * - R18
+     - Host 2 holds 20 packets in its receive staging buffer, and its neighbour takes a
+       beat every cycle. Software clears ``HOST_ENABLE``, sets discard and clears the
+       clock enable. Nothing waits at host 2's crossbar input, so a gate that closes on
+       a quiet input closes at once, with about 140 cycles of out-stream left.
+       ``out_valid`` freezes high and the neighbour takes the same beat on every cycle
+       of the stop, and a ``from_xbar_credit`` frozen high adds a credit at output 6
+       every cycle, about 124 free slots counted against 64 after a stop of 60 cycles.
+       A link region fails the same way while a cleared ``LINK_ENABLE`` returns the
+       slots of 40 unacknowledged packets one a cycle.
+     - high
+     - A cleared clock-enable bit sends the region a stop request, and the gate closes
+       only once the region reports itself parked, with every output that running
+       logic samples at its idle value, nothing owed and nothing partly sent or taken.
+       The crossbar and registers region parks with no packet held, none granted, no
+       credit owed and every packet credit back, after 6 quiet cycles, and every port
+       starts no packet while its request stands (plan, section Region stop).
+     - Bench runs ``region_stop_waiting`` and ``region_stop_link_waiting`` (a host
+       region and a link region stopped while a packet waits at its crossbar input),
+       ``region_stop_out_busy`` (a host region stopped while its out-stream is busy),
+       ``region_stop_unacked`` (a link region stopped with unacknowledged packets),
+       ``region_stop_crossbar`` (the crossbar and registers region stopped with
+       traffic in the crossbar) and ``region_stop_crossbar_running`` (the same while
+       every port sends), all in sign-off's bench. Each checks after the restart that
+       every packet arrives exactly once, that no beat repeats, and that credits and
+       byte counters add up. The first five fail on release 1.2, and on a copy of
+       release 1.3 whose gates close without the parked report.
 
 Surviving mutants
 =================

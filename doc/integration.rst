@@ -364,9 +364,8 @@ all reset to the running state, so no setting is needed before traffic. A link w
 INIT. Setting the bit again flushes both FIFOs with all clocks running and takes the
 link through INIT with its partner, which also clears its own end.
 
-A region is stopped and restarted in the following order, so that running ports are
-never blocked behind it and no stale word leaves a FIFO. A host region needs a wait
-before step 3 of the stop, as section Host send order says.
+A link or host region is stopped and restarted in the following order, so that running
+ports are never blocked behind it and no stale word leaves a FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +382,30 @@ before step 3 of the stop, as section Host send order says.
    * - 3
      - clear the region's bit in ``CLOCK_ENABLE``
      - set the port's enable bit
+   * - 4
+     - where software must know that the clock has stopped, read ``STATUS`` until the
+       region's bit in [12:4] is 1
+     -
+
+No wait is needed between the steps. A cleared ``CLOCK_ENABLE`` bit asks the region to
+stop, and its gate closes only once the region has parked: it has finished the packets
+that it started towards the crossbar, got back its word credits, returned its packet
+credits and, for a host port, brought its out-stream to a packet boundary (interface
+specification, section Region stop). An idle region stops three core cycles after its
+bit is cleared. A host region whose neighbour holds ``out_ready`` low does not stop until
+the neighbour takes the packet being given out, and ``STATUS`` then shows the stop still
+pending. Packets already closed at a host port, and those in its receive staging buffer,
+wait over the stop and leave after the restart.
+
+The crossbar and registers region (bit 8) needs no step 1 or 2. While its stop request
+stands, no port starts a packet towards the crossbar, and the region stops once the
+crossbar has delivered every packet that it holds and every destination has returned its
+packet credits, so hosts and link partners may keep sending. Their packets wait in the
+host ports and the links' receive queues, and the link partners run out of credits. A
+host whose ``out_ready`` stays low, or a stopped host region with packets in its receive
+staging buffer, keeps the region running until those packets have left. While it is
+stopped the byte counters, drop counts and timer stop, and packets that the links accept
+or send meanwhile are not counted.
 
 Packets that the crossbar discards for a stopped region are counted in its
 ``DROP_COUNT``. A region's clock gate is held open, whatever its ``CLOCK_ENABLE`` bit,
@@ -397,28 +420,12 @@ than about 850 ns to the round trip need a larger value.
 Host send order
 ===============
 
-Since release 1.2 each host port queues its closed packets by crossbar output and may
-start a packet for a free output ahead of an older one for a busy output (interface
-specification, section Send order). Packets of one host port for one crossbar output
-keep their closing order, and packets for different outputs may pass each other. A
-receiver, the host interface logic included, must therefore not expect one host's
-packets to different destinations to arrive in the order in which they were sent.
-
-Software must let the send side drain before it stops a host region's clock. Packets
-already closed still leave after ``HOST_ENABLE`` is cleared, so the send side drains
-once their outputs take them. If a host region is stopped (``HOST_ENABLE`` cleared,
-``DISCARD`` set, ``CLOCK_ENABLE`` cleared) while one of its packets waits at its
-crossbar input, the word credits that the crossbar returns while the region's clock is
-off are lost. The crossbar output granted to the packet is locked to it from the grant,
-while the region is stopped, so every other input's packets for that output wait as well.
-After the restart the port stays at the packet's sixth word with no credit, and the
-output stays locked. The testbench's run ``region_stop_waiting`` shows it (``make
-bench-region-stop-waiting``, which fails): with host 0 stopped, host 3 took 67 of 73 link
-packets before output 7 locked, and 11 packets were never delivered. A link region whose packet waits at its crossbar input when its clock stops
-returns its credits the same way, so the same loss is expected there, though no run has
-shown it, and its traffic should also be stopped and drained first. The register map shows no state of the
-send queues, so the drain must be judged from the traffic. The wait is needed until the
-RTL keeps the credits returned while the clock is off.
+Each host port sends its packets in the order in which it closed them, whatever their
+destinations, as it did before release 1.2 (interface specification, section Send
+order). A receiver, the host interface logic included, sees the packets that one host
+sends to it in that order. A packet for a host output that other ports keep busy holds
+the host's later packets behind it, for at most seven packets of eight core cycles while
+its destination takes packets (plan, section Wait at a busy output).
 
 Power
 =====

@@ -460,6 +460,33 @@ E is incremented, nak_sent is cleared and the packet is acknowledged. C is incre
 in the core cycle after the slot of a packet accepted in sequence (good or nullified)
 drains.
 
+The receive queue offers its packets to the crossbar in arrival order, one at a time.
+When a packet starts depends on the output that the current hop of its header names.
+
+.. list-table:: Start of a packet towards the crossbar
+   :header-rows: 1
+   :widths: 34 66
+
+   * - packet
+     - starts
+   * - for a link output, route[42] of word 0 clear
+     - on its first word, through the empty-queue bypass when the queue is empty
+   * - for a host output, route[42] of word 0 set
+     - once four of its words are stored, or once it has ended with fewer, when an
+       early header, INIT, a reset or the receive timeout ends it nullified
+
+Link words arrive one every 1.44 core cycles, so a packet for a host output that starts on
+its fourth word finds each later word stored before it is read at one word a cycle, and
+holds the host output for eight cycles. Only idle words inside the packet, sent by a
+partner whose transmit FIFO ran empty, can leave a gap at the output. A packet's bad
+flag stays on word 7 whichever way it starts, and the words that a cut packet lacks are
+supplied as 0 (section Nullified packets). A packet that follows another in the queue
+starts when the last word of the one before has been read. A packet for a link output
+directly behind one for a host output therefore waits a few core cycles longer than at
+an empty queue, and stays within the hop latency of the plan (section Latency). No
+packet starts while the link sees a stop request, of its own region or of the crossbar
+and registers region (section Region stop).
+
 ACK and NAK words are applied only in UP. The acknowledge and credit fields of a
 received header are applied in UP, as if an ACK word had arrived, only once its trailer
 has proved good or nullified, whatever happens to the packet itself.
@@ -570,59 +597,36 @@ count of valid payload words and the first and last packet flags of the message,
 bits [26:0] 0. Unused payload words and the trailer are 0. A message of N payload beats
 gives ceil(N / 6) packets.
 
-``in_ready`` is high while the port's ``HOST_ENABLE`` bit is 1 and its send staging
-buffer has at least 4 free packet slots of its 64. A packet takes a slot at its first
-payload word and frees it when its last word leaves for the crossbar, and slots are
-freed in any order. The port processes one beat per cycle and never stalls a beat that
-it has taken.
+``in_ready`` is high while the port's ``HOST_ENABLE`` bit is 1, its region's stop
+request is not seen and its send staging buffer has at least 4 free packet slots of its
+64. A packet takes a slot at its first payload word and frees it when its last word
+leaves for the crossbar. The port processes one beat per cycle and never stalls a beat
+that it has taken.
 
 Send order
 ----------
 
-The send side keeps the closed packets in one queue per crossbar output, the output
-that the packet's current hop names. Packets for one output leave for the crossbar in
-the order in which they were closed. Packets for different outputs may pass each other.
-The crossbar and the links keep the order of every path, so a receiver sees the packets
-of each source host and destination in closing order, while the streams of one host to
-different destinations may interleave in any order. Note that the rule is kept per
-crossbar output, so two packets for one link keep their order even when their routes
-part beyond it.
+A host port's closed packets leave for the crossbar in the order in which they were
+closed, whatever their outputs. The crossbar and the links keep the order of every
+path, so a receiver sees each source host's packets in closing order.
 
-The send side chooses at each packet boundary, which is every cycle in which it is not
-sending a packet and the cycle in which the last word of the current packet leaves. It
-starts the oldest closed packet whose output's bit in the busy vector (section Crossbar)
-is clear, and starts nothing while every queued packet's bit is set. The port's oldest
-closed packet is held at most ``HOLD_BOUND`` core cycles. The count starts when the
-packet becomes the oldest and runs in every cycle, whether the send side is sending or
-idle. Once it reaches ``HOLD_BOUND``, that packet is started at the next boundary
-whatever its bit says. It then waits at the crossbar input for its output's round-robin
-grant, and the packets started after it wait behind it. The next boundary comes when
-the packet being sent has left, at most eight words later, each word waiting for a word
-credit as usual.
+The send side starts the oldest closed packet at each packet boundary, which is every
+cycle in which it is not sending a packet and the cycle in which the last word of the
+current packet leaves. Each word waits for a word credit as usual. A packet whose output
+is taken by other inputs waits at the crossbar input for its round-robin grant, and the
+packets closed after it wait behind it in the same input. The plan bounds that wait
+(section Host send side). Packets started back to back leave at one word per cycle
+while word credits last. A row write into the send staging buffer delays a row read
+without leaving a gap in the words, except that the two writes in a row after a cut
+followed by a one-beat message cost one cycle.
 
-.. list-table:: Parameter of ``host_port`` and ``host_send``
-   :header-rows: 1
-   :widths: 20 22 58
-
-   * - parameter
-     - value
-     - meaning
-   * - ``HOLD_BOUND``
-     - 32 core cycles
-     - longest hold of the port's oldest closed packet before it is started on a busy
-       output
-
-Packets started back to back leave at one word per cycle while word credits last. A
-row write into the send staging buffer delays a row read without leaving a gap in the
-words, except that the two writes in a row after a cut followed by a one-beat message
-cost one cycle.
-
-An output whose ``DISCARD`` bit is set reads clear in the busy vector, so packets
-queued for a stopped region are started, dropped and counted in that output's
-``DROP_COUNT``, and their slots are freed. While the port's ``HOST_ENABLE`` bit is 0,
-``in_ready`` is low and packets already closed still leave by the same rule. A core
-reset empties every queue and frees all 64 slots, and the packets queued are lost.
-After it the in-port accepts a message as after any core reset (section Resets).
+A packet for an output whose ``DISCARD`` bit is set is granted without a credit,
+dropped and counted in that output's ``DROP_COUNT``, and its slot is freed. While the
+port's ``HOST_ENABLE`` bit is 0, ``in_ready`` is low and packets already closed still
+leave. While the stop request of the port's own region or of the crossbar and registers
+region is seen, no packet starts, and one already started is finished. A core reset
+empties the queue and frees all 64 slots, and the packets queued are lost. After it the
+in-port accepts a message as after any core reset (section Resets).
 
 Out-stream
 ----------
@@ -689,30 +693,6 @@ drops the packet, keeping its valid low for the eight words, and increments its
 ``DROP_COUNT``. The words still leave the input and return their word credits. The bit
 is sampled at the grant and holds for the whole packet.
 
-The crossbar gives each host port an 8-bit busy vector (``xbar_busy``), bit k for
-output k (0 to 3 for link0 to link3, 4 to 7 for host0 to host3), which the host port
-registers once. The send side therefore chooses on the vector of the cycle before
-(section Send order). The bit of an output is set while any of the following holds,
-and clear while the output's ``DISCARD`` bit is set, whatever else holds.
-
-.. list-table:: Busy bit of output k, as host port H sees it
-   :header-rows: 1
-   :widths: 50 50
-
-   * - condition
-     - note
-   * - output k is locked to an input other than host port H's
-     - for the packet's eight words
-   * - output k holds no packet credit
-     - its destination has no free slot
-   * - the header at the head register of an input other than host port H's names
-       output k
-     - covers the grant cycle, in which the output is not yet locked, and the headers
-       already waiting
-
-Host port H's own packet does not set the bits, because its later packets queue behind
-it in its crossbar input whatever they are sent to.
-
 Registers
 =========
 
@@ -747,7 +727,8 @@ cfg_clk. Byte strobes apply to writes. At most one read and one write are in fli
      - ``CLOCK_ENABLE``
      - RW
      - 0x1FF
-     - [3:0] link regions, [7:4] host regions, [8] crossbar and registers region
+     - [3:0] link regions, [7:4] host regions, [8] crossbar and registers region. A
+       cleared bit asks its region to stop (section Region stop)
    * - 0x010
      - ``DISCARD``
      - RW
@@ -763,7 +744,8 @@ cfg_clk. Byte strobes apply to writes. At most one read and one write are in fli
      - ``STATUS``
      - RO
      -
-     - [3:0] link K is UP
+     - [3:0] link K is UP. [12:4] the clock of region r is stopped (bit 4 + r, with r the
+       bit of the region in ``CLOCK_ENABLE``)
    * - 0x040 + 4k
      - ``DROP_COUNT`` k
      - RO
@@ -867,13 +849,16 @@ transmit FIFO, first transmissions and replays alike, nullified packets included
 [5:0] of a byte counter are therefore always 0. The global timer counts core_clk cycles
 of the crossbar and registers region since the end of core reset.
 
-The counters, the drop counts and the timer stop while ``CLOCK_ENABLE[8]`` is 0, since
-their clock is then stopped, and continue from their values when it is set again, so
-the timer does not count the stop. Reads keep working while the bit is 0, because the
-read path and the capture registers run on the ungated core_clk. A read then returns the
-value at which the register stopped, and a ``_LO`` read captures the stopped high word. The AXI4-Lite side
-and the ``CLOCK_ENABLE`` bits run on clocks that are never gated, so the bit can always
-be set again. The crossbar also stops while the bit is 0.
+The counters, the drop counts and the timer stop while the clock of the crossbar and
+registers region is stopped (``STATUS[12]`` is 1), and continue from their values when
+it runs again, so the timer does not count the stop. Packets that running links accept
+or send meanwhile are not counted. Reads keep working while the clock is stopped,
+because the read path and the capture registers run on the ungated core_clk. A read
+then returns the value at which the register stopped, and a ``_LO`` read captures the
+stopped high word. ``STATUS[3:0]`` keeps the value that it had when the clock stopped,
+while ``STATUS[12:4]`` is read from the ungated enable flops. The AXI4-Lite side and
+the ``CLOCK_ENABLE`` bits run on clocks that are never gated, so the bit can always be
+set again.
 
 A read of a ``_LO`` register returns the live low word and, at the same core_clk edge,
 captures the counter's high word into that counter's own capture register. A read of the
@@ -881,20 +866,106 @@ matching ``_HI`` register returns the captured word. Reading ``_LO`` and then ``
 therefore gives one consistent 64-bit value. A ``_HI`` read returns 0 until the first
 ``_LO`` read after reset.
 
-Link enable and region stop
----------------------------
+Link enable
+-----------
 
 A link whose ``LINK_ENABLE`` bit is 0 holds both its FIFOs in reset, so the receive FIFO
 is never written, sends idle words and stays in DOWN_SEND without sending INIT. Setting
 the bit flushes both FIFOs with all clocks running and takes the link through INIT.
 
-Software stops a region by clearing the port's ``LINK_ENABLE`` or ``HOST_ENABLE`` bit,
-then setting its crossbar output's ``DISCARD`` bit, then clearing its ``CLOCK_ENABLE``
-bit. Restart is the reverse order. While a region's output discards, the running ports
-are never blocked behind it. A region's clock gate is held open, whatever its
-``CLOCK_ENABLE`` bit, while any reset of the region is asserted and for 16 core cycles
-after its reset synchronizer releases. For a link partition these are its core, rx and
-tx resets, and for the other regions the core reset.
+Region stop
+-----------
+
+The design has nine clock regions, each behind a clock gate of its own and a bit of
+``CLOCK_ENABLE``: link partition K (bit K), host port H (bit 4 + H), and the crossbar
+with the core_clk side of the registers (bit 8). Software stops a link or host region in
+this order, and restarts it in the reverse order:
+
+1. clear the port's bit in ``LINK_ENABLE`` or ``HOST_ENABLE``,
+2. set the bit of its crossbar output in ``DISCARD``,
+3. clear the region's bit in ``CLOCK_ENABLE``, then, where software must know that the
+   clock has stopped, read ``STATUS`` until bit 4 + r is 1.
+
+While a region's output discards, the running ports are never blocked behind it.
+
+Clearing a region's ``CLOCK_ENABLE`` bit raises its stop request. The region finishes
+what it has started, starts nothing new, and reports itself parked once the conditions
+of the table below hold. The gate's enable falls at the first core_clk edge at which the
+report is seen, which is the region's last clock edge, and ``STATUS`` bit 4 + r reads 1
+from that edge on. In a parked region every output that running logic samples holds its
+idle value, and nothing is owed to or by the crossbar, so a stop loses no word, word
+credit, packet credit or beat and repeats none. Setting the bit drops the request at
+once and raises the gate's enable at the next core_clk edge, whether the region had
+parked or not. The region is clocked again from the edge after and resumes where it
+stood. ``STATUS`` bit 4 + r reads 0 from the edge at which the enable rises.
+
+.. list-table:: Parked condition, while the region sees its stop request
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - parked when all of these hold
+   * - link partition K
+     - No packet is partly sent to the crossbar, and all 6 word credits are back. No
+       packet is arriving from the crossbar or open from the link. Every transmit
+       slot released after a cleared ``LINK_ENABLE`` has been returned, and no
+       acknowledge or clearing is under way. ``to_xbar_valid``, ``from_xbar_credit``,
+       ``stat_rx_packet`` and ``stat_tx_packet`` are low.
+   * - host port H
+     - ``in_ready`` is low. No packet is partly sent to the crossbar, and all 6 word
+       credits are back. The out-stream stands at a packet boundary with
+       ``out_valid`` low. No packet is partly taken from the crossbar, and every
+       packet credit owed has been returned, with ``from_xbar_credit`` low.
+   * - crossbar and registers
+     - Every crossbar input is empty, with no packet partly arrived and ``in_credit``
+       low, and every output holds its 64 packet credits, for 6 core cycles in a row.
+
+A host region keeps its closed packets and the packets in its receive staging buffer
+over a stop, and gives them out after the restart. Its out-stream parks only once the
+neighbour has taken the packet being given out. A link region keeps the packets in its
+receive queue and transmit store. A parked host or link region takes nothing from the
+crossbar, so its output must discard before its bit is cleared (step 2). A packet that
+the crossbar sends to a parked region is lost.
+
+While the stop request of the crossbar and registers region stands, every link and host
+port starts no packet towards the crossbar, whatever its own bit, and finishes a packet
+already started. Counting 6 quiet cycles covers a packet started just before a port saw
+the request. ``CLOCK_ENABLE[8]`` can therefore be cleared while hosts and link partners
+send: their packets wait in the host send queues and the link receive queues, link
+partners run out of credits without a NAK, and the packets leave after the restart. The
+crossbar parks only once every destination has returned every packet credit, so a host
+whose ``out_ready`` stays low, or a stopped host region that holds packets in its
+receive staging buffer, keeps the region running until those packets are given out.
+Configuration written while the region's clock is stopped reaches the ports after the
+restart.
+
+.. list-table:: Stop and restart of an idle region, in core_clk edges from the cfg_clk edge at which ``CLOCK_ENABLE`` changes (edge 0)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - event
+     - edge
+     - note
+   * - stop request seen in the region
+     - 1
+     -
+   * - parked reported, link or host region
+     - 2
+     - 3 for a host region whose ``HOST_ENABLE`` is still 1
+   * - parked reported, crossbar and registers region
+     - 7
+     - after 6 quiet cycles
+   * - gate enable falls, ``STATUS`` bit reads 1
+     - one edge after the report
+     - that edge is the region's last
+   * - restart: gate enable rises, ``STATUS`` bit reads 0
+     - 1
+     - the region is clocked from edge 2
+
+While any reset of a region is asserted, and for 16 core cycles after its reset
+synchronizer releases, its gate is held open and its stop request is low, whatever its
+``CLOCK_ENABLE`` bit. For a link partition these are its core, rx and tx resets, and for
+the other regions the core reset. In shift mode every gate passes its clock.
 
 Requests that meet
 ==================
@@ -947,14 +1018,12 @@ Requests that meet
    * - ``DISCARD`` bit
      - changed while its output streams a packet
      - the bit is sampled at the grant, so the change applies from the next grant
-   * - a host port's send side
-     - closed packets for different crossbar outputs at one packet boundary
-     - the oldest whose busy bit is clear starts, or the port's oldest once held
-       ``HOLD_BOUND`` core cycles, so the order between outputs is free and each
-       output's packets keep closing order (section Send order)
-   * - busy bit of an output
-     - its ``DISCARD`` bit set while it is locked, without credit or requested
-     - the bit reads clear
+   * - a region's packet start
+     - a start and the stop request seen at one boundary
+     - the packet does not start, and one started before is finished
+   * - a region's clock gate
+     - its ``CLOCK_ENABLE`` bit set and its parked report at one edge
+     - the gate stays open and the request drops
 
 Resets
 ======
@@ -993,7 +1062,7 @@ transmit back end with the transmit FIFO's read side.
        crossbar, the registers, the link control, receive queues and transmit stores,
        and both sides of all eight FIFOs with the receive front ends and transmit back
        ends. Every register returns to its reset value and the timer and counters to 0.
-       Packets inside the design are lost, and every host port's send queues are
+       Packets inside the design are lost, and every host port's send queue is
        emptied with all 64 send staging slots free. All four links go through INIT.
        Each host in-port then discards beats until the next beat with ``in_first``.
        cfg_clk, and with it ``cfg_clk_out``, stops low while ``core_rst_n`` is held and
@@ -1110,11 +1179,22 @@ crossbar after reset.
      - 16
      - core_clk
      - ``REPLAY_TIMEOUT``, core cycles
+   * - ``cfg_stop``
+     - in
+     - 1
+     - core_clk
+     - stop request of the link's region or of the crossbar and registers region,
+       registered on entry
    * - ``stat_link_up``
      - out
      - 1
      - core_clk
      - the link is UP
+   * - ``stat_parked``
+     - out
+     - 1
+     - core_clk
+     - registered, the partition sees ``cfg_stop`` and is parked (section Region stop)
    * - ``stat_rx_packet``
      - out
      - 1

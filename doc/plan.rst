@@ -156,110 +156,98 @@ worst phase.
      - 16.2
 
 A queue or store that is not empty adds 2 core cycles on its side, because the word is
-then read from the SRAM. The testbench's workload run measures the worst of 20 probe
+then read from the SRAM. A packet for a link output that follows one for a host output
+in the receive queue also waits for that packet's last word to be read (section Host
+send side). The testbench's workload run measures the worst of 20 probe
 packets between all pairs of links, and gave ``hop_latency_cycles`` 15.58 in Verilator
 and in the four-state simulator, against the limit of 24. The same run gave
 ``link_packet_cycles`` 8.00 (limit 8) and ``host_packet_cycles`` 9.00 (limit 9). The
 margin of about 8 core cycles covers a stage added for timing at the crossbar's
 converging inputs.
 
-Host send queues (release 1.2)
-==============================
+Host send side
+==============
 
-Release 1.1 meets the host rate of 9 core cycles a packet on the workload and on the
-host mix, but not when the links also send to the hosts. With the host mix and
-link-to-host traffic at 52% of each host output's capacity on top of the mix's own 24%
-(240 link packets a link, ``make bench-host-mix-links``), a host input needs 9.80 core
-cycles a packet and the links send one packet every 8.71 link cycles. The bench's load
-probe splits each host input's cycles per packet into 8.0 moving words, 0.8 with an
-empty head while a staging row read waits behind a row write, and 1.0 at a host-bound
-header, 0.9 of it while that host output carries another packet. Each host input was one
-in-order queue, so the link-bound packets behind that header waited with it. Release 1.2
-removes both waits in the send side of the host port. Function changes only in the order
-in which a host port's packets leave for the crossbar (interface specification, section
-Send order). The links, the crossbar's allocator, input buffers and credits, and the
-receive side are unchanged.
+Each host port sends its closed packets to the crossbar in the order in which they were
+closed, from one queue over the 64 slots of its send staging buffer, and reads each
+packet's rows early enough that its words leave at one a cycle while the in-port writes
+rows. Each link's receive queue starts a packet for a host output only once four of its
+words are stored, so that a link packet holds a host output for eight cycles. Both are
+sized for the host mix with link-to-host load below.
+
+Release 1.2 sent around busy outputs instead, from a queue per crossbar output chosen on
+a busy vector from the crossbar. Under that load it gave 10.10 core cycles a packet at
+the hosts and 9.08 link cycles at the links, because link packets still held the host
+outputs at link pace. A trial on a copy of release 1.2 placed the rest of the wait
+there. With link packets for a host started only once whole, and nothing else changed,
+the figures were 9.30 and 8.12, and with the hold bound at 0, which sends in closing
+order, 8.73 and 8.00. With the start on the fourth word, in closing order, they were 8.71
+and 8.00, and the workload kept 8.00, 8.00 and a hop latency of 15.63. On release 1.1's
+send side the whole-packet start gave 9.69 and 8.65, because its head empties behind row
+writes. The busy vector's choice thus gained nothing under any load that the bench
+measures, and release 1.3 removed the queues and the vector (section Size).
 
 Rate under link load
 --------------------
 
-In the host mix each link is fed by one host at a time, with seven of that host's nine
-packets. A link at 8 link cycles a packet therefore needs its host at
-8 x 1.44 x 7 / 9 = 8.96 core cycles a packet, since a link cycle is 1.44 core cycles.
-The link goal of 8 in the host mix is thus a host rate of 8.96, and the send side is
-sized for 8.96 under this load, not for 9. A host at 9.00 would give 8.04 link cycles a
-packet. Release 1.1's figures follow the same rule, 9.80 giving 8.75 against the 8.71
-measured (design review R14).
+The load is the host mix (each host sends seven of nine packets to links) with
+link-to-host traffic at 52% of each host output's capacity on top of the mix's own 24%
+(240 link packets a link, ``make bench-host-mix-links``). In it each link is fed by one
+host at a time, with seven of that host's nine packets. A link at 8 link cycles a packet
+therefore needs its host at 8 x 1.44 x 7 / 9 = 8.96 core cycles a packet, since a link
+cycle is 1.44 core cycles. The link goal of 8 in this mix is thus a host rate of 8.96,
+and the send side is sized for 8.96 under this load, not for 9. A host at 9.00 would
+give 8.04 link cycles a packet (design review R14).
 
-Queues
-------
+Link packets for a host output
+------------------------------
 
-The send side keeps one queue of closed packets for each crossbar output, eight in all,
-as linked lists over the 64 slots of the send staging buffer. Each queue has a head, a
-tail, a valid bit and its head's 10-bit close stamp in flops. Each slot's link, the next
-slot of its queue and that packet's stamp, is a row of the descriptor queue's upper 64
-rows, which the headers leave unused. A 64-bit free map gives a packet's first payload
-word the lowest free slot and takes the slot back when the packet's last word leaves, in
-any order. The descriptor queue and the send staging buffer keep their sizes, ports and
-wrappers.
+A link delivers a word every 1.44 core cycles. A packet started on its first word
+reaches the crossbar at that pace and holds its output for 9.0 to 9.2 cycles for eight
+words. A host output takes one word a cycle, and under the load above its outputs were
+held by link packets in more than half of their cycles, which the host ports sending to
+them lost (run record Host send queues under link-to-host load).
 
-The descriptor queue's write port takes a header at each close, so a link waits in one
-of two registers for a cycle without a close. Closes never come three cycles in a row (a
-cut and a one-beat message give two), so two registers suffice. The read port takes a
-header at each start. The started packet's link is read once its header has left, from a
-register if the link is still waiting there, and the queue's next head and stamp are set
-a cycle later, before the next boundary. The choice reads no link,
-so the link rows cost no multiplexer on its path.
-``in_ready`` stays a function of the port's enable and its count of free slots, because
-the port must set it before it sees a message's descriptor.
+The receive queue therefore starts a packet whose current hop names a host output
+(route bit 42 of word 0 set, outputs 4 to 7) once four of its words are stored, or once
+it has ended with fewer (interface specification, section Reception). Word k is stored
+about 1.44 k core cycles after word 0 and is read k cycles after the start, so the reader
+never overtakes the writer if it starts at least 0.44 x 7 = 3.08 cycles after word 0 is
+stored. The fourth word is stored 4.32 cycles after the first, which leaves about one
+cycle of margin for the phase between the two clocks, and the third, at 2.88 cycles,
+falls short at some phases. The reference model's tests check both over all phases. The
+packet then leaves at one word a cycle and holds the host output for eight cycles. A
+flag per queue slot, taken from bit 42 as word 0 is written, marks the packets that
+wait, and is scanned like every other flop.
 
-Rings are not used. Since ``in_ready`` cannot depend on the descriptor, a host that
-sends only to one busy output can fill one queue with nearly all 64 slots, so each of
-the eight rings would need 64 entries, 8 x 64 x 6 = 3,072 flops a port and 12,288 for
-the four ports, against 64 link rows that the descriptor queue already has. Core reset fills the
-free map, so that all 64 slots are free. A free list emptied at reset would hold no
-free slot, and ``in_ready``, which needs four, would never rise (design review R16).
+A packet for a link output still starts on its first word, which keeps the hop latency
+of section Latency. A start on the fourth word for every packet took the workload's hop
+latency from 15.63 to 22.13 core cycles (run ``link-start-words``). A packet for a link
+output directly behind one for a host output in the same queue waits until that packet's
+last word has been read. A start only once the host-bound packet was whole would add 8
+to 9 cycles there and break the hop limit, and the start on the fourth word adds about
+two (design review R17).
 
-The close stamp counts closed packets modulo 1,024, and the eight heads are ordered by
-the sign bits of their 28 pairwise stamp differences. That holds while fewer than 512
-packets close after any queued packet. A queued packet waits behind at most 63 older
-ones, each of which leaves once it has been the oldest for ``HOLD_BOUND`` cycles, and at
-most ``HOLD_BOUND`` / 8 + 1 packets start in that time, four at 32 cycles. At most
-64 x 4 packets start, and 64 x 4 + 64 close, while a packet is queued. A 7-bit stamp,
-sized for the 64 packets that can be queued at once, misordered heads in the bench
-(random run, seed 2, and ``busy_output``), because packets for clear outputs keep closing
-and leaving while an older one waits.
+A link-to-host packet is staged whole in the host port before its descriptor beat
+leaves, so the later start moves its last word, which sets its latency at the host's
+pins, by little. The integration notes give the measured latency.
 
-Busy vector
------------
+Send order and staging reads
+----------------------------
 
-Each host port registers an 8-bit busy vector from the crossbar, one bit per output,
-whose conditions are given in the interface specification (section Crossbar). A bit set
-only while its output is locked reads clear in the output's grant cycle. Link 2 is
-granted output 5 (host1) in cycle g, the bit reads clear at the host port in g+2, and
-host0 starts a packet for host1 whose header requests in g+4, while link 2 holds the
-output at link pace until about g+10. At the stated load about half of the packets
-started on a clear bit would meet a busy output and wait about 6 cycles, 0.7 cycle a
-packet of the 0.9 to be removed. The bit is therefore also set while the head of
-another crossbar input requests the output, which covers the grant cycle and the
-headers already waiting (design review R12). An output that discards reads clear, so
-packets queued for a stopped region drain (design review R6).
+The queue is a ring over the 64 slots, with a close pointer and a start pointer that
+each carry a wrap bit, so 64 closed packets read as full. A close writes the packet's
+header into the descriptor queue at the row of its slot, and a start reads that row. A
+packet takes its slot at its first payload word and frees it when its last word leaves
+for the crossbar. ``in_ready`` depends only on the port's enable, its stop request and
+its count of free slots, because the port must set it before it sees a message's
+descriptor.
 
-The vector runs about 250 um in one cycle, from the crossbar at the notch's inner corner
-to the farthest host port, and is registered once at the host port.
-
-Choice and staging reads
-------------------------
-
-At each packet boundary the send side starts the oldest closed packet whose output's
-bit is clear. Reading every row ahead cannot follow a choice made at the boundary.
-While a message streams in, the row writer takes the staging port every other cycle,
-so three rows of the next packet need five port cycles, and the packet would have to be
-chosen about six cycles ahead, on a bit about 10 cycles old (design review R13). The send side therefore chooses at the boundary and reads with the
-schedule below, through a 128-bit row register. As in release 1.1, a row's high word
+At each packet boundary the send side starts the oldest closed packet and reads it on
+the schedule below, through a 128-bit row register. As in release 1.1, a row's high word
 waits in a 64-bit register (``hold``) while its low word leaves.
 
-.. list-table:: Reads of a packet chosen in cycle c
+.. list-table:: Reads of a packet started in cycle c
    :header-rows: 1
    :widths: 40 60
 
@@ -274,108 +262,162 @@ waits in a 64-bit register (``hold``) while its low word leaves.
    * - row 2 (words 5 and 6)
      - two cycles before word 5 leaves
 
-The row writer has the staging port first, because the in-port never stalls a beat.
-A write then delays a read by one cycle, which the two cycles of lead absorb without
-emptying the head. Two writes in a row occur only after a cut followed by a one-beat
-message, and cost one cycle. A packet still takes three row writes and three row reads
-(section Data path and throughput), and packets started back to back leave at one word
-a cycle, eight cycles a packet.
+The row writer has the staging port first, because the in-port never stalls a beat. A
+write then delays a read by one cycle, which the two cycles of lead absorb. Release 1.1
+read each row just before its words left, and its head emptied 0.79 cycles a packet
+when a read waited behind a write. Two writes in a row occur only after a cut followed
+by a one-beat message, and cost one cycle. A packet takes three row writes and three
+row reads (section Data path and throughput), and packets started back to back leave at
+one word a cycle, eight cycles a packet.
 
-Age bound
----------
+Wait at a busy output
+---------------------
 
-A bound that counts how often the oldest packet is passed over never fires at an idle
-head. Links 0 and 1 send back to back to host1, so a header always waits when output 5
-unlocks, and its bit never clears. Host0 closes a 12-beat message to host1 and goes
-quiet, or its enable is cleared before a region stop. Nothing passes its oldest packet,
-so a count of pass-overs stays at 0, and both packets wait as long as the links keep
-sending (design review R15). The bound therefore counts the cycles in which the port's
-oldest closed packet is held, whether the send side is sending or idle. Once the count
-reaches ``HOLD_BOUND``, that packet is started at the next boundary whatever the vector
-says, and it waits at its crossbar input for the output's round-robin grant. An output
-kept busy by other inputs thus cannot starve a queue, and a port whose traffic stops
-still drains.
-
-``HOLD_BOUND`` is a parameter of ``host_port`` and ``host_send``, and its value stands
-in the interface specification (section Send order). It is set from the bench's
-figures. In the loaded host mix it must seldom fire, because a packet started on a busy
-output brings back the wait that the vector removes, and in runs ``busy_output`` and
-``busy_output_quiet`` it bounds the delivery of the packets for the busy output. At 32
-cycles, about two link packets and a host packet, it fired 8 to 17 times in each host
-port's window of 1,424 cycles of the loaded host mix, and gave 10.10 core cycles a packet
-against 10.39 at 64 (``make bench-host-mix-links`` on commit 40b8d81); the delivery bound
-of ``busy_output`` is then 111 cycles from a packet's close.
+A packet for an output that other inputs hold waits at its crossbar input for its
+round-robin grant, and the port's later packets wait behind it. Each of the seven other
+inputs is granted the output at most once before it. While the output holds packet
+credits, each of those packets holds it for eight cycles, since host packets leave at
+one word a cycle and link packets for a host output now do too. A packet for a busy host
+output therefore waits at most 7 x 8 = 56 core cycles above its unloaded path, and the
+port's later packets as long. A link partner that sends idle words inside a packet
+lengthens its packet's hold by those words. The bench's run ``saturated_output`` keeps
+one host output saturated with link traffic while a host sends to it and to idle
+outputs, records the host's rate and holds the longest wait of a packet for the busy
+output to this bound.
 
 Size
 ----
 
-.. list-table:: Flops of the send queues, each host port
+Release 1.2's send queues took the top from 27,448 synthesized cells of its own at
+release 1.1 to 37,684 (runs ``release-1.1`` and ``release-1.2``), 10,236 cells, and the
+top's power on the workload from 191.61 to 193.44 mW, 1.83 mW. Of those cells the row
+registers and read schedule stay, about 300 a host port, and the rest leave with the
+queues.
+
+.. list-table:: Synthesized cells of the top's own logic (estimates for release 1.3)
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 40
 
    * - item
-     - flops
-   * - links waiting for the write port, two of 22 bits
-     - 44
-   * - link read, bypass and queue to promote
-     - 28
-   * - free map
-     - 64
-   * - queue heads, tails, valid bits and head stamps
-     - 184
-   * - row register
-     - 128
-   * - age count and other control
-     - about 20
-   * - total
-     - about 470
+     - cells
+   * - release 1.1
+     - 27,448
+   * - row registers and read schedule, four host ports
+     - about 1,200
+   * - stop requests, parked reports and the crossbar's park count
+     - about 200
+   * - release 1.3
+     - about 28,900
+   * - removed with the per-output lists, free maps, close stamps, busy vector and
+       hold bound
+     - about 9,000
 
-The four host ports add about 1,900 flops, besides the stamp comparisons. Held in flops,
-the links would cost 1,024 more a port, and synthesis gave the port 6,534 cells that way
-against 4,761 with the links in the descriptor queue (``host_port`` alone). The top
-synthesizes to 38,289 cells of its own with the send queues (commit 8c59b82), against
-27,448 at release 1.1, within sign-off's 45,000 (1.5 times the 30,000 planned). With the
-links in flops it came to 45,495. The routed top keeps the outline of release 1.1 (section
+``link_port`` grows by 16 slot flags with their start logic and its parked report, a
+few dozen cells on its 13,608. Both levels keep the outlines of release 1.1 (section
 Outline).
 
 Tests
 -----
 
-.. list-table:: Bench runs of the send queues
+.. list-table:: Bench runs of the host send side and the link packet start
    :header-rows: 1
-   :widths: 22 56 22
+   :widths: 26 52 22
 
    * - run
      - what it drives and checks
      - review findings
    * - ``host_mix`` with ``+mix_link_packets=240``
-     - the host mix with link-to-host traffic, in sign-off, whose
+     - the host mix with link-to-host load, in sign-off, whose
        ``bench_mix_host_packet_cycles`` and ``bench_mix_link_packet_cycles`` the top's
        limits hold to at most 9.0 and 8.0
-     - R12, R14
+     - R14, R17
    * - ``make bench-host-mix-links``
      - the same run with the load probe, which counts the cycles with an empty head
-     - R13
-   * - ``busy_output``
-     - links keep one host output busy while a host sends to it and to links, and every
-       packet for that output arrives, in order, within a bound
-     - R15
-   * - ``busy_output_quiet``
-     - the same, with the host sending nothing else after its packets for that output
-     - R15
-   * - ``queue_reset``
-     - a core reset with all eight queues holding packets, after which the in-port
-       accepts a message
-     - R16
-   * - ``region_stop_queued``
-     - a stopped host with packets queued for it in the send queues, whose slots come
-       back
-     - R6
+     - R14
+   * - ``link_behind_host``
+     - a packet for a link output sent directly behind one for a host output on the same
+       link reaches its link's pins within 24 core cycles, and its latency is printed
+     - R17
+   * - ``saturated_output``
+     - one host output kept saturated by link traffic while a host sends to it and to
+       idle outputs, with the host's rate and the wait bound above
+     -
+   * - ``link_to_host``
+     - the latency of a link-to-host packet, and host-bound packets with a bad CRC and
+       cut by a link reset in mid-packet
+     - R17
+   * - ``busy_output``, ``busy_output_quiet``, ``full_every_host``, ``queue_reset``
+     - the runs of release 1.2 with one output kept busy by links, with the host quiet
+       after its packets for it, with every host's slots full, and with a core reset
+       while packets are queued, checking delivery, closing order and free slots
+     -
 
-Sign-off runs them as ``host_mix +mix_link_packets=240``, ``host_rules,busy_output,busy_output_quiet``,
-``core_reset,queue_reset`` and ``region_stop,region_stop_queued``, since it takes twelve
-runs at most. On commit 8c59b82 all pass but the loaded host mix, which misses both goals
-(10.10 and 9.08, run record Host send queues under link-to-host load).
+Region stop
+===========
+
+A region's clock gate closes only once the region has parked (interface specification,
+section Region stop). A gate that closed as soon as the region's crossbar input was idle
+would freeze the region's outputs wherever they stood, while running logic samples them
+every cycle. A host out-stream whose ``out_valid`` froze high would hand the neighbour
+the same beat on every cycle of the stop, and a ``from_xbar_credit`` frozen high would
+add a packet credit at the crossbar on every cycle (design review R18). In release 1.2,
+whose gates closed at once, a host port stopped while its packet waited at its crossbar
+input lost the word credits returned meanwhile, and the output granted to the packet
+stayed locked (run ``region_stop_waiting``).
+
+``u_clock`` raises region r's stop request while its ``CLOCK_ENABLE`` bit is clear and
+its gate is not forced open by a reset. The region registers the request, finishes what
+it has started, starts nothing new and registers its parked report, which reaches the
+region's enable flop in ``u_clock`` in one cycle. The enable flop is loaded with the OR
+of the reset hold, the bit and the inverted report, so the gate closes at the first
+edge at which the report is seen and opens one edge after the bit is set. The report
+paths run from gated registers to the enable flops on the ungated branch and are timed
+at both corners in both modes with the gate enables (section Clock trunk). ``STATUS``
+reads the enable flops, which run on the ungated clock, so it shows a stop of the
+crossbar and registers region as well. ``link_port`` takes the request on ``cfg_stop``
+and reports on ``stat_parked``, both registered on core_clk on its south edge.
+
+The crossbar and registers region holds the crossbar inputs, so every port stops
+starting packets while its stop request stands (the link's ``cfg_stop`` is the OR of its
+own request and this one). The crossbar parks once every input has been idle, with no
+word credit being returned, and every output has held its 64 packet credits for 6 core
+cycles in a row, and it grants nothing while parked. A packet started just before the
+ports see the request reaches its crossbar input within two cycles of the request, and
+a header that waits at a port for a word credit keeps its input busy, because at least
+four of the six credits are then words in the input or on the way. Three quiet cycles
+would cover both, and 6 keep three of margin. The crossbar also waits for every packet
+credit, because destinations keep returning them and a credit that arrived while its
+clock was off would be lost.
+
+.. list-table:: Bench runs of the region stop
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - run
+     - what it drives and checks
+     - review findings
+   * - ``region_stop_waiting``, ``region_stop_link_waiting``
+     - a host region and a link region stopped while a packet waits at its crossbar input
+     - R18
+   * - ``region_stop_out_busy``
+     - a host region stopped while its out-stream is busy
+     - R18
+   * - ``region_stop_unacked``
+     - a link region stopped with unacknowledged packets
+     - R18
+   * - ``region_stop_crossbar``, ``region_stop_crossbar_running``
+     - the crossbar and registers region stopped with traffic in the crossbar, and while
+       the ports send
+     - R18
+   * - ``region_stop``, ``region_stop_queued``, ``registers``
+     - the stops of earlier releases: host2 with traffic addressed to it, link 2 reset in
+       both link domains while stopped, a host with packets queued for it, and each
+       region's clock stopped and restarted
+     - R6, R8, S4
+
+Each of the first five rows checks after the restart that every packet arrives exactly
+once, that no beat repeats, and that credits and byte counters add up.
+``region_stop_waiting`` failed on release 1.2 and joins sign-off's bench with the others.
 
 Clock-crossing FIFOs
 ====================
@@ -638,8 +680,8 @@ top has the partitions at ``FIFO_DEPTH`` 16 and about twice the plan's own cells
 planned. Its notch is 25.0% of the box. Until release 1.1 the box was set again
 whenever either level was synthesized anew. The last column is release 1.1 (the
 floorplan of run ``release-1.1-record``, commit cf94e4b), and it equals release 1.0's
-outline. Since release 1.2 the top keeps that box and notch: at 54% the send queues
-would have widened the box to 402.84 um, 126,387 um2 against the goal of 123,000, and
+outline. Since release 1.2 the top keeps that box and notch: at 54% release 1.2's send
+queues would have widened the box to 402.84 um, 126,387 um2 against the goal of 123,000, and
 in the held box the top starts at 56.6% (floorplan of commit 491463a). Synthesis
 bars the hold cells as it did at release 1.0, since they serve hold repair alone; with
 them free, ``link_port``'s synthesis gave 14,001 cells against 13,608, the partition one
@@ -804,14 +846,16 @@ after the tree is built, and not on a separate macro tree (design review R11).
 
 The gates sit early on the trunk, at 280 ps, while the enable flops sit at the gated
 insertion of up to 595 ps. An enable therefore has about 888.9 + 280 - 595 = 574 ps,
-two thirds of a cycle, from its flop to the gate. The enables are set by software well
-ahead of use and change only during a region stop, but every gate enable is timed at
-both corners in both modes.
+two thirds of a cycle, from its flop to the gate. The enables change only during a
+region stop, but every gate enable is timed at both corners in both modes. Each region's
+parked report reaches its enable flop in one cycle, from a register of the region (for a
+partition, its ``stat_parked`` pin, about 200 um from the inner corner), and is timed the
+same way.
 
 The only ungated core_clk flops are the 46 of ``u_clock`` (enable flops, their hold
 counters, reset synchronizers, the divider and the cfg_clk reset), far below 10% of the
-core_clk flops. The enable flops are also the core_clk registers of the
-``CLOCK_ENABLE`` bits, and each drives its gate's enable directly. The trunk figures
+core_clk flops. Each enable flop takes its region's ``CLOCK_ENABLE`` bit, reset hold and
+parked report (section Region stop), and drives its gate's enable directly. The trunk figures
 are measured on the routed top by the project's trunk script.
 
 core_clk enters on the notch's north edge, 2 um from the inner corner. The partitions'

@@ -1,9 +1,11 @@
 """Packet-level reference model of the Cardston-NIC network engine.
 
 The model states what is seen at the ports: how host messages become
-packets, how the crossbar routes and shifts the route, what leaves on a host
+packets and the order in which they leave, how the crossbar routes and shifts
+the route, when a link's receive queue starts a packet, what leaves on a host
 out-stream or a link, which packets are discarded, the link protocol's
-acknowledge, replay and credit rules, and the register and counter values.
+acknowledge, replay and credit rules, the register and counter values, and
+when a region's clock stops.
 The testbench reads the vectors that gen_vectors.py writes from this model,
 so its own packet functions are checked against these rules in every run.
 """
@@ -239,51 +241,39 @@ def host_in_packets(beats):
 # host send order
 
 def send_output(packet):
-    """Crossbar output whose queue a host packet joins."""
+    """Crossbar output that a host packet's current hop names."""
     return header_port(packet.words[0])
 
 
-def busy_vector(locked=0, no_credit=0, requested=0, discard=0):
-    """Busy bits of the eight outputs as one host port sees them.
+class HostSendQueue:
+    """Closed packets of one host port, sent in closing order.
 
-    locked and requested name outputs locked to or requested by crossbar
-    inputs other than the port's own. A discarding output reads clear, so
-    packets queued for it drain.
-    """
-    return (locked | no_credit | requested) & ~discard & 0xFF
-
-
-class HostSendQueues:
-    """Closed packets of one host port, one queue per crossbar output.
-
-    At a packet boundary the oldest packet whose output is not busy starts.
-    Once the port's oldest packet has been held for the hold bound, it starts
-    whatever the busy bits say.
+    The oldest packet goes first, whatever its output. While that output is
+    taken by other inputs the packet waits at its crossbar input, and the
+    packets closed after it wait behind it.
     """
 
     def __init__(self):
         self.reset()
 
     def reset(self):
-        self.queues = {port: [] for port in range(8)}
-        self.stamp = 0
+        self.packets = []
 
     def close(self, packet):
-        self.queues[send_output(packet)].append((self.stamp, packet))
-        self.stamp += 1
+        self.packets.append(packet)
 
     def queued(self):
-        return sum(len(queue) for queue in self.queues.values())
+        return len(self.packets)
 
-    def start(self, busy=0, held_out=False):
-        """The packet started at this boundary, or None."""
-        heads = [(queue[0][0], port) for port, queue in self.queues.items() if queue]
-        if not held_out:
-            heads = [(stamp, port) for stamp, port in heads if not busy >> port & 1]
-        if not heads:
+    def leave(self, taken=0):
+        """The packet that passes the crossbar at this boundary, or None.
+
+        taken has a bit set for each output that is locked to or requested by
+        another input, or has no packet credit.
+        """
+        if not self.packets or taken >> send_output(self.packets[0]) & 1:
             return None
-        _, port = min(heads)
-        return self.queues[port].pop(0)[1]
+        return self.packets.pop(0)
 
 
 def stream_order_errors(expected, observed, stream):
@@ -314,8 +304,8 @@ def stream_order_errors(expected, observed, stream):
 
 
 def send_order_errors(closed, sent):
-    """A host port's packets for one output leave in closing order."""
-    return stream_order_errors(closed, sent, send_output)
+    """A host port's packets leave in closing order, whatever their outputs."""
+    return stream_order_errors(closed, sent, lambda packet: "host")
 
 
 def delivery_order_errors(per_pair, arrivals):
@@ -376,10 +366,8 @@ class CrossbarOutput:
 def deliver(packets_by_source, discard_mask=0):
     """Route lists of packets, one list per source port, through the crossbar.
 
-    Order is kept per source and destination. A host source's list may be in
-    closing order, because its packets for one output leave in that order and
-    those for different outputs may pass each other. The interleaving of
-    sources at an output is the arbiter's and is free.
+    Order is kept per source and destination; the interleaving of sources at
+    an output is the arbiter's and is free.
     """
     outputs = [CrossbarOutput(discard=bool(discard_mask >> port & 1)) for port in range(8)]
     per_pair = {}
@@ -390,6 +378,37 @@ def deliver(packets_by_source, discard_mask=0):
             if not outputs[port].discard:
                 per_pair.setdefault((source, port), []).append(leaving)
     return outputs, per_pair
+
+
+def round_robin_grant(requests, last=7):
+    """Input granted among the requesting ones (a bit each), or None.
+
+    The first requesting input after the last granted one wins, in rising
+    port number and wrapping. last is 7 after reset, so input 0 comes first.
+    """
+    for step in range(1, 9):
+        port = (last + step) % 8
+        if requests >> port & 1:
+            return port
+    return None
+
+
+# receive queue start
+
+HOST_START_WORDS = 4
+
+
+def queue_may_start(first_word, stored, ended):
+    """A link's receive queue may offer the packet at its head to the crossbar.
+
+    A packet for a host output (route bit 42 set) waits for four stored words
+    or its end (cut, nullified or marked bad), so that it then leaves at one
+    word a cycle. A packet for a link output starts on its first word.
+    """
+    if ended:
+        return True
+    needed = HOST_START_WORDS if first_word >> 42 & 1 else 1
+    return stored >= needed
 
 
 # link protocol, receive side (one end)
@@ -542,7 +561,7 @@ REGISTERS = {
     0x00C: ("CLOCK_ENABLE", "RW", 0x1FF, 0x1FF),
     0x010: ("DISCARD", "RW", 0x00, 0xFF),
     0x014: ("REPLAY_TIMEOUT", "RW", 0x0400, 0xFFFF),
-    0x018: ("STATUS", "RO", None, 0xF),
+    0x018: ("STATUS", "RO", None, 0x1FFF),
 }
 for _k in range(8):
     REGISTERS[0x040 + 4 * _k] = ("DROP_COUNT%d" % _k, "RO", 0, 0xFFFF)
@@ -603,6 +622,36 @@ class RegisterFile:
         read_value = self.read(read_addr)
         write_resp = self.write(write_addr, data, strobe)
         return read_value, write_resp
+
+
+# regional clock gates
+
+REGIONS = 9
+
+
+class RegionClock:
+    """Clock gate of one region and its stop request.
+
+    A clear CLOCK_ENABLE bit asks the region to stop, and the gate closes at
+    the first edge at which the region reports itself parked. Setting the bit
+    drops the request at once and opens the gate at the next edge. A gate
+    forced open by a reset of its region ignores both.
+    """
+
+    def __init__(self):
+        self.open = True
+
+    @staticmethod
+    def stop_request(enable_bit, forced):
+        return not enable_bit and not forced
+
+    def edge(self, enable_bit, forced, parked):
+        self.open = forced or enable_bit or not parked
+
+
+def status_word(link_up, stopped):
+    """STATUS: [3:0] links UP, [12:4] regions whose clock is stopped."""
+    return (link_up & 0xF) | (stopped & ((1 << REGIONS) - 1)) << 4
 
 
 def byte_counters(rx_packets, tx_transmissions):

@@ -100,100 +100,84 @@ def host_packet(output, value):
     return model.make_packet(output, value, [value], 1, 1)
 
 
-def drain_queues(queues, rng):
-    sent = []
-    for _ in range(1000):
-        packet = queues.start(busy=rng.getrandbits(8), held_out=rng.random() < 0.1)
-        if packet is not None:
-            sent.append(packet)
-        if not queues.queued():
-            break
-    return sent
-
-
-def test_same_output_keeps_closing_order():
+def test_send_side_keeps_closing_order():
     rng = random.Random(12)
     for _ in range(50):
-        queues = model.HostSendQueues()
+        queue = model.HostSendQueue()
         closed = [host_packet(rng.choice((0, 2, 5, 6)), value) for value in range(40)]
         sent = []
         for packet in closed:
-            queues.close(packet)
+            queue.close(packet)
             if rng.random() < 0.5:
-                started = queues.start(busy=rng.getrandbits(8))
-                if started is not None:
-                    sent.append(started)
-        sent += drain_queues(queues, rng)
-        assert sorted(p.words[1] for p in sent) == list(range(40))
-        for output in (0, 2, 5, 6):
-            assert ([p for p in sent if model.send_output(p) == output]
-                    == [p for p in closed if model.send_output(p) == output])
+                leaving = queue.leave(taken=rng.getrandbits(8))
+                if leaving is not None:
+                    sent.append(leaving)
+        for _ in range(1000):
+            if not queue.queued():
+                break
+            leaving = queue.leave(taken=rng.getrandbits(8))
+            if leaving is not None:
+                sent.append(leaving)
+        assert sent == closed
         assert model.send_order_errors(closed, sent) == []
 
 
-def test_different_outputs_may_pass():
-    queues = model.HostSendQueues()
+def test_taken_output_holds_the_packets_behind():
+    queue = model.HostSendQueue()
     to_host1 = host_packet(5, 1)
     to_link0 = host_packet(0, 2)
-    queues.close(to_host1)
-    queues.close(to_link0)
-    assert queues.start(busy=1 << 5) is to_link0
-    assert queues.start(busy=1 << 5) is None
-    assert queues.start(busy=0) is to_host1
-    assert model.send_order_errors([to_host1, to_link0], [to_link0, to_host1]) == []
-
-
-def test_oldest_clear_packet_starts_first():
-    queues = model.HostSendQueues()
-    packets = [host_packet(5, 1), host_packet(0, 2), host_packet(6, 3), host_packet(0, 4)]
-    for packet in packets:
-        queues.close(packet)
-    assert queues.start(busy=1 << 5) is packets[1]
-    assert queues.start(busy=1 << 5) is packets[2]
-    assert queues.start(busy=1 << 5) is packets[3]
-    assert queues.start(busy=1 << 5) is None
-
-
-def test_held_out_oldest_starts_against_busy_output():
-    queues = model.HostSendQueues()
-    oldest = host_packet(5, 1)
-    queues.close(oldest)
-    queues.close(host_packet(0, 2))
-    assert queues.start(busy=0xFF) is None
-    assert queues.start(busy=0xFF, held_out=True) is oldest
+    queue.close(to_host1)
+    queue.close(to_link0)
+    assert queue.leave(taken=1 << 5) is None
+    assert queue.leave(taken=1 << 5) is None
+    assert queue.leave(taken=0) is to_host1
+    assert queue.leave(taken=1 << 5) is to_link0
+    assert queue.leave(taken=0) is None
 
 
 def test_send_order_check_rejects_broken_orders():
     first, second, other = host_packet(5, 1), host_packet(5, 2), host_packet(0, 3)
     closed = [first, second, other]
-    assert model.send_order_errors(closed, [other, first, second]) == []
-    assert model.send_order_errors(closed, [second, first, other]) == ["stream 5: packet 0 out of order"]
-    assert model.send_order_errors(closed, [first, other]) == ["stream 5: 1 packets observed, 2 expected"]
+    assert model.send_order_errors(closed, [first, second, other]) == []
+    assert model.send_order_errors(closed, [other, first, second]) == ["stream host: packet 0 out of order"]
+    assert model.send_order_errors(closed, [first, other, second]) == ["stream host: packet 1 out of order"]
+    assert model.send_order_errors(closed, [first, other]) == ["stream host: 2 packets observed, 3 expected"]
     assert model.send_order_errors(closed, [first, second, second, other]) != []
-    assert model.send_order_errors(closed, [first, second]) == ["stream 0: 0 packets observed, 1 expected"]
 
 
-def test_busy_vector_discard_reads_clear():
-    assert model.busy_vector(locked=1 << 5, no_credit=1 << 0, requested=1 << 2) == 0b0010_0101
-    assert model.busy_vector(locked=1 << 5, requested=1 << 5, discard=1 << 5) == 0
-    queues = model.HostSendQueues()
-    stopped = host_packet(6, 1)
-    queues.close(stopped)
-    busy = model.busy_vector(locked=1 << 6, discard=1 << 6)
-    assert queues.start(busy=busy) is stopped
-    outputs, _ = model.deliver({4: [stopped]}, discard_mask=1 << 6)
-    assert outputs[6].drop_count == 1
-
-
-def test_reset_empties_send_queues():
-    queues = model.HostSendQueues()
+def test_reset_empties_send_queue():
+    queue = model.HostSendQueue()
     for output in range(8):
-        queues.close(host_packet(output, output))
-        queues.close(host_packet(output, 8 + output))
-    assert queues.queued() == 16
-    queues.reset()
-    assert queues.queued() == 0
-    assert queues.start(busy=0, held_out=True) is None
+        queue.close(host_packet(output, output))
+        queue.close(host_packet(output, 8 + output))
+    assert queue.queued() == 16
+    queue.reset()
+    assert queue.queued() == 0
+    assert queue.leave(taken=0) is None
+
+
+def test_round_robin_order():
+    assert model.round_robin_grant(0b1111_1111) == 0
+    assert model.round_robin_grant(0b0010_0100, last=2) == 5
+    assert model.round_robin_grant(0b0010_0100, last=5) == 2
+    assert model.round_robin_grant(0b0000_1000, last=3) == 3
+    assert model.round_robin_grant(0) is None
+
+
+def test_wait_at_a_taken_output_is_at_most_seven_packets():
+    # every other input always has a packet for the output
+    worst = 0
+    for waiting in range(8):
+        others = 0xFF & ~(1 << waiting)
+        for last in range(8):
+            grants = []
+            granted = last
+            while waiting not in grants and len(grants) < 16:
+                granted = model.round_robin_grant(others | 1 << waiting, granted)
+                grants.append(granted)
+            assert waiting in grants
+            worst = max(worst, grants.index(waiting))
+    assert worst == 7
 
 
 def test_delivery_order_per_source_and_destination():
@@ -208,6 +192,63 @@ def test_delivery_order_per_source_and_destination():
     assert model.delivery_order_errors(pairs, arrivals) == []
     swapped = [arrivals[0], arrivals[1], arrivals[2], arrivals[4], arrivals[3]]
     assert model.delivery_order_errors(pairs, swapped) == ["stream (4, 5): packet 0 out of order"]
+
+
+def test_host_bound_packet_starts_on_its_fourth_word():
+    to_host = model.make_packet(0b101_110, 1, [1], 1, 1).words[0]
+    to_link = model.make_packet(0b110_010, 1, [1], 1, 1).words[0]
+    assert [model.queue_may_start(to_host, stored, False) for stored in range(1, 9)] == [
+        False, False, False, True, True, True, True, True]
+    assert model.queue_may_start(to_host, 2, True)
+    assert model.queue_may_start(to_link, 1, False)
+
+
+# a link word every 1.28 ns, in core cycles of 1.125 GHz
+LINK_CYCLE = 1.28 * 1.125
+
+
+def reader_waits(start_words, phase):
+    """A reader at one word a cycle, started once start_words words are written, meets a
+    word not yet written."""
+    written = [int(phase + LINK_CYCLE * k) for k in range(8)]
+    first_read = written[start_words - 1] + 1
+    return any(first_read + k <= written[k] for k in range(8))
+
+
+def test_four_stored_words_keep_a_link_packet_at_full_pace():
+    phases = [step / 100 for step in range(144)]
+    assert not any(reader_waits(model.HOST_START_WORDS, phase) for phase in phases)
+    assert any(reader_waits(model.HOST_START_WORDS - 1, phase) for phase in phases)
+
+
+def test_region_gate_closes_only_when_parked():
+    gate = model.RegionClock()
+    parked = [False] * 5 + [True] * 3
+    seen = []
+    for cycle_parked in parked:
+        seen.append((gate.stop_request(False, False), gate.open))
+        gate.edge(False, False, cycle_parked)
+    assert seen[:6] == [(True, True)] * 6
+    assert seen[6:] == [(True, False)] * 2
+    assert not gate.stop_request(True, False)
+    gate.edge(True, False, True)
+    assert gate.open
+
+
+def test_forced_gate_ignores_the_request():
+    gate = model.RegionClock()
+    assert not gate.stop_request(False, True)
+    gate.edge(False, True, True)
+    assert gate.open
+    gate.edge(False, False, True)
+    assert not gate.open
+
+
+def test_status_reads_stopped_regions():
+    assert model.status_word(0b0101, 0) == 0b0101
+    assert model.status_word(0xF, 1 << 8) == 0x100F
+    assert model.status_word(0, 0x1FF) == 0x1FF0
+    assert model.REGISTERS[0x018][3] == 0x1FFF
 
 
 def run_link(error_at, drop_header_at=None, count=60):
