@@ -143,11 +143,11 @@
       "+test=errors",
       "+test=host_mix +mix_link_packets=240",
       "+test=core_reset,queue_reset,full_every_host",
-      "+test=link_resets",
-      "+test=partner_faults",
-      "+test=region_stop,region_stop_queued",
+      "+test=link_resets,link_to_host",
+      "+test=partner_faults,link_behind_host",
+      "+test=region_stop,region_stop_queued,region_stop_waiting,region_stop_link_waiting,region_stop_out_busy,region_stop_unacked,region_stop_crossbar,region_stop_crossbar_running",
       "+test=registers",
-      "+test=host_rules,busy_output,busy_output_quiet",
+      "+test=host_rules,busy_output,busy_output_quiet,saturated_output",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

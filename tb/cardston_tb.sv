@@ -8,9 +8,6 @@ module cardston_tb;
   localparam int REPLAY_TIMEOUT_RESET = 1024;
   localparam int VECTOR_WORDS = 4096;
 
-  // the host ports' HOLD_BOUND, given here because the testbench never reads the design's parameters
-  localparam int HOLD_BOUND = 32;
-
   localparam int KIND_CRC = 1;
   localparam int KIND_CONTROL = 2;
   localparam int KIND_HOST = 3;
@@ -1230,19 +1227,23 @@ module cardston_tb;
     check_no_link_errors("host mix");
   endtask
 
-  // run: links keep host 1's output busy while host 0 sends to it (R12, R15)
+  // run: links keep host 1's output busy while host 0 sends to it
 
   int path_cycles;
+  int path_to [PORTS];
 
-  // close to arrival of one packet from host 0 to host 1 while nothing else moves
+  // close to arrival of one packet from host 0 to each output while nothing else moves
   task automatic measure_host_path(input string what);
-    int index;
-    index = sb_count;
-    host_message(0, 5, 6);
-    wait_delivered(2000, what);
-    path_cycles = sb_arrival_cycle[index] - sb_close_cycle[index];
-    $display("%s: a packet from host 0 to host 1 alone takes %0d core cycles from close to arrival", what,
-             path_cycles);
+    for (int port = 0; port < PORTS; port++) begin
+      int index;
+      index = sb_count;
+      host_message(0, port, 6);
+      wait_delivered(2000, what);
+      path_to[port] = sb_arrival_cycle[index] - sb_close_cycle[index];
+    end
+    path_cycles = path_to[5];
+    $display("%s: a packet from host 0 alone takes %0d %0d %0d %0d core cycles from close to arrival at links 0 to 3, %0d %0d %0d %0d at hosts 0 to 3",
+             what, path_to[0], path_to[1], path_to[2], path_to[3], path_to[4], path_to[5], path_to[6], path_to[7]);
   endtask
 
   // Links 0 and 1 send short packets back to back to one host, more than its output carries, so
@@ -1281,24 +1282,61 @@ module cardston_tb;
     end
   endtask
 
-  // Each packet from host 0 to host 1 arrives within HOLD_BOUND + 56 core cycles more than the
-  // unloaded path, counted from its close or from the arrival of the packet before it on that path,
-  // whichever is later: the packet being sent at the boundary and up to two older packets (8 cycles
-  // each), two link packets granted ahead of it at output 5 (16) and two short link packets ahead
-  // of it in host 1's receive staging buffer (16). While both links still send, output 5's bit
-  // never clears, so no packet starts before HOLD_BOUND after its close, and none arrives sooner
-  // than HOLD_BOUND and the unloaded path less 8 cycles (the unloaded path's own wait to start).
+  // A host port sends in closing order, so a packet closed after one for a busy output leaves only
+  // once that one has been granted. A packet's departure is taken as its arrival less the unloaded
+  // path to its output. A later packet may then seem to depart before the packet for the busy
+  // output by at most ORDER_SLACK core cycles, for a short packet ahead of that one on the busy
+  // host's out-stream and the phases of the link clocks.
+  localparam int ORDER_SLACK = 8;
+
+  task automatic check_closing_order(input int first, input int busy_port, input string what);
+    int busy_index;
+    int checked;
+    int closest;
+    busy_index = -1;
+    checked = 0;
+    closest = 1 << 30;
+    for (int index = first; index < sb_count; index++) begin
+      int margin;
+      if (sb_src[index] != 4 || !sb_delivered[index]) begin
+        continue;
+      end
+      if (sb_dst[index] == busy_port) begin
+        busy_index = index;
+        continue;
+      end
+      if (busy_index < 0) begin
+        continue;
+      end
+      margin = (sb_arrival_cycle[index] - path_to[sb_dst[index]])
+               - (sb_arrival_cycle[busy_index] - path_to[busy_port]);
+      closest = (margin < closest) ? margin : closest;
+      checked++;
+      if (margin < -ORDER_SLACK) begin
+        fail($sformatf("%s: %s departed %0d core cycles before the earlier closed %s", what, describe(index),
+                       -margin, describe(busy_index)));
+      end
+    end
+    $display("%s: %0d packets of host 0 closed after one for output %0d departed at least %0d core cycles after it (limit -%0d)",
+             what, checked, busy_port, (checked > 0) ? closest : 0, ORDER_SLACK);
+    if (checked == 0) begin
+      fail($sformatf("%s: no packet of host 0 closed after one for output %0d", what, busy_port));
+    end
+  endtask
+
+  // Each packet from host 0 to host 1 arrives within 56 core cycles more than the unloaded path,
+  // counted from its close or from the arrival of the packet before it on that path, whichever is
+  // later: the packet being sent when it closes and up to two older packets (8 cycles each), two
+  // link packets granted ahead of it at output 5 (16) and two short link packets ahead of it in
+  // host 1's receive staging buffer (16).
   task automatic check_busy_path(input int first, input string what);
     int late_limit;
-    int early_limit;
     int load_end [2];
     int previous_arrival;
     int checked;
     int loaded;
     int longest;
-    int shortest;
-    late_limit = path_cycles + HOLD_BOUND + 56;
-    early_limit = path_cycles + HOLD_BOUND - 8;
+    late_limit = path_cycles + 56;
     load_end[0] = 0;
     load_end[1] = 0;
     for (int index = first; index < sb_count; index++) begin
@@ -1312,7 +1350,6 @@ module cardston_tb;
     checked = 0;
     loaded = 0;
     longest = 0;
-    shortest = 1 << 30;
     for (int index = first; index < sb_count; index++) begin
       int start;
       int waited;
@@ -1327,19 +1364,13 @@ module cardston_tb;
                        what, describe(index), waited, late_limit));
       end
       if (sb_arrival_cycle[index] <= load_end[0] && sb_arrival_cycle[index] <= load_end[1]) begin
-        waited = sb_arrival_cycle[index] - sb_close_cycle[index];
-        shortest = (waited < shortest) ? waited : shortest;
         loaded++;
-        if (waited < early_limit) begin
-          fail($sformatf("%s: %s arrived %0d core cycles after its close while output 5 was busy, so it started before its hold of %0d",
-                         what, describe(index), waited, HOLD_BOUND));
-        end
       end
       previous_arrival = sb_arrival_cycle[index];
       checked++;
     end
-    $display("%s: %0d packets from host 0 to host 1 took at most %0d core cycles (limit %0d); %0d arrived under load, after at least %0d (limit %0d)",
-             what, checked, longest, late_limit, loaded, (loaded > 0) ? shortest : 0, early_limit);
+    $display("%s: %0d packets from host 0 to host 1 took at most %0d core cycles (limit %0d), %0d of them arrived under load",
+             what, checked, longest, late_limit, loaded);
     if (loaded == 0) begin
       fail($sformatf("%s: no packet from host 0 to host 1 arrived while the links kept output 5 busy", what));
     end
@@ -1359,8 +1390,7 @@ module cardston_tb;
       host_message(0, (round + 1) % 4, 42);
     end
 
-    // 48 packets for host 1 at once, then link packets, which pass them one hold after another
-    // until far more than 64 packets have closed since the oldest of them
+    // 48 packets for host 1 at once, then link packets, which wait behind them
     host_message(0, 5, 288);
     for (int m = 0; m < 60; m++) begin
       host_message(0, m % 4, 42);
@@ -1368,6 +1398,7 @@ module cardston_tb;
     wait_delivered(40000, "busy output");
     host_valid_permille[0] = 1000;
     check_busy_path(first, "busy output");
+    check_closing_order(first, 5, "busy output");
   endtask
 
   // host 0 sends only to host 1, two packets at a time, and then nothing; the second time its
@@ -1395,6 +1426,330 @@ module cardston_tb;
     reg_write(12'h008, 32'hF);
     wait_delivered(20000, "busy output, quiet host");
     check_busy_path(first, "busy output, quiet host");
+  endtask
+
+  // run: a packet for a link directly behind one for a host on the same link (R17)
+
+  // The link and core clocks meet again every 25 link cycles (36 core cycles). The partner sends a
+  // header on the falling edge after the rx_clk edge at which it is queued, so queueing the probe
+  // on rx_clk cycle n sets its phase to n modulo 25.
+  task automatic wait_link_phase(input int link, input int phase);
+    int cycle;
+    cycle = -1;
+    while (cycle % 25 != phase) begin
+      rx_edge(link);
+      cycle = int'($floor(($realtime - 0.13 - 0.29 * link) / LINK_PERIOD));
+    end
+  endtask
+
+  // The partner sends a packet for a host port and at once one for another link, with both outputs
+  // idle. The second packet's latency is the workload's hop latency, from its header at the receive
+  // pins to its header at the transmit pins. Each link sends pairs for each other link at every one
+  // of the 25 phases.
+  task automatic run_link_behind_host();
+    real worst_cycles;
+    real best_cycles;
+    worst_cycles = 0.0;
+    best_cycles = 1.0e9;
+    for (int k = 0; k < LINKS; k++) begin
+      for (int step = 0; step < 75; step++) begin
+        int index;
+        int dst;
+        int host;
+        int phase;
+        real cycles;
+        dst = (k + 1 + step % 3) % 4;
+        host = (k + step) % 4;
+        phase = step % 25;
+        wait_link_phase(k, phase);
+        link_packet(k, 4 + host, 6);
+        index = sb_count;
+        link_packet(k, dst, 6);
+        wait_delivered(2000, "link behind host");
+        if (!sb_delivered[index] || sb_latency[index] < 0.0) begin
+          fail($sformatf("link behind host: the packet from link %0d to link %0d was not delivered", k, dst));
+          continue;
+        end
+        if (sb_inject_time[index] - sb_inject_time[index - 1] > 8.5 * LINK_PERIOD) begin
+          fail($sformatf("link behind host: link %0d sent its packet for link %0d %0.1f link cycles after the one for host %0d",
+                         k, dst, (sb_inject_time[index] - sb_inject_time[index - 1]) / LINK_PERIOD, host));
+        end
+        cycles = sb_latency[index] / core_period;
+        $display("link behind host: link %0d to link %0d behind a packet for host %0d at phase %0d, %0.2f core cycles",
+                 k, dst, host, phase, cycles);
+        worst_cycles = (cycles > worst_cycles) ? cycles : worst_cycles;
+        best_cycles = (cycles < best_cycles) ? cycles : best_cycles;
+      end
+    end
+    $display("link behind host: %0.2f to %0.2f core cycles", best_cycles, worst_cycles);
+    $display("FIGURE link_behind_host_cycles %0.2f", worst_cycles);
+    if (worst_cycles > 24.0) begin
+      fail($sformatf("a packet for a link behind one for a host took %0.2f core cycles from pin to pin, at most 24 allowed",
+                     worst_cycles));
+    end
+  endtask
+
+  // run: one host output kept saturated by link traffic while a host sends to it and to idle outputs
+
+  // Links 0 to 3 send short packets back to back to host 1, nearly three times what output 5
+  // carries. Host 0 sends rounds of a packet for host 2, three for host 1 and two for a link, at its
+  // full rate, so its staging buffer fills and its rate is that of its send side. A packet can
+  // start once the packet before it has left, which is that packet's arrival less its unloaded
+  // path, plus 8 words. Beyond that and the unloaded path to host 1, a packet for host 1 waits only
+  // at its crossbar input for its round-robin grant, which is at most seven packets of eight cycles.
+  // The second and third packets for host 1 come directly after a grant to host 0, so they wait
+  // for every link.
+  localparam int SATURATED_ROUNDS = 40;
+  localparam int SATURATED_WAIT = 7 * 8;
+
+  task automatic run_saturated_output();
+    int first;
+    int delivered;
+    int waited;
+    int load_end;
+    int previous;
+    int checked;
+    int loaded;
+    int longest;
+    int window_first;
+    int window_last;
+    int carried;
+    real host_rate;
+    real output_rate;
+    measure_host_path("saturated output");
+    host_in_cycle[0].delete();
+    first = sb_count;
+    for (int p = 0; p < 200; p++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        link_packet(k, 5, 1 + (p + k) % 3);
+      end
+    end
+    delivered = delivered_at[5];
+    waited = 0;
+    while (delivered_at[5] < delivered + 8 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    for (int round = 0; round < SATURATED_ROUNDS; round++) begin
+      host_message(0, 6, 6);
+      host_message(0, 5, 18);
+      host_message(0, round % 4, 12);
+    end
+    wait_delivered(40000, "saturated output");
+
+    // the load lasts until the first link has sent its last packet
+    load_end = 1 << 30;
+    for (int k = 0; k < LINKS; k++) begin
+      int last;
+      last = 0;
+      for (int index = first; index < sb_count; index++) begin
+        if (sb_src[index] == k && sb_injected[index]) begin
+          last = int'(sb_inject_time[index] / core_period);
+        end
+      end
+      load_end = (last < load_end) ? last : load_end;
+    end
+
+    previous = -1;
+    checked = 0;
+    loaded = 0;
+    longest = 0;
+    window_first = -1;
+    window_last = -1;
+    for (int index = first; index < sb_count; index++) begin
+      int start;
+      int extra;
+      if (sb_src[index] != 4) begin
+        continue;
+      end
+      if (sb_dst[index] == 5 && previous >= 0) begin
+        start = sb_arrival_cycle[previous] - path_to[sb_dst[previous]] + 8;
+        start = (sb_close_cycle[index] > start) ? sb_close_cycle[index] : start;
+        extra = sb_arrival_cycle[index] - start - path_to[5];
+        longest = (extra > longest) ? extra : longest;
+        checked++;
+        if (extra > SATURATED_WAIT) begin
+          fail($sformatf("saturated output: %s waited %0d core cycles above the unloaded path, at most %0d allowed",
+                         describe(index), extra, SATURATED_WAIT));
+        end
+        if (sb_arrival_cycle[index] < load_end) begin
+          loaded++;
+          window_first = (window_first < 0) ? sb_arrival_cycle[index] : window_first;
+          window_last = sb_arrival_cycle[index];
+        end
+      end
+      previous = index;
+    end
+
+    // output 5 carried a packet every 8 cycles while host 0's packets for it arrived under load
+    carried = 0;
+    for (int index = first; index < sb_count; index++) begin
+      if (sb_dst[index] == 5 && sb_arrival_cycle[index] > window_first && sb_arrival_cycle[index] <= window_last) begin
+        carried++;
+      end
+    end
+    output_rate = (carried > 0) ? real'(window_last - window_first) / real'(carried) : 1.0e9;
+    host_rate = rate(host_in_cycle[0], 3 * SATURATED_ROUNDS, 2 * SATURATED_ROUNDS);
+    $display("saturated output: %0d of %0d packets from host 0 to host 1 arrived under load, output 5 carried a packet every %0.2f core cycles",
+             loaded, checked, output_rate);
+    $display("saturated output: host 0 took a packet every %0.2f core cycles; its packets for host 1 waited at most %0d core cycles above the unloaded path (limit %0d)",
+             host_rate, longest, SATURATED_WAIT);
+    $display("FIGURE saturated_host_packet_cycles %0.2f", host_rate);
+    $display("FIGURE saturated_wait_cycles %0d", longest);
+    if (loaded < SATURATED_ROUNDS || output_rate > 9.0) begin
+      fail($sformatf("saturated output: output 5 was not kept saturated (%0d packets of host 0 under load, a packet every %0.2f core cycles)",
+                     loaded, output_rate));
+    end
+    check_closing_order(first, 5, "saturated output");
+  endtask
+
+  // run: link packets for a host port: latency, a failed CRC, and a cut by a link reset
+
+  task automatic link_to_host_latency();
+    real worst_cycles;
+    real best_cycles;
+    worst_cycles = 0.0;
+    best_cycles = 1.0e9;
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        for (int h = 0; h < HOSTS; h++) begin
+          int index;
+          real cycles;
+          index = sb_count;
+          link_packet(k, 4 + h, 6);
+          wait_delivered(2000, "link to host latency");
+          if (!sb_delivered[index] || sb_latency[index] < 0.0) begin
+            fail($sformatf("link to host: the packet from link %0d to host %0d was not delivered", k, h));
+            continue;
+          end
+          cycles = sb_latency[index] / core_period;
+          $display("link to host: link %0d to host %0d, %0.2f core cycles", k, h, cycles);
+          worst_cycles = (cycles > worst_cycles) ? cycles : worst_cycles;
+          best_cycles = (cycles < best_cycles) ? cycles : best_cycles;
+          wait_cycles(random_range(20, 40));
+        end
+      end
+    end
+    $display("link to host: %0.2f to %0.2f core cycles from the header at the receive pins to the descriptor beat",
+             best_cycles, worst_cycles);
+    $display("FIGURE link_to_host_cycles %0.2f", worst_cycles);
+  endtask
+
+  // Each round every link sends a packet for host 1 whose first copy fails its CRC, then one for a
+  // host and one for a link, which the go-back resends. Host 1 rewinds 72 failed packets, more than
+  // output 5's 64 credits, so each must return its credit. Every packet arrives once, each failure
+  // draws one NAK, and the receive byte counters count only the packets accepted with a good trailer.
+  localparam int FAILED_ROUNDS = 18;
+
+  task automatic failed_crc_probe();
+    int naks_before [LINKS];
+    int sent_before [LINKS];
+    logic [63:0] bytes_before [LINKS];
+    logic [63:0] bytes;
+    for (int k = 0; k < LINKS; k++) begin
+      counter_read(12'h100 + 12'(16 * k), bytes_before[k]);
+      naks_before[k] = pk_stat_naks_received[k];
+      sent_before[k] = pk_stat_first_sent[k];
+    end
+    for (int round = 0; round < FAILED_ROUNDS; round++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        pk_corrupt_next[k] = 1;
+        link_packet(k, 5, 6);
+        link_packet(k, 4 + (k + round) % 4, 1 + round % 6);
+        link_packet(k, (k + 1 + round % 3) % 4, 6);
+      end
+      wait_delivered(4000, "failed CRC");
+    end
+    wait_cycles(300);
+    for (int k = 0; k < LINKS; k++) begin
+      int naks;
+      int sent;
+      naks = pk_stat_naks_received[k] - naks_before[k];
+      sent = pk_stat_first_sent[k] - sent_before[k];
+      counter_read(12'h100 + 12'(16 * k), bytes);
+      $display("failed CRC: link %0d sent %0d packets, %0d failed once, %0d NAKs back, %0d bytes counted", k, sent,
+               FAILED_ROUNDS, naks, bytes - bytes_before[k]);
+      if (naks != FAILED_ROUNDS) begin
+        fail($sformatf("failed CRC: link %0d drew %0d NAKs for %0d failed packets", k, naks, FAILED_ROUNDS));
+      end
+      if (bytes - bytes_before[k] != 64'(64 * sent)) begin
+        fail($sformatf("failed CRC: LINK%0d_RX_BYTES grew by %0d for %0d packets accepted", k, bytes - bytes_before[k],
+                       sent));
+      end
+    end
+    check_credit_conservation("failed CRC");
+  endtask
+
+  // Host packets for every host output, which must arrive while the cut links restart: a cut packet
+  // that was granted a host output ends at once and leaves it free.
+  task automatic check_hosts_free(input string what);
+    int first;
+    first = sb_count;
+    for (int h = 0; h < HOSTS; h++) begin
+      host_message(h, 4 + (h + 2) % 4, 12);
+    end
+    wait_packets(first, sb_count, 400);
+    for (int index = first; index < sb_count; index++) begin
+      if (!sb_delivered[index]) begin
+        fail($sformatf("%s: %s was not delivered within 400 core cycles", what, describe(index)));
+      end
+    end
+  endtask
+
+  // after the restart each cut link still delivers to the host and to a link
+  task automatic check_links_after_cut(input string what);
+    for (int k = 0; k < LINKS; k++) begin
+      link_packet(k, 4 + (k + 1) % 4, 6);
+      link_packet(k, (k + 1) % 4, 6);
+    end
+    wait_delivered(4000, what);
+  endtask
+
+  // A packet for a host is cut after 1 to 7 of its words by a reset of its partner (INIT), on each
+  // link in two rounds, then after 1 and 5 words by a receive reset of the design. A cut packet never
+  // leaves a host port.
+  task automatic cut_packet_probe();
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        sb_disturb(k, 1, 1);
+        link_packet(k, 4 + (k + 1) % 4, 6);
+        sb_set_fate(sb_count - 1, FATE_DROP);
+        pk_reset_after_words[k] = 1 + (4 * round + k) % 7;
+        pk_reset_request[k] = 1;
+      end
+      while (pk_reset_request[0] || pk_reset_request[1] || pk_reset_request[2] || pk_reset_request[3]) begin
+        @(negedge core_clk);
+      end
+      $display("cut packet: partners reset after words %0d %0d %0d %0d of packets for hosts 1 2 3 0",
+               1 + 4 * round, 2 + 4 * round, 3 + 4 * round, 1 + (4 * round + 3) % 7);
+      check_hosts_free("cut by a partner reset");
+      settle_links(300, "cut by a partner reset");
+      check_links_after_cut("after a partner reset");
+    end
+
+    for (int k = 0; k < LINKS; k += 2) begin
+      int words;
+      words = (k == 0) ? 1 : 5;
+      sb_disturb(k, 1, 1);
+      link_packet(k, 4 + (k + 1) % 4, 6);
+      sb_set_fate(sb_count - 1, FATE_DROP);
+      while (pk_tx_position[k] != words) begin
+        @(negedge core_clk);
+      end
+      pulse_rx_reset(k, 8);
+      $display("cut packet: receive reset of link %0d after word %0d of a packet for host %0d", k, words, (k + 1) % 4);
+      check_hosts_free("cut by a receive reset");
+      settle_links(300, "cut by a receive reset");
+    end
+    check_links_after_cut("after a receive reset");
+    check_credit_conservation("cut packet");
+  endtask
+
+  task automatic run_link_to_host();
+    link_to_host_latency();
+    failed_crc_probe();
+    cut_packet_probe();
   endtask
 
   // run: each reset alone in mid-traffic, with an access in the first cycle after it (R5, R7)
@@ -1500,7 +1855,7 @@ module cardston_tb;
     wait_delivered(20000, "message after core reset");
   endtask
 
-  // run: a core reset while every send queue of host 0 holds packets (R16)
+  // run: a core reset while host 0's send queue holds packets for every output
 
   // Host h stops taking packets and the links fill its receive staging buffer, whose 64 slots are
   // its output's packet credits. The 8 packets beyond them wait at the link inputs. The packets
@@ -1557,8 +1912,8 @@ module cardston_tb;
     end
   endtask
 
-  // A packet for a full host 3 is started at the age bound and waits at host 0's crossbar input,
-  // so that nothing else leaves host 0. Packets for every output then fill its staging buffer.
+  // A packet for a full host 3 starts at once and waits at host 0's crossbar input, so that nothing
+  // else leaves host 0. Packets for every output then fill its staging buffer behind it.
   task automatic fill_all_queues(input int fate, input string what, output int first);
     int closed_before;
     int closed;
@@ -1567,7 +1922,7 @@ module cardston_tb;
     closed_before = host_in_packets[0];
     first = sb_count;
     host_message(0, 7, 6);
-    wait_cycles(HOLD_BOUND + 100);
+    wait_cycles(100);
     for (int m = 0; m < 80; m++) begin
       host_message(0, m % 8, 6);
     end
@@ -1654,8 +2009,8 @@ module cardston_tb;
   // run: every host port full, drained and full again
 
   // Host 3 takes nothing, so output 7 runs out of packet credits. Each host port, host 3's own
-  // included, first closes a packet for host 3, which is started at the age bound and waits at
-  // its crossbar input with six words pushed and no word credit left. Packets for every output
+  // included, first closes a packet for host 3, which starts at once and waits at its crossbar
+  // input with six words pushed and no word credit left. Packets for every output
   // then fill the port's staging buffer behind it until the in-port stops. When host 3 takes
   // again, the held packet's last words leave as its credits return one a cycle, and the queued
   // packets start back to back behind it.
@@ -1670,7 +2025,7 @@ module cardston_tb;
       closed_before[h] = host_in_packets[h];
       host_message(h, 7, 6);
     end
-    wait_cycles(HOLD_BOUND + 100);
+    wait_cycles(100);
     for (int h = 0; h < HOSTS; h++) begin
       for (int m = 0; m < 80; m++) begin
         host_message(h, m % 8, 6);
@@ -2172,58 +2527,7 @@ module cardston_tb;
     wait_delivered(20000, "stopped host with queues");
   endtask
 
-  // run: a host region stopped while one of its packets waits at its crossbar input. This is a
-  // listed miss of the design as built, which loses the credits returned while the region's
-  // clock is off (README, Open items); sign-off's bench does not run it.
-
-  task automatic run_region_stop_waiting();
-    int closed_before;
-    int delivered_before;
-    int waited;
-
-    // host 3 takes nothing, so output 7 has no credit; host 0's packet for it starts at the
-    // hold bound and pushes its first six words into its crossbar input
-    block_host_output(3, FATE_DELIVER, "stop while waiting");
-    closed_before = host_in_packets[0];
-    host_message(0, 7, 6);
-    wait_cycles(200);
-    if (host_in_packets[0] != closed_before + 1) begin
-      fail("stop while waiting: host 0's packet for host 3 was not closed");
-    end
-
-    // stop host 0: disable, discard, gate
-    reg_write(12'h008, 32'hE);
-    host_enabled[0] = 1'b0;
-    reg_write(12'h010, 32'h10);
-    reg_write(12'h00C, 32'h1EF);
-
-    // host 3 takes its packets again: the 72 link packets held for it and one more must arrive
-    // while host 0 is stopped, since a running port never waits behind a stopped one
-    delivered_before = delivered_at[7];
-    host_ready_permille[3] = 1000;
-    link_packet(1, 7, 6);
-    waited = 0;
-    while (delivered_at[7] < delivered_before + 73 && waited < 4000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    $display("stop while waiting: host 3 took %0d of 73 link packets with host 0 stopped",
-             delivered_at[7] - delivered_before);
-    if (delivered_at[7] < delivered_before + 73) begin
-      fail($sformatf("stop while waiting: host 3 took %0d of 73 link packets with host 0 stopped",
-                     delivered_at[7] - delivered_before));
-    end
-
-    // restart in the reverse order; host 0's packet and new traffic arrive
-    reg_write(12'h00C, 32'h1FF);
-    reg_write(12'h010, 32'h00);
-    host_enabled[0] = 1'b1;
-    reg_write(12'h008, 32'hF);
-    host_message(0, 7, 12);
-    host_message(0, 1, 12);
-    wait_delivered(20000, "stop while waiting");
-    check_credit_conservation("stop while waiting");
-  endtask
+  `include "region_stop_runs.svh"
 
   // run: register accesses and collisions
 
@@ -2627,6 +2931,9 @@ module cardston_tb;
       "host_mix": run_host_mix();
       "busy_output": run_busy_output();
       "busy_output_quiet": run_busy_output_quiet();
+      "link_behind_host": run_link_behind_host();
+      "saturated_output": run_saturated_output();
+      "link_to_host": run_link_to_host();
       "core_reset": run_core_reset();
       "queue_reset": run_queue_reset();
       "full_every_host": run_full_every_host();
@@ -2635,6 +2942,11 @@ module cardston_tb;
       "region_stop": run_region_stop();
       "region_stop_queued": run_region_stop_queued();
       "region_stop_waiting": run_region_stop_waiting();
+      "region_stop_link_waiting": run_region_stop_link_waiting();
+      "region_stop_out_busy": run_region_stop_out_busy();
+      "region_stop_unacked": run_region_stop_unacked();
+      "region_stop_crossbar": run_region_stop_crossbar();
+      "region_stop_crossbar_running": run_region_stop_crossbar_running();
       "registers": run_registers();
       "host_rules": run_host_rules();
       "random": run_random();

@@ -25,6 +25,8 @@ module host_monitor #(
   logic  stalled_last;
   int    reset_age;
   int    in_reset_age;
+  real   beat_time;
+  real   descriptor_time;
 
   initial begin
     ready = 1'b0;
@@ -67,6 +69,7 @@ module host_monitor #(
       end
       received = 0;
       expected_beats = payload_count(beat_data);
+      descriptor_time = beat_time;
       host_out_cycle[HOST].push_back(core_cycle);
       if (beat_last) begin
         fail($sformatf("host %0d: descriptor beat with last set", HOST));
@@ -86,11 +89,13 @@ module host_monitor #(
     end
     if (received == expected_beats) begin
       open = 0;
-      sb_arrival(4 + HOST, words, -1.0);
+      sb_arrival(4 + HOST, words, descriptor_time);
     end
   endtask
 
   always @(negedge clk) begin
+    real falling_time;
+    falling_time = $realtime;
     ready = random_permille(host_ready_permille[HOST]);
     #0.01;
     reset_age = rst_n ? reset_age + 1 : 0;
@@ -107,6 +112,10 @@ module host_monitor #(
     if (checking && rst_n && reset_age > 2) begin
       if (valid !== 1'b0 && valid !== 1'b1) begin
         fail($sformatf("host %0d: out_valid is unknown", HOST));
+      end
+      // a beat's time is the core_clk edge that first presented it
+      if (valid === 1'b1 && !was_stalled) begin
+        beat_time = falling_time - pk_core_period / 2.0;
       end
       if (was_stalled) begin
         if (valid !== 1'b1 || data !== stalled_data || first !== stalled_first || last !== stalled_last) begin

@@ -490,6 +490,12 @@ module link_partner #(
       word_position = 1;
       stretch_remaining = pk_stretch[LINK];
       pk_tx_position[LINK] = 1;
+      if (pk_reset_request[LINK] && pk_reset_after_words[LINK] == 1) begin
+        pk_reset_request[LINK] = 0;
+        pk_reset_after_words[LINK] = -1;
+        init_clear(DOWN);
+        pk_tx_position[LINK] = 0;
+      end
     end else if (!pk_mute_ack[LINK] && (ack_force || ack_idle_timer >= 180
                  || last_sent_ack != ((expected - 1) & 255) || last_sent_credit != credit_count)) begin
       out_type = 2'b01;

@@ -47,56 +47,35 @@ module host_gap_probe;
     end
   end
 
-  // host 0: runs of clear bits of the host outputs, and for each host-bound packet started on a clear
-  // bit, how long the bit had been clear and whether its header then waited at the crossbar
-  logic [7:0] busy;
-  logic       start;
-  logic       held_out;
-  logic [7:0] pick;
+  // host 0: how long each header waits at its crossbar input for its grant, by the kind of
+  // output that it names; the host's later packets wait behind it
   logic [7:0] request;
   logic       granted;
 
-  assign busy = cardston_tb.dut.u_host0.u_send.busy_q;
-  assign start = cardston_tb.dut.u_host0.u_send.start;
-  assign held_out = cardston_tb.dut.u_host0.u_send.held_out;
-  assign pick = cardston_tb.dut.u_host0.u_send.pick;
   assign request = cardston_tb.dut.u_xbar.g_input[4].u_input.head_request;
   assign granted = cardston_tb.dut.u_xbar.input_granted[4];
 
-  int run [8];
-  int runs [8][16];
-  int starts [16];
-  int waited [16];
-  int wait_cycles [16];
-  int tracked_age;
-  int tracked_wait;
-  bit tracking;
+  int headers [2];
+  int waits [2][16];
+  int wait_total [2];
+  int wait_longest [2];
+  int waiting;
 
   always @(posedge cardston_tb.core_clk) begin
-    for (int o = 4; o < 8; o++) begin
-      if (!busy[o]) begin
-        run[o]++;
-      end else begin
-        if (window && run[o] > 0) runs[o][run[o] > 15 ? 15 : run[o]]++;
-        run[o] = 0;
-      end
-    end
-    if (tracking && request != 8'd0) begin
+    int kind;
+    if (request != 8'd0) begin
+      kind = ((request & 8'hf0) != 8'd0) ? 1 : 0;
       if (granted) begin
         if (window) begin
-          starts[tracked_age]++;
-          waited[tracked_age] += (tracked_wait > 0);
-          wait_cycles[tracked_age] += tracked_wait;
+          headers[kind]++;
+          waits[kind][waiting > 15 ? 15 : waiting]++;
+          wait_total[kind] += waiting;
+          wait_longest[kind] = (waiting > wait_longest[kind]) ? waiting : wait_longest[kind];
         end
-        tracking = 0;
+        waiting = 0;
       end else begin
-        tracked_wait++;
+        waiting++;
       end
-    end
-    if (start && !held_out && (pick & 8'hf0) != 8'd0 && !tracking) begin
-      tracked_age = run[$clog2(pick)] > 15 ? 15 : run[$clog2(pick)];
-      tracked_wait = 0;
-      tracking = 1;
     end
   end
 
@@ -105,17 +84,14 @@ module host_gap_probe;
     for (int o = 4; o < 8; o++) begin
       $display("GAP output %0d: locked by links %0d of %0d cycles (%0d packets), by hosts %0d (%0d packets)",
                o, link_locked[o], cycles, link_grants[o], host_locked[o], host_grants[o]);
-      text = "";
-      for (int length = 1; length < 16; length++) begin
-        if (runs[o][length] != 0) text = {text, $sformatf(" %0d:%0d", length, runs[o][length])};
-      end
-      $display("GAP output %0d: runs of a clear bit at host 0, cycles:count%s", o, text);
     end
-    for (int age = 1; age < 16; age++) begin
-      if (starts[age] != 0) begin
-        $display("GAP host 0: host-bound starts on a bit clear for %0d cycles: %0d, of them %0d waited at the crossbar, %0d cycles in all",
-                 age, starts[age], waited[age], wait_cycles[age]);
+    for (int kind = 0; kind < 2; kind++) begin
+      text = "";
+      for (int length = 0; length < 16; length++) begin
+        if (waits[kind][length] != 0) text = {text, $sformatf(" %0d:%0d", length, waits[kind][length])};
       end
+      $display("GAP host 0: %0d headers for %0s outputs waited %0d cycles for their grant in all, at most %0d; cycles:count%s",
+               headers[kind], (kind == 1) ? "host" : "link", wait_total[kind], wait_longest[kind], text);
     end
   end
 

@@ -113,27 +113,23 @@ module host_load_probe;
 
   // host send side and link transmit side
   int send_in_not_ready [HOSTS];
-  int send_bound_reached [HOSTS];
-  int send_longest_hold [HOSTS];
+  int send_row_wait [HOSTS];
+  int send_credit_wait [HOSTS];
   int store_empty [LINKS];
   int store_ack [LINKS];
   int pin_idle [LINKS];
   int pin_control [LINKS];
   int pin_packet [LINKS];
 
-  // the age count reaching HOLD_BOUND starts the oldest packet at the next boundary
+  // a packet being sent that waits for its staging row, or for a word credit of its crossbar input
   `define HOST_LOAD_PROBE_HOST(h) \
-    int held_before_``h; \
     always @(posedge cardston_tb.core_clk) begin \
-      int held; \
-      held = int'(cardston_tb.dut.u_host``h.u_send.held_cycles); \
       if (window) begin \
         send_in_not_ready[h] += !cardston_tb.dut.u_host``h.u_send.in_ready; \
-        send_bound_reached[h] += (held >= cardston_tb.dut.u_host``h.u_send.HOLD_BOUND) \
-                                 && (held_before_``h < cardston_tb.dut.u_host``h.u_send.HOLD_BOUND); \
-        send_longest_hold[h] = (held > send_longest_hold[h]) ? held : send_longest_hold[h]; \
+        send_row_wait[h] += cardston_tb.dut.u_host``h.u_send.active && !cardston_tb.dut.u_host``h.u_send.step_ready; \
+        send_credit_wait[h] += cardston_tb.dut.u_host``h.u_send.active && cardston_tb.dut.u_host``h.u_send.step_ready \
+                               && (cardston_tb.dut.u_host``h.u_send.credits == 4'd0); \
       end \
-      held_before_``h = held; \
     end
 
   `define HOST_LOAD_PROBE_LINK(k) \
@@ -178,8 +174,8 @@ module host_load_probe;
                h, packets[i], host_bound[i], per(window_cycles, packets[i]), per(moving[i], packets[i]), per(empty[i], packets[i]),
                per(wait_busy_host[i], packets[i]), per(wait_busy_link[i], packets[i]), per(wait_credit[i], packets[i]),
                per(wait_arbitration[i], packets[i]));
-      $display("PROBE host %0d send: in_ready low %0d cycles, age bound reached %0d times, longest hold of an oldest packet %0d cycles",
-               h, send_in_not_ready[h], send_bound_reached[h], send_longest_hold[h]);
+      $display("PROBE host %0d send: in_ready low %0d cycles, a word waiting for its staging row %0d cycles, for a word credit %0d cycles",
+               h, send_in_not_ready[h], send_row_wait[h], send_credit_wait[h]);
     end
     for (int o = 0; o < 8; o++) begin
       $display("PROBE output %0d: busy %0d, idle %0d (of them while a host input waits at a host-bound header %0d), requested without credit %0d",
