@@ -184,13 +184,13 @@ endef
 RTL_SIMULATION := $(SIMULATOR) sim
 NETLIST_SIMULATION := $(SIMULATOR) sim -nospecify
 
-# the workload, the host mix with link-to-host traffic, the error run and the link resets with the
-# smallest accepted FIFO depth, outside sign-off (design review R4); a second top sets the depth,
-# since the testbench overrides no parameter
+# the workload, the host mix with link-to-host traffic, the error run, the link resets and a packet
+# for a link behind one for a host with the smallest accepted FIFO depth, outside sign-off (design
+# review R4, R17); a second top sets the depth, since the testbench overrides no parameter
 .PHONY: bench-depth6
 bench-depth6:
 	@mkdir -p $(BUILD)/bench-depth6
-	@for run in workload "host_mix +mix_link_packets=240" errors link_resets; do \
+	@for run in workload "host_mix +mix_link_packets=240" errors link_resets link_behind_host; do \
 	  test=$${run%% *}; log=$(BUILD)/bench-depth6/$$test.log; \
 	  $(SIMULATOR) sim -f tb/files.f tests/cases/fifo_depth_6.sv --top cardston_tb --top fifo_depth_6 \
 	    +test=$$run +period_ns=0.8889 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -200,10 +200,9 @@ bench-depth6:
 # the host mix with link-to-host traffic as sign-off runs it (+mix_link_packets=240: 52% of each
 # host output's capacity from the links, 24% from the hosts), failing when the host or link figure
 # misses the specification's goal (+mix_rate_check), with a probe beside the bench that splits each
-# host input's cycles over the bench's host window, counts its send side's starts at the age bound
-# and longest hold, and the link transmitters' gaps, and a second probe that gives the host outputs'
-# locks by owner and, at host 0, the runs of clear bits and the waits of packets started on them;
-# a listed miss in the README, outside CI
+# host input's cycles over the bench's host window, counts its send side's waits for a staging row
+# and for a word credit, and the link transmitters' gaps, and a second probe that gives the host
+# outputs' locks by owner and, at host 0, the waits of its headers for their grants; outside CI
 .PHONY: bench-host-mix-links
 bench-host-mix-links:
 	@mkdir -p $(BUILD)/bench-host-mix-links
@@ -212,14 +211,18 @@ bench-host-mix-links:
 	  --top host_load_probe --top host_gap_probe +test=host_mix +mix_link_packets=240 +mix_rate_check > $$log 2>&1 || true; \
 	grep -E "offered out load|^FIGURE|with link-bound|^PROBE|^GAP" $$log; grep -qx "BENCH PASS" $$log
 
-# a host region stopped while its packet waits at its crossbar input, a listed miss of the
-# design as built (README, Open items); fails until the RTL keeps the credits returned meanwhile
+# the region stops of design review R18 in one launch, which sign-off's bench runs after
+# region_stop and region_stop_queued: a host or link region with a packet waiting at its crossbar
+# input, a host with a busy out-stream, a link with unacknowledged packets, and the crossbar
 .PHONY: bench-region-stop-waiting
 bench-region-stop-waiting:
 	@mkdir -p $(BUILD)/bench-region-stop-waiting
-	@log=$(BUILD)/bench-region-stop-waiting/region_stop_waiting.log; \
-	$(SIMULATOR) sim -f tb/files.f --top cardston_tb +test=region_stop_waiting > $$log 2>&1 || true; \
-	grep -E "stop while waiting|never delivered" $$log | head -20; grep -qx "BENCH PASS" $$log
+	@log=$(BUILD)/bench-region-stop-waiting/region_stop.log; \
+	$(SIMULATOR) sim -f tb/files.f --top cardston_tb \
+	  +test=region_stop_waiting,region_stop_link_waiting,region_stop_out_busy,region_stop_unacked,region_stop_crossbar \
+	  +period_ns=0.8889 > $$log 2>&1 || true; \
+	grep -E "clock stopped|packets with|gave out|left in|exactly|beats at|per packet after|ERROR" $$log | head -40; \
+	grep -qx "BENCH PASS" $$log
 
 # hold repair mends only the ends under its margin and pads no end that meets it; through the
 # environment for repair_timing, and as hold options of the routed repair
