@@ -213,3 +213,15 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.890]
 output_ns = [0.0, 0.890]
+
+[[fault]]
+patch = "tests/faults/starved_grant.patch"
+fails = "bench:run/test=host_rules,busy_output,busy_output_quiet,saturated_output"
+
+[[fault]]
+patch = "tests/faults/gate_ignores_parked.patch"
+fails = "bench:run/test=region_stop,*"
+
+[[fault]]
+patch = "tests/faults/park_after_one_edge.patch"
+fails = "bench:run/test=region_stop,*"

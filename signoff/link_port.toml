@@ -93,3 +93,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and ordered along the clock tree after the tree is built"
+
+[[fault]]
+patch = "tests/faults/whole_packet_start.patch"
+fails = "bench:run/test=partner_faults,link_behind_host"
+
+[[fault]]
+patch = "tests/faults/cut_packet_waits.patch"
+fails = "bench:run/test=link_resets,link_to_host"
+
+[[fault]]
+patch = "tests/faults/lost_bad_mark.patch"
+fails = "bench:run/test=link_resets,link_to_host"
