@@ -20,20 +20,22 @@ cardston_nic,timed_endpoints,50276
 cardston_nic,wire_length_um,572468
 link_port,bench_hop_latency_cycles,15.58
 link_port,bench_host_packet_cycles,8
+link_port,bench_link_behind_host_cycles,18.51
 link_port,bench_link_packet_cycles,8
+link_port,bench_link_to_host_cycles,26.73
 link_port,bench_mix_host_packet_cycles,7.86
 link_port,bench_mix_link_packet_cycles,8
 link_port,bench_recovered_link_packet_cycles,8
-link_port,cell_area_um2,2518.7
+link_port,cell_area_um2,2546.47
 link_port,core_area_um2,7635.72
 link_port,die_area_um2,8018.07
 link_port,excepted_endpoints,664
 link_port,exceptions,34
-link_port,hold_slack_ns,0.003639
+link_port,hold_slack_ns,0.001926
 link_port,max_delays_ns,5.8889
 link_port,period_ns,0.8889
-link_port,power_mw,21.8484
-link_port,setup_slack_ns,0.05182
-link_port,synth_cells,13606
-link_port,timed_endpoints,14970
-link_port,wire_length_um,81809.7
+link_port,power_mw,21.9386
+link_port,setup_slack_ns,0.070035
+link_port,synth_cells,13568
+link_port,timed_endpoints,15044
+link_port,wire_length_um,83269.2
