@@ -5,6 +5,7 @@ module proof (
   input  logic         tx_rst_n,
   input  logic         cfg_link_enable,
   input  logic [15:0]  cfg_replay_timeout,
+  input  logic         cfg_stop,
   input  logic [63:0]  rx_data,
   input  logic [1:0]   rx_type,
   input  logic         to_xbar_credit,
@@ -27,8 +28,9 @@ module proof (
     .to_xbar_data (side``_to_xbar_data), .to_xbar_bad (side``_to_xbar_bad), .to_xbar_credit (to_xbar_credit), \
     .from_xbar_valid (from_xbar_valid), .from_xbar_data (from_xbar_data), .from_xbar_bad (from_xbar_bad), \
     .from_xbar_credit (side``_from_xbar_credit), .cfg_link_enable (cfg_link_enable), \
-    .cfg_replay_timeout (cfg_replay_timeout), .stat_link_up (side``_stat_link_up), \
+    .cfg_replay_timeout (cfg_replay_timeout), .cfg_stop (cfg_stop), .stat_link_up (side``_stat_link_up), \
     .stat_rx_packet (side``_stat_rx_packet), .stat_tx_packet (side``_stat_tx_packet), \
+    .stat_parked (side``_stat_parked), \
     .scan_en (1'b0), .scan_in (4'd0), .scan_out (side``_scan_out)
 
   logic [63:0] gold_tx_data;
@@ -40,6 +42,7 @@ module proof (
   logic        gold_stat_link_up;
   logic        gold_stat_rx_packet;
   logic        gold_stat_tx_packet;
+  logic        gold_stat_parked;
   logic [3:0]  gold_scan_out;
   logic [63:0] mutant_tx_data;
   logic [1:0]  mutant_tx_type;
@@ -50,6 +53,7 @@ module proof (
   logic        mutant_stat_link_up;
   logic        mutant_stat_rx_packet;
   logic        mutant_stat_tx_packet;
+  logic        mutant_stat_parked;
   logic [3:0]  mutant_scan_out;
 
   link_port gold (`LINK_PORT_PORTS(gold));
@@ -98,6 +102,12 @@ module proof (
     if (xbar_reset_before) begin
       assume (!from_xbar_valid && !to_xbar_credit);
     end
+
+    // the top's clock control holds the stop request low while the core reset is held, and for
+    // 16 cycles after its release
+    if (!gold.core_reset_n) begin
+      assume (!cfg_stop);
+    end
 `endif
 
     // ports of the core_clk logic, the transmit FIFO's write side and the SRAM pins
@@ -108,6 +118,7 @@ module proof (
     assert (gold_stat_link_up == mutant_stat_link_up);
     assert (gold_stat_rx_packet == mutant_stat_rx_packet);
     assert (gold_stat_tx_packet == mutant_stat_tx_packet);
+    assert (gold_stat_parked == mutant_stat_parked);
     assert (gold.tx_fifo_write == mutant.tx_fifo_write);
     assert (!gold.tx_fifo_write || gold.tx_fifo_data == mutant.tx_fifo_data);
     assert (gold.u_rx_queue.u_queue_ram.write_enable == mutant.u_rx_queue.u_queue_ram.write_enable);
