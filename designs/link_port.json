@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=errors",
-      "+test=host_mix",
+      "+test=host_mix +mix_link_packets=240 +mix_rate_check",
       "+test=core_reset",
       "+test=link_resets,link_to_host",
       "+test=partner_faults,link_behind_host",

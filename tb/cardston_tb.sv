@@ -1215,8 +1215,8 @@ module cardston_tb;
     link_figure = worst(link_rates);
     $display("FIGURE mix_host_packet_cycles %0.2f", figure);
     $display("FIGURE mix_link_packet_cycles %0.2f", link_figure);
-    // sign-off holds both figures to the specification's goals; make bench-host-mix-links asks the
-    // bench to fail on them as well
+    // sign-off holds both figures to the specification's goals; both levels' bench lists and make
+    // bench-host-mix-links also ask the bench to fail on them
     if ($test$plusargs("mix_rate_check") && figure > 9.0) begin
       fail($sformatf("with link-bound host traffic the host ports need %0.2f core cycles per packet", figure));
     end
@@ -2296,8 +2296,10 @@ module cardston_tb;
     end
     wait_delivered(30000, "partner resets");
 
-    // every partner falls silent after three words of a packet bound for its own host port,
-    // which another host also feeds; once the staging has drained, each output must still move
+    // every partner falls silent after five words of a packet bound for its own host port, which
+    // another host also feeds; once the staging has drained, each output must still move. A packet
+    // for a host starts towards the crossbar on its fourth stored word, so a shorter packet would
+    // hold no output and the receive timeout would go unchecked.
     for (int k = 0; k < LINKS; k++) begin
       for (int p = 0; p < 10; p++) begin
         link_packet(k, 4 + k, 6);
@@ -2306,7 +2308,7 @@ module cardston_tb;
         host_message((k + 1) % 4, 4 + k, 6);
       end
       pk_silent_cycles[k] = 1000;
-      pk_silent_after_words[k] = 3;
+      pk_silent_after_words[k] = 5;
     end
     while (pk_silent_cycles[0] != 0 || pk_silent_cycles[1] != 0 || pk_silent_cycles[2] != 0
            || pk_silent_cycles[3] != 0) begin
