@@ -393,11 +393,13 @@ Surviving mutants
 =================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and
-the testbench must catch 26 and 14 of them. The counts below come from these runs on commit
-``cb0e7b2``, which added the last bench checks::
+the testbench must catch 26 and 14 of them. The draw follows the RTL, so release 1.3 drew
+anew at both levels. The counts below come from sign-off's mutant runs on the RTL of commit
+``bd60a99``, first with the bench as written for release 1.3 and then with the two changes
+below::
 
-   signoff run signoff/cardston_nic.toml --only bench,coverage,mutants -j 3
-   signoff run signoff/link_port.toml --only bench,coverage,mutants -j 3
+   signoff run signoff/cardston_nic.toml --only mutants -j 4
+   signoff run signoff/link_port.toml --only mutants -j 4
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -405,121 +407,53 @@ the testbench must catch 26 and 14 of them. The counts below come from these run
    * - level
      - all modules
      - control logic
-     - before ``cb0e7b2``
+     - before the two changes
    * - ``cardston_nic``
      - 27 of 30
-     - 20 of 20
-     - 26 of 30, 20 of 20
-   * - ``link_port``
-     - 28 of 30
      - 19 of 20
-     - 28 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+   * - ``link_port``
+     - 27 of 30
+     - 19 of 20
+     - 26 of 30, 19 of 20
 
-Three mutants that survived before are now caught. Run ``registers`` catches a receive
-front end that keeps its packet open after a trailer. With link 0's region clock stopped,
-two packets with 8 stray body words between them must both fit the 16-entry receive FIFO
-and arrive without a replay. Run ``workload`` catches two receive queues that skip the
-empty-queue bypass. Every hop latency probe must stay within the 16.2 core cycles of the
-pipeline through both bypasses, and these mutants take up to 17.8.
+Two survivors of the first runs are now caught. ``link_port`` 19 holds bit 2 of the head
+slot's word count at 1 in the receive queue's start rule, so that every packet for a host
+output starts on its first word, as before R17's fix. Both levels' bench lists now run the
+loaded host mix as ``+test=host_mix +mix_link_packets=240 +mix_rate_check``, which fails
+when the host figure exceeds 9.0 core cycles a packet or the link figure 8.0 link cycles.
+With the mutant the run gives 9.59 and 8.57 and fails, and without it 8.73 and 8.00.
+``cardston_nic`` 109 stops the receive timeout of ``u_link1``. Run ``partner_faults`` let
+each partner fall silent after three words of a packet for its host, and under the new
+start rule such a packet never starts towards the crossbar, so the timeout had no output
+to free. The partners now fall silent after five words, once the packet holds its host
+output. With the mutant host 1 takes no packet during the silence, where it takes 50
+without it, and the run fails.
 
-The release run (commit 4380c60, sign-off with the release bars) drew the same mutants.
-At the top the same three survived. At ``link_port`` two more survived there, 7 and 100,
-which the run on ``cb0e7b2`` caught. Between the two commits the bench gained a report of
-the load offered to the host outputs, printed only when ``host_mix`` adds link-to-host
-traffic, and its INIT burst bound was loosened from 60 to 28 core cycles because it could
-fail on correct behaviour. That bound is what caught both. In the run on ``cb0e7b2`` both
-failed run ``link_resets`` with the same line::
+The survivors in the last table change nothing at the ports, or, where the table says so,
+rest on an argument that is not a proof. Where a proof is named, it is a proof by
+k-induction on a miter of the logic and a patched copy of it that carries the mutant as
+sign-off's netlist has it, under the stated properties of the logic around it. Each miter
+compares the outputs that leave the logic and the pins of its SRAMs, and holds the
+registers of the two copies equal except where the mutant's change may still stand
+(``crc_state`` between packets, say). The SRAMs give both copies the same free word at
+each read. For the two proofs of ``host_send`` the descriptor queue keeps its read
+register, which holds the word until the next read, since both mutants turn on what that
+register holds. The framing of the transmit FIFO's writes is proved as a property of the
+RTL alone. Every property restricts only inputs and can always be met, so none can make a
+proof vacuous. ``make proofs`` runs the proofs and passes only when every k-induction
+succeeds, so an unknown, a timeout or a failure fails it. ``make proofs-test`` runs each
+proof without its properties, and each must end with a counterexample. It also fails when
+a folder of ``tests/cases/proofs``, which holds the miters, patches and scripts, is
+missing from the list of proofs or the list names one that has no folder. Both run in CI.
 
-   link 3: INIT with seen 0 56.2 core cycles after the one before it, with no reset between
+Release 1.2's two proofs of a property of its send side, ``proof-free_map`` (its mutant
+27, a slot of the free map never given back) and ``proof-header_read`` (its mutant 19,
+the descriptor queue read in every cycle), left with the free map and the per-output
+choice that release 1.3 removes. The credit property of ``proof-header_read`` is proved
+again, for the closing-order send side, inside ``proof-descriptor_read``.
 
-Sign-off's own mutant builds of the two commits were rerun with the same arguments and the
-words at link 3 traced. The build of ``cb0e7b2`` fails both mutants with that line, and
-that of the release passes them with the same gap. After the rx reset of link 3 the first
-INIT with seen 0 reached the pins 8.6 core cycles later than with no mutant selected (core
-cycle 15,944.8 against 15,936.2), so the INIT that the 64-cycle timer sends next followed
-it by 56.2 core cycles instead of 64.8. The specification lets a first INIT wait behind
-the words still in the transmit FIFO after an rx reset, about 35 core cycles, so the gap is
-legal and the release bench passes it. Neither mutant was caught by a check of what it
-changes. The other eleven bench runs pass with either mutant at both commits.
-
-The trace was repeated on the RTL. The RTL did not change between the two commits, so each
-mutant was applied to a copy of the release RTL, and the bench of each commit was compiled
-against it as sign-off compiles the bench, with random start states (seed 1). Of the 72
-runs, those without a mutant included, only one failed:
-
-.. list-table:: Bench runs on the RTL with mutant 7 or 100
-   :header-rows: 1
-   :widths: 12 30 44
-
-   * - mutant
-     - change in the RTL copy
-     - result
-   * - 7
-     - ``async_fifo.sv`` line 79: ``(5'(DEPTH) - 5'(used)) ^ 5'd1``
-     - Bench of ``cb0e7b2``: ``link_resets`` fails with ``link 1: INIT with seen 0 56.2
-       core cycles after the one before it``, the first INIT leaving 7.2 core cycles late
-       (12,729.9 against 12,722.7). All other runs pass, and every run of the release bench.
-   * - 100
-     - ``tx_link_control.sv`` line 461: ``else if (!carries_ack)``
-     - Every run of both benches passes. On link 1 the first INIT leaves 1.5 core cycles
-       late, and the gap stays over 60 (64.8 core cycles).
-
-Whether the 60-cycle bound catches 100 thus depends on the timing of words around the rx
-reset, which differs between the RTL and sign-off's mutated netlist, with no mutant
-selected, from about 9.7 us on. In the four-state simulation, without random start states,
-every run of both benches passes with either mutant.
-
-.. list-table:: Survivors of the release run at ``link_port`` that the table below does not hold
-   :header-rows: 1
-   :widths: 12 18 20 50
-
-   * - level, number
-     - place
-     - mutation
-     - state
-   * - ``link_port`` 7
-     - ``async_fifo.sv`` line 79, ``u_tx_fifo``
-     - bit 0 of ``write_free`` inverted
-     - The writer sees no free entry at 15 words, and the FIFO refuses a write when full
-       anyway, so the transmit FIFO acts 15 entries deep. Words leave at the link's pace
-       either way, and only their timing moves, within what the specification allows. No
-       check of FIFO occupancy exists, and none was added.
-   * - ``link_port`` 100
-     - ``tx_link_control.sv`` line 462
-     - ``carries_ack`` inverted as the condition that clears ``ack_force``
-     - A forced ACK (after a duplicate or on entering UP) is dropped when it cannot leave
-       in the next cycle, and one that leaves stays forced, so ACK words with unchanged
-       counts go out back to back until a cycle carries no ACK. In ``link_resets`` link 3
-       sent 42 identical ACK words on entering UP, where the original sends 2, on the RTL
-       and in sign-off's mutant build alike. The specification sends an ACK word only on a
-       change of counts, a duplicate, entry to UP or 255 idle cycles. Since release 1.2
-       the link partner checks that rule at the design's transmit pins, and sign-off's
-       mutant run at ``link_port`` catches 100 in run ``host_rules`` with ``link 0: ACK
-       word 10ff1000b3f1917a repeats the acknowledge and credit sent 1.4 core cycles
-       before``. Whether a duplicate draws an ACK within a bound is not checked.
-
-The survivors below change nothing at the ports of the top. Each was run beside the
-original design under the testbench, with every output of both compared on its clock's
-falling edge, and none differed in any of the twelve runs.
-
-Where a proof is named, it is a proof by k-induction on a miter of the partition's RTL and
-a patched copy of it that carries the mutant as sign-off's netlist has it, under the
-stated properties of the logic around it. Each miter compares the outputs that leave the
-logic and the pins of its SRAMs, and holds the registers of the two copies equal except
-where the mutant's change may still stand (``crc_state`` between packets, say). The
-framing of the transmit FIFO's writes is proved as a property of the RTL alone, and so are
-the two proofs of release 1.2's send side, whose miters were too slow for CI (one at depth
-16 took 7 minutes for the induction and timed out in the base case). Every property
-restricts only inputs and can always be met, so none can make a proof vacuous.
-``make proofs`` runs the proofs and passes only when every k-induction succeeds, so an
-unknown, a timeout or a failure fails it. ``make proofs-test`` runs each proof without its
-properties, and each must end with a counterexample from reset. For the two proofs of a
-property it also searches a broken copy of ``host_send`` (the patch under ``broken/``) to the
-stated depth for a trace that breaks the main property, with the other properties left out,
-and must find one. Both run in CI. The miters, patches and scripts are in
-``tests/cases/proofs``.
-
-.. list-table:: Proofs (``make proofs proofs-test`` on commit 182bdc6, 88 s in all; the last two on the tree of commit 1b2a2a6)
+.. list-table:: Proofs (``make proofs proofs-test`` on the RTL of commit ``bd60a99``, 118 s in all)
    :header-rows: 1
    :widths: 16 12 36 8 28
 
@@ -532,51 +466,53 @@ and must find one. Both run in CI. The miters, patches and scripts are in
      - ``link_port`` 10, ``cardston_nic`` 23
      - ``link_port`` with both FIFOs cut at their core sides. The receive FIFO's read_valid
        is low in the cycle after its read side's reset, the transmit FIFO shows no room
-       while its write side is in reset, and the crossbar sends no word and no credit in
-       the cycle after its own reset.
-     - pass, 33 s, depth 3
-     - fails at step 3, 12 s
+       while its write side is in reset, the crossbar sends no word and no credit in the
+       cycle after its own reset, and ``cfg_stop`` is low while the core logic is in
+       reset. The top's clock control holds every stop request low until 16 cycles after
+       the core reset's release. Without the last property the induction fails, since
+       the mutant's early cycle would take a stop request that the original drops.
+     - pass, 37 s, depth 3
+     - fails at step 3, 20 s
    * - ``proof-tx_framing``
-     - ``link_port`` 8
+     - ``link_port`` 9
      - ``tx_link_control`` alone, no mutant. Its FIFO writes are framed and never meet a
        full FIFO, given that the FIFO's write side is in reset from the cycle after a core
        reset begins.
      - pass, 1 s, depth 6
      - fails at step 3, 1 s
    * - ``proof-tx_crc``
-     - ``link_port`` 8
+     - ``link_port`` 9
      - ``tx_back_end`` and its mutant, on any framed word stream that a reset starts
        between packets.
      - pass, 9 s, depth 2
-     - fails at step 3, 11 s
+     - fails at step 3, 10 s
    * - ``proof-read_pending``
      - ``link_port`` 94
      - ``tx_link_control`` and its mutant. A FIFO reset lasts at least two cycles, and the
        link is not UP while it lasts, but for its clearing cycle.
-     - pass, 5 s, depth 4
-     - fails at step 5, 7 s
-   * - ``proof-header_read``
-     - ``cardston_nic`` 19
-     - ``host_send`` with a ``crossbar_input`` of depth 6 on the same reset, and an arbiter
-       that grants only an input whose head is a header; which packet starts and when
-       each staging row is ready are free inputs. A started packet's header has a word
-       credit in the cycle after its start, so the descriptor queue's read data is not used
-       after that cycle. That the outputs then stay the same is argued in the table below,
-       not proved.
-     - pass, 41 s, depth 16
-     - fails at step 2, 3 s, at the six-word credit loop. On a broken copy whose choice
-       does not wait for the last word to leave, the main property alone fails at step 18
-       (85 s, run ``proofs-broken``)
-   * - ``proof-free_map``
-     - ``cardston_nic`` 27
-     - ``host_send`` with slot 53 never released, the release cut to a free input that may
-       give back any slot in use. No allocation takes a slot in use, the free map is the
-       set of free slots but slot 53, and the in-port's count is the number of free slots.
-       It rests on each packet's slot being given back once, which no proof covers.
-     - pass, 70 s, depth 8
-     - fails at step 2, 2 s, at the free-slot count. On a broken copy whose allocation
-       leaves the slot in the free map, the main property alone fails at step 6 (2 s, run
-       ``proofs-broken``)
+     - pass, 6 s, depth 4
+     - fails at step 5, 9 s
+   * - ``proof-descriptor_read``
+     - ``cardston_nic`` 18
+     - ``host_send`` and its mutant, with the ``crossbar_input`` of depth 6 that the
+       original feeds on the same reset, whose credits go to both copies, and an arbiter
+       that grants only an input whose head is a header. The miter also proves that a
+       started packet's header has a word credit in the cycle after its start, and holds
+       the six words and credits of the loop as invariants. ``to_xbar_data`` is compared
+       while ``to_xbar_valid`` is high.
+     - pass, 4 s, depth 4
+     - fails at step 2, 3 s, at the six-word credit loop
+   * - ``proof-count_load``
+     - ``cardston_nic`` 91
+     - ``host_send`` and its mutant, from a reset, with every output compared in every
+       cycle.
+     - pass, 2 s, depth 3
+     - without the reset in the first cycle, fails at step 1, 1 s
+
+With 8 word credits and an input of depth 8, the miter of ``proof-descriptor_read`` finds
+a header that differs at ``to_xbar_data`` 16 cycles after reset, since a whole packet can
+then leave before its header is granted. That check was run once by hand and is not part
+of ``make proofs-test``.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -589,43 +525,65 @@ and must find one. Both run in CI. The miters, patches and scripts are in
    * - ``cardston_nic`` 1
      - ``link_state.sv`` line 44, ``u_link3``
      - ``link_reset`` stuck at 0 in ``quiet``
-     - The quiet timer is loaded with ``REPLAY_TIMEOUT`` in every cycle of a link reset, so
-       only the first cycle of a reset that leaves the receive FIFO running (a tx reset)
-       changes. A word taken then meets the clearing: a header opens a packet that is
-       ignored, ACK and NAK apply only in UP, and the credit of an INIT is replaced by the
-       INIT that brings the link up. With ``REPLAY_TIMEOUT`` at 0, which the specification
-       rules out, words are taken during the whole reset, and an INIT in its last cycle
-       acts one core cycle early. 300 tx resets of link 3, with the partner reset as well,
-       showed no output difference at ``REPLAY_TIMEOUT`` 1, 40 and 1024, and an early INIT
-       with seen 1 at 0.
-   * - ``cardston_nic`` 19 (18 before release 1.2)
+     - Argued, not proved. The quiet timer is loaded with ``REPLAY_TIMEOUT`` in every
+       cycle of a link reset, so only the first cycle of a reset that leaves the receive
+       FIFO running (a tx reset) changes. A word taken then meets the clearing: a header
+       opens a packet that is ignored, ACK and NAK apply only in UP, and the credit of an
+       INIT is replaced by the INIT that brings the link up. Since release 1.3 an open
+       packet also holds ``stat_parked`` low (parked condition, "open from the link"), so
+       if link 3's own region stop stands when such a tx reset forces its gate open, and
+       a header waits in the receive FIFO's read register, the region parks when INIT or
+       the receive timeout ends the ignored packet, up to 64 cycles late. The bench
+       cannot place that header. A probe bench stopped link 3's region under traffic and
+       reset its tx side 40 times, and the region parked again 35 or 36 cycles after
+       each release with and without the mutant. With ``REPLAY_TIMEOUT`` at 0, which the
+       specification rules out, words are taken during the whole reset, and an INIT in
+       its last cycle acts one core cycle early. Before release 1.3, 300 tx resets of link
+       3 with the partner reset as well showed no output difference at
+       ``REPLAY_TIMEOUT`` 1, 40 and 1024.
+   * - ``cardston_nic`` 18
      - ``sram_2p_128x64.sv`` line 12, ``u_host2`` descriptor queue
      - read enable stuck at 1
-     - The queue is then read in every cycle, at the link row of the packet being sent
-       when no packet starts, so its output holds a started packet's header for one cycle
-       only. The header leaves in that cycle unless it has no word credit, and it always
-       has one: a header held at the crossbar stops its own packet at the sixth word, and
-       the credits come back one a cycle before the last word and the next header go. In
-       other cycles only ``to_xbar_data`` changes, with ``to_xbar_valid`` low. Every output of
-       the top hashed in each cycle was the same with and without it in four runs. Proved by ``proof-header_read``.
-   * - ``cardston_nic`` 27
-     - ``host_send.sv`` line 195, ``u_host1`` free map
-     - slot 53 never given back
-     - The count of free slots still counts slot 53, so the in-port takes one packet more
-       than the map holds. It stops at four free on the count, three in the map, so every
-       allocation still finds a free slot and no slot in use is taken, and the port holds
-       as many packets as before. It was not run beside the original design as the others
-       were; all twelve runs pass with it. Proved by ``proof-free_map``.
-   * - ``cardston_nic`` 23 (22 before release 1.2), ``link_port`` 10
+     - The queue is then read in every cycle at ``start_pointer``, which moves on at each
+       start, so its read register holds a started packet's header in the cycle after
+       the start only. The header leaves in that cycle, since it always has a word
+       credit: a packet's 8 words need the 6 credits to come back, so the packet before
+       has been granted, and a granted packet drains one word a cycle. Proved by
+       ``proof-descriptor_read``. A probe of every host's send side found no cycle at the
+       header without a credit in any of the 12 runs of sign-off's bench. Outside a
+       packet only ``to_xbar_data`` changes, with ``to_xbar_valid`` low. The crossbar
+       input takes that word into its head register as not valid only after the
+       packet's last word has left it, and by then the output has unlocked, so no
+       output steers it.
+   * - ``cardston_nic`` 23, ``link_port`` 10
      - ``reset_sync.sv`` line 11, ``u_core_reset_sync`` (of ``u_link3`` at the top)
      - ``stage1`` never reset, so the core logic leaves a core reset one cycle early
      - In that cycle both FIFO core sides stay in reset for 4 more cycles, so no word arrives
        and ``link_reset`` holds the link state, and the crossbar, on its own synchronizer,
-       sends no word and no credit. The early cycle loads ``replay_timeout`` and sets
-       ``to_xbar_data`` with ``to_xbar_valid`` low, which the crossbar, still in reset,
-       drops, and the quiet timer takes the early ``replay_timeout`` in the cycle after,
-       while the link is still held in reset. Proved by ``proof-core_reset_sync``.
+       sends no word and no credit. The early cycle loads ``replay_timeout``, takes
+       ``cfg_stop``, which is still low, and sets ``to_xbar_data`` with ``to_xbar_valid``
+       low, which the crossbar, still in reset, drops, and the quiet timer takes the early
+       ``replay_timeout`` in the cycle after, while the link is still held in reset.
+       Proved by ``proof-core_reset_sync``.
+   * - ``cardston_nic`` 91
+     - ``host_send.sv`` line 230, ``u_host3``
+     - ``step == 3'd0`` stuck at 1 where ``count`` is loaded
+     - ``count`` is then loaded from the header at every word that leaves, not only at the
+       header. The descriptor queue is read only at a start, so the header stays in its
+       read register until the packet's last word has left, and each later load writes
+       the value that ``count`` already holds. Proved by ``proof-count_load``.
    * - ``link_port`` 8
+     - ``async_fifo.sv`` line 79, ``u_tx_fifo``
+     - bit 0 of ``write_free`` inverted
+     - Argued, not proved, and the ports do change. The transmit link control reads only
+       whether ``write_free`` is 0. With the mutant it reads 0 at 15 words, where the
+       original does at 16, and it can never reach 16 words, so the FIFO acts as one of 15
+       entries. Words leave at the link's pace either way, and only their timing moves:
+       a control word written behind a full FIFO can leave one link cycle earlier. The
+       specification accepts any ``FIFO_DEPTH`` from 6 to 16, and the bench's runs at
+       depth 6 pass (``make bench-depth6``), so no check of behaviour that the
+       specification defines can tell the mutant from a legal design.
+   * - ``link_port`` 9
      - ``tx_back_end.sv`` line 54
      - bit 31 of ``crc_state`` inverted when a control word or a trailer passes
      - The CRC restarts at every header, and from every reset of the transmit FIFO on, the
@@ -635,7 +593,7 @@ and must find one. Both run in CI. The miters, patches and scripts are in
        (``proof-tx_framing``), and the mutated back end equal to the original on any framed
        stream (``proof-tx_crc``). That the FIFO keeps the order of its words is not proved.
    * - ``link_port`` 94
-     - ``tx_link_control.sv`` line 388
+     - ``tx_link_control.sv`` line 389
      - ``read_pending`` not cleared by the transmit FIFO reset
      - The FIFO reset lasts at least 4 cycles and holds the link out of UP, so no packet
        starts. ``read_pending`` can be set only in the first cycle of the reset and clears
