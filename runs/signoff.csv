@@ -23,7 +23,7 @@ link_port,bench_host_packet_cycles,8
 link_port,bench_link_behind_host_cycles,18.51
 link_port,bench_link_packet_cycles,8
 link_port,bench_link_to_host_cycles,26.73
-link_port,bench_mix_host_packet_cycles,7.86
+link_port,bench_mix_host_packet_cycles,8.73
 link_port,bench_mix_link_packet_cycles,8
 link_port,bench_recovered_link_packet_cycles,8
 link_port,cell_area_um2,2546.47
