@@ -78,7 +78,7 @@ release 1.3's link packet start, send order and region stop (section Release 1.3
        receive timeout ends an open packet nullified. The queue's read side supplies
        the missing words, so the PHY is never stalled.
      - Bench run ``partner_faults`` (a partner reset after four words, a partner silent
-       after three) and ``link_resets`` (a local rx reset and tx reset in mid-packet).
+       after five) and ``link_resets`` (a local rx reset and tx reset in mid-packet).
    * - R6
      - Host2 is stopped. A packet for host2 at the head of link 0's in-order queue never
        gets a grant, and link 0 stops until host2 restarts.

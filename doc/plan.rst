@@ -1091,8 +1091,10 @@ reference model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        16.04)
      - R1, R2, S1, S2, S3
    * - ``host_mix``
-     - every host sends 7 of 9 packets to fully loaded links
-     - R3
+     - every host sends 7 of 9 packets to fully loaded links; in sign-off the links
+       also send 240 packets each to the hosts, and the run fails above 9.0 core cycles
+       a packet at the hosts or 8.0 link cycles at the links
+     - R3, R14
    * - ``core_reset``
      - a core reset after beat 10 of a 32-beat message, a descriptor and a register read
        in the first cycle after reset
@@ -1102,14 +1104,29 @@ reference model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        each link in mid-packet, with the partner sending in the first cycle after each
        release
      - R5
+   * - ``link_to_host``
+     - a link-to-host packet's latency, host-bound packets with a bad CRC, and host-bound
+       packets cut by a partner reset after each of words 1 to 7 and by receive resets
+     - R17
+   * - ``link_behind_host``
+     - a link-bound packet sent directly behind a host-bound one on the same link, to
+       every other link at every clock phase, at most 24 core cycles
+     - R17
    * - ``partner_faults``
      - each partner in turn resets after four words of a packet, then all four fall silent
-       after three words
+       after five words
      - R5, S3
    * - ``region_stop``
      - host2 stopped with traffic addressed to it, link 2 stopped, reset in both link
        domains and restarted while its partner sends
      - R6, R8, S4
+   * - ``region_stop_waiting`` and the other region stops
+     - a host region stopped while its packet waits at its crossbar input, a link region
+       likewise, a host region with a busy out-stream, a link region with unacknowledged
+       packets, the crossbar and registers region with packets in the crossbar and with
+       every source sending; every packet arrives once, no beat repeats, credits and byte
+       counters add up
+     - R18
    * - ``registers``
      - reset values, unmapped offsets, strobes, a read and a write on one address,
        counters read while they count, ``HOST_ENABLE`` cleared in mid-message, each
@@ -1118,16 +1135,24 @@ reference model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``host_rules``
      - the in-port's framing rules from the reference model's vectors
      - S6
+   * - ``busy_output``, ``busy_output_quiet``, ``saturated_output``
+     - links keep a host output busy or saturated while a host sends to it and to other
+       outputs; every packet arrives in closing order, and the longest wait for the busy
+       output stays within seven packets of eight cycles above the unloaded path
+     - R15, wait bound
+   * - ``core_reset``, ``queue_reset``, ``full_every_host``
+     - core resets with the send side holding packets, and every host port filled to its
+       64 slots, drained and filled again
+     - R7, R16
    * - ``random``, seeds 1 to 3
      - all-to-all traffic with host self-routes, back-pressure and faults of every kind
        in both directions, then credit conservation
      -
 
-All twelve runs pass in Verilator and in the four-state simulator. The workload run
-gives ``host_packet_cycles`` 9.00, ``link_packet_cycles`` 8.00 and ``hop_latency_cycles``
-15.58. Sign-off runs the same testbench on the RTL and the netlists. On the RTL it
-reached 100% of lines and 99.8% of branches, and the runs caught 26 of 30 mutants over
-all modules and 18 of 20 in control logic, against bars of 26 and 14.
+Sign-off groups the runs into twelve launches of the testbench, which pass in Verilator
+and in the four-state simulator. The workload run gives ``host_packet_cycles`` 8.00,
+``link_packet_cycles`` 8.00 and ``hop_latency_cycles`` 15.58. Sign-off runs the same
+testbench on the RTL and the netlists.
 
 Protocol models
 ===============
