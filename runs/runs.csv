@@ -55,3 +55,8 @@ release-1.2,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15005,make signoff REL
 release-1.2-second,link_port,route,0.0518,0.000,0.0036,,0,2518.7,15005,make signoff RELEASE=1 on a fresh clone of f3c6baa: SIGNOFF PASS (29 checks; record 21 of 21); 21.85 mW; drop 0.33%
 release-1.2-second,cardston_nic,eco,0.0589,0.000,0.0095,,0,8772.9,60505,make signoff RELEASE=1 on a fresh clone of f3c6baa: SIGNOFF FAIL on goals alone (10.10 and 9.08; 29 passed; record 21 of 21); 0 of 9 project checks failed; hand-off read back; 991 hold buffers; 193.44 mW; drop 1.88%
 link-start-words,cardston_nic,bench,,,,,,,,copies of df4c697 whose link receive queues start a packet after 4/5/6 stored words: loaded host mix 9.39/8.12 9.31/8.09 9.16/8.02; hop latency 22.13/23.80/25.20 against 15.63
+release-1.3-record,link_port,route,0.0700,0.000,0.0019,,0,2546.5,15086,sign-off --record on the layout of commit 1ad819d's RTL: SIGNOFF PASS (29 checks); 21.94 mW; drop 0.33%; mutants 86.7/95% before the rate check in its bench (90/95% after)
+release-1.3-record,cardston_nic,eco,0.0133,0.000,0.0099,,0,7306.0,49381,sign-off --record of size bench placement gatesim slack power exceptions constrained routing goals on the layout of commit bd60a99's RTL: all passed; 192.36 mW; goals 8.73 and 8.00; the other checks passed in runs of their own (release-1.3-checks): clocks electrical corners parasitics equiv rtl structure crossings grid macros sdc lvs drc ir levels; antenna and frozen not applicable
+release-1.3-checks,cardston_nic,eco,0.0133,0.000,0.0099,,0,7306.0,49381,make scripts 0 of 9 failed; 910 hold buffers; flat core_clk +19.2/+10.1 ps; skew across the hierarchy 81.1 ps; drop 1.88%; mutants 90/95%; coverage 100/99.8%
+release-1.3,link_port,route,0.0700,0.000,0.0019,,0,2546.5,15086,make signoff RELEASE=1 on a fresh clone of 3257d51: SIGNOFF PASS (29 checks; record 23 of 23; faults 3 of 3; lock not applicable outside the folder of the locked limits); 21.94 mW; drop 0.33%
+release-1.3,cardston_nic,eco,0.0133,0.000,0.0099,,0,7306.0,49381,make signoff RELEASE=1 on a fresh clone of 3257d51: SIGNOFF PASS (30 checks; record 25 of 25; goals 8.73 and 8.00; faults 3 of 3); 0 of 9 project checks failed; hand-off read back (147 checks); 910 hold buffers; 192.36 mW; drop 1.88%
