@@ -314,7 +314,9 @@ queues.
 
 ``link_port`` grows by 16 slot flags with their start logic and its parked report, a
 few dozen cells on its 13,608. Both levels keep the outlines of release 1.1 (section
-Outline).
+Outline). As built, sign-off counts 29,030 synthesized cells at the top, 8,654 fewer than
+release 1.2, and 13,568 in ``link_port``, whose 18 new registers came with 38 fewer cells
+elsewhere after synthesis (run ``release-1.3``).
 
 Tests
 -----
