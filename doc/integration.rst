@@ -341,7 +341,9 @@ takes only that link through INIT.
    * - link side of each FIFO, receive front end, transmit back end
      - 6 link cycles (8.6 core cycles)
    * - AXI4-Lite side of the registers
-     - 16 core cycles after the core logic, at a falling edge of cfg_clk
+     - 18 core cycles after the core logic, at a falling edge of cfg_clk (core edge 20);
+       ``awready``, ``wready`` and ``arready`` rise at the 11th rising edge of cfg_clk
+       after the release (core edge 23)
    * - regional clock gates held open
      - 16 core cycles after the region's reset synchronizer releases
 

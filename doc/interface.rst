@@ -377,9 +377,9 @@ that are both UP do not answer each other without end.
 
 A link end is held in DOWN_SEND while any of its resets is asserted or its
 ``LINK_ENABLE`` bit is 0, and sends no INIT while the bit is 0. While any of these
-conditions holds, and for ``REPLAY_TIMEOUT`` core cycles after the last of them ends, the
-link end drops every received word, INIT included, while it sends INIT with seen 0 as
-usual. Inside the partition a reset ends 6 core cycles after its pin rises, so the quiet
+conditions holds, and for ``REPLAY_TIMEOUT`` core cycles after the last of them ends
+(the value held when the last of them ends), the link end drops every received word,
+INIT included, while it sends INIT with seen 0 as usual. Inside the partition a reset ends 6 core cycles after its pin rises, so the quiet
 time ends ``REPLAY_TIMEOUT`` + 6 core cycles after the release. Words of the old session
 that are still on the link are then lost and cannot be taken into the new session.
 ``REPLAY_TIMEOUT`` must therefore be more than 0 and exceed the round trip of a word and
@@ -409,7 +409,8 @@ and whenever it receives INIT with seen 0 in UP.
   discarded when its last word arrives. A packet whose header arrives in the clearing
   cycle or later is kept, and is sent, numbered from 0, once the link is UP.
 - A packet that is being sent on the link is finished as it is, unless the transmit
-  FIFO is reset.
+  FIFO is reset. A header that enters the transmit FIFO after the clearing carries the
+  cleared counts.
 
 Packets unacknowledged at the clearing are lost at this layer.
 
@@ -556,7 +557,6 @@ it, forwards it with bad set and returns its credit when its slot drains.
 An open received packet, one whose header has arrived, is ended nullified by any of:
 
 - a header that arrives before its eighth word,
-- a body word after its trailer position, or a trailer before it,
 - an INIT word,
 - a reset of any domain of the receiving port,
 - the receive timeout, in the 64th consecutive core cycle in which no word of the
@@ -600,7 +600,8 @@ gives ceil(N / 6) packets.
 ``in_ready`` is high while the port's ``HOST_ENABLE`` bit is 1, its region's stop
 request is not seen and its send staging buffer has at least 4 free packet slots of its
 64. A packet takes a slot at its first payload word and frees it when its last word
-leaves for the crossbar. The port processes one beat per cycle and never stalls a beat
+leaves for the crossbar. ``in_ready`` follows the free slot count two core cycles late,
+so a port can hold 62 packets. The port processes one beat per cycle and never stalls a beat
 that it has taken.
 
 Send order
@@ -654,8 +655,8 @@ In-stream special cases
 - After a core reset the in-port accepts and discards beats until a beat with
   ``in_first`` set, which starts a message.
 - ``in_ready`` is low in reset and while the port's ``HOST_ENABLE`` bit is 0. Clearing
-  the bit in mid-message lowers ``in_ready`` 3 core cycles after the cfg_clk edge of the
-  write. The open message and its partial packet stay open, packets already closed are
+  the bit in mid-message lowers ``in_ready`` at the second core_clk edge after the cfg_clk
+  edge at which the register changes. The open message and its partial packet stay open, packets already closed are
   still sent, and setting the bit again continues the message.
 - A route that names the host port's own output is served like any other, and the
   packet returns on the port's own out-stream.
@@ -836,7 +837,7 @@ shows in the next read. A read of a control register returns the value at edge 3
      - ``awready`` and ``wready`` high again
 
 A written value reaches the link ports and host ports one core cycle after the cfg_clk
-edge at which the register changes, and a host port's ``in_ready`` two core cycles
+edge at which the register changes, and a host port's ``in_ready`` one core cycle
 later.
 
 Counters and timer
@@ -1047,7 +1048,9 @@ transmit back end with the transmit FIFO's read side.
    * - link side of each FIFO, receive front end, transmit back end
      - 6 link cycles (8.6 core cycles)
    * - AXI4-Lite side of the registers
-     - 16 core cycles after the core logic, at a falling edge of cfg_clk
+     - 18 core cycles after the core logic, at a falling edge of cfg_clk (core edge 20);
+       ``awready``, ``wready`` and ``arready`` rise at the 11th rising edge of cfg_clk
+       after the release (core edge 23)
    * - regional clock gates held open
      - 16 core cycles after the region's reset synchronizer releases
 
@@ -1067,7 +1070,7 @@ transmit back end with the transmit FIFO's read side.
        Each host in-port then discards beats until the next beat with ``in_first``.
        cfg_clk, and with it ``cfg_clk_out``, stops low while ``core_rst_n`` is held and
        starts at the first core_clk edge after the core reset synchronizer releases. The
-       AXI4-Lite side stays in reset for 16 core cycles more, eight cfg_clk edges.
+       AXI4-Lite side stays in reset for 18 core cycles more, nine cfg_clk edges.
    * - ``rx_rst_nK``
      - Resets link K's receive front end and both sides of its receive FIFO. The core
        side ends an open packet nullified and takes link K through INIT. Packets already
@@ -1105,7 +1108,12 @@ No port accepts a transfer while the logic behind it is in reset:
 An access offered in the first cycle after a reset ends waits until the port's ready
 rises, and is then taken normally. A register read after a core reset returns the reset
 values. While the logic behind a port is in reset, its outputs hold the values above and are
-never unknown.
+never unknown. Core logic takes ``core_rst_n`` at the first core_clk edge after it falls,
+so ``hostH_out_first``, ``hostH_out_last`` and link_port's registered core_clk outputs
+(``to_xbar_valid``, ``from_xbar_credit``, ``stat_rx_packet``, ``stat_tx_packet``) keep
+their values up to that edge, while ``hostH_in_ready`` and ``hostH_out_valid`` are low at
+once, and ``cfg_clk_out`` and the AXI4-Lite outputs also change at that edge, with
+``cfg_clk_out`` not rising again before the release.
 
 Ports of link_port
 ==================
@@ -1194,7 +1202,8 @@ crossbar after reset.
      - out
      - 1
      - core_clk
-     - registered, the partition sees ``cfg_stop`` and is parked (section Region stop)
+     - registered, the partition sees ``cfg_stop`` and is parked (section Region stop);
+       it follows a fall of ``cfg_link_enable`` up to three core_clk edges late
    * - ``stat_rx_packet``
      - out
      - 1
