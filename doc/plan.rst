@@ -190,12 +190,30 @@ measures, and release 1.3 removed the queues and the vector (section Size).
 Rate under link load
 --------------------
 
-The load is the host mix (each host sends seven of nine packets to links) with
-link-to-host traffic at 52% of each host output's capacity on top of the mix's own 24%
-(240 link packets a link, ``make bench-host-mix-links``). In it each link is fed by one
-host at a time, with seven of that host's nine packets. A link at 8 link cycles a packet
-therefore needs its host at 8 x 1.44 x 7 / 9 = 8.96 core cycles a packet, since a link
-cycle is 1.44 core cycles. The link goal of 8 in this mix is thus a host rate of 8.96,
+The goals of the host mix under link load, 9.0 core cycles a packet at every host
+in-port and 8.0 link cycles a packet at every link transmitter, hold for the following
+load, which the bench's ``host_mix`` run offers with ``+mix_link_packets=240`` (``make
+bench-host-mix-links``), and are stated for no other.
+
+- Every host offers each beat at once and takes every out-stream beat at once. Host H
+  sends 48 rounds of two messages. In round r it sends 42 payload beats (seven packets
+  of six words) to link (H + r) mod 4, then 12 payload beats (two packets) to host
+  (H + 1 + r mod 3) mod 4, so each link is fed by one host at a time.
+- Every link partner holds 240 packets of six payload words from the start. Its p-th
+  packet names host output (K + p) mod 4 for link K, and it leaves four idle link cycles
+  after each packet, so it sends at most one packet per 12 link cycles (17.28 core
+  cycles).
+- Each host output thus takes 52% of a capacity of one packet per 9 core cycles from the
+  links, on top of 24% from the hosts.
+- A host's rate is the core cycles from the in-port beat that closes its packet 250 to
+  the one that closes packet 400 (counted from 0), over 150. A link's rate is the link
+  cycles from the header of its packet 150 to that of packet 300 that it sends, over
+  150. Each goal is held by
+  the worst of the four.
+
+Since a link takes seven of its host's nine packets, a link at 8 link cycles a packet
+needs its host at 8 x 1.44 x 7 / 9 = 8.96 core cycles a packet, as a link cycle is 1.44
+core cycles. The link goal of 8 in this mix is thus a host rate of 8.96,
 and the send side is sized for 8.96 under this load, not for 9. A host at 9.00 would
 give 8.04 link cycles a packet (design review R14).
 
