@@ -79,7 +79,8 @@ module async_fifo #(
   assign write_free = write_reset_n ? 5'(DEPTH) - 5'(used) : 5'd0;
   assign write_count_next = (write_count == LAST_COUNT) ? '0 : write_count + 1'b1;
 
-  always_ff @(posedge write_clk) begin
+  // pointers are cleared at the assertion of a side's reset, whether or not its clock runs
+  always_ff @(posedge write_clk or negedge write_reset_n) begin
     if (!write_reset_n) begin
       write_count <= '0;
       write_gray <= GRAY_START;
@@ -109,7 +110,7 @@ module async_fifo #(
   assign empty = write_gray_seen == read_gray;
   assign read_count_next = (read_count == LAST_COUNT) ? '0 : read_count + 1'b1;
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_count <= '0;
       read_gray <= GRAY_START;

@@ -147,7 +147,9 @@ module link_port #(
     .sync_rst_n  (tx_read_synced_n)
   );
 
-  reset_hold u_rx_fifo_write_reset_hold (
+  reset_hold #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_rx_fifo_write_reset_hold (
     .clk        (rx_clk),
     .sync_rst_n (rx_write_synced_n),
     .rst_n      (rx_reset_n)
@@ -165,7 +167,9 @@ module link_port #(
     .rst_n      (tx_fifo_write_reset_n)
   );
 
-  reset_hold u_tx_fifo_read_reset_hold (
+  reset_hold #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_tx_fifo_read_reset_hold (
     .clk        (tx_clk),
     .sync_rst_n (tx_read_synced_n),
     .rst_n      (tx_reset_n)

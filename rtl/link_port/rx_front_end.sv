@@ -28,14 +28,21 @@ module rx_front_end (
   logic        trailer_good;
   logic        trailer_inverted;
 
-  // input register
+  // input register; the word type and the framing below are cleared at the assertion of a
+  // reset, since rx_clk may be stopped while it is asserted
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      type_held <= TYPE_IDLE;
+    end else begin
+      type_held <= rx_type;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       data_held <= 64'd0;
-      type_held <= TYPE_IDLE;
     end else begin
       data_held <= rx_data;
-      type_held <= rx_type;
     end
   end
 
@@ -66,20 +73,25 @@ module rx_front_end (
   assign trailer_inverted = data_held[31:0] == crc_state;
 
   // framing
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       open <= 1'b0;
       index <= 3'd0;
-      crc_state <= 32'hFFFFFFFF;
     end else if (is_header) begin
       open <= 1'b1;
       index <= 3'd1;
-      crc_state <= crc_next;
     end else if (is_body) begin
       index <= index + 3'd1;
-      crc_state <= crc_next;
     end else if (is_trailer) begin
       open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      crc_state <= 32'hFFFFFFFF;
+    end else if (is_header || is_body) begin
+      crc_state <= crc_next;
     end
   end
 

@@ -36,12 +36,12 @@ module tx_back_end (
     .next_state (control_state)
   );
 
-  // output register; the trailer of a nullified packet (bit 0 set) carries the inverted crc
-  always_ff @(posedge clk) begin
+  // output register; the trailer of a nullified packet (bit 0 set) carries the inverted crc.
+  // the pins send idle words from the assertion of a reset, since the clock may be stopped
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tx_data <= 64'd0;
       tx_type <= 2'b00;
-      crc_state <= 32'hFFFFFFFF;
     end else if (!word_valid) begin
       tx_data <= 64'd0;
       tx_type <= 2'b00;
@@ -54,13 +54,21 @@ module tx_back_end (
         TYPE_HEADER, TYPE_BODY: begin
           tx_data <= word_data;
           tx_type <= word_type;
-          crc_state <= crc_next;
         end
         TYPE_TRAILER: begin
           tx_data <= {32'd0, word_data[0] ? crc_state : ~crc_state};
           tx_type <= TYPE_BODY;
         end
       endcase
+    end
+  end
+
+  // packet crc
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      crc_state <= 32'hFFFFFFFF;
+    end else if (word_valid && (word_type == TYPE_HEADER || word_type == TYPE_BODY)) begin
+      crc_state <= crc_next;
     end
   end
 

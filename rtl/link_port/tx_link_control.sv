@@ -462,10 +462,11 @@ module tx_link_control (
         sent_ack <= ack_number;
         sent_credit <= credit_count;
       end
-      if (ack_request || up_entry) begin
-        ack_force <= 1'b1;
-      end else if (carries_ack) begin
+      // a word that carries the counts in the cycle of the request answers it
+      if (carries_ack) begin
         ack_force <= 1'b0;
+      end else if (ack_request || up_entry) begin
+        ack_force <= 1'b1;
       end
       if (carries_ack || !link_up) begin
         keepalive <= 8'd0;
