@@ -171,7 +171,7 @@ read_checked_sdc $env(SDC_FUNC)
 # The flat view counts the host budgets from the mean over every core_clk register, the partitions'
 # too, which this view cannot see. Flat hold at the host inputs came out up to 15.8 ps under this
 # view's in the rebuilds so far, so the host inputs are repaired against a budget 25 ps tighter.
-set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_last host*_out_ready"]
+set host_inputs [get_ports "host*_in_data* host*_in_valid host*_in_first host*_in_last host*_out_ready"]
 set_input_delay {*}[at_mean_arrival core_clk] -min -25.0 $host_inputs
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $env(HOLD_CELLS)
