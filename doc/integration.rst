@@ -320,7 +320,9 @@ They may be asserted and released in any order, on these conditions:
   the regional clock gates are held open for 16 core cycles after each release.
 - ``rx_rst_nK`` and ``tx_rst_nK`` are held by each PHY while its clock is not yet
   stable. Each link clock runs from the release of its reset until its domain has left
-  reset, 6 link cycles later.
+  reset, 6 link cycles later. The clock may stop while the reset is asserted, since the
+  link side enters reset at the assertion and the transmit pins send idle words from
+  then.
 - The host interface logic is reset with ``core_rst_n``, and the AXI4-Lite master is
   held in reset until ``cfg_clk_out`` runs.
 

@@ -369,11 +369,12 @@ that waits behind the words still in the transmit FIFO after an rx reset. While 
 partner's packets, ACK and NAK words. The credit field of an INIT is applied in every
 state. INIT with seen 0 received in SEEN_SEND is ignored.
 
-On entering UP, a link end sends an ACK word. In UP it answers an INIT with seen 1 with
-one INIT with seen 1, in case the partner missed its last one, but only until the
-first ACK, NAK or header from the partner has arrived since it entered UP. A partner
-that is still in SEEN_SEND sends none of these and so gets its answer, while two ends
-that are both UP do not answer each other without end.
+On entering UP, a link end sends one ACK word, unless a header or NAK, which carries the
+counts, leaves first. In UP it answers an INIT with seen 1 with one INIT with seen 1, in
+case the partner missed its last one, but only until the first ACK, NAK or header from
+the partner has arrived since it entered UP. A partner that is still in SEEN_SEND sends
+none of these and so gets its answer, while two ends that are both UP do not answer each
+other without end.
 
 A link end is held in DOWN_SEND while any of its resets is asserted or its
 ``LINK_ENABLE`` bit is 0, and sends no INIT while the bit is 0. While any of these
@@ -434,8 +435,8 @@ with a credit), or an ACK word. An ACK word is sent when nothing else is to be s
 any of the following holds:
 
 - the acknowledge or credit count has changed since the last header, ACK or NAK sent,
-- a duplicate has been received,
-- the link has just entered UP,
+- a duplicate has been received, or the link has entered UP, since the last header, ACK
+  or NAK sent, counting one sent in the same cycle,
 - no header, ACK or NAK has been sent for 255 core cycles in UP.
 
 Because both counts are cumulative, a lost ACK or credit is made good by the next one
@@ -1034,7 +1035,10 @@ each domain that it reaches. A clock-crossing FIFO side is reset by the AND of t
 resets of both its clocks and of its link's ``LINK_ENABLE`` bit, synchronized into that
 side's clock and held for 4 more cycles of it, so a reset of either clock flushes both
 sides. The receive front end is reset with the receive FIFO's write side, and the
-transmit back end with the transmit FIFO's read side.
+transmit back end with the transmit FIFO's read side. A link side enters reset as soon as
+its reset or a cleared ``LINK_ENABLE`` bit reaches it, whether or not its link clock runs,
+and ``linkK_tx_data`` and ``linkK_tx_type`` send idle words from then. A core side enters
+reset at the next core_clk edge.
 
 .. list-table:: Release after the last reset rises
    :header-rows: 1

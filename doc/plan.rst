@@ -529,16 +529,19 @@ boundary between them is timed. Inside ``link_port`` the clock ports are ``core_
 ``rx_clk`` and ``tx_clk``.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at 200 MHz and
-cfg_clk at 100 MHz, because the divider keeps running. ``scan_en`` is 1, every clock gate
-passes its clock through its test enable, and the mux-D scan chains shift. There are 21
-chains. Each partition has four (one on rx_clk, one on tx_clk, two on core_clk), the top
-has four on core_clk and one on cfg_clk. A chain never mixes clocks. The reset
-synchronizers, the first stages of the signal synchronizers, the cfg_clk divider and
-the cfg_clk reset flop stay off the chains. Scan flops are swapped in after the
-floorplan and stitched by location after the first global placement. In the first
-stitching the partition's chains hold 1,180 (rx_clk), 187 (tx_clk), 1,055 and 1,056
-(core_clk) flops, and the top's core_clk chains about 2,160 each and its cfg_clk chain
-142 (runs ``link_port-2026-12-20-placement-depth16`` and ``cardston_nic-first-placement``).
+cfg_clk at 100 MHz, because the divider keeps running. ``scan_en`` is 1, every clock
+gate passes its clock through its test enable, and the mux-D scan chains shift. There
+are 21 chains. Each partition has four (one on rx_clk, one on tx_clk, two on core_clk),
+the top has four on core_clk and one on cfg_clk. A chain never mixes clocks. The reset
+synchronizers, the first stages of the signal synchronizers, the cfg_clk divider and the
+cfg_clk reset flop stay off the chains, as do the flops that a link reset clears at its
+assertion (the FIFO pointers, the link-side reset holds, the transmit output register
+and the receive framing), because the kit has no scan flop with an asynchronous reset.
+Scan flops are swapped in after the floorplan and stitched by location after the first
+global placement. In the first stitching the partition's chains hold 1,180 (rx_clk), 187
+(tx_clk), 1,055 and 1,056 (core_clk) flops, and the top's core_clk chains about 2,160
+each and its cfg_clk chain 142 (runs ``link_port-2026-12-20-placement-depth16`` and
+``cardston_nic-first-placement``).
 Once the clock trees are built, and before hold is repaired, the chains are ordered anew
 along them. A chain takes the flops of one clock region subtree by subtree and leaf
 buffer by leaf buffer, nearest first, so that most links join two flops of one leaf.
@@ -550,8 +553,13 @@ branch, the crossbar and registers, host2 and host3, which takes five lockup lat
 In the partition each clock is one region, so no chain there needs a latch.
 
 Resets are active low, asserted asynchronously and released through a synchronizer in
-each domain. The behaviour of each reset alone is specified in the interface
-specification, section Resets.
+each domain. A PHY may stop its link clock while it holds the link's reset, so the link
+side of each FIFO, the receive framing and the transmit output register are cleared
+asynchronously at the assertion, and the reset hold behind each link-side synchronizer
+asserts at once and releases on its own clock. The core-side reset holds assert at a
+core_clk edge, since the partition's gate is forced open while any of its resets is
+asserted. The behaviour of each reset alone is specified in the interface specification,
+section Resets.
 
 Sizes
 =====
