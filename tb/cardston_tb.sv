@@ -38,7 +38,11 @@ module cardston_tb;
     end
   end
 
-  // link clocks share the period with distinct phases
+  // link clocks share the period with distinct phases. A held clock stops low after its next
+  // falling edge and rises again half a period after the release.
+  logic [3:0] rx_clk_hold = 4'b0000;
+  logic [3:0] tx_clk_hold = 4'b0000;
+
   for (genvar k = 0; k < 4; k++) begin : g_link_clocks
     initial begin
       rx_clk[k] = 1'b0;
@@ -46,6 +50,9 @@ module cardston_tb;
       forever begin
         #(LINK_PERIOD / 2.0);
         rx_clk[k] = ~rx_clk[k];
+        if (!rx_clk[k] && rx_clk_hold[k]) begin
+          wait (!rx_clk_hold[k]);
+        end
       end
     end
     initial begin
@@ -54,6 +61,9 @@ module cardston_tb;
       forever begin
         #(LINK_PERIOD / 2.0);
         tx_clk[k] = ~tx_clk[k];
+        if (!tx_clk[k] && tx_clk_hold[k]) begin
+          wait (!tx_clk_hold[k]);
+        end
       end
     end
   end
@@ -662,10 +672,10 @@ module cardston_tb;
   // start of every run: all resets asserted, then released one domain at a time
 
   task automatic initial_reset();
+    checking = 1'b0;
     core_rst_n = 1'b0;
     rx_rst_n = 4'b0000;
     tx_rst_n = 4'b0000;
-    checking = 1'b0;
     host_enabled = 4'hF;
     wait_cycles(24);
     for (int k = 0; k < LINKS; k++) begin
@@ -2165,6 +2175,170 @@ module cardston_tb;
     end
   endtask
 
+  task automatic hold_link_clock(input int link, input bit transmit, input bit hold);
+    if (transmit) begin
+      tx_clk_hold[link] = hold;
+    end else begin
+      rx_clk_hold[link] = hold;
+    end
+  endtask
+
+  // reset offsets from the last clock edge and reset lengths, in ns
+  real stop_offsets [4] = '{0.001, 0.3, 1.9, 5.0};
+  real stop_holds [4] = '{18.0, 266.0, 60.0, 140.0};
+
+  // transmit reset offset_ns after the tx_clk edge that launched a body word in mid-packet or an
+  // ACK word. With stop_clock set, the clock stops after that edge and restarts as the reset is
+  // released. The partner's reset watch checks the pins.
+  task automatic transmit_reset_probe(input int link, input bit stop_clock, input bit after_ack,
+                                      input real offset_ns, input real hold_ns);
+    int watches;
+    int edges;
+    bit found;
+    if (after_ack) begin
+      for (int p = 0; p < 6; p++) begin
+        link_packet(link, 4 + link, 6);
+      end
+    end else begin
+      for (int h = 0; h < HOSTS; h++) begin
+        host_message(h, link, 24);
+      end
+    end
+
+    // the edge that launched the word
+    watches = pk_reset_watches[link];
+    found = 0;
+    edges = 0;
+    while (!found && edges < 4000) begin
+      tx_edge(link);
+      #0.001;
+      edges++;
+      if (after_ack) begin
+        found = link_tx_type[link] == 2'b01 && link_tx_data[link][63:60] == OP_ACK;
+      end else begin
+        found = link_tx_type[link] == 2'b11 && pk_rx_position[link] >= 2 && pk_rx_position[link] <= 5;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("link %0d: no %s at the transmit pins to reset after", link,
+                     after_ack ? "ACK word" : "packet body word"));
+    end
+
+    hold_link_clock(link, 1, stop_clock);
+    #(offset_ns - 0.001);
+    tx_rst_n[link] = 1'b0;
+    sb_disturb(link, 1, 1);
+    $display("tx reset of link %0d %0.3f ns after %s, tx_clk %s, held %0.1f ns", link, offset_ns,
+             after_ack ? "an ACK word" : "a body word", stop_clock ? "stopped" : "running", hold_ns);
+    #(hold_ns);
+    tx_rst_n[link] = 1'b1;
+    hold_link_clock(link, 1, 0);
+    start_quiet(link);
+
+    edges = 0;
+    while (pk_reset_watches[link] == watches && edges < 3000) begin
+      tx_edge(link);
+      edges++;
+    end
+    if (pk_reset_watches[link] == watches) begin
+      fail($sformatf("link %0d: transmit reset watch saw no INIT within 3000 tx_clk edges of the release", link));
+    end
+
+    settle_links(300, "transmit reset");
+    wait_delivered(10000, "transmit reset");
+  endtask
+
+  // receive reset while rx_clk is stopped, released as the clock starts again. The partner falls
+  // silent for 60 link cycles after four words of a packet, so the receive FIFO's write pointer has
+  // moved and no word follows the release at once. An INIT with seen 1 from the design before an
+  // INIT sent by the partner near the end of the quiet time can have arrived means that it took a
+  // word of the old session.
+  task automatic receive_reset_probe(input int link, input real offset_ns, input real hold_ns);
+    int words;
+    int waited;
+    bit restarted;
+    real release_time;
+    real restart_delay;
+    sb_disturb(link, 1, 1);
+    pk_silent_after_words[link] = 4;
+    pk_silent_cycles[link] = 60;
+    link_packet(link, 4 + link, 6);
+    sb_set_fate(sb_count - 1, FATE_LOSSY);
+    waited = 0;
+    while (pk_silent_cycles[link] != 0 && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (pk_silent_cycles[link] != 0) begin
+      fail($sformatf("link %0d: partner never reached the fourth word of its packet", link));
+    end
+
+    repeat (2) rx_edge(link);
+    hold_link_clock(link, 0, 1);
+    #(offset_ns);
+    rx_rst_n[link] = 1'b0;
+    $display("rx reset of link %0d %0.3f ns after the last rx_clk edge, rx_clk stopped, held %0.1f ns", link,
+             offset_ns, hold_ns);
+    #(hold_ns);
+    words = pk_words_to_design[link];
+    rx_rst_n[link] = 1'b1;
+    release_time = $realtime;
+    if ($value$plusargs("rx_restart_delay_ns=%f", restart_delay)) begin
+      #(restart_delay);
+    end
+    hold_link_clock(link, 0, 0);
+    start_quiet(link, 1);
+
+    // until the link is up again
+    waited = 0;
+    restarted = 0;
+    while (!(restarted && pk_state[link] == 2 && pk_design_up[link]) && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+      restarted |= pk_state[link] != 2;
+      if (link_tx_type[link] == 2'b01 && link_tx_data[link][63:60] == OP_INIT && link_tx_data[link][59]
+          && pk_partner_init_time[link] < release_time + (REPLAY_TIMEOUT_RESET - 20) * core_period) begin
+        fail($sformatf("link %0d: INIT with seen 1 %0.1f core cycles after the receive reset ended, before any INIT of the partner could be taken",
+                       link, ($realtime - release_time) / core_period));
+        break;
+      end
+    end
+    if (!restarted) begin
+      fail($sformatf("link %0d: no INIT from the design after the receive reset", link));
+    end
+    if (pk_words_to_design[link] == words) begin
+      fail($sformatf("link %0d: the partner sent nothing after the receive reset", link));
+    end
+
+    settle_links(300, "receive reset with rx_clk stopped");
+    wait_delivered(10000, "receive reset with rx_clk stopped");
+  endtask
+
+  // the partner restarts its session with the link up and packets accepted, so that the counts
+  // change at the clearing; the design must send its ACK word on entering UP again, once
+  task automatic entry_ack_probe(input int link);
+    int entries;
+    for (int p = 0; p < 3; p++) begin
+      link_packet(link, 4 + link, 6);
+    end
+    wait_delivered(4000, "before the partner restart");
+    wait_cycles(300);
+
+    entries = pk_entry_acks[link];
+    sb_disturb(link, 1, 1);
+    pk_reset_after_words[link] = -1;
+    pk_reset_request[link] = 1;
+
+    wait_cycles(20);
+    wait_links_up(4000, "partner restart");
+    wait_cycles(150);
+    if (pk_entry_acks[link] == entries) begin
+      fail($sformatf("link %0d: no ACK word on entering UP after the partner restarted", link));
+    end
+
+    settle_links(100, "partner restart");
+  endtask
+
   task automatic run_link_resets();
     init_reply_probe(0);
     init_reply_probe(1);
@@ -2216,6 +2390,24 @@ module cardston_tb;
     settle_links(300, "rx and tx reset");
     wait_delivered(40000, "link resets");
     check_credit_conservation("link resets");
+
+    // transmit resets with tx_clk running and stopped, receive resets with rx_clk stopped, and the
+    // ACK on entering UP after a partner restart
+    for (int k = 0; k < LINKS; k++) begin
+      transmit_reset_probe(k, 0, 0, 0.1 + 0.35 * k, 20.0 + 7.0 * k);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      transmit_reset_probe(k, 1, 0, stop_offsets[k], stop_holds[k]);
+      transmit_reset_probe(k, 1, 1, stop_offsets[3 - k], stop_holds[(k + 1) % 4]);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      receive_reset_probe(k, stop_offsets[k], stop_holds[3 - k]);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      entry_ack_probe(k);
+    end
+    wait_delivered(40000, "resets with stopped link clocks");
+    check_credit_conservation("resets with stopped link clocks");
   endtask
 
   // run: the partner resets or falls silent in mid-packet (R5)

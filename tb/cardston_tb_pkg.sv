@@ -166,6 +166,10 @@ package cardston_tb_pkg;
   real pk_replay_header_time [LINKS];
   int  pk_replay_header_seq [LINKS];
   int  pk_stat_copies_checked [LINKS];
+  int  pk_words_to_design [LINKS];
+  int  pk_entry_acks [LINKS];
+  int  pk_reset_watches [LINKS];
+  real pk_partner_init_time [LINKS];
 
   // the bodies live in a class, whose methods Verilator compiles once; as package functions they
   // would be inlined at every call, which made the build take minutes
@@ -717,6 +721,10 @@ package cardston_tb_pkg;
         pk_replay_header_time[link] = -1.0;
         pk_replay_header_seq[link] = -1;
         pk_stat_copies_checked[link] = 0;
+        pk_words_to_design[link] = 0;
+        pk_entry_acks[link] = 0;
+        pk_reset_watches[link] = 0;
+        pk_partner_init_time[link] = -1.0;
         pk_header_cycle[link].delete();
         pk_state[link] = 0;
         pk_design_up[link] = 0;

@@ -93,6 +93,16 @@ module link_partner #(
   int    duplicate_acks_allowed;
   word_t copy_words [256][7];
   bit    copy_valid [256];
+  int    headers_to_design;
+  bit    entry_open;
+  int    entry_acks;
+  int    entry_ack;
+  int    entry_credit;
+  int    entry_headers;
+  real   entry_time;
+  bit    reset_watch;
+  int    reset_watch_edges;
+  int    reset_watch_faults;
 
   function automatic bit disturbed();
     return src_disturbed[LINK] || dst_disturbed[LINK];
@@ -237,6 +247,16 @@ module link_partner #(
     for (int seq = 0; seq < 256; seq++) begin
       copy_valid[seq] = 0;
     end
+    headers_to_design = 0;
+    entry_open = 0;
+    entry_acks = 0;
+    entry_ack = 0;
+    entry_credit = 0;
+    entry_headers = 0;
+    entry_time = 0.0;
+    reset_watch = 0;
+    reset_watch_edges = 0;
+    reset_watch_faults = 0;
     init_clear(DOWN);
   end
 
@@ -524,6 +544,15 @@ module link_partner #(
     if (pk_trace[LINK] && out_type != 2'b00) begin
       $display("%0t link %0d to design: type %b %h state %0d", $realtime, LINK, out_type, out_data, state);
     end
+    if (out_type != 2'b00) begin
+      pk_words_to_design[LINK]++;
+    end
+    if (out_type == 2'b10) begin
+      headers_to_design++;
+    end
+    if (out_type == 2'b01 && out_data[63:60] == OP_INIT) begin
+      pk_partner_init_time[LINK] = $realtime;
+    end
     rx_type = out_type;
     rx_data = out_data;
     pk_credits[LINK] = (dut_credit - first_sent) & 255;
@@ -690,6 +719,51 @@ module link_partner #(
     end
   endfunction
 
+  // exactly one ACK word on entering UP. The window opens at each INIT from the design and closes
+  // at its first header or NAK, at a header from this end, or 100 core cycles after the entry ACK;
+  // inside it a second ACK word with the counts of the first is an error.
+  function automatic void check_entry_ack(logic [1:0] word_type, word_t word);
+    int ack;
+    int credit;
+    if (word_type == 2'b10) begin
+      entry_open = 0;
+    end else if (word_type == 2'b01 && control_word_good(word)) begin
+      ack = int'(word[55:48]);
+      credit = int'(word[47:40]);
+      case (word[63:60])
+        OP_INIT: begin
+          entry_open = 1;
+          entry_acks = 0;
+          entry_headers = headers_to_design;
+        end
+        OP_NAK: begin
+          entry_open = 0;
+        end
+        OP_ACK: begin
+          if (entry_open && (headers_to_design != entry_headers
+                             || (entry_acks > 0 && $realtime - entry_time > 100.0 * pk_core_period))) begin
+            entry_open = 0;
+          end
+          if (entry_open && entry_acks == 0) begin
+            entry_acks = 1;
+            entry_ack = ack;
+            entry_credit = credit;
+            entry_time = $realtime;
+            pk_entry_acks[LINK]++;
+          end else if (entry_open) begin
+            if (ack == entry_ack && credit == entry_credit && checking) begin
+              fail($sformatf("link %0d: second ACK word %h on entering UP, %0.1f core cycles after the first, with the same acknowledge %0d and credit %0d",
+                             LINK, word, ($realtime - entry_time) / pk_core_period, ack, credit));
+            end
+            entry_open = 0;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  endfunction
+
   function automatic void end_packet();
     int status;
     int seq;
@@ -793,6 +867,7 @@ module link_partner #(
     end
     if (tx_rst_n && (^{in_type, in_data} !== 1'bx)) begin
       check_ack_rule(in_type, in_data);
+      check_entry_ack(in_type, in_data);
     end
 
     // slots drain toward the partner's own consumer
@@ -942,6 +1017,38 @@ module link_partner #(
         end
       end
     endcase
+  end
+
+  // from the fall of tx_rst_n until the design's next INIT, which has seen 0, every word that the
+  // PHY takes at a rising edge of tx_clk is idle. The pins are read before the edge's updates, as
+  // the PHY's input register takes them. pk_reset_watches counts the watches that have ended.
+  always @(negedge tx_rst_n) begin
+    if (checking) begin
+      reset_watch = 1;
+      reset_watch_edges = 0;
+      reset_watch_faults = 0;
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (reset_watch) begin
+      reset_watch_edges++;
+      if (tx_rst_n && tx_type === 2'b01 && control_word_good(tx_data) && tx_data[63:60] == OP_INIT
+          && !tx_data[59]) begin
+        reset_watch = 0;
+        pk_reset_watches[LINK]++;
+      end else if (tx_type !== 2'b00 || tx_data !== 64'h0) begin
+        reset_watch_faults++;
+        if (reset_watch_faults <= 3) begin
+          fail($sformatf("link %0d: transmit pins %b %h at tx_clk edge %0d after tx_rst_n fell, before the new INIT",
+                         LINK, tx_type, tx_data, reset_watch_edges));
+        end
+      end else if (reset_watch_edges > 6000) begin
+        fail($sformatf("link %0d: no INIT with seen 0 within 6000 tx_clk edges of a transmit reset", LINK));
+        reset_watch = 0;
+        pk_reset_watches[LINK]++;
+      end
+    end
   end
 
 endmodule
