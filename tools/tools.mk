@@ -224,6 +224,21 @@ bench-region-stop-waiting:
 	grep -E "clock stopped|packets with|gave out|left in|exactly|beats at|per packet after|ERROR" $$log | head -40; \
 	grep -qx "BENCH PASS" $$log
 
+# receive resets with rx_clk stopped (run link_resets), with a probe beside the bench that watches
+# each receive FIFO's core side from the release up to the partner's first word after it: the clock
+# restarts at the release, as the integration notes ask, and 3 ns after it, where a write pointer
+# that the reset did not clear would still be crossing when the core side leaves reset
+.PHONY: bench-rx-reset-stopped
+bench-rx-reset-stopped:
+	@mkdir -p $(BUILD)/bench-rx-reset-stopped
+	@for delay in 0 3.0; do log=$(BUILD)/bench-rx-reset-stopped/restart_$$delay.log; \
+	  $(SIMULATOR) sim -f tb/files.f tests/cases/rx_reset_probe.sv --top cardston_tb --top rx_reset_probe \
+	    +test=link_resets +period_ns=0.8889 +rx_restart_delay_ns=$$delay > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -qx "BENCH PASS" $$log || { tail -20 $$log; exit 1; }; \
+	  echo "rx_clk restarted $$delay ns after the release:"; grep "^PROBE" $$log; \
+	  test "$$(grep -c '^PROBE link' $$log)" -eq 4 || { echo "the probe reported no result"; exit 1; }; \
+	  ! grep -q "^PROBE FAIL" $$log || exit 1; done
+
 # hold repair mends only the ends under its margin and pads no end that meets it; through the
 # environment for repair_timing, and as hold options of the routed repair
 export LAYOUT_REPAIR_HOLD_ARGS := -hold_missed_only
