@@ -39,6 +39,7 @@ ci:
 	step() { echo "== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED"; fi; }; \
 	step "top: lock, design, bench, coverage and mutants" signoff run signoff/cardston_nic.toml --only lock,design,bench,coverage,mutants -j 4; \
 	step "workload at FIFO depth 6" $(MAKE) --no-print-directory bench-depth6; \
+	step "receive resets with rx_clk stopped: no word of the old session read" $(MAKE) --no-print-directory bench-rx-reset-stopped; \
 	step "four-state simulation after reset" $(MAKE) --no-print-directory scripts-four-state; \
 	step "proofs of the surviving mutants, and each without its assumptions" $(MAKE) --no-print-directory proofs proofs-test; \
 	step "project checks fail on bad inputs" $(MAKE) --no-print-directory scripts-test; \
