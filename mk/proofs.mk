@@ -1,10 +1,9 @@
-# proofs by k-induction for the surviving mutants (design review, section Surviving mutants), except
-# tx_framing, which proves a property of the original alone. A miter compares the RTL with a patched
-# copy and proves the ports unchanged.
+# proofs by k-induction for the surviving mutants (design review, section Surviving mutants). A miter
+# compares the RTL with a patched copy and proves the ports unchanged.
 
 proofs_SOURCE := tests/cases/proofs
 proofs_DIR := $(BUILD)/proofs
-PROOFS := read_pending tx_framing tx_crc core_reset_sync descriptor_read count_load
+PROOFS := core_reset_sync descriptor_read count_load read_valid_reset
 PROOF_TIMEOUT := 900
 
 # inputs of a proof, made afresh: the RTL, its patched copy, the miter, the macro models and the

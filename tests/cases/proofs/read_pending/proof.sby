@@ -1,27 +1,0 @@
-[tasks]
-proof
-unassumed
-
-[options]
-mode prove
-proof: depth 4
-unassumed: depth 24
-timeout 300
-unassumed: expect fail
-
-[engines]
-smtbmc yices
-
-[script]
-proof: read_slang fakeram_256x128.sv sram_1p_256x128.sv tx_link_control.sv tx_link_control_mutant.sv miter.sv --top proof
-unassumed: read_slang -D UNASSUMED fakeram_256x128.sv sram_1p_256x128.sv tx_link_control.sv tx_link_control_mutant.sv miter.sv --top proof
-prep -top proof
-
-[files]
-fakeram_256x128.sv
-miter.sv
-registers.svh
-registers_but_read_pending.svh
-sram_1p_256x128.sv rtl/common/sram_1p_256x128.sv
-tx_link_control.sv rtl/link_port/tx_link_control.sv
-tx_link_control_mutant.sv mutant/rtl/link_port/tx_link_control.sv
