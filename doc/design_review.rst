@@ -393,10 +393,9 @@ Surviving mutants
 =================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and
-the testbench must catch 26 and 14 of them. The draw follows the RTL, so release 1.3 drew
-anew at both levels. The counts below come from sign-off's mutant runs on the RTL of commit
-``bd60a99``, first with the bench as written for release 1.3 and then with the two changes
-below::
+the testbench must catch 26 and 14 of them. The draw follows the RTL, so release 1.4, whose
+link sides enter reset at its assertion, drew anew at both levels. The counts below come
+from sign-off's mutant runs on the RTL and bench of release 1.4 (run ``release-1.4-record``)::
 
    signoff run signoff/cardston_nic.toml --only mutants -j 4
    signoff run signoff/link_port.toml --only mutants -j 4
@@ -407,28 +406,18 @@ below::
    * - level
      - all modules
      - control logic
-     - before the two changes
    * - ``cardston_nic``
-     - 27 of 30
+     - 26 of 30
      - 19 of 20
-     - 27 of 30, 18 of 20
    * - ``link_port``
-     - 27 of 30
-     - 19 of 20
-     - 26 of 30, 19 of 20
+     - 28 of 30
+     - 20 of 20
 
-Two survivors of the first runs are now caught. ``link_port`` 19 holds bit 2 of the head
-slot's word count at 1 in the receive queue's start rule, so that every packet for a host
-output starts on its first word, as before R17's fix. Both levels' bench lists now run the
-loaded host mix as ``+test=host_mix +mix_link_packets=240 +mix_rate_check``, which fails
-when the host figure exceeds 9.0 core cycles a packet or the link figure 8.0 link cycles.
-With the mutant the run gives 9.59 and 8.57 and fails, and without it 8.73 and 8.00.
-``cardston_nic`` 109 stops the receive timeout of ``u_link1``. Run ``partner_faults`` let
-each partner fall silent after three words of a packet for its host, and under the new
-start rule such a packet never starts towards the crossbar, so the timeout had no output
-to free. The partners now fall silent after five words, once the packet holds its host
-output. With the mutant host 1 takes no packet during the silence, where it takes 50
-without it, and the run fails.
+``link_port`` 95 lifts the transmit FIFO's reset from the transmit link control's reader.
+The reset term of its five registers is one gate in sign-off's netlist, so the mutant keeps
+a packet's reader running through the reset. The bench's transmit reset watch catches it
+in run ``link_resets``, where a body word (``8e93ba50c2e1113c``) leaves 17 tx_clk edges
+after a reset in mid-packet, before the new INIT.
 
 The survivors in the last table change nothing at the ports, or, where the table says so,
 rest on an argument that is not a proof. Where a proof is named, it is a proof by
@@ -436,24 +425,18 @@ k-induction on a miter of the logic and a patched copy of it that carries the mu
 sign-off's netlist has it, under the stated properties of the logic around it. Each miter
 compares the outputs that leave the logic and the pins of its SRAMs, and holds the
 registers of the two copies equal except where the mutant's change may still stand
-(``crc_state`` between packets, say). The SRAMs give both copies the same free word at
+(``read_valid`` through a reset, say). The SRAMs give both copies the same free word at
 each read. For the two proofs of ``host_send`` the descriptor queue keeps its read
 register, which holds the word until the next read, since both mutants turn on what that
-register holds. The framing of the transmit FIFO's writes is proved as a property of the
-RTL alone. Every property restricts only inputs and can always be met, so none can make a
-proof vacuous. ``make proofs`` runs the proofs and passes only when every k-induction
-succeeds, so an unknown, a timeout or a failure fails it. ``make proofs-test`` runs each
-proof without its properties, and each must end with a counterexample. It also fails when
-a folder of ``tests/cases/proofs``, which holds the miters, patches and scripts, is
-missing from the list of proofs or the list names one that has no folder. Both run in CI.
+register holds. Every property restricts only inputs and can always be met, so none can
+make a proof vacuous. ``make proofs`` runs the proofs and passes only when every
+k-induction succeeds, so an unknown, a timeout or a failure fails it. ``make
+proofs-test`` runs each proof without its properties, and each must end with a
+counterexample. It also fails when a folder of ``tests/cases/proofs``, which holds the
+miters, patches and scripts, is missing from the list of proofs or the list names one that
+has no folder. Both run in CI.
 
-Release 1.2's two proofs of a property of its send side, ``proof-free_map`` (its mutant
-27, a slot of the free map never given back) and ``proof-header_read`` (its mutant 19,
-the descriptor queue read in every cycle), left with the free map and the per-output
-choice that release 1.3 removes. The credit property of ``proof-header_read`` is proved
-again, for the closing-order send side, inside ``proof-descriptor_read``.
-
-.. list-table:: Proofs (``make proofs proofs-test`` on the RTL of commit ``bd60a99``, 118 s in all)
+.. list-table:: Proofs (``make proofs proofs-test`` on the RTL of release 1.4, 21 s in all)
    :header-rows: 1
    :widths: 16 12 36 8 28
 
@@ -471,27 +454,17 @@ again, for the closing-order send side, inside ``proof-descriptor_read``.
        reset. The top's clock control holds every stop request low until 16 cycles after
        the core reset's release. Without the last property the induction fails, since
        the mutant's early cycle would take a stop request that the original drops.
-     - pass, 37 s, depth 3
-     - fails at step 3, 20 s
-   * - ``proof-tx_framing``
-     - ``link_port`` 9
-     - ``tx_link_control`` alone, no mutant. Its FIFO writes are framed and never meet a
-       full FIFO, given that the FIFO's write side is in reset from the cycle after a core
-       reset begins.
-     - pass, 1 s, depth 6
-     - fails at step 3, 1 s
-   * - ``proof-tx_crc``
-     - ``link_port`` 9
-     - ``tx_back_end`` and its mutant, on any framed word stream that a reset starts
-       between packets.
-     - pass, 9 s, depth 2
-     - fails at step 3, 10 s
-   * - ``proof-read_pending``
-     - ``link_port`` 94
-     - ``tx_link_control`` and its mutant. A FIFO reset lasts at least two cycles, and the
-       link is not UP while it lasts, but for its clearing cycle.
-     - pass, 6 s, depth 4
-     - fails at step 5, 9 s
+     - pass, 9 s, depth 3
+     - fails at step 3, 7 s
+   * - ``proof-read_valid_reset``
+     - ``cardston_nic`` 9
+     - ``async_fifo`` and its mutant, both sides on one clock, 2 bits wide (the mutant
+       touches no data bit; at 66 bits the induction had not ended after 5 minutes). The
+       word that ``link_port`` takes, ``read_valid`` while the link is not quiet, is
+       compared with ``read_data`` and ``write_free``, given that the link is quiet while
+       the read side is in reset and in the cycle after it.
+     - pass, 1 s, depth 3
+     - fails at step 0, 0 s
    * - ``proof-descriptor_read``
      - ``cardston_nic`` 18
      - ``host_send`` and its mutant, with the ``crossbar_input`` of depth 6 that the
@@ -500,13 +473,13 @@ again, for the closing-order send side, inside ``proof-descriptor_read``.
        started packet's header has a word credit in the cycle after its start, and holds
        the six words and credits of the loop as invariants. ``to_xbar_data`` is compared
        while ``to_xbar_valid`` is high.
-     - pass, 4 s, depth 4
-     - fails at step 2, 3 s, at the six-word credit loop
+     - pass, 1 s, depth 4
+     - fails at step 2, 1 s, at the six-word credit loop
    * - ``proof-count_load``
      - ``cardston_nic`` 91
      - ``host_send`` and its mutant, from a reset, with every output compared in every
        cycle.
-     - pass, 2 s, depth 3
+     - pass, 1 s, depth 3
      - without the reset in the first cycle, fails at step 1, 1 s
 
 With 8 word credits and an input of depth 8, the miter of ``proof-descriptor_read`` finds
@@ -541,6 +514,16 @@ of ``make proofs-test``.
        its last cycle acts one core cycle early. Before release 1.3, 300 tx resets of link
        3 with the partner reset as well showed no output difference at
        ``REPLAY_TIMEOUT`` 1, 40 and 1024.
+   * - ``cardston_nic`` 9
+     - ``async_fifo.sv`` line 113, ``u_link1`` receive FIFO
+     - ``read_valid`` never cleared by the read side's reset
+     - The flag then follows the FIFO's empty test through a reset, against a stale write
+       pointer. ``link_port`` takes a word only while the link is not quiet, and the link
+       is quiet while the read side is in reset and for ``REPLAY_TIMEOUT`` cycles after
+       it, because the quiet timer is loaded with ``REPLAY_TIMEOUT`` in every cycle of the
+       reset and the specification keeps that above 0 (its reset value is 1,024). From the
+       second cycle after the reset the two flags are equal. Proved by
+       ``proof-read_valid_reset``.
    * - ``cardston_nic`` 18
      - ``sram_2p_128x64.sv`` line 12, ``u_host2`` descriptor queue
      - read enable stuck at 1
@@ -583,19 +566,3 @@ of ``make proofs-test``.
        specification accepts any ``FIFO_DEPTH`` from 6 to 16, and the bench's runs at
        depth 6 pass (``make bench-depth6``), so no check of behaviour that the
        specification defines can tell the mutant from a legal design.
-   * - ``link_port`` 9
-     - ``tx_back_end.sv`` line 54
-     - bit 31 of ``crc_state`` inverted when a control word or a trailer passes
-     - The CRC restarts at every header, and from every reset of the transmit FIFO on, the
-       transmit link control writes it as a header, body words and a trailer, with control
-       words only between packets. The FIFO keeps that order, and its read side shares its
-       reset with the back end. Proved in two parts: that framing of the FIFO writes
-       (``proof-tx_framing``), and the mutated back end equal to the original on any framed
-       stream (``proof-tx_crc``). That the FIFO keeps the order of its words is not proved.
-   * - ``link_port`` 94
-     - ``tx_link_control.sv`` line 389
-     - ``read_pending`` not cleared by the transmit FIFO reset
-     - The FIFO reset lasts at least 4 cycles and holds the link out of UP, so no packet
-       starts. ``read_pending`` can be set only in the first cycle of the reset and clears
-       in the next, while the row registers are still held. Proved by
-       ``proof-read_pending``.

@@ -332,9 +332,8 @@ queues.
 
 ``link_port`` grows by 16 slot flags with their start logic and its parked report, a
 few dozen cells on its 13,608. Both levels keep the outlines of release 1.1 (section
-Outline). As built, sign-off counts 29,030 synthesized cells at the top, 8,654 fewer than
-release 1.2, and 13,568 in ``link_port``, whose 18 new registers came with 38 fewer cells
-elsewhere after synthesis (run ``release-1.3``).
+Outline). As built, sign-off counts 29,171 synthesized cells at the top and 13,729 in
+``link_port`` (run ``release-1.4-record``).
 
 Tests
 -----
@@ -1130,7 +1129,10 @@ reference model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``link_resets``
      - an rx reset of each link while the design holds an open packet, then a tx reset of
        each link in mid-packet, with the partner sending in the first cycle after each
-       release
+       release; tx resets with tx_clk running and stopped (idle words at the pins from the
+       first tx_clk edge up to the new INIT), rx resets with rx_clk stopped, and one ACK word
+       on entering UP after a partner restart (``make bench-rx-reset-stopped`` also counts
+       the words that each receive FIFO's core side takes after such a reset)
      - R5
    * - ``link_to_host``
      - a link-to-host packet's latency, host-bound packets with a bad CRC, and host-bound
