@@ -7,44 +7,41 @@ box of 390.42 x 313.74 um, around the PCIe controller, which sits in the south-w
 of 189.54 x 160.92 um. It has four link ports toward serial PHYs, four host streams
 toward the abutting host interface logic, and an AXI4-Lite slave for configuration. The
 ports and their behaviour are specified in the interface specification, and the timing
-budgets in the plan, section Port budgets. Every figure of release 1.3 below names the
+budgets in the plan, section Port budgets. Every figure of release 1.4 below names the
 run that made it.
 
-This is release 1.3 (commit 3257d51). A link packet for a host output now starts
-towards the crossbar on its fourth stored word, each host port sends in closing order
-again, and a region's clock stops only once the region has parked. Its release run,
-``make signoff RELEASE=1`` from a fresh clone of commit 3257d51 with an empty build
-folder and an empty home folder (run ``release-1.3``), ended with SIGNOFF PASS at both
-levels, all nine project checks passing and the hand-off views read back, so release
-1.3 is signed off, as releases 1.1 (commit 8015339, run ``release-1.1``) and 1.0 (commit
-4380c60, run ``release-1.0``) were before it. Release 1.2 (commit f3c6baa) was not signed
-off, because its release run ended in SIGNOFF FAIL at the top on two goals of the host
-mix under link-to-host load, 10.10 core cycles a packet at the host ports and 9.08 link
-cycles at the links against 9.0 and 8.0 (run ``release-1.2-second``).
+This is release 1.4 (commit d7ec9fe). A link reset now acts at its assertion, whether or
+not the link clock runs, so the transmit pins send idle words from then on, a link end
+sends one ACK word on entering UP, and the host inputs' hold repair covers
+``hostH_in_first``. Its release run, ``make signoff RELEASE=1`` from a fresh clone of
+commit d7ec9fe with an empty build folder and an empty home folder (run ``release-1.4``),
+ended with SIGNOFF PASS at both levels, all nine project checks passing and the hand-off
+views read back, so release 1.4 is signed off, as releases 1.3 (commit 3257d51, run
+``release-1.3``), 1.1 (commit 8015339, run ``release-1.1``) and 1.0 (commit 4380c60, run
+``release-1.0``) were before it. Release 1.2 (commit f3c6baa) was not signed off, because
+its release run ended in SIGNOFF FAIL at the top on two goals of the host mix under
+link-to-host load (run ``release-1.2-second``).
 
-The figures below are of release 1.3's layouts as the working build of commit 3257d51
-made them, and the release run rebuilt the same layouts (DEF byte for byte) with the
-same sign-off figures. They come from the project's
-own checks (``make scripts``, 0 of 9 checks failed) and sign-off's partial runs of the
-top (run ``release-1.3-checks``), and from sign-off's recording runs (run
-``release-1.3-record``). The recording run of ``link_port`` was whole and ended in
-SIGNOFF PASS. That of the top covered its size, bench, placement, gate-level
-simulation, slack, power, exceptions, constraints, routing and goals, and every one
-passed. Release 1.2's figures are given beside some that changed.
+The figures below are of release 1.4's layouts as the working build of commit d7ec9fe
+made them, and the release run rebuilt the same layouts (DEF byte for byte) with the same
+sign-off figures. They come from the project's own checks (``make scripts``, 0 of 9
+checks failed; run ``release-1.4-checks``) and from sign-off's recording runs, whole at
+both levels and each ending in SIGNOFF PASS (run ``release-1.4-record``). Release 1.3's
+figures are given beside some that changed.
 
 .. figure:: images/cardston_nic_regions.png
    :width: 100%
 
-   The placed top of release 1.3 (commit 3257d51, ``build/cardston_nic/place``),
-   drawn by ``make cardston_nic-regions``. Link data enters on the north and east
-   edges, passes through the partitions ``u_link0`` to ``u_link3`` to the crossbar at
-   the notch's inner corner, and reaches the host ports, whose streams leave on the
-   notch edges. The partitions' own SRAMs lie inside them.
+   The placed top of release 1.4 (``build/cardston_nic/place``), drawn by ``make
+   cardston_nic-regions``. Link data enters on the north and east edges, passes through
+   the partitions ``u_link0`` to ``u_link3`` to the crossbar at the notch's inner corner,
+   and reaches the host ports, whose streams leave on the notch edges. The partitions'
+   own SRAMs lie inside them.
 
 Outline and pins
 ================
 
-.. list-table:: Pins of the routed top by edge (layout of release 1.3, run ``release-1.3-checks``)
+.. list-table:: Pins of the routed top by edge (layout of release 1.4, run ``release-1.4-checks``)
    :header-rows: 1
    :widths: 18 48 8 8 18
 
@@ -118,7 +115,7 @@ takes the difference out of its own share. Sign-off holds every register on a po
 within 5% of the clock's period of that mean at every corner, 44.4 ps for core_clk. The
 link ports differ, as section Link PHYs says. The tables below give the arrivals from
 the block's clock pins, midway between the early and late arrival at the 5% derates,
-on the routed top of release 1.3 (run ``release-1.3-checks``) with both levels'
+on the routed top of release 1.4 (run ``release-1.4-checks``) with both levels'
 extracted wires (``make scripts-port-clocks``, ``build/scripts/port_clocks/report.txt``).
 
 Host stream neighbour
@@ -128,7 +125,7 @@ The host interface logic abuts the notch edges and meets the host streams direct
 stream registers are clocked from the same core_clk source, and it has 355 ps for its
 own paths in each direction.
 
-.. list-table:: core_clk at the host port registers, mean (least to most), ps (run ``release-1.3-checks``)
+.. list-table:: core_clk at the host port registers, mean (least to most), ps (run ``release-1.4-checks``)
    :header-rows: 1
 
    * - registers
@@ -136,58 +133,60 @@ own paths in each direction.
      - typical
      - fast
    * - host0 port registers (140)
-     - 400.9 (395.1 to 407.7)
-     - 288.6 (283.4 to 293.1)
-     - 226.4 (221.1 to 229.9)
+     - 398.1 (394.8 to 401.1)
+     - 285.3 (282.1 to 288.6)
+     - 222.6 (219.3 to 225.8)
    * - host1 port registers (140)
-     - 386.2 (378.7 to 390.9)
-     - 276.0 (269.3 to 281.1)
-     - 215.5 (208.8 to 222.2)
+     - 392.4 (389.2 to 394.9)
+     - 279.8 (277.2 to 282.3)
+     - 217.6 (214.7 to 220.8)
    * - host2 port registers (140)
-     - 392.8 (385.3 to 401.0)
-     - 282.4 (276.5 to 287.7)
-     - 220.9 (215.8 to 224.8)
+     - 393.7 (384.1 to 400.5)
+     - 281.8 (274.6 to 287.9)
+     - 219.8 (214.0 to 226.1)
    * - host3 port registers (140)
-     - 392.7 (387.7 to 397.5)
-     - 282.0 (278.6 to 286.2)
-     - 220.2 (217.6 to 225.1)
+     - 419.8 (414.3 to 426.6)
+     - 306.5 (299.8 to 313.2)
+     - 244.2 (236.6 to 251.8)
    * - all of the top's core_clk registers (9,178)
-     - 404.4 (352.7 to 433.8)
-     - 286.8 (250.0 to 312.3)
-     - 222.1 (192.6 to 244.5)
+     - 407.3 (363.8 to 454.4)
+     - 290.2 (259.0 to 329.8)
+     - 225.9 (199.3 to 262.5)
 
 The host budgets count from the last row, the mean over all of the top's core_clk
 registers, which the constraints take as their reference. The neighbour's stream
-registers are clocked at that reference, 404.4 ps after the core_clk edge at the
-block's pin at the slow corner, 286.8 ps at the typical and 222.1 ps at the fast
-corner. Every host port register stands within 25.7 ps of it at the slow corner,
-17.5 ps at the typical and 13.3 ps at the fast corner (the earliest of host1 at each),
-against the 44.4 ps that sign-off allows and 27.5, 20.6 and 17.9 ps in release 1.2.
-Sign-off's own check takes the mean of the 566 registers on core_clk port paths, 401.4 ps
-at the slow corner. The farthest of them is ``u_clock.hold_count[11]``, one of the
-counters on the ungated branch that hold a gate open after a reset, 42.0 ps before that
-mean at the slow corner, 29.7 ps at the typical and 23.9 ps at the fast corner (run
-``release-1.3-checks``).
+registers are clocked at that reference, 407.3 ps after the core_clk edge at the
+block's pin at the slow corner, 290.2 ps at the typical and 225.9 ps at the fast
+corner. Every host port register stands within 23.2 ps of it at the slow corner,
+23.0 ps at the typical and 25.9 ps at the fast corner (the earliest of host2 at the
+slow corner, the latest of host3 at the typical and fast corners), against the 44.4 ps
+that sign-off allows and 25.7, 17.5 and 13.3 ps in release 1.3.
+Sign-off's own check takes the mean of the 566 registers on core_clk port paths, 406.2 ps
+at the slow corner. The farthest of them is ``u_clock.hold_count[12]``, one of the
+counters on the ungated branch that hold a gate open after a reset, 38.5 ps before that
+mean at the slow corner and 27.3 ps at the typical corner. At the fast corner the
+farthest is ``u_host3.u_receive.out_data[23]``, 28.9 ps after the mean (run
+``release-1.4-record``).
 
-The host regions are built 30 ps later than the partitions' registers, because the
-crossbar and registers region has the longest tree and the most registers, and pulls
-the mean up. The top's core_clk registers span 352.7 to 433.8 ps at the slow corner.
+The top's core_clk registers span 363.8 to 454.4 ps at the slow corner.
 The earliest are ``u_clock``'s enable flops and the ungated snapshot flops of
-``u_regs``, the latest those of host 0, the crossbar and the gated flops of ``u_regs``.
-The trunk report gives 81.1 ps of core_clk skew across the hierarchy against the 100 ps
-allowed (``make scripts-trunk-report``, run ``release-1.3-checks``), down from 95.4 ps
-in release 1.2, whose latest register stood at 457.0 ps in the crossbar region. The host
-regions have lost release 1.2's per-output send queues and the crossbar its busy vector,
-so their trees are shallower.
+``u_regs``, the latest those of host 3's send side towards the crossbar, ahead of host 2,
+the crossbar and ``u_regs``, whose latest stand at 427.8 to 433.4 ps. The trunk report
+gives 90.6 ps of core_clk skew across the hierarchy against the 100 ps allowed (``make
+scripts-trunk-report``, run ``release-1.4-checks``), up from 81.1 ps in release 1.3,
+whose latest register stood at 433.8 ps in host 0. Host 3's regional gate output is the
+earliest of the nine, at 266.8 ps, so its registers are late because of the region's
+own tree.
 
 The block's own paths are timed with its registers where they stand, so the neighbour
 keeps its 355 ps as long as it is clocked at the reference. Sign-off meets setup by
-13.3 ps at the slow corner and hold by 9.9 ps at the fast corner in both modes (run
-``release-1.3-record``), and the flat timing of both levels meets core_clk by 19.2 ps
-and 10.1 ps (``make scripts-flat-timing``, run ``release-1.3-checks``). The least setup
-margin is on the paths from the ``hostH_out_ready`` inputs, through the hold buffers on
-those ports, to the count of the host's out FIFO, so the neighbour must keep to its
-355 ps on ``hostH_out_ready``.
+51.2 ps at the slow corner, and hold at the fast corner by 7.7 ps in the functional mode
+and 7.6 ps in shift mode (run ``release-1.4-record``). The flat timing of both levels
+meets core_clk by 34.0 ps and 8.9 ps (``make scripts-flat-timing``, run
+``release-1.4-checks``). The least setup margin is inside ``u_regs``, from its read code
+to its read snapshot. The paths from the ``hostH_out_ready`` inputs, through the hold
+buffers on those ports, to the count of the host's out FIFO follow with 64.5 ps (host 3),
+so the neighbour must keep to its 355 ps on ``hostH_out_ready``.
 
 It is reset by ``core_rst_n``, the same reset as the host ports. A core reset then cuts
 a message on both sides at once, so that no half message is taken as a new one (design
@@ -211,7 +210,7 @@ that mean less the arrival of ``cfg_clk_out`` at the port. The block keeps it to
 100 ps at the slow corner and 50 ps at the fast corner, room for a tree the size of one of
 its regions (plan, section Clock trunk).
 
-.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of release 1.3 (run ``release-1.3-checks``, ``make scripts-port-clocks``)
+.. list-table:: cfg_clk at the AXI4-Lite registers and at ``cfg_clk_out``, ps, routed top of release 1.4 (run ``release-1.4-checks``, ``make scripts-port-clocks``)
    :header-rows: 1
 
    * - arrival from the core_clk pin
@@ -219,17 +218,17 @@ its regions (plan, section Clock trunk).
      - typical
      - fast
    * - cfg_clk at the 84 AXI4-Lite port registers, mean (least to most)
-     - 391.9 (390.2 to 393.7)
-     - 284.0 (282.8 to 285.3)
-     - 226.5 (225.4 to 227.6)
+     - 394.0 (392.5 to 395.5)
+     - 285.1 (284.1 to 286.7)
+     - 226.6 (225.8 to 228.3)
    * - ``cfg_clk_out`` at its port
-     - 241.3
-     - 174.3
-     - 139.6
+     - 246.3
+     - 178.4
+     - 143.1
    * - the AXI4-Lite master's insertion budget, the first row less the second
-     - 150.6
-     - 109.7
-     - 87.0
+     - 147.7
+     - 106.8
+     - 83.6
    * - bound on the budget
      - at least 100
      -
@@ -238,9 +237,9 @@ its regions (plan, section Clock trunk).
 The master should build its tree to the budget of each corner. Where its insertion falls
 short of the budget, its registers are early by the difference, which comes out of its
 890 ps on the block's outputs and must be kept as extra hold margin on the block's inputs.
-The budgets are computed from unrounded arrivals. They were 138.5 ps (slow), 100.9 ps
-(typical) and 79.7 ps (fast) in release 1.2, and ``cfg_clk_out`` now leaves the block
-16.2 ps earlier at the slow corner.
+The budgets are computed from unrounded arrivals. They were 150.6 ps (slow), 109.7 ps
+(typical) and 87.0 ps (fast) in release 1.3, and ``cfg_clk_out`` now leaves the block
+5.0 ps later at the slow corner.
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is held and starts at the first core_clk
 edge after the block's core reset synchronizer releases. The master should therefore be
@@ -261,7 +260,7 @@ scripts-flat-timing``) the second. The PHY cannot be stalled, and sends idle wor
 the link protocol of the interface specification, section Link interface, including its
 quiet time after a reset.
 
-.. list-table:: Link clocks at their port registers, mean, ps (run ``release-1.3-checks``, ``make scripts-port-clocks``)
+.. list-table:: Link clocks at their port registers, mean, ps (run ``release-1.4-checks``, ``make scripts-port-clocks``)
    :header-rows: 1
 
    * - clock and registers
@@ -269,43 +268,43 @@ quiet time after a reset.
      - typical
      - fast
    * - ``rx_clk0``, 66 receive registers of link 0
-     - 93.3
-     - 70.0
-     - 57.9
+     - 101.9
+     - 77.8
+     - 65.2
    * - ``tx_clk0``, 66 transmit registers of link 0
-     - 80.9
-     - 60.0
-     - 49.2
+     - 64.5
+     - 47.5
+     - 38.5
    * - ``rx_clk1``, receive registers of link 1
-     - 93.3
-     - 70.0
-     - 57.9
+     - 102.0
+     - 77.9
+     - 65.3
    * - ``tx_clk1``, transmit registers of link 1
-     - 80.8
-     - 60.0
-     - 49.1
+     - 64.2
+     - 47.3
+     - 38.4
    * - ``rx_clk2``, receive registers of link 2
-     - 136.6
-     - 102.1
-     - 84.9
+     - 146.6
+     - 109.8
+     - 91.0
    * - ``tx_clk2``, transmit registers of link 2
-     - 97.0
-     - 71.1
-     - 57.6
+     - 80.4
+     - 58.7
+     - 47.0
    * - ``rx_clk3``, receive registers of link 3
-     - 125.8
-     - 92.8
-     - 76.2
+     - 135.4
+     - 100.8
+     - 82.9
    * - ``tx_clk3``, transmit registers of link 3
-     - 118.2
-     - 85.9
-     - 69.5
+     - 98.7
+     - 71.9
+     - 58.2
 
-Each link's port registers lie within 3.3 ps of their mean. The latest register of any
-link clock is at 142.2 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
+Each link's port registers lie within 1.2 ps of their mean. The latest register of any
+link clock is at 149.2 ps (``rx_clk2``, slow corner), inside the 350 ps of the clock
 requirements. Each partition takes its link clocks on its link edge, in the middle of
 their words. Link 0's and link 1's clock ports stand straight above those pins, so their
-clocks reach their registers 16 to 43 ps sooner (slow corner) than link 2's and link
+clocks reach their registers 16 to 45 ps sooner (slow corner) than link 2's and link
 3's, whose clock ports on the east edge reach the partitions' pins over longer top
 routes.
 
@@ -466,7 +465,7 @@ its destination takes packets (plan, section Wait at a busy output). In the benc
 ``saturated_output``, where link traffic keeps the output to host 1 saturated while
 host 0 sends to it and to idle outputs, the longest such wait was 32 core cycles above
 the unloaded path, and host 0 took a packet every 20.2 core cycles (run
-``release-1.3-record``).
+``release-1.4-record``).
 
 Latency
 =======
@@ -476,14 +475,14 @@ link's rx pins. A hop from link to link must take at most 24 core cycles (plan, 
 Latency), and so must a packet for a link that follows one for a host output directly on
 the same link. No requirement bounds the latency from a link to a host.
 
-.. list-table:: Latency of single packets, core cycles (sign-off's bench, run ``release-1.3-record``)
+.. list-table:: Latency of single packets, core cycles (sign-off's bench, run ``release-1.4-record``)
    :header-rows: 1
    :widths: 40 22 12 14 12
 
    * - packets
      - measured to
+     - release 1.4
      - release 1.3
-     - release 1.2
      - limit
    * - link to link, the worst of 20 probes between all pairs of links (``workload``)
      - the header at the tx pins
@@ -493,13 +492,13 @@ the same link. No requirement bounds the latency from a link to a host.
    * - link to link directly behind a packet for a host output, 300 pairs at 25 phases
        (``link_behind_host``)
      - the header at the tx pins
+     - 16.60 to 18.51
      - 16.56 to 18.51
-     - 14.01 to 15.63
      - 24
    * - link to host, 32 packets over every link and host (``link_to_host``)
      - the descriptor beat on the out-stream
+     - 25.75 to 26.72
      - 25.84 to 26.73
-     - 22.52 to 23.49
      -
 
 A link now starts a packet for a host output towards the crossbar only once four of its
@@ -507,7 +506,7 @@ words are stored, or once it has ended (interface specification, section Recepti
 that the packet crosses at one word a cycle. Its descriptor beat therefore reaches the
 host's pins about 3.2 core cycles later than in release 1.2, and a packet for a link
 directly behind it waits until its last word has been read, at most 18.51 core cycles
-against the limit of 24. The four-state simulator gives 25.78 to 26.69 core cycles from
+against the limit of 24. The four-state simulator gives 25.75 to 26.72 core cycles from
 link to host and 16.56 to 18.51 behind a packet for a host.
 
 Power
@@ -564,7 +563,7 @@ the bump pads to every cell and to the partitions' pins. At 0.7 V that is 7.0 mV
 14.0 mV. The analysis takes the pads as ideal supplies, so the drop in the package and
 the chip up to the pads is outside the block's 3%.
 
-.. list-table:: Static drop and power on the sustained workload, layouts of release 1.3 (the top's drop from run ``release-1.3-checks``, the rest from run ``release-1.3-record``)
+.. list-table:: Static drop and power on the sustained workload, layouts of release 1.4 (run ``release-1.4-record``)
    :header-rows: 1
 
    * - level
@@ -576,24 +575,23 @@ the chip up to the pads is outside the block's 3%.
      - 0.33% (2.29 mV)
      - 0.32% (2.22 mV)
      - 1% (7.0 mV)
-     - 21.94 mW
+     - 21.74 mW
    * - ``cardston_nic``, fed at the bump pads, partitions included
-     - 1.74% (12.2 mV)
-     - 1.88% (13.2 mV)
+     - 1.73% (12.1 mV)
+     - 1.87% (13.1 mV)
      - 2% (14.0 mV)
-     - 192.36 mW
+     - 191.81 mW
 
-The worst drops of both levels add up to 2.20% of the 3% (VSS, 1.882% at the pins of
-``u_link2`` and 0.317% inside the partition), at the same place as in release 1.2.
+The worst drops of both levels add up to 2.18% of the 3% (VSS, 1.867% at the pins of
+``u_link2`` and 0.317% inside the partition), at the same place as in release 1.3.
 
 The power is that of the testbench's sustained-workload run on the routed netlists at
 the typical corner, with core_clk at its 888.9 ps period and the link clocks at 1.28 ns,
 and its activity comes from a run without cell delays, so glitch power is left out. The
-top's 192.36 mW are 87.75 mW of the four partitions, each counted with its own run's
-21.94 mW, 76.45 mW of the top's 12 SRAMs, and 28.15 mW of the top's own cells (9.96 mW
-of it in the clock tree). Leakage is 1.69 mW at the top, partitions aside, and 0.28 mW
-in each partition. The top's own cells drew 29.62 mW in release 1.2, whose per-output
-send queues are gone.
+top's 191.81 mW are 86.97 mW of the four partitions, each counted with its own run's
+21.74 mW, 76.44 mW of the top's 12 SRAMs, and 28.40 mW of the top's own cells (10.03 mW
+of it in the clock tree). Leakage is 1.70 mW at the top, partitions aside, and 0.27 mW
+in each partition. The top's own cells drew 28.15 mW in release 1.3.
 
 Test
 ====
@@ -602,7 +600,7 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
 ``scan_en`` as the shift enable. A chain never mixes clocks. Link K's chains are bits
 [4K+3:4K], run through partition ``u_linkK``, and the top's are bits [16] to [20].
 
-.. list-table:: Scan chains of release 1.3's layouts (run ``release-1.3-checks``, ``make scripts-scan-shift``)
+.. list-table:: Scan chains of release 1.4's layouts (run ``release-1.4-checks``, ``make scripts-scan-shift``)
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -612,19 +610,19 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
    * - 4K
      - link K receive side
      - ``rx_clkK``
-     - 1,180
+     - 1,157
    * - 4K+1
      - link K transmit side
      - ``tx_clkK``
-     - 187
+     - 103
    * - 4K+2
      - link K core side
      - ``core_clk``
-     - 1,072
+     - 1,058
    * - 4K+3
      - link K core side
      - ``core_clk``
-     - 1,073
+     - 1,058
    * - 16, 17, 18
      - top
      - ``core_clk``
@@ -638,18 +636,18 @@ The block has 21 mux-D scan chains, ``scan_in[20:0]`` to ``scan_out[20:0]``, wit
      - ``cfg_clk``
      - 142
 
-The chains hold 23,345 scan flops, 1,291 fewer than in release 1.2. The top's core_clk
-chains have 1,363 fewer, since the per-output send queues are gone, and each partition's
-core chains have 18 more, for the receive queue's per-slot flags and the stop request
-and parked report.
+The chains hold 22,801 scan flops. Each partition holds 136 flops off its chains that a
+link reset clears at its assertion (FIFO pointers, link-side reset holds, the transmit
+output register and the receive framing), since the kit has no scan flop with an
+asynchronous reset.
 The longest chain has 2,289 flops, so a load takes 2,289 shift cycles, 11.45 us at
 200 MHz, since a lockup latch adds no shift cycle. Each chain runs through one clock
 region after another, leaf by leaf of its clock tree, and a lockup latch (DLLx1, open
 while its clock is low) carries it from one region's last flop into the next: two each
 on chains 16 and 19 and one on chain 17, none in the partitions, whose chains each keep
 to one clock region. The hand-off chain list names every flop and latch in shift order.
-On release 1.3's layouts the shift simulation of the routed netlists passed all 21
-chains (``SCAN PASS: 21 chains, 23345 flops``).
+On release 1.4's layouts the shift simulation of the routed netlists passed all 21
+chains (``SCAN PASS: 21 chains, 22801 flops``).
 
 .. list-table::
    :header-rows: 1
@@ -687,9 +685,9 @@ These figures rest on estimates:
   The power and static drop figures rest on it.
 - DRC runs the flow's deck for the kit, which has no sign-off deck, on windows of
   10 um. It checks 256 of the top's 1,280 windows and 36 of the partition's 90. Markers
-  in rules that the kit's stock blocks also break are not judged (12,052 in the
-  partition in 11 rules, run ``release-1.3-record``, and 249,229 at the top in 16 rules,
-  run ``release-1.3-checks``, both on release 1.3's layouts), and the SRAMs,
+  in rules that the kit's stock blocks also break are not judged (12,548 in the
+  partition in 11 rules and 248,143 at the top in 16 rules, run ``release-1.4-record``,
+  on release 1.4's layouts), and the SRAMs,
   which have no layout, are taken as their LEF pins.
 - LVS traces the metal and vias of the GDS to every pin and holds each cell's layout to
   its library's. No device is extracted, and the partitions are traced to their pins

@@ -60,3 +60,8 @@ release-1.3-record,cardston_nic,eco,0.0133,0.000,0.0099,,0,7306.0,49381,sign-off
 release-1.3-checks,cardston_nic,eco,0.0133,0.000,0.0099,,0,7306.0,49381,make scripts 0 of 9 failed; 910 hold buffers; flat core_clk +19.2/+10.1 ps; skew across the hierarchy 81.1 ps; drop 1.88%; mutants 90/95%; coverage 100/99.8%
 release-1.3,link_port,route,0.0700,0.000,0.0019,,0,2546.5,15086,make signoff RELEASE=1 on a fresh clone of 3257d51: SIGNOFF PASS (29 checks; record 23 of 23; faults 3 of 3; lock not applicable outside the folder of the locked limits); 21.94 mW; drop 0.33%
 release-1.3,cardston_nic,eco,0.0133,0.000,0.0099,,0,7306.0,49381,make signoff RELEASE=1 on a fresh clone of 3257d51: SIGNOFF PASS (30 checks; record 25 of 25; goals 8.73 and 8.00; faults 3 of 3); 0 of 9 project checks failed; hand-off read back (147 checks); 910 hold buffers; 192.36 mW; drop 1.88%
+release-1.4-record,link_port,route,0.0543,0.000,0.0080,,0,2546.3,15181,sign-off --record on the layout of commit 924788b's RTL (whole run): SIGNOFF PASS (29 checks); 21.74 mW; drop 0.33%; mutants 93.3/100%
+release-1.4-record,cardston_nic,eco,0.0512,0.000,0.0076,,0,7343.0,49208,sign-off --record on the same layouts (whole run at -j 12): SIGNOFF PASS (30 checks; levels on link_port's run); 191.81 mW; goals 8.73 and 8.00; drop 1.87%; mutants 86.7/95%; coverage 100/99.8%
+release-1.4-checks,cardston_nic,eco,0.0512,0.000,0.0076,,0,7343.0,49208,make scripts 0 of 9 failed; 942 hold buffers; flat core_clk +34.0/+8.9 ps; skew across the hierarchy 90.6 ps; port register skew 38.5 ps
+release-1.4,link_port,route,0.0543,0.000,0.0080,,0,2546.3,15181,make signoff RELEASE=1 on a fresh clone of d7ec9fe (07:16-08:19): SIGNOFF PASS (30 checks; lock compared; record 23 of 23; faults 3 of 3); 21.74 mW; drop 0.33%
+release-1.4,cardston_nic,eco,0.0512,0.000,0.0076,,0,7343.0,49208,make signoff RELEASE=1 on a fresh clone of d7ec9fe: SIGNOFF PASS (31 checks; lock compared; record 25 of 25; goals 8.73 and 8.00; faults 3 of 3); 0 of 9 project checks failed; hand-off read back (147 checks); 942 hold buffers; 191.81 mW; drop 1.87%
